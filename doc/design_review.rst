@@ -1,0 +1,182 @@
+Herneshaw-RNG design review
+===========================
+
+The architecture plan was reviewed against the requirements by reviewers who
+had no part in it, working concrete cases through it by reading and hand
+arithmetic without running any flow. Only faults shown with a failing case are
+listed, and the plan was fixed for every one of them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The accumulator banks are single-port. With one dump value a cycle, the
+       edge that writes a word would also have to read the word two ahead, so
+       six of every eight updates of a replay are lost (a read and a write at
+       one edge write through one address).
+     - high
+     - ``dump_rmw`` takes one value every two cycles, a read slot and then a
+       write slot, and a dump takes 2K + 3 cycles. The bank port serves the
+       dump, then the peak search, then AHB readback.
+     - Unit testbench of ``dump_rmw`` with back-to-back dumps. The top
+       testbench reads every bank word back and compares it with the model.
+     - not run yet
+   * - R2
+     - res_ready fed a single flop. With res_ready held high, a record in the
+       output register is taken at one edge and again at the next, because
+       the register cannot react to a ready it has not yet seen.
+     - high
+     - res_ready drives the output register's load enable and the FIFO pop
+       directly, so the register loads when it is empty or being taken.
+     - Testbench runs with res_ready held high, random, and low for long
+       stalls. Every record arrives exactly once and in order.
+     - not run yet
+   * - R3
+     - The LFSR taps were programmable while the jump matrices are constants.
+       With x^18 + x^11 + 1, which is also maximal, a jump of 1,024 chips
+       lands on the state of the default polynomial, the bank holds the wrong
+       segment, and no peak forms.
+     - high
+     - The polynomial is fixed at x^18 + x^7 + 1. Only the start offset is a
+       register.
+     - Model test of jump-ahead against single steps for random offsets. The
+       testbench compares code-bank words with the model after jumps.
+     - not run yet
+   * - R4
+     - The banks and their logic do not fit the east half as first drawn. Two
+       ``dump_rmw`` units need about 28,000 um2 against 17,000 to 21,000 um2
+       of channel, and the array (about 0.48 mm2) would fill 68% of the space
+       west of the banks while the west half holds 0.14 mm2 on 1.05 mm2.
+     - high
+     - The channels hold only the flops at the macro pins and their delay
+       cells. ``dump_rmw``, the peak-search stages and ``range_out`` move to a
+       100 um strip west of the banks, and the array starts at about x = 800.
+     - First placed run, with the density map and the utilization of each
+       region recorded. No region may exceed 70%.
+     - not run yet
+   * - R5
+     - rst_smp_n alone during replay 4 of a block. The writer restarts at half
+       0, word 0, and writes about 68 words under replays 5 to 10, so two
+       blocks mix in 384 updates and the two ports collide on a macro with no
+       conflict handling.
+     - high
+     - The first fix aborted the replay without a dump and resumed the
+       windows with the next whole block. It is replaced by the fix of S3.
+     - The testbench run of S3.
+     - not run yet
+   * - R6
+     - A dwell of one sweep at N = 64 ends in the second replay of the fourth
+       block. The peak search, reading words 0 to 255 in about 260 cycles,
+       meets the next dwell's first dumps on the same port, or else replays
+       stand idle and the phases per block drop from 640 to 512.
+     - medium
+     - A dwell can end in any replay. The next dwell starts at once and its
+       first sweep writes instead of adding. The peak search uses the slots
+       the dump leaves and reads upwards, so it stays ahead of the new
+       writes.
+     - Testbench run with a dwell that ends inside a block. The peak report
+       and the next dwell's words match the model, and no replay is idle.
+     - not run yet
+   * - R7
+     - Gate enables were issued one cycle ahead and then retimed, so the
+       first gated edge came one edge after the replay's first sample, and
+       the shadow copy and the accumulator restart were missed.
+     - medium
+     - Enables are issued two cycles ahead, counting the retiming flop.
+     - Assertion in the RTL and a unit testbench. The first gated edge is the
+       replay's first and the last is the dump's last.
+     - not run yet
+   * - R8
+     - At N = 80 (W = 26) a block that holds the sweep's last window searches
+       768 phases, not 800, and at N = 48 it searches 464, not 480. A limit
+       of 10 N phases per block fails at every N except 64.
+     - medium
+     - The throughput limit is ten replays a block within 2,987 cycles.
+       Phases per block are recorded as the average over whole sweeps,
+       20,480 / W.
+     - Sustained workload, which prints the cycles, replays and phases per
+       block over whole sweeps.
+     - not run yet
+   * - R9
+     - Hold at the SRAM inputs. A_ADDR needs 0.97 ns of hold at the slow
+       corner and 0.37 ns at the fast one, against 0.35 and 0.14 ns of
+       clock-to-output, so about 440 pins miss hold by 0.3 to 0.7 ns.
+     - medium
+     - One delay cell a pin, about 10,000 um2 budgeted in the channels. A
+       falling-edge launch is the fallback.
+     - Routed timing at the slow and fast corners, with the hold slack of
+       every macro input pin recorded.
+     - not run yet
+
+The same review found these parts sound: the lane mapping h mod 8 for every N
+from 48 to 80, the 17-bit accumulators and 32-bit bank words, the block time
+against 2,987 cycles, the double-buffered sample buffer with its two toggles,
+the outline arithmetic, the macro sizes and pins, the SRAM read slack, the
+accumulate loop, the enable setup, the insertion delay estimate, the gated
+flop share, the pin counts per edge and the static IR drop in the logic.
+
+Second review
+-------------
+
+A second review of the plan found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The code bank holds 16,384 chips and a block needs about 18 words of
+       it, one word further on each block. Without a refill the bank runs out
+       after 240 blocks, well inside a long dwell.
+     - high
+     - The bank is used as a ring. The generator writes one new word per
+       searched block over the word the search no longer needs.
+     - Unit testbench of the generator comparing every refilled word with
+       the model, and a continuous search of more than 256 blocks in the top
+       testbench.
+     - not run yet
+   * - S2
+     - An AHB read of BANK_DATA during tracking waits for a bank whose dump
+       gate is closed, so the bus hangs with ahb_hreadyout low.
+     - high
+     - A pending readback opens its bank's gate from ungated logic, and a
+       BANK_DATA read completes in every state.
+     - Testbench reads of BANK_DATA in search, tracking and idle, checked
+       against the model, and an assertion that every read completes.
+     - not run yet
+   * - S3
+     - A dwell resumed after rst_smp_n adds blocks taken at a different code
+       phase, since the sample count restarts from 0.
+     - medium
+     - rst_smp_n ends the search or track and sets SAMPLE_LOST. A new START
+       with a fresh offset is needed. This replaces the fix of R5.
+     - Testbench runs with rst_smp_n in search and in tracking at several
+       points of a replay, then a new START whose result matches the model.
+     - not run yet
+   * - S4
+     - The start offset had no defined time, so no peak hypothesis could be
+       checked against a code position.
+     - high
+     - CODE_OFFSET is the code position at the reference sample, the first
+       sample taken after START reaches the sample side, and its count is
+       readable as REF_SAMPLE.
+     - Testbench runs with START at random points of the sample clock. The
+       peak is checked against the model built from REF_SAMPLE and
+       CODE_OFFSET.
+     - not run yet
