@@ -182,8 +182,9 @@ update:
    2^EPOCH_LOG2. At an epoch the block sends an epoch record, which carries
    that X and n, and pulses res_epoch.
 
-All sums are signed and wide enough not to overflow within a symbol of 128
-chips. The registered NCO phase X is updated at most 10 clk_core cycles after
+All sums are signed and wide enough for a symbol of up to 2^20 samples. The
+NCO rate and corrections that would stretch a symbol beyond that are outside
+this specification. The registered NCO phase X is updated at most 10 clk_core cycles after
 the sample enters the core. Tracking goes on until a STOP or START command, a
 reset, or the loss of the sample side.
 
@@ -205,11 +206,14 @@ Bits     Record  Field
 31:0     epoch   Sample number n of the epoch
 =======  ======  =================================================================
 
-Records leave in the order made through a four-record FIFO. res_valid stays
+Records leave in the order made, through a four-record FIFO behind the output
+register, so five records can wait. A record is on res_valid two clk_core
+cycles after it is made at the earliest. res_valid stays
 high and res_data stays still until a rising edge of clk_core with res_ready
 high takes the record. The next record can be taken at the following edge, so
 with res_ready held high one record is taken each cycle. A record made while
-the FIFO is full is lost and sets RECORD_LOST. res_epoch is high for one
+the FIFO holds four records is lost and sets RECORD_LOST, even if a record
+leaves in the same cycle. res_epoch is high for one
 clk_core cycle when an epoch record is made, also when it is lost, and never
 while rst_core_n is low. During a core reset res_valid is low and the FIFO is
 emptied.

@@ -1,0 +1,462 @@
+// Tracking loop: early-prompt-late delay lock and Manchester II symbol timing
+// on one chip NCO.
+//
+// An arm loads the start phase k(n_T, h) / 4 and jumps the code replica to it
+// (x^X mod p(x) by square-and-multiply, then a constant map to the register
+// state). From sample n_T on, every sample walks a short pipeline: chips and
+// events, sums and symbol closing, delay-lock term, clipped advance, NCO write.
+// The NCO register takes its new value 6 cycles after the sample's stream_valid
+// cycle, and samples come at least 11 cycles apart, so each stage sees the
+// previous sample's results.
+module track_loop (
+  input  logic clk,
+  // The assertions sample the reset as well.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  // Search fields of the configuration are not used here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  rngcorr_pkg::cfg_t cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic stop,
+  input  logic arm,
+  input  logic [31:0] start_n,
+  input  logic [10:0] start_hyp,
+  input  logic stream_valid,
+  input  logic signed [7:0] stream_i,
+  input  logic signed [7:0] stream_q,
+  input  logic stream_ref,
+  output logic tracking,
+  output logic [17:0] x_int,
+  output logic [23:0] x_frac,
+  output logic [31:0] prompt_power,
+  output logic epoch_valid,
+  output logic [63:0] epoch_record
+);
+
+  localparam int SUM_WIDTH = 28;
+  localparam int ENERGY_WIDTH = SUM_WIDTH + 1;
+  localparam int DLL_WIDTH = ENERGY_WIDTH + 1 + 8;
+  localparam int SYM_WIDTH = 26;
+  localparam int ADVANCE_WIDTH = DLL_WIDTH + 1;
+  localparam int NCO_LATENCY_LIMIT = 10;
+  localparam logic [17:0] FEEDBACK = 18'h00081;
+
+  // Code arithmetic constants
+
+  function automatic logic [17:0] times_x(input logic [17:0] r);
+    return r[17] ? ((r << 1) ^ FEEDBACK) : (r << 1);
+  endfunction
+
+  // Column j is x^(2j) mod p(x), so squaring a residue is one matrix product.
+  function automatic logic [17:0][17:0] square_columns();
+    logic [17:0][17:0] columns;
+    logic [17:0] power;
+    power = 18'd1;
+    for (int i = 0; i < 36; i++) begin
+      if (i % 2 == 0)
+        columns[i / 2] = power;
+      power = times_x(power);
+    end
+    return columns;
+  endfunction
+
+  // Column j is the register state at chip j, chips a(j) to a(j + 17).
+  function automatic logic [17:0][17:0] state_columns();
+    logic [17:0][17:0] columns;
+    logic [34:0] chips;
+    chips = '0;
+    for (int i = 0; i < 18; i++)
+      chips[i] = 1'b1;
+    for (int i = 18; i < 35; i++)
+      chips[i] = chips[i - 11] ^ chips[i - 18];
+    for (int j = 0; j < 18; j++)
+      columns[j] = chips[j +: 18];
+    return columns;
+  endfunction
+
+  localparam logic [17:0][17:0] SQUARE = square_columns();
+  localparam logic [17:0][17:0] STATE = state_columns();
+
+  function automatic logic [17:0] square(input logic [17:0] r);
+    logic [17:0] result;
+    result = '0;
+    for (int j = 0; j < 18; j++)
+      if (r[j])
+        result = result ^ SQUARE[j];
+    return result;
+  endfunction
+
+  function automatic logic [17:0] residue_to_state(input logic [17:0] r);
+    logic [17:0] result;
+    result = '0;
+    for (int j = 0; j < 18; j++)
+      if (r[j])
+        result = result ^ STATE[j];
+    return result;
+  endfunction
+
+  function automatic logic [SUM_WIDTH-1:0] magnitude(input logic signed [SUM_WIDTH-1:0] value);
+    return value[SUM_WIDTH-1] ? -value : value;
+  endfunction
+
+  function automatic logic signed [SUM_WIDTH-1:0] signed_chip(input logic chip, input logic signed [7:0] value);
+    logic signed [SUM_WIDTH-1:0] wide;
+    wide = SUM_WIDTH'(value);
+    return chip ? -wide : wide;
+  endfunction
+
+  // Configuration clamps
+  logic [2:0] sym_log2;
+  logic [4:0] epoch_log2;
+  logic [17:0] epoch_mask;
+  logic [6:0] symbol_mask;
+
+  assign sym_log2 = (cfg.sym_log2 < 3'd2) ? 3'd2 : cfg.sym_log2;
+  assign epoch_log2 = (cfg.epoch_log2 < 5'd4) ? 5'd4 : ((cfg.epoch_log2 > 5'd17) ? 5'd17 : cfg.epoch_log2);
+  assign epoch_mask = ~(18'h3FFFF << epoch_log2);
+  assign symbol_mask = ~(7'h7F << sym_log2);
+
+  // Arm and jump-ahead
+  typedef enum logic [2:0] {
+    ARM_IDLE,
+    ARM_SUM,
+    ARM_FOLD,
+    ARM_REDUCE,
+    ARM_JUMP,
+    ARM_MAP,
+    ARM_READY
+  } arm_state_t;
+
+  arm_state_t arm_state;
+  logic [31:0] start_sample;
+  logic [10:0] start_hypothesis;
+  logic [33:0] start_position;
+  logic [18:0] start_folded;
+  logic [23:0] start_frac;
+  logic [17:0] start_int;
+  logic [17:0] jump_exponent;
+  logic [17:0] jump_residue;
+  logic [4:0] jump_bit;
+  logic [18:0] folded_sum;
+  logic [17:0] reduced;
+  logic [17:0] squared;
+
+  // Sample pipeline
+  logic [31:0] sample_count;
+  logic signed [7:0] sample_i;
+  logic signed [7:0] sample_q;
+  logic stage1;
+  logic stage2;
+  logic stage3;
+  logic stage4;
+  logic stage5;
+  logic begins;
+  logic active;
+
+  // Replica and NCO
+  logic [17:0] replica;
+  logic moved;
+  logic [6:0] previous_u;
+
+  // Stage 2 inputs
+  logic first_sample;
+  logic new_symbol;
+  logic mid_symbol;
+  logic first_half;
+  logic chip_early;
+  logic chip_prompt;
+  logic chip_late;
+  logic signed [7:0] stage_i;
+  logic signed [7:0] stage_q;
+  logic signed [7:0] previous_i;
+
+  // Sums
+  logic signed [SUM_WIDTH-1:0] early_i;
+  logic signed [SUM_WIDTH-1:0] early_q;
+  logic signed [SUM_WIDTH-1:0] prompt_i;
+  logic signed [SUM_WIDTH-1:0] prompt_q;
+  logic signed [SUM_WIDTH-1:0] late_i;
+  logic signed [SUM_WIDTH-1:0] late_q;
+  logic signed [SUM_WIDTH-1:0] half_sum;
+  logic signed [SUM_WIDTH-1:0] half_sum_next;
+  logic restart;
+  logic [ENERGY_WIDTH-1:0] early_energy;
+  logic [ENERGY_WIDTH-1:0] late_energy;
+  logic closed;
+
+  // Loop terms
+  logic signed [SYM_WIDTH-1:0] sym_term;
+  logic signed [SYM_WIDTH-1:0] mid_sum;
+  logic signed [DLL_WIDTH-1:0] dll_term;
+  logic signed [DLL_WIDTH-1:0] energy_difference;
+  logic signed [DLL_WIDTH-1:0] dll_scaled;
+  logic signed [ADVANCE_WIDTH-1:0] advance_raw;
+  logic [23:0] advance;
+  logic [24:0] frac_sum;
+  logic nco_write;
+
+  // Arm sequence
+  assign folded_sum = {1'b0, start_position[19:2]} + {5'd0, start_position[33:20]};
+  assign reduced = start_folded[17:0] + {17'd0, start_folded[18]};
+  assign squared = square(jump_residue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_state <= ARM_IDLE;
+      start_sample <= '0;
+      start_hypothesis <= '0;
+      start_position <= '0;
+      start_folded <= '0;
+      start_frac <= '0;
+      start_int <= '0;
+      jump_exponent <= '0;
+      jump_residue <= '0;
+      jump_bit <= '0;
+    end else if (stop) begin
+      arm_state <= ARM_IDLE;
+    end else if (arm) begin
+      arm_state <= ARM_SUM;
+      start_sample <= start_n;
+      start_hypothesis <= start_hyp;
+    end else begin
+      case (arm_state)
+        ARM_SUM: begin
+          start_position <= {14'd0, cfg.code_offset} + {2'd0, start_sample} + {22'd0, start_hypothesis, 1'b0};
+          arm_state <= ARM_FOLD;
+        end
+        ARM_FOLD: begin
+          start_folded <= folded_sum;
+          start_frac <= {start_position[1:0], 22'd0};
+          arm_state <= ARM_REDUCE;
+        end
+        ARM_REDUCE: begin
+          // The replica holds chips X_int - 1 onward, so the jump goes one chip short.
+          if (reduced == 18'h3FFFF || reduced == 18'd0) begin
+            start_int <= '0;
+            jump_exponent <= 18'h3FFFE;
+          end else begin
+            start_int <= reduced;
+            jump_exponent <= reduced - 18'd1;
+          end
+          jump_residue <= 18'd1;
+          jump_bit <= 5'd17;
+          arm_state <= ARM_JUMP;
+        end
+        ARM_JUMP: begin
+          jump_residue <= jump_exponent[17] ? times_x(squared) : squared;
+          jump_exponent <= jump_exponent << 1;
+          jump_bit <= jump_bit - 5'd1;
+          if (jump_bit == 5'd0)
+            arm_state <= ARM_MAP;
+        end
+        ARM_MAP: begin
+          arm_state <= ARM_READY;
+        end
+        ARM_READY: begin
+          if (begins)
+            arm_state <= ARM_IDLE;
+        end
+        default: begin
+          arm_state <= ARM_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Sample count and capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+      sample_i <= '0;
+      sample_q <= '0;
+      stage1 <= 1'b0;
+    end else begin
+      stage1 <= stream_valid;
+      if (stream_valid) begin
+        sample_count <= stream_ref ? 32'd0 : sample_count + 32'd1;
+        sample_i <= stream_i;
+        sample_q <= stream_q;
+      end
+    end
+  end
+
+  // Stage 1: chips and events
+  logic [6:0] symbol_u;
+  logic [6:0] half_symbol;
+  logic epoch_now;
+
+  assign begins = stage1 && (arm_state == ARM_READY) && (sample_count == start_sample);
+  assign active = stage1 && (tracking || begins) && !stop && !arm;
+  assign symbol_u = x_int[6:0] & symbol_mask;
+  assign half_symbol = 7'd1 << (sym_log2 - 3'd1);
+  assign epoch_now = moved && ((x_int & epoch_mask) == 18'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracking <= 1'b0;
+      stage2 <= 1'b0;
+      first_sample <= 1'b0;
+      new_symbol <= 1'b0;
+      mid_symbol <= 1'b0;
+      first_half <= 1'b0;
+      chip_early <= 1'b0;
+      chip_prompt <= 1'b0;
+      chip_late <= 1'b0;
+      stage_i <= '0;
+      stage_q <= '0;
+      previous_u <= '0;
+      epoch_valid <= 1'b0;
+      epoch_record <= '0;
+    end else begin
+      stage2 <= active;
+      epoch_valid <= 1'b0;
+      if (stop || arm)
+        tracking <= 1'b0;
+      else if (begins)
+        tracking <= 1'b1;
+      if (active) begin
+        first_sample <= begins;
+        new_symbol <= !begins && (symbol_u < previous_u);
+        mid_symbol <= !begins && (symbol_u >= half_symbol) && (previous_u < half_symbol);
+        first_half <= symbol_u < half_symbol;
+        chip_prompt <= replica[1];
+        chip_early <= x_frac[23] ? replica[2] : replica[1];
+        chip_late <= x_frac[23] ? replica[1] : replica[0];
+        stage_i <= sample_i;
+        stage_q <= sample_q;
+        previous_u <= symbol_u;
+        epoch_valid <= !begins && epoch_now;
+        epoch_record <= {rngcorr_pkg::REC_EPOCH, x_int, x_frac[23:12], sample_count};
+      end
+    end
+  end
+
+  // Stage 2: close the previous symbol, add the sample
+  assign restart = new_symbol || first_sample;
+  assign half_sum_next = (restart ? '0 : half_sum) + (first_half ? SUM_WIDTH'(stage_i) : '0);
+  assign mid_sum = SYM_WIDTH'(previous_i) + SYM_WIDTH'(stage_i);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3 <= 1'b0;
+      early_i <= '0;
+      early_q <= '0;
+      prompt_i <= '0;
+      prompt_q <= '0;
+      late_i <= '0;
+      late_q <= '0;
+      half_sum <= '0;
+      early_energy <= '0;
+      late_energy <= '0;
+      prompt_power <= '0;
+      closed <= 1'b0;
+      sym_term <= '0;
+      previous_i <= '0;
+    end else begin
+      stage3 <= stage2 && !stop && !arm;
+      if (stage2) begin
+        if (new_symbol) begin
+          early_energy <= ENERGY_WIDTH'(magnitude(early_i)) + ENERGY_WIDTH'(magnitude(early_q));
+          late_energy <= ENERGY_WIDTH'(magnitude(late_i)) + ENERGY_WIDTH'(magnitude(late_q));
+          prompt_power <= 32'(magnitude(prompt_i)) + 32'(magnitude(prompt_q));
+        end
+        closed <= new_symbol;
+        early_i <= (restart ? '0 : early_i) + signed_chip(chip_early, stage_i);
+        early_q <= (restart ? '0 : early_q) + signed_chip(chip_early, stage_q);
+        prompt_i <= (restart ? '0 : prompt_i) + signed_chip(chip_prompt, stage_i);
+        prompt_q <= (restart ? '0 : prompt_q) + signed_chip(chip_prompt, stage_q);
+        late_i <= (restart ? '0 : late_i) + signed_chip(chip_late, stage_i);
+        late_q <= (restart ? '0 : late_q) + signed_chip(chip_late, stage_q);
+        half_sum <= half_sum_next;
+        if (!mid_symbol)
+          sym_term <= '0;
+        else if (half_sum_next[SUM_WIDTH-1])
+          sym_term <= mid_sum <<< cfg.sym_shift;
+        else
+          sym_term <= -(mid_sum <<< cfg.sym_shift);
+        previous_i <= stage_i;
+      end
+    end
+  end
+
+  // Stage 3: delay-lock term
+  assign energy_difference = DLL_WIDTH'(early_energy) - DLL_WIDTH'(late_energy);
+  assign dll_scaled = (energy_difference <<< 8) >>> cfg.dll_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4 <= 1'b0;
+      dll_term <= '0;
+    end else begin
+      stage4 <= stage3 && !stop && !arm;
+      if (stage3 && closed)
+        dll_term <= dll_scaled;
+      else if (stage3)
+        dll_term <= '0;
+    end
+  end
+
+  // Stage 4: clipped advance
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage5 <= 1'b0;
+      advance_raw <= '0;
+    end else begin
+      stage5 <= stage4 && !stop && !arm;
+      if (stage4)
+        advance_raw <= ADVANCE_WIDTH'(cfg.nco_rate) + ADVANCE_WIDTH'(dll_term) + ADVANCE_WIDTH'(sym_term);
+    end
+  end
+
+  assign advance = advance_raw[ADVANCE_WIDTH-1] ? 24'd0 : ((advance_raw > ADVANCE_WIDTH'(24'hFFFFFF)) ? 24'hFFFFFF : advance_raw[23:0]);
+
+  // Stage 5: NCO and replica
+  assign nco_write = stage5 && !stop && !arm;
+  assign frac_sum = {1'b0, x_frac} + {1'b0, advance};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_int <= '0;
+      x_frac <= '0;
+      replica <= '0;
+      moved <= 1'b0;
+    end else if (arm_state == ARM_MAP && !stop && !arm) begin
+      x_int <= start_int;
+      x_frac <= start_frac;
+      replica <= residue_to_state(jump_residue);
+      moved <= 1'b0;
+    end else if (nco_write) begin
+      x_frac <= frac_sum[23:0];
+      moved <= frac_sum[24];
+      if (frac_sum[24]) begin
+        x_int <= (x_int == rngcorr_pkg::CODE_LAST_CHIP) ? 18'd0 : x_int + 18'd1;
+        replica <= {replica[7] ^ replica[0], replica[17:1]};
+      end
+    end
+  end
+
+  // NCO latency
+  logic [3:0] cycles_since_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cycles_since_sample <= '0;
+    else if (stream_valid)
+      cycles_since_sample <= 4'd1;
+    else if (cycles_since_sample != 4'd15)
+      cycles_since_sample <= cycles_since_sample + 4'd1;
+  end
+
+  // The new phase is visible one cycle after the write edge, hence the + 1.
+  nco_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    nco_write |-> (cycles_since_sample + 4'd1 <= 4'(NCO_LATENCY_LIMIT)));
+
+  every_sample_advances : assert property (@(posedge clk) disable iff (!rst_n)
+    $past(active, 4) && !$past(stop || arm, 3) && !$past(stop || arm, 2) && !$past(stop || arm, 1)
+    && !stop && !arm |-> nco_write);
+
+  sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    stream_valid |-> !(stage1 || stage2 || stage3 || stage4 || stage5));
+
+endmodule

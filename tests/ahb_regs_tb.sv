@@ -1,0 +1,569 @@
+// Unit bench for ahb_regs: registers, ERROR cases, resets in mid-transfer and events
+`timescale 1ns / 1ps
+
+module ahb_regs_tb;
+
+  logic hclk = 1'b0;
+  logic clk_core = 1'b0;
+  logic hresetn = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_irq;
+  logic core_rst_n;
+  logic bus_rst_core_n;
+  logic cmd_start;
+  logic cmd_stop;
+  rngcorr_pkg::cfg_t cfg;
+  logic rd_req;
+  logic [4:0] rd_index;
+  logic [10:0] rd_bank_addr;
+  logic rd_ack = 1'b0;
+  logic [31:0] rd_data = '0;
+  logic ev_dwell_done = 1'b0;
+  logic ev_tracking = 1'b0;
+  logic ev_overrun = 1'b0;
+  logic ev_sample_lost = 1'b0;
+  logic ev_record_lost = 1'b0;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  reset_sync u_core_reset (.clk(clk_core), .rst_n_in(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
+  reset_sync u_bus_reset (.clk(clk_core), .rst_n_in(hresetn), .test_mode(test_mode), .rst_n_out(bus_rst_core_n));
+
+  ahb_regs dut (.*);
+
+  always #10 hclk = !hclk;
+  always #3.57 clk_core = !clk_core;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // Core model: answers each read after a settable delay
+  int reply_delay = 3;
+  int read_requests = 0;
+  int starts = 0;
+  int stops = 0;
+  rngcorr_pkg::cfg_t cfg_at_start;
+
+  function automatic logic [31:0] core_value(input logic [4:0] index, input logic [10:0] address);
+    return {8'hC0, 3'd0, index, 5'd0, address};
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (core_rst_n && rd_req) begin
+        logic [4:0] index;
+        logic [10:0] address;
+        bit cut;
+        index = rd_index;
+        address = rd_bank_addr;
+        read_requests++;
+        cut = 1'b0;
+        for (int i = 0; i < reply_delay; i++) begin
+          @(posedge clk_core);
+          if (!core_rst_n)
+            cut = 1'b1;
+        end
+        if (!cut) begin
+          #1;
+          rd_ack = 1'b1;
+          rd_data = core_value(index, address);
+          @(posedge clk_core);
+          #1;
+          rd_ack = 1'b0;
+          rd_data = '0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (core_rst_n && cmd_start) begin
+      starts++;
+      cfg_at_start <= cfg;
+    end
+    if (core_rst_n && cmd_stop)
+      stops++;
+  end
+
+  // AHB manager, one transfer at a time
+  int last_waits;
+  bit last_error_shape;
+  int max_core_waits = 0;
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input logic [2:0] size, output logic [31:0] read_data, output logic response);
+    int waits;
+    bit first_error_cycle;
+    bit previous_error;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    while (!ahb_hreadyout) begin
+      @(posedge hclk);
+      #1;
+    end
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    waits = 0;
+    first_error_cycle = 1'b0;
+    previous_error = 1'b0;
+    while (!ahb_hreadyout && waits < 2000) begin
+      previous_error = ahb_hresp;
+      if (ahb_hresp)
+        first_error_cycle = 1'b1;
+      @(posedge hclk);
+      #1;
+      waits++;
+    end
+    read_data = ahb_hrdata;
+    response = ahb_hresp;
+    last_waits = waits;
+    last_error_shape = previous_error && ahb_hresp;
+    check(!first_error_cycle || previous_error, "ERROR first cycle is not the last wait cycle");
+    check(waits < 2000, $sformatf("transfer to %h hangs", address));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic response;
+    transfer(1'b0, address, '0, 3'd2, data, response);
+    check(!response && data == value, $sformatf("%s: read %h resp %b, expected %h", what, data, response, value));
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    logic response;
+    transfer(1'b1, address, value, 3'd2, data, response);
+    check(!response, $sformatf("write %h got ERROR", address));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    logic response;
+    transfer(write, address, 32'hFFFF_FFFF, size, data, response);
+    check(response && last_error_shape, $sformatf("%s: no two-cycle ERROR", what));
+  endtask
+
+  // Events in clk_core
+  task automatic pulse_event(input int which, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk_core);
+      #1;
+      case (which)
+        0: ev_dwell_done = 1'b1;
+        1: ev_tracking = 1'b1;
+        2: ev_overrun = 1'b1;
+        3: ev_sample_lost = 1'b1;
+        default: ev_record_lost = 1'b1;
+      endcase
+    end
+    @(posedge clk_core);
+    #1;
+    {ev_dwell_done, ev_tracking, ev_overrun, ev_sample_lost, ev_record_lost} = '0;
+  endtask
+
+  localparam logic [31:0] ID_VALUE = {16'h524E, 8'h01, 8'(rngcorr_pkg::CORRELATORS)};
+
+  logic [31:0] data;
+  logic response;
+  logic [11:0] unmapped [6] = '{12'h02C, 12'h030, 12'h03C, 12'h06C, 12'h100, 12'hFFC};
+  int requests_before;
+  int commands_cut = 0;
+  int starts_before;
+  int stops_before;
+
+  initial begin
+    // Both resets released together: the core is seen to leave reset
+    repeat (3) @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge hclk);
+
+    // Reset values
+    read_expect(12'h000, ID_VALUE, "ID");
+    read_expect(12'h004, 32'h0, "CTRL reset");
+    read_expect(12'h008, 32'h0, "COMMAND reads 0");
+    read_expect(12'h00C, 32'h0, "CODE_OFFSET reset");
+    read_expect(12'h010, 32'h1, "DWELL reset");
+    read_expect(12'h014, 32'hFFFF_FFFF, "THRESHOLD reset");
+    read_expect(12'h018, 32'h0040_0000, "NCO_RATE reset");
+    read_expect(12'h01C, 32'h0A04_0408, "LOOP reset");
+    read_expect(12'h020, 32'h20, "IRQ_STATUS after power-up has CORE_RESET");
+    read_expect(12'h024, 32'h0, "IRQ_ENABLE reset");
+    read_expect(12'h028, 32'h0, "BANK_ADDR reset");
+    check(!ahb_irq, "irq after reset");
+    write_ok(12'h020, 32'h3F);
+    read_expect(12'h020, 32'h0, "IRQ_STATUS cleared");
+
+    // Field masks and read-only
+    write_ok(12'h000, 32'hFFFF_FFFF);
+    read_expect(12'h000, ID_VALUE, "ID read-only");
+    write_ok(12'h004, 32'hFFFF_FFFF);
+    read_expect(12'h004, 32'h3, "CTRL mask");
+    write_ok(12'h00C, 32'hFFFF_FFFF);
+    read_expect(12'h00C, 32'hF_FFFF, "CODE_OFFSET mask");
+    write_ok(12'h010, 32'hFFFF_FFFF);
+    read_expect(12'h010, 32'hFF, "DWELL mask");
+    write_ok(12'h014, 32'h1234_5678);
+    read_expect(12'h014, 32'h1234_5678, "THRESHOLD");
+    write_ok(12'h018, 32'hFFFF_FFFF);
+    read_expect(12'h018, 32'hFF_FFFF, "NCO_RATE mask");
+    write_ok(12'h01C, 32'hFFFF_FFFF);
+    read_expect(12'h01C, 32'h1F07_0F0F, "LOOP mask");
+    write_ok(12'h024, 32'hFFFF_FFFF);
+    read_expect(12'h024, 32'h3F, "IRQ_ENABLE mask");
+    write_ok(12'h024, 32'h0);
+    write_ok(12'h028, 32'hFFFF_FFFF);
+    read_expect(12'h028, 32'h7FF, "BANK_ADDR mask");
+    foreach (unmapped[i]) begin
+      write_ok(unmapped[i], 32'hFFFF_FFFF);
+      read_expect(unmapped[i], 32'h0, $sformatf("unmapped %h", unmapped[i]));
+    end
+
+    // A write followed at once by a read of the same register
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h014;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = 32'hCAFE_F00D;
+    ahb_haddr = 12'h014;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    check(ahb_hreadyout && ahb_hrdata == 32'hCAFE_F00D, $sformatf("read after write gives %h", ahb_hrdata));
+
+    // ERROR cases, with no effect
+    write_ok(12'h004, 32'h0);
+    expect_error(1'b1, 12'h004, 3'd0, "byte write");
+    expect_error(1'b1, 12'h004, 3'd1, "halfword write");
+    expect_error(1'b0, 12'h004, 3'd3, "doubleword read");
+    expect_error(1'b1, 12'h006, 3'd2, "misaligned write");
+    expect_error(1'b0, 12'h041, 3'd2, "misaligned core read");
+    read_expect(12'h004, 32'h0, "CTRL after refused writes");
+    requests_before = read_requests;
+    starts_before = starts;
+    stops_before = stops;
+    expect_error(1'b1, 12'h008, 3'd0, "byte COMMAND");
+    repeat (10) @(posedge hclk);
+    check(starts == starts_before && stops == stops_before, "refused COMMAND reached the core");
+
+    // Core reads, every index
+    reply_delay = 3;
+    write_ok(12'h028, 32'd100);
+    for (int index = 0; index <= 10; index++) begin
+      read_expect(12'h040 + 12'(4 * index),
+                  core_value(5'(index), (index == 6) ? 11'd100 : 11'd100 + ((index > 6) ? 11'd1 : 11'd0)),
+                  $sformatf("core read %0d", index));
+      if (last_waits > max_core_waits)
+        max_core_waits = last_waits;
+    end
+    check(read_requests - requests_before == 11, "one request per core read");
+    read_expect(12'h028, 32'd101, "BANK_ADDR after one BANK_DATA read");
+    write_ok(12'h044, 32'hFFFF_FFFF);
+    check(read_requests - requests_before == 11, "write to a read-only core register reached the core");
+
+    // BANK_DATA wraps at 2048, and a BANK_ADDR write just before the read lands first
+    write_ok(12'h028, 32'd2046);
+    read_expect(12'h058, core_value(5'd6, 11'd2046), "BANK_DATA 2046");
+    read_expect(12'h058, core_value(5'd6, 11'd2047), "BANK_DATA 2047");
+    read_expect(12'h058, core_value(5'd6, 11'd0), "BANK_DATA wraps");
+    read_expect(12'h028, 32'd1, "BANK_ADDR after the wrap");
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h028;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(posedge hclk);
+    #1;
+    ahb_hwdata = 32'd555;
+    ahb_haddr = 12'h058;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (!ahb_hreadyout) begin
+      @(posedge hclk);
+      #1;
+    end
+    check(ahb_hrdata == core_value(5'd6, 11'd555), $sformatf("BANK_DATA right after a BANK_ADDR write: %h", ahb_hrdata));
+
+    // A slow reply (bank held by dumps)
+    reply_delay = 200;
+    read_expect(12'h058, core_value(5'd6, 11'd556), "slow BANK_DATA");
+    check(last_waits > 70, "slow reply did not wait");
+    reply_delay = 3;
+
+    // Commands carry the configuration written before them
+    write_ok(12'h004, 32'h3);
+    write_ok(12'h00C, 32'hABCDE);
+    write_ok(12'h010, 32'h7);
+    write_ok(12'h014, 32'h1000);
+    write_ok(12'h018, 32'h41_0000);
+    write_ok(12'h01C, 32'h0502_0305);
+    starts_before = starts;
+    stops_before = stops;
+    write_ok(12'h008, 32'h1);
+    check(last_waits >= 2, "COMMAND did not wait for the core");
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 1 && stops == stops_before, "START gives one cmd_start");
+    check(cfg_at_start.continuous && cfg_at_start.auto_track && cfg_at_start.code_offset == 20'hABCDE
+          && cfg_at_start.dwell == 8'd7 && cfg_at_start.threshold == 32'h1000
+          && cfg_at_start.nco_rate == 24'h41_0000 && cfg_at_start.dll_shift == 4'd5
+          && cfg_at_start.sym_shift == 4'd3 && cfg_at_start.sym_log2 == 3'd2
+          && cfg_at_start.epoch_log2 == 5'd5, "configuration sent with START");
+    write_ok(12'h00C, 32'h12345);
+    repeat (10) @(posedge hclk);
+    check(cfg.code_offset == 20'hABCDE, "configuration changed without a command");
+    write_ok(12'h008, 32'h2);
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 1 && stops == stops_before + 1, "STOP gives one cmd_stop");
+    write_ok(12'h008, 32'h3);
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 1 && stops == stops_before + 2, "START with STOP acts as STOP");
+    write_ok(12'h008, 32'h0);
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 1 && stops == stops_before + 2, "empty COMMAND gave a pulse");
+    check(cfg.code_offset == 20'h12345, "configuration not taken with a later command");
+
+    // Events set IRQ_STATUS, ahb_irq follows IRQ_ENABLE, write one to clear
+    for (int which = 0; which < 5; which++) begin
+      pulse_event(which, 1);
+      repeat (6) @(posedge hclk);
+      read_expect(12'h020, 32'(1 << which), $sformatf("event %0d", which));
+      check(!ahb_irq, "irq while disabled");
+      write_ok(12'h024, 32'(1 << which));
+      repeat (2) @(posedge hclk);
+      #1;
+      check(ahb_irq, $sformatf("irq for event %0d", which));
+      write_ok(12'h020, 32'(1 << which));
+      repeat (2) @(posedge hclk);
+      #1;
+      check(!ahb_irq, $sformatf("irq after clearing event %0d", which));
+      read_expect(12'h020, 32'h0, "IRQ_STATUS after clear");
+    end
+    pulse_event(4, 25);
+    pulse_event(0, 1);
+    pulse_event(2, 1);
+    repeat (12) @(posedge hclk);
+    read_expect(12'h020, 32'h15, "events close together");
+    write_ok(12'h020, 32'h15);
+    write_ok(12'h024, 32'h0);
+
+    // Core reset in the middle of a read: ERROR, no hang, no false request after
+    reply_delay = 400;
+    fork
+      begin
+        transfer(1'b0, 12'h058, '0, 3'd2, data, response);
+        check(response && last_error_shape, "read cut by a core reset ends in ERROR");
+      end
+      begin
+        repeat (10) @(posedge hclk);
+        #3;
+        rst_core_n = 1'b0;
+      end
+    join
+    reply_delay = 3;
+    check(!ahb_irq, "irq during core reset with IRQ_ENABLE 0");
+    expect_error(1'b0, 12'h044, 3'd2, "core read in core reset");
+    expect_error(1'b1, 12'h008, 3'd2, "COMMAND in core reset");
+    read_expect(12'h004, 32'h3, "bus register in core reset");
+    repeat (20) @(posedge hclk);
+    requests_before = read_requests;
+    starts_before = starts;
+    stops_before = stops;
+
+    // The first cycle after the core reset ends: ERROR
+    @(posedge hclk);
+    #1;
+    rst_core_n = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h040;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (!ahb_hreadyout) begin
+      @(posedge hclk);
+      #1;
+    end
+    check(ahb_hresp, "core read in the first cycle after core reset not refused");
+    repeat (6) @(posedge hclk);
+    check(read_requests == requests_before && starts == starts_before && stops == stops_before,
+          "false request after core reset");
+    read_expect(12'h04C, core_value(5'd3, 11'd557), "core read after core reset");
+    read_expect(12'h020, 32'h20, "CORE_RESET after core reset");
+    write_ok(12'h020, 32'h20);
+
+    // Served from the sixth cycle after the core reset ends
+    rst_core_n = 1'b0;
+    repeat (25) @(posedge hclk);
+    #1;
+    rst_core_n = 1'b1;
+    repeat (5) @(posedge hclk);
+    read_expect(12'h040, core_value(5'd0, 11'd557), "core read in the sixth cycle after core reset");
+    write_ok(12'h020, 32'h20);
+
+    // Core reset in the middle of a command, at several points: ERROR unless taken
+    for (int point = 0; point < 10; point++) begin
+      stops_before = stops;
+      fork
+        begin
+          transfer(1'b1, 12'h008, 32'h2, 3'd2, data, response);
+          if (response)
+            commands_cut++;
+          check(response ? last_error_shape : (stops == stops_before + 1),
+                $sformatf("core reset at command point %0d: OKAY without the command taken", point));
+        end
+        begin
+          @(posedge hclk);
+          #(real'(15 + 11 * point));
+          rst_core_n = 1'b0;
+        end
+      join
+      #400;
+      @(posedge hclk);
+      #1;
+      rst_core_n = 1'b1;
+      repeat (8) @(posedge hclk);
+      stops_before = stops;
+      requests_before = read_requests;
+      write_ok(12'h020, 32'h20);
+      repeat (4) @(posedge hclk);
+      check(stops == stops_before && read_requests == requests_before,
+            $sformatf("core reset at command point %0d: false request", point));
+      write_ok(12'h008, 32'h2);
+      repeat (4) @(posedge hclk);
+      check(stops == stops_before + 1, $sformatf("core reset at command point %0d: next command", point));
+    end
+
+    // Bus reset in the middle of a command or a read, at several points
+    for (int point = 0; point < 12; point++) begin
+      bit is_read;
+      is_read = point % 2 == 1;
+      reply_delay = 6;
+      requests_before = read_requests;
+      starts_before = starts;
+      stops_before = stops;
+      fork
+        begin
+          transfer(is_read ? 1'b0 : 1'b1, is_read ? 12'h040 : 12'h008, 32'h2, 3'd2, data, response);
+        end
+        begin
+          repeat (1 + point / 2) @(posedge hclk);
+          #(real'(1 + 3 * point));
+          hresetn = 1'b0;
+        end
+      join_any
+      disable fork;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      #150;
+      @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      repeat (20) @(posedge hclk);
+      check(read_requests - requests_before <= 1 && stops - stops_before <= 1 && starts == starts_before,
+            $sformatf("bus reset at point %0d: more than the dropped transfer reached the core", point));
+      requests_before = read_requests;
+      starts_before = starts;
+      stops_before = stops;
+      read_expect(12'h004, 32'h0, "CTRL after bus reset");
+      read_expect(12'h020, 32'h0, "no event from a bus reset");
+      read_expect(12'h048, core_value(5'd2, 11'd0), $sformatf("core read after bus reset at point %0d", point));
+      write_ok(12'h008, 32'h2);
+      repeat (4) @(posedge hclk);
+      check(read_requests - requests_before == 1 && stops - stops_before == 1 && starts == starts_before,
+            $sformatf("bus reset at point %0d: handshake not clean", point));
+    end
+
+    // A transfer in the first cycle after hresetn rises is served
+    hresetn = 1'b0;
+    #150;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h044;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (!ahb_hreadyout) begin
+      @(posedge hclk);
+      #1;
+    end
+    check(!ahb_hresp && ahb_hrdata == core_value(5'd1, 11'd0), "core read in the first cycle after bus reset");
+    read_expect(12'h014, 32'hFFFF_FFFF, "bus register in the second cycle after bus reset");
+
+    // Both resets together, then a command
+    hresetn = 1'b0;
+    rst_core_n = 1'b0;
+    #400;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge hclk);
+    starts_before = starts;
+    write_ok(12'h008, 32'h1);
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 1, "START after both resets");
+    check(cfg.dwell == 8'd1 && cfg.nco_rate == 24'h40_0000, "reset configuration sent");
+
+    $display("core reads waited up to %0d hclk cycles", max_core_waits);
+    $display("%0d of 10 commands cut by a core reset ended in ERROR", commands_cut);
+    check(commands_cut > 0 && commands_cut < 10, "core reset points did not give both outcomes");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "ahb_regs_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "ahb_regs_tb: watchdog");
+  end
+
+endmodule
