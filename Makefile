@@ -1,0 +1,159 @@
+# Build of rngcorr, with every stage writing below build/
+
+THREADS ?= 8
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+TOP = rngcorr
+BUILD = build
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+FUNC_SDC = constraints/$(TOP)_func.sdc
+SHIFT_SDC = constraints/$(TOP)_shift.sdc
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SYNTH_DIR = $(BUILD)/synth
+EQ_DIR = $(BUILD)/eq
+PNR_DIR = $(BUILD)/pnr
+
+.PHONY: all synth equiv floorplan place equiv-place early ci-signoff test ci unit bench route signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth equiv
+
+# Content stamps
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they change. Stages
+# depend on stamps, so they rerun when the content of an input changes and not when only its date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_INPUTS = design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),'$(SYNTH_VERSION)')
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(SYNTH_DIR)"
+	@$(SYNTHESIZE) -out $(SYNTH_DIR) -sdc $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/stat.txt
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(EQ_DIR)/synth/pass
+
+$(EQ_DIR)/synth.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).ref.v tools/equiv.sh $(EQUIVALENCE_JOB),'$(EQUIVALENCE_VERSION)')
+
+$(EQ_DIR)/synth/pass: $(EQ_DIR)/synth.sha
+	$(EQUIVALENCE) $(EQ_DIR)/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/stages
+
+# Floorplan, with the scan flops swapped in
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
+	OUT_DIR=$(PNR_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
+
+# Placement, with the scan chains stitched
+PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+
+place: $(PNR_DIR)/2_place.odb
+
+$(PNR_DIR)/place.sha: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/2_place.log flow/place.tcl
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+equiv-place: $(EQ_DIR)/place/pass
+
+$(EQ_DIR)/scan_ref.sha: FORCE
+	$(call stamp,design.json $(RTL_FILES) tools/tools.mk,'$(SYNTH_VERSION)')
+
+$(EQ_DIR)/$(TOP).scan_ref.v: $(EQ_DIR)/scan_ref.sha
+	$(SCAN_REFERENCE) $@ $(RTL_FILES) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(EQ_DIR)/place.sha: $(PNR_DIR)/2_place.odb $(EQ_DIR)/$(TOP).scan_ref.v FORCE
+	$(call stamp,$(PNR_DIR)/2_place.v $(EQ_DIR)/$(TOP).scan_ref.v tools/equiv.sh $(EQUIVALENCE_JOB),'$(EQUIVALENCE_VERSION)')
+
+$(EQ_DIR)/place/pass: $(EQ_DIR)/place.sha
+	$(EQUIVALENCE) $(EQ_DIR)/place $(PNR_DIR)/2_place.v $(EQ_DIR)/$(TOP).scan_ref.v $(SYNTH_DIR)/stages scan
+
+# Placed design: constraints match, nothing unconstrained, macros legal, supplies joined, in both modes
+check-place: $(PNR_DIR)/2_place.odb
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  PLACED_DB=$(PNR_DIR)/2_place.odb SDC=$$sdc THREADS=$(THREADS) \
+	    $(ROUTER) -log $(PNR_DIR)/check_place_$$(basename $$sdc .sdc).log flow/check_place.tcl > /dev/null \
+	    || { grep '^FAIL\|findings' $(PNR_DIR)/check_place_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  grep 'placed design' $(PNR_DIR)/check_place_$$(basename $$sdc .sdc).log; \
+	done
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PNR_DIR)/2_place.odb
+	OUT_DIR=$(PNR_DIR) openroad -exit -no_init -no_splash flow/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 \
+	  || { grep '^FAIL' $(PNR_DIR)/check_floorplan.log; exit 1; }
+	@grep -c '^ok' $(PNR_DIR)/check_floorplan.log | sed 's/^/floorplan and scan items passed: /'
+
+# Layout picture for the README
+picture: $(PNR_DIR)/2_place.odb
+	DEF=$(PNR_DIR)/2_place.def PICTURE=$(PNR_DIR)/2_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# Reference model
+model-test:
+	python3 -m pytest -q model
+
+# Constraints and taps on the placed design, in both modes
+early: $(PNR_DIR)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
+
+# Checks run on every landing
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early
+
+ci: unit test
+
+unit:
+	@for script in tests/run_unit.sh tests/run_track_units.sh; do \
+	  if [ -f $$script ]; then bash $$script || exit 1; fi; \
+	done
+
+bench:
+	bash tb/run_bench.sh
+
+# Routing and the final views
+ROUTE_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+
+route: $(PNR_DIR)/final.def
+
+$(PNR_DIR)/route.sha: $(PNR_DIR)/2_place.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/route.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/3_route.log flow/route.tcl
+
+# Full sign-off of the routed block
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(PNR_DIR) $(BUILD)/signoff
+
+FORCE:

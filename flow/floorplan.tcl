@@ -1,0 +1,270 @@
+# Floorplan of rngcorr: outline, pins, macros, keep-outs, clock gates and grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $flow_dir/kit.tcl
+
+# Libraries and netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_kit_liberty
+read_verilog $::env(NETLIST)
+link_design rngcorr
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+source $flow_dir/scan_swap.tcl
+
+# Outline
+# The die is 1.6 times as wide as it is tall. The core, inside a margin for the
+# supply ring, is sized so that the cells after the scan swap and the macros
+# fill 52% of it.
+set utilization 0.52
+set aspect 1.6
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {5 * $row_height}]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# (aspect h - 2 mx)(h - 2 my) = core area, solved for the die height h
+set qa $aspect
+set qb [expr {-(2 * $margin_x + 2 * $aspect * $margin_y)}]
+set qc [expr {4 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+puts [format "utilization: cells %.0f um2, macros %.0f um2, %.1f%% of the core" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Tracks
+# Metal1 to Metal5 share the cells' grid (0.48 across, 0.42 up), so that pins
+# land on tracks in both directions.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+source $flow_dir/layers.tcl
+
+# Macros
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
+
+set acc_banks {}
+set sample_buffer ""
+set code_bank ""
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_256x32_* { lappend acc_banks $inst }
+    RM_IHPSG13_1P_256x64_* { set code_bank $inst }
+    RM_IHPSG13_2P_256x32_* { set sample_buffer $inst }
+  }
+}
+if {[llength $acc_banks] != 8 || $code_bank eq "" || $sample_buffer eq ""} {
+  error "floorplan: expected eight accumulator banks, a code bank and a sample buffer"
+}
+
+# Banks in lane order, by the last index in each name
+proc lane_of {name} {
+  set indices [regexp -all -inline {\d+} $name]
+  return [lindex $indices end]
+}
+set acc_banks [lsort -command {apply {{a b} {
+  expr {[lane_of [$a getName]] - [lane_of [$b getName]]}
+}}} $acc_banks]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+set bank_width [expr {double([[[lindex $acc_banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $acc_banks 0] getMaster] getHeight]) / $dbu}]
+
+# Bank column
+# Four pairs from north (pair 0) to south (pair 3). Bank 2p sits in R0 above
+# bank 2p+1 in MX, so both face the shared channel with their pins. The gap
+# between pairs 1 and 2 carries the result pins, whose row may run 10 um past
+# it on either side because the wires jog in the margin. The channels take
+# what is left up to 50 um, and the other gaps the rest.
+set result_gap 50.0
+set spare [expr {$core_height - 8 * $bank_height - $result_gap}]
+set channel [expr {min(50.0, ($spare - 2.0) / 4)}]
+if {$channel < 40.0} {
+  error [format "floorplan: core height %.1f um leaves %.1f um channels" $core_height $channel]
+}
+set pair_gap [expr {($spare - 2.0 - 4 * $channel) / 2}]
+puts [format "bank column: channels %.1f um, result gap %.1f um, pair gaps %.1f um" \
+  $channel $result_gap $pair_gap]
+
+# place_macro moves each macro by up to a track to line up its pins, so the
+# column keeps a micron from the core's edges.
+set bank_x [snap [expr {$core_x1 - $bank_width - 1.0}] $site_width]
+set top [expr {$core_y1 - 1.0}]
+set channels {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set upper [lindex $acc_banks [expr {2 * $pair}]]
+  set lower [lindex $acc_banks [expr {2 * $pair + 1}]]
+  set upper_y [snap [expr {$top - $bank_height}] 0.42]
+  set lower_y [snap [expr {$upper_y - $channel - $bank_height}] 0.42]
+  place_macro -macro_name [$upper getName] -location [list $bank_x $upper_y] -orientation R0
+  place_macro -macro_name [$lower getName] -location [list $bank_x $lower_y] -orientation MX
+  lappend channels [list $bank_x [expr {$lower_y + $bank_height}] $core_x1 $upper_y]
+  set top [expr {$lower_y - ($pair == 1 ? $result_gap : $pair_gap)}]
+}
+
+# Sample buffer in the north-west corner, code bank below it, both pins south.
+# The space between them holds the sample writer and the replay reader.
+set sample_height [expr {double([[$sample_buffer getMaster] getHeight]) / $dbu}]
+set code_width [expr {double([[$code_bank getMaster] getWidth]) / $dbu}]
+set code_height [expr {double([[$code_bank getMaster] getHeight]) / $dbu}]
+set sample_y [snap [expr {$core_y1 - $sample_height - 1.0}] 0.42]
+set code_y [snap [expr {$sample_y - 60.0 - $code_height}] 0.42]
+place_macro -macro_name [$sample_buffer getName] -location [list [expr {$core_x0 + 1.0}] $sample_y] -orientation R0
+place_macro -macro_name [$code_bank getName] -location [list [expr {$core_x0 + 1.0}] $code_y] -orientation R0
+
+# Rows and keep-outs
+# Rows stop 10 um from the sides of every macro and 1 um from its top and
+# bottom, and hard blockages keep the same ring free for pin access. The pin
+# edges need only the 1 um, since the flops at the pins belong next to them.
+# Soft blockages keep ordinary logic out of the bank channels, which take only
+# the flops at the bank pins (set there after the first global placement) and
+# their hold cells.
+set halo 10.0
+set halo_y 1.0
+cut_rows -halo_width_x $halo -halo_width_y $halo_y
+foreach inst [list $sample_buffer $code_bank {*}$acc_banks] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo_y]}] \
+    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo_y]}]
+}
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  set keepout [odb::dbBlockage_create $block \
+    [um [expr {$x0 - $halo}]] [um [expr {$y0 + $halo_y}]] [um $x1] [um [expr {$y1 - $halo_y}]]]
+  $keepout setSoft
+}
+
+# Pins
+# Ports are taken by name, so each interface stays on the edge that faces its
+# logic.
+set west_north_from [expr {$die_height / 2}]
+set result_y0 [expr {[lindex $channels 2 3] + $bank_height - 10}]
+set result_y1 [expr {$result_y0 + $result_gap + 20}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 [expr {$core_y0 + 20}]] \
+  -pin_names [get_ports {clk_core rst_core_n}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $west_north_from [expr {$die_height - $core_y0}]] \
+  -pin_names [get_ports {clk_smp rst_smp_n smp_*}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 20}] [expr {$die_width / 2}]] \
+  -pin_names [get_ports {hclk hresetn ahb_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $result_y0 $result_y1] \
+  -pin_names [get_ports {res_*}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_width / 2}] [expr {$die_width - $core_x0}]] \
+  -pin_names [get_ports {test_mode scan_*}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+
+# Regional clock gates
+# Each gate sits at the trunk's tap in its region: lane gates on the spine
+# through the array, in their half of the band of their bank pair; dump gates
+# at the mouth of their pair's channel in the strip west of the banks; the code
+# gate under the code bank.
+set strip_x1 [expr {$bank_x - $halo}]
+set strip_x0 [expr {$strip_x1 - 100.0}]
+set array_x0 [expr {$core_x0 + $code_width + $halo}]
+set spine_x [expr {($array_x0 + $strip_x0) / 2}]
+
+set gate_targets [dict create]
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [lindex $channels $pair] x0 y0 x1 y1
+  set middle [expr {($y0 + $y1) / 2}]
+  set band_quarter [expr {($bank_height + $channel / 2) / 2}]
+  dict set gate_targets lane[expr {2 * $pair}] [list $spine_x [expr {$middle + $band_quarter}]]
+  dict set gate_targets lane[expr {2 * $pair + 1}] [list $spine_x [expr {$middle - $band_quarter}]]
+  dict set gate_targets dump[expr {2 * $pair}] [list [expr {$strip_x1 - 20}] [expr {$middle + 8}]]
+  dict set gate_targets dump[expr {2 * $pair + 1}] [list [expr {$strip_x1 - 20}] [expr {$middle - 8}]]
+}
+dict set gate_targets code [list [expr {$core_x0 + $code_width / 2}] [expr {$code_y - $halo - 20}]]
+
+set placed_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {dump[^0-9]*([0-7])} $name -> index]} {
+    set region dump$index
+  } elseif {[regexp {lane[^0-9]*([0-7])} $name -> index]} {
+    set region lane$index
+  } elseif {[regexp {(^|[._])code([._\\]|$)} $name]} {
+    set region code
+  } else {
+    puts "clock gate $name has no region in its name and is left to the placer"
+    continue
+  }
+  if {$region in $placed_gates} {
+    error "floorplan: two clock gates for region $region"
+  }
+  lassign [dict get $gate_targets $region] x y
+  set x [snap $x $site_width]
+  set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
+  set row_orient ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [um $y] && [$box xMin] <= [um $x] && [$box xMax] >= [um [expr {$x + 10}]]} {
+      set row_orient [$row getOrient]
+    }
+  }
+  if {$row_orient eq ""} {
+    error "floorplan: no row under the $region clock gate at $x $y"
+  }
+  $inst setOrient $row_orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  lappend placed_gates $region
+}
+puts "clock gates placed: [llength $placed_gates] ([lsort $placed_gates])"
+if {[llength $placed_gates] != 17} {
+  puts "WARNING: expected 17 regional clock gates"
+}
+
+# Power grid
+source $flow_dir/pdn.tcl
+
+write_db $out_dir/1_floorplan.odb
+write_def $out_dir/1_floorplan.def
+write_sdc $out_dir/1_floorplan.sdc

@@ -1,0 +1,295 @@
+# Placement of rngcorr: global placement, scan chains, repair, detailed placement, reports
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$out_dir/reports"}]
+file mkdir $report_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $flow_dir/kit.tcl
+
+read_kit_liberty
+read_db $out_dir/1_floorplan.odb
+read_sdc $::env(SDC)
+set_kit_parasitics
+source $flow_dir/layers.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 10.0
+
+# Macros and regions
+set acc_banks {}
+foreach inst [$block getInsts] {
+  switch -glob [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_256x32_* { lappend acc_banks $inst }
+    RM_IHPSG13_1P_256x64_* { set code_bank $inst }
+    RM_IHPSG13_2P_256x32_* { set sample_buffer $inst }
+  }
+}
+proc box_um {box} {
+  set scale [expr {1.0 / $::dbu}]
+  return [list [expr {[$box xMin] * $scale}] [expr {[$box yMin] * $scale}] \
+    [expr {[$box xMax] * $scale}] [expr {[$box yMax] * $scale}]]
+}
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set bank_x [lindex [lsort -real [lmap bank $acc_banks {lindex [box_um [$bank getBBox]] 0}]] 0]
+lassign [box_um [$code_bank getBBox]] code_x0 code_y0 code_x1 code_y1
+lassign [box_um [$sample_buffer getBBox]] sample_x0 sample_y0 sample_x1 sample_y1
+
+# Channels: the gaps between the banks of a pair, whose pins face each other
+set channels {}
+foreach bank $acc_banks {
+  if {[$bank getOrient] ne "R0"} {
+    continue
+  }
+  lassign [box_um [$bank getBBox]] x0 y0 x1 y1
+  foreach other $acc_banks {
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    if {[$other getOrient] eq "MX" && $oy1 < $y0 && $y0 - $oy1 < 60} {
+      lappend channels [list $bank $other [list $x0 $oy1 $x1 $y0]]
+    }
+  }
+}
+
+set strip_x1 [expr {$bank_x - $halo}]
+set strip_x0 [expr {$strip_x1 - 100.0}]
+set regions [list \
+  "west logic" [list $core_x0 $core_y0 [expr {$code_x1 + $halo}] [expr {$code_y0 - $halo}]] \
+  "sample and code logic" [list $core_x0 [expr {$code_y1 + $halo}] [expr {$sample_x1 + $halo}] [expr {$sample_y0 - $halo}]] \
+  "array" [list [expr {$code_x1 + $halo}] $core_y0 $strip_x0 $core_y1] \
+  "dump strip" [list $strip_x0 $core_y0 $strip_x1 $core_y1]]
+set index 0
+foreach channel $channels {
+  lappend regions "channel $index" [lindex $channel 2]
+  incr index
+}
+
+# Global placement
+# Synthesis buffers go first, since they were chosen without places. A first pass places the cells with the pins loose on their edges. The scan
+# chains are stitched on it, before timing-driven placement can put buffers on
+# the tie nets that mark the scan outputs. The pins are then placed against the
+# cells, and the full pass starts over.
+remove_buffers
+global_placement -skip_io -density 0.60
+source $flow_dir/scan_chains.tcl
+
+# The netlist edits above leave the timer with stale exceptions, so the
+# constraints are read again before timing-driven placement and the reports.
+read_sdc $::env(SDC)
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+
+# Flops at the bank outputs
+# A flop that takes a bank output goes into that pair's channel, in rows next to
+# the bank's edge and in the order of the pins, and stays there, since the read
+# access leaves little of the cycle. The flops that drive bank inputs stay with
+# the placer: their logic is deep (the 32-bit sum of the read-modify-write), and
+# fixed in the channel they put its last wires inside the cycle (-1.55 ns
+# against +0.12 ns at placement). The channel keeps room for the inputs' hold cells.
+proc is_flop {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
+}
+proc macros_on {flop} {
+  set macros {}
+  foreach pin {D Q} {
+    set net [[$flop findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend macros [$load getInst]
+      }
+    }
+  }
+  return [lsort -unique $macros]
+}
+set site_width 0.48
+set moved 0
+foreach channel $channels {
+  lassign $channel upper lower box
+  lassign $box x0 y0 x1 y1
+  set channel_rows {}
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$ry0 >= $y0 && $ry1 <= $y1 && $rx1 > $x0 && $rx0 < $x1} {
+      lappend channel_rows [list $ry0 [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}] [$row getOrient]]
+    }
+  }
+  set channel_rows [lsort -real -index 0 $channel_rows]
+  foreach bank [list $upper $lower] {
+    set pin_flops {}
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set pin [[$other getMTerm] getName]
+        if {$inst ne $bank && [is_flop $inst] && $pin eq "D" && [llength [macros_on $inst]] == 1
+            && ![dict exists $pin_flops $inst]} {
+          dict set pin_flops $inst [expr {$pin_x / $dbu}]
+        }
+      }
+    }
+    # Upper bank: rows from the top of the channel down; lower bank: upwards.
+    # The flops are dealt out over just enough rows, in pin order.
+    set rows [expr {$bank eq $upper ? [lreverse $channel_rows] : $channel_rows}]
+    set total 0.0
+    set ordered {}
+    dict for {flop pin_x} $pin_flops {
+      set total [expr {$total + double([[$flop getMaster] getWidth]) / $dbu}]
+      lappend ordered [list $pin_x $flop]
+    }
+    set row_width [expr {[lindex $rows 0 2] - [lindex $rows 0 1]}]
+    set used [expr {max(1, int(ceil($total / (0.8 * $row_width))))}]
+    if {$used > [llength $rows] / 2} {
+      error "place: the channel of [$bank getName] is too small for its [llength $pin_flops] flops"
+    }
+    set row_flops [lrepeat $used {}]
+    set count 0
+    foreach item [lsort -real -index 0 $ordered] {
+      set row_index [expr {$count % $used}]
+      lset row_flops $row_index [concat [lindex $row_flops $row_index] [list $item]]
+      incr count
+    }
+
+    # Each row is packed from the left at the pins, then pushed back from the right end
+    for {set row_index 0} {$row_index < $used} {incr row_index} {
+      lassign [lindex $rows $row_index] row_y row_x0 row_x1 row_orient
+      set places {}
+      set next_x $row_x0
+      foreach item [lindex $row_flops $row_index] {
+        lassign $item pin_x flop
+        set width [expr {double([[$flop getMaster] getWidth]) / $dbu}]
+        set x [expr {ceil(max($next_x, $pin_x - $width / 2) / $site_width - 1e-6) * $site_width}]
+        lappend places [list $flop $x $width]
+        set next_x [expr {$x + $width}]
+      }
+      set limit $row_x1
+      for {set i [expr {[llength $places] - 1}]} {$i >= 0} {incr i -1} {
+        lassign [lindex $places $i] flop x width
+        set x [expr {min($x, floor(($limit - $width) / $site_width + 1e-6) * $site_width)}]
+        if {$x < $row_x0} {
+          error "place: the channel of [$bank getName] is full"
+        }
+        lset places $i 1 $x
+        set limit $x
+      }
+      foreach place $places {
+        lassign $place flop x
+        $flop setOrient $row_orient
+        $flop setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
+        $flop setPlacementStatus FIRM
+        incr moved
+      }
+    }
+  }
+}
+puts "flops fixed in the bank channels: $moved"
+
+global_placement -timing_driven -density 0.60
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+write_db $out_dir/2_place.odb
+write_def $out_dir/2_place.def
+write_verilog $out_dir/2_place.v
+write_sdc $out_dir/2_place.sdc
+
+# Timing at the slow corner
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+  > $report_dir/2_place_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 3 \
+  > $report_dir/2_place_setup_ends.rpt
+report_tns -digits 3 > $report_dir/2_place_tns.rpt
+report_wns -digits 3 >> $report_dir/2_place_tns.rpt
+report_worst_slack -max -digits 3 >> $report_dir/2_place_tns.rpt
+report_design_area >> $report_dir/2_place_tns.rpt
+
+# Hold needed at the SRAM inputs, ideal clocks
+set macro_inputs {}
+foreach inst [list $sample_buffer $code_bank {*}$acc_banks] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend macro_inputs [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+set hold_report [open $report_dir/2_place_sram_hold.rpt w]
+foreach corner {slow fast} {
+  set worst 1e9
+  set timed 0
+  set missing 0
+  set need 0.0
+  foreach pin $macro_inputs {
+    set paths [find_timing_paths -path_delay min -to $pin -corner $corner]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    incr timed
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      incr missing
+      set need [expr {$need - $slack}]
+    }
+  }
+  puts $hold_report [format "%s: %d SRAM input pins timed, %d miss hold, worst %.3f ns, %.2f ns in all" \
+    $corner $timed $missing $worst $need]
+}
+close $hold_report
+
+# Utilization by region
+proc region_report {regions} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines [list [format "%-24s %12s %12s %8s" region "cells um2" "rows um2" "util %"]]
+  foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set cells 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller]} {
+        continue
+      }
+      lassign [center $inst] cx cy
+      set cx [expr {double($cx) / $dbu}]
+      set cy [expr {double($cy) / $dbu}]
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+      set w [expr {min($rx1, $x1) - max($rx0, $x0)}]
+      set h [expr {min($ry1, $y1) - max($ry0, $y0)}]
+      if {$w > 0 && $h > 0} {
+        set rows [expr {$rows + $w * $h}]
+      }
+    }
+    lappend lines [format "%-24s %12.0f %12.0f %8.1f" $name $cells $rows \
+      [expr {$rows > 0 ? 100 * $cells / $rows : 0}]]
+  }
+  return [join $lines "\n"]
+}
+set utilization_report [open $report_dir/2_place_regions.rpt w]
+puts $utilization_report [region_report $regions]
+close $utilization_report
+
+foreach file {2_place_tns.rpt 2_place_sram_hold.rpt 2_place_regions.rpt} {
+  puts [string trim [read [set channel [open $report_dir/$file]]]]
+  close $channel
+}
