@@ -1,7 +1,9 @@
 """Bit-exact reference model of the rngcorr ranging correlator."""
 
+import re
 from dataclasses import dataclass, field
 from functools import lru_cache
+from pathlib import Path
 
 import numpy as np
 
@@ -12,7 +14,18 @@ POLYNOMIAL = (1 << 18) | (1 << 7) | 1
 HYPOTHESES = 2048
 BLOCK_SAMPLES = 256
 REPLAYS_PER_BLOCK = 10
-CORRELATORS = 64
+
+
+def package_correlators():
+    """CORRELATORS as the RTL package sets it, so that model and RTL agree."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "rngcorr_pkg.sv"
+    found = re.search(r"localparam\s+int\s+CORRELATORS\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise RuntimeError(f"no CORRELATORS in {package}")
+    return int(found.group(1))
+
+
+CORRELATORS = package_correlators()
 
 FRACTION_BITS = 24
 PHASE_MODULUS = CODE_LENGTH << FRACTION_BITS
@@ -202,6 +215,10 @@ def first_block_start(ref_sample):
     return (BLOCK_SAMPLES - ref_sample % BLOCK_SAMPLES) % BLOCK_SAMPLES
 
 
+def window_count(correlators=CORRELATORS):
+    return -(-HYPOTHESES // correlators)
+
+
 def window_hypotheses(window, correlators=CORRELATORS):
     return np.arange(window * correlators, min((window + 1) * correlators, HYPOTHESES))
 
@@ -252,14 +269,15 @@ class SearchResult:
     track_hypothesis: int = None
 
 
-def search(samples_i, samples_q, ref_sample, settings, correlators=CORRELATORS):
+def search(samples_i, samples_q, ref_sample, settings, correlators=CORRELATORS, trace=None):
     """Search over the stream counted from the reference sample (n = 0).
 
     Runs until the after-dwell rules stop it or the stream has no further
     whole block. A search that stops for tracking while CONTINUOUS is set
     has already begun the next dwell, so its statistics and accumulators
-    are flagged as not defined."""
-    windows = -(-HYPOTHESES // correlators)
+    are flagged as not defined. A list given as trace receives
+    (replay, block, hypotheses) for every replay made."""
+    windows = window_count(correlators)
     replays_per_dwell = windows * settings.sweeps_per_dwell
     start = first_block_start(ref_sample)
     whole_blocks = max(0, (len(samples_i) - start) // BLOCK_SAMPLES)
@@ -281,6 +299,8 @@ def search(samples_i, samples_q, ref_sample, settings, correlators=CORRELATORS):
             else:
                 accumulators[hypotheses] = (accumulators[hypotheses] + update) & WORD_MASK
             updates += len(hypotheses)
+            if trace is not None:
+                trace.append((replay, block, hypotheses))
             replay += 1
 
             # After the dwell

@@ -1,5 +1,8 @@
 """Tests of the rngcorr reference model."""
 
+import math
+from fractions import Fraction
+
 import numpy as np
 import pytest
 
@@ -7,6 +10,18 @@ import make_cases
 import rngcorr_model as model
 
 ALL_ONES = (1 << model.CODE_BITS) - 1
+
+
+def window_count(correlators):
+    return -(-model.HYPOTHESES // correlators)
+
+
+def blocks_for(replays):
+    return -(-replays // model.REPLAYS_PER_BLOCK)
+
+
+CORRELATORS = model.CORRELATORS
+WINDOWS = window_count(CORRELATORS)
 
 
 @pytest.fixture(scope="module")
@@ -88,7 +103,7 @@ def test_replay_brute_force(stepped_states):
 def test_peak_at_injected_phase(hypothesis, phase):
     settings = model.Settings(dwell=1, code_offset=5000)
     ref_sample = 90
-    count = model.first_block_start(ref_sample) + 4 * 256
+    count = model.first_block_start(ref_sample) + blocks_for(WINDOWS) * 256
     samples_i, samples_q = make_cases.downlink(hypothesis, ref_sample, count,
                                                settings.code_offset + 2 * hypothesis,
                                                phase_degrees=phase)
@@ -98,20 +113,24 @@ def test_peak_at_injected_phase(hypothesis, phase):
 
 @pytest.fixture(scope="module")
 def stream():
+    # Two dwells of one sweep and one block more
     ref_sample = 300
-    count = model.first_block_start(ref_sample) + 8 * 256
+    count = model.first_block_start(ref_sample) + (blocks_for(2 * WINDOWS) + 1) * 256
     samples_i, samples_q = make_cases.downlink(3, ref_sample, count, 9000 + 2 * 444)
     return ref_sample, samples_i[ref_sample:], samples_q[ref_sample:]
 
 
-def expected_accumulators(samples_i, samples_q, ref_sample, code_offset, replays, sweeps_per_dwell):
+def expected_accumulators(samples_i, samples_q, ref_sample, code_offset, replays, sweeps_per_dwell,
+                          correlators=CORRELATORS):
+    windows = window_count(correlators)
     accumulators = np.zeros(model.HYPOTHESES, dtype=np.int64)
     start = model.first_block_start(ref_sample)
     for replay in replays:
-        hypotheses = model.window_hypotheses(replay % 32)
+        window = replay % windows
+        hypotheses = np.arange(window * correlators, min((window + 1) * correlators, model.HYPOTHESES))
         update = model.replay_update(samples_i, samples_q, start + 256 * (replay // 10),
                                      code_offset, hypotheses)
-        if (replay // 32) % sweeps_per_dwell == 0:
+        if (replay // windows) % sweeps_per_dwell == 0:
             accumulators[hypotheses] = update
         else:
             accumulators[hypotheses] += update
@@ -128,8 +147,9 @@ def test_track_when_threshold_reached(stream):
     found = model.search(samples_i, samples_q, ref_sample, settings)
     assert found.state == model.STATE_TRACK
     assert found.peaks[0].tracking_follows and len(found.peaks) == 1
-    assert found.peaks[0].last_block == 3
-    assert found.track_start == model.first_block_start(ref_sample) + 6 * 256
+    last_block = (WINDOWS - 1) // 10
+    assert found.peaks[0].last_block == last_block
+    assert found.track_start == model.first_block_start(ref_sample) + (last_block + 3) * 256
     assert found.track_hypothesis == 444
     assert not found.defined
 
@@ -140,8 +160,9 @@ def test_idle_holds_finished_dwell(stream):
     found = model.search(samples_i, samples_q, ref_sample, settings)
     assert found.state == model.STATE_IDLE
     assert not found.peaks[0].tracking_follows
-    assert (found.blocks, found.replays, found.updates) == (7, 64, 64 * 64)
-    expected = expected_accumulators(samples_i, samples_q, ref_sample, 9000, range(64), 2)
+    replays = 2 * WINDOWS
+    assert (found.blocks, found.replays, found.updates) == (blocks_for(replays), replays, 2 * 2048)
+    expected = expected_accumulators(samples_i, samples_q, ref_sample, 9000, range(replays), 2)
     assert np.array_equal(found.accumulators, expected)
 
 
@@ -150,15 +171,19 @@ def test_next_dwell_first_sweep_writes(stream):
     settings = model.Settings(dwell=1, code_offset=9000, continuous=True, auto_track=True)
     found = model.search(samples_i, samples_q, ref_sample, settings)
     assert found.state == model.STATE_SEARCH
-    assert [peak.dwell for peak in found.peaks] == [0, 1]
-    assert [peak.last_replay for peak in found.peaks] == [31, 63]
-    assert (found.blocks, found.replays) == (8, 80)
-    expected = expected_accumulators(samples_i, samples_q, ref_sample, 9000, range(80), 1)
+    blocks = blocks_for(2 * WINDOWS) + 1
+    replays = 10 * blocks
+    dwells = replays // WINDOWS
+    assert dwells >= 2 and replays % WINDOWS
+    assert [peak.dwell for peak in found.peaks] == list(range(dwells))
+    assert [peak.last_replay for peak in found.peaks] == [(d + 1) * WINDOWS - 1 for d in range(dwells)]
+    assert (found.blocks, found.replays) == (blocks, replays)
+    expected = expected_accumulators(samples_i, samples_q, ref_sample, 9000, range(replays), 1)
     assert np.array_equal(found.accumulators, expected)
 
 
 def test_lowest_hypothesis_wins_a_tie():
-    zeros = np.zeros(4 * 256, dtype=np.int64)
+    zeros = np.zeros(blocks_for(WINDOWS) * 256, dtype=np.int64)
     settings = model.Settings(dwell=1, auto_track=True, threshold=0)
     found = model.search(zeros, zeros, 0, settings)
     assert (found.peaks[0].hypothesis, found.peaks[0].value) == (0, 0)
@@ -168,6 +193,46 @@ def test_lowest_hypothesis_wins_a_tie():
     samples_q[0] = 5
     found = model.search(zeros, samples_q, 0, model.Settings(dwell=1))
     assert (found.peaks[0].hypothesis, found.peaks[0].value) == (0, 5)
+
+
+@pytest.mark.parametrize("correlators", [48, 80])
+def test_short_last_window(correlators):
+    windows = window_count(correlators)
+    last_size = model.HYPOTHESES - (windows - 1) * correlators
+    assert 0 < last_size < correlators
+
+    # Whole sweeps that also end with a whole block
+    sweeps = math.lcm(windows, 10) // windows
+    replays = sweeps * windows
+    blocks = replays // 10
+    rng = np.random.default_rng(correlators)
+    samples_i = rng.integers(-128, 128, size=blocks * 256)
+    samples_q = rng.integers(-128, 128, size=blocks * 256)
+    trace = []
+    found = model.search(samples_i, samples_q, 0, model.Settings(dwell=sweeps, code_offset=3333),
+                         correlators, trace)
+    assert found.state == model.STATE_IDLE
+    assert (found.blocks, found.replays) == (blocks, replays)
+    assert [replay for replay, _, _ in trace] == list(range(replays))
+
+    # One update of every hypothesis a sweep, none past 2047
+    for sweep in range(sweeps):
+        made = trace[sweep * windows:(sweep + 1) * windows]
+        updated = np.sort(np.concatenate([hypotheses for _, _, hypotheses in made]))
+        assert np.array_equal(updated, np.arange(model.HYPOTHESES))
+        assert np.array_equal(made[-1][2], np.arange(model.HYPOTHESES - last_size, model.HYPOTHESES))
+    assert found.updates == sweeps * model.HYPOTHESES
+    expected = expected_accumulators(samples_i, samples_q, 0, 3333, range(replays), sweeps, correlators)
+    assert np.array_equal(found.accumulators, expected)
+
+    # Phases per block
+    phases = np.zeros(blocks, dtype=np.int64)
+    for _, block, hypotheses in trace:
+        phases[block] += len(hypotheses)
+    short_block = 10 * correlators - (correlators - last_size)
+    assert sorted(set(phases.tolist())) == [short_block, 10 * correlators]
+    assert Fraction(int(phases.sum()), blocks) == Fraction(20480, windows)
+    assert Fraction(10 * found.updates, found.replays) == Fraction(20480, windows)
 
 
 # Tracking

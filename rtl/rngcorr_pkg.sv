@@ -2,7 +2,7 @@
 package rngcorr_pkg;
 
   // Array size
-  localparam int CORRELATORS = 64;
+  localparam int CORRELATORS = 48;
   localparam int LANES = 8;
   localparam int SLICES = CORRELATORS / LANES;
   localparam int HYPOTHESES = 2048;
