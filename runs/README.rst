@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that decided something. Times are slow-corner setup (WNS, TNS)
+and the worst hold slack, in ns; area is standard-cell area in um2. A dash
+means the stage did not produce the figure.
+
+=========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
+Run        Date        RTL           Stage       WNS     TNS     Hold    Overflow  DRC    Area
+=========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
+syn01      2026-12-25  before first  synthesis   \-      \-      \-      \-        \-     815,423
+                       RTL commit
+place01    2026-12-25  before first  placement   +0.115  0.000   \-      \-        \-     954,520
+                       RTL commit
+=========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
+
+Each run has a short record in this folder, named after the run.
