@@ -11,7 +11,7 @@ package rngcorr_pkg;
   localparam int BLOCK_SAMPLES = 256;
   localparam int BANDS = LANES / 2;
   localparam int BANK_WORDS = HYPOTHESES / LANES;
-  localparam int DUMP_STEPS = 2 * SLICES + 3;
+  localparam int DUMP_STEPS = 2 * SLICES + 5;
   localparam int ACC_BITS = 17;
 
   // Code
