@@ -10,5 +10,10 @@ foreach lef $sram_lefs {
 }
 read_def $::env(DEF)
 
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
-save_image -width $width [file normalize $::env(PICTURE)]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 560}]
+# Supply straps would hide the cells, so only signals, cells and macros are drawn
+save_image -width $width \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  [file normalize $::env(PICTURE)]

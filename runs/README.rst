@@ -12,6 +12,7 @@ syn01      2026-12-25  before first  synthesis   \-      \-      \-      \-     
                        RTL commit
 place01    2026-12-25  before first  placement   +0.115  0.000   \-      \-        \-     954,520
                        RTL commit
+place02    2026-12-25  bf8782a       placement   +0.834  0.000   \-      \-        \-     868,791
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run.
