@@ -23,6 +23,9 @@ EQUIVALENCE_JOB = tools/eqcheck/job.yaml
 # Simulation
 SIMULATOR = poppy
 
+# Four-state simulation of a file list, cells without timing: SIMULATE TOP FILES.f
+SIMULATE = tools/simulate.sh
+
 # Equivalence: EQUIVALENCE FOLDER NETLIST REFERENCE STAGES [scan]
 EQUIVALENCE = THREADS=$(THREADS) tools/equiv.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
