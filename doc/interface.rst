@@ -60,7 +60,9 @@ clk_smp edges after rst_smp_n rises, so a sample offered at those two edges is
 not taken and not counted.
 
 When a START command reaches the sample side, the next sample taken becomes
-the reference sample. Its sample count is readable as REF_SAMPLE. Every time
+the reference sample. Its sample count is readable as REF_SAMPLE, which reads
+0 after a core reset and keeps its value until the next reference sample is
+taken. Every time
 inside a search or a track is counted from it: sample n is the n-th sample
 taken after the reference sample, which is sample 0.
 
@@ -207,14 +209,15 @@ Bits     Record  Field
 =======  ======  =================================================================
 
 Records leave in the order made, through a four-record FIFO behind the output
-register, so five records can wait. A record is on res_valid two clk_core
-cycles after it is made at the earliest. res_valid stays
+register, so five records can wait. A record can be on res_valid two
+clk_core cycles after it is made at the earliest. res_valid stays
 high and res_data stays still until a rising edge of clk_core with res_ready
 high takes the record. The next record can be taken at the following edge, so
 with res_ready held high one record is taken each cycle. A record made while
 the FIFO holds four records is lost and sets RECORD_LOST, even if a record
 leaves in the same cycle. res_epoch is high for one
-clk_core cycle when an epoch record is made, also when it is lost, and never
+clk_core cycle, one cycle after the epoch record is made and one cycle before
+the record can first be on res_valid, also when the record is lost, and never
 while rst_core_n is low. During a core reset res_valid is low and the FIFO is
 emptied.
 
@@ -377,7 +380,9 @@ IRQ_STATUS bits are set by events in any state and cleared by writing 1.
 ahb_irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. DWELL_DONE is
 set at each peak record, TRACKING when tracking starts, OVERRUN at an overrun,
 SAMPLE_LOST when rst_smp_n falls during a search or a track, RECORD_LOST when a
-record is lost, and CORE_RESET when the core leaves a reset.
+record is lost, and CORE_RESET when the core is seen to leave a reset while
+the bus side is running. After power-up CORE_RESET therefore reads 1 when
+rst_core_n rises after hresetn.
 
 Requests that meet
 ------------------

@@ -381,7 +381,9 @@ module ahb_regs (
   assign events = {core_up && !core_up_previous, (event_sync ^ event_seen) & {EVENTS{core_up}}};
 
   // Core side of the bridge
-  assign bridge_rst_n = core_rst_n && bus_rst_core_n;
+  // The top synchronizes hresetn and rst_core_n together into this one reset,
+  // so both sides of every handshake clear from either pin without a glitch.
+  assign bridge_rst_n = bus_rst_core_n;
 
   sync_2ff #(.WIDTH(2)) u_request_sync (
     .clk(clk_core),
@@ -472,7 +474,19 @@ module ahb_regs (
     end
   end
 
-  error_has_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn)
+  // A simulation from a random state runs before the first bus reset, so the
+  // check waits for one.
+  bit bus_reset_seen;
+
+  initial bus_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      bus_reset_seen <= 1'b1;
+    end
+  end
+
+  error_has_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn || !bus_reset_seen)
     (bus_state == BUS_ERROR) |-> (ahb_hresp && !ahb_hreadyout));
 
   no_request_while_outstanding : assert property (@(posedge clk_core) disable iff (!core_rst_n)

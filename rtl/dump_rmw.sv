@@ -1,10 +1,11 @@
 // Read-modify-write of one lane's accumulator bank. A dump runs through steps
 // 1 to 2K+5 after the capture edge: value m of the dump chain (slice K-1-m)
-// is read at step 2m+2, its sum with |I|+|Q| is registered at step 2m+5 and
-// written back at step 2m+7, so the single port sees a read slot and a write
-// slot for every value. The port serves the dump first, then the peak search,
-// then the bus readback. Step, window base and write mode arrive one cycle
-// early and are registered here on the ungated clock, beside the bank.
+// is read at step 2m+2, its |I| and |Q| are registered at step 2m+2, their
+// sum at step 2m+3 and the new total at step 2m+4, and it is written back at
+// step 2m+7, so the single port sees a read slot and a write slot for every
+// value. The port serves the dump first, then the peak search, then the bus
+// readback. Step, window base and write mode arrive one cycle early and are
+// registered here on the ungated clock, beside the bank.
 module dump_rmw
   import rngcorr_pkg::*;
 (
@@ -56,6 +57,7 @@ module dump_rmw
   // Step decode
   logic       owns;
   logic       read_step;
+  logic       abs_step;
   logic       mag_step;
   logic       sum_step;
   logic       write_step;
@@ -66,6 +68,7 @@ module dump_rmw
 
   assign owns = step != 6'd0 && step <= 6'(LAST_OWN);
   assign read_step = step[0] && step <= 6'(LAST_READ);
+  assign abs_step = !step[0] && step >= 6'd2 && step <= 6'(LAST_MAG - 1);
   assign mag_step = step[0] && step >= 6'd3 && step <= 6'(LAST_MAG);
   assign sum_step = !step[0] && step >= 6'd4 && step <= 6'(LAST_SUM);
   assign write_step = !step[0] && step >= 6'd6 && step <= 6'(LAST_OWN);
@@ -74,20 +77,20 @@ module dump_rmw
   assign read_target = base + 9'(SLICES - 1) - {4'd0, read_value};
   assign write_target = base + 9'(SLICES - 1) - {4'd0, write_value};
 
-  // |I| + |Q| of the value at the chain's end
+  // |I| and |Q| of the value at the chain's end, which holds each value for two steps
   logic signed [ACC_BITS-1:0] value_i;
   logic signed [ACC_BITS-1:0] value_q;
   logic [ACC_BITS-1:0]        abs_i;
   logic [ACC_BITS-1:0]        abs_q;
-  logic [ACC_BITS:0]          magnitude;
 
   assign value_i = chain_value[2*ACC_BITS-1:ACC_BITS];
   assign value_q = chain_value[ACC_BITS-1:0];
   assign abs_i = value_i[ACC_BITS-1] ? ACC_BITS'(-value_i) : ACC_BITS'(value_i);
   assign abs_q = value_q[ACC_BITS-1] ? ACC_BITS'(-value_q) : ACC_BITS'(value_q);
-  assign magnitude = {1'b0, abs_i} + {1'b0, abs_q};
 
-  logic [ACC_BITS:0] mag;
+  logic [ACC_BITS-1:0] abs_i_held;
+  logic [ACC_BITS-1:0] abs_q_held;
+  logic [ACC_BITS:0]   mag;
   logic [31:0]       old_value;
   logic [31:0]       sum;
 
@@ -101,12 +104,18 @@ module dump_rmw
       bank_addr <= '0;
       bank_din <= '0;
       read_data <= '0;
+      abs_i_held <= '0;
+      abs_q_held <= '0;
       mag <= '0;
       sum <= '0;
     end else begin
       read_data <= bank_dout;
+      if (abs_step) begin
+        abs_i_held <= abs_i;
+        abs_q_held <= abs_q;
+      end
       if (mag_step) begin
-        mag <= magnitude;
+        mag <= {1'b0, abs_i_held} + {1'b0, abs_q_held};
       end
       if (sum_step) begin
         sum <= old_value + {{(31-ACC_BITS){1'b0}}, mag};

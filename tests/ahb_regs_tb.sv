@@ -38,7 +38,7 @@ module ahb_regs_tb;
   assign ahb_hready = ahb_hreadyout;
 
   reset_sync u_core_reset (.clk(clk_core), .rst_n_in(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
-  reset_sync u_bus_reset (.clk(clk_core), .rst_n_in(hresetn), .test_mode(test_mode), .rst_n_out(bus_rst_core_n));
+  reset_sync u_bus_reset (.clk(clk_core), .rst_n_in(hresetn && rst_core_n), .test_mode(test_mode), .rst_n_out(bus_rst_core_n));
 
   ahb_regs dut (.*);
 
