@@ -153,6 +153,45 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/route.sha
 signoff: route
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
+# Own sign-off scripts
+# What the sign-off command does not measure: scan shift, unknown outputs after reset, the clock tree,
+# the trunk plan and the symbol-aided latency. None of them builds its inputs, and a missing input fails.
+OWN_DIR = $(BUILD)/own
+SCAN_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/2_place.v)
+CLOCK_DB = $(firstword $(wildcard $(PNR_DIR)/final.odb) $(PNR_DIR)/3_cts.odb)
+TRUNK_PLAN = doc/trunk_plan.rst
+OWN_CHECKS = scan-shift reset-x clock-tree trunk-plan-check track-latency
+
+.PHONY: own-checks $(OWN_CHECKS) trunk-plan
+
+scan-shift:
+	SIMULATE="$(SIMULATE)" sh signoff/scan_shift.sh $(SCAN_NETLIST) $(OWN_DIR)/scan_shift
+
+reset-x:
+	SIMULATE="$(SIMULATE)" sh signoff/reset_x.sh rtl $(OWN_DIR)/reset_x
+
+clock-tree:
+	ROUTER="$(ROUTER)" sh signoff/clock_tree.sh $(CLOCK_DB) $(OWN_DIR)/clock_tree
+
+trunk-plan:
+	ROUTER="$(ROUTER)" sh signoff/trunk_plan.sh write $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan
+
+trunk-plan-check:
+	ROUTER="$(ROUTER)" sh signoff/trunk_plan.sh check $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan
+
+track-latency:
+	SIMULATE="$(SIMULATE)" sh signoff/track_latency.sh rtl/track_loop.sv $(OWN_DIR)/track_latency
+
+# Every script runs, and the target fails if any of them did
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(PNR_DIR) $(BUILD)/signoff
 

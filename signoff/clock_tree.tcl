@@ -1,0 +1,253 @@
+# Clock tree of a built database at one corner: insertion delay and skew per clock and
+# region, gated share of clk_core, enable slack at the regional gates, clock-tree slew
+
+set signoff_dir [file dirname [file normalize [info script]]]
+source [file join $signoff_dir .. flow kit.tcl]
+set corner $::env(CORNER)
+set sdc $::env(SDC)
+set table $::env(TABLE)
+
+# Limits of the specification: insertion delay and skew in ns
+set limits {clk_core {3.0 0.6} clk_smp {2.7 0.5} hclk {2.7 0.5}}
+set gated_share_min 60.0
+
+# One corner a run, so that every figure below is this corner's
+set libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $libraries $corner] cell_suffix sram_suffix
+define_corners $corner
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+foreach macro $sram_macros {
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set failures 0
+proc verdict {ok text} {
+  puts [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# A figure that the timer left unset or infinite counts as missing
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# Region of a regional clock gate, from its instance name
+proc gate_region {inst} {
+  set name [$inst getName]
+  if {[regexp {dump[^0-9]*([0-7])} $name -> index]} {
+    return dump$index
+  } elseif {[regexp {lane[^0-9]*([0-7])} $name -> index]} {
+    return lane$index
+  } elseif {[regexp {(^|[._])code([._\\]|$)} $name]} {
+    return code
+  }
+  return ""
+}
+
+# Tree walk
+# From each clock port through buffers, inverters and clock gates to the flop and
+# SRAM clock pins. Every pin passed is kept for the slew check, and a load that is
+# none of these is reported, since the tree would then not be fully measured.
+set sinks {}
+set tree_pins {}
+set gates {}
+set unknown {}
+foreach clock {clk_core clk_smp hclk} {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict 0 "$clock: no port or no net"
+    continue
+  }
+  set frontier [list [list [$bterm getNet] ungated]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net region
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        set full "[$inst getName]/$pin"
+        lappend tree_pins $full
+        if {[string match *lgcp* [$master getName]] && $pin eq "CLK"} {
+          set gate_region [gate_region $inst]
+          if {$gate_region eq ""} {
+            lappend unknown "$full (a clock gate of no region)"
+            continue
+          }
+          dict set gates $gate_region $inst
+          set output [[$inst findITerm GCLK] getNet]
+          lappend tree_pins "[$inst getName]/GCLK"
+          if {$output ne "NULL"} {
+            lappend next [list $output $gate_region]
+          }
+        } elseif {[regexp {_(buf|inv|clkbuf|clkinv)_} [$master getName] -> kind]} {
+          set output_pin [expr {[string match *inv $kind] ? "Y" : "X"}]
+          lappend tree_pins "[$inst getName]/$output_pin"
+          set output [[$inst findITerm $output_pin] getNet]
+          if {$output ne "NULL"} {
+            lappend next [list $output $region]
+          }
+        } elseif {($pin eq "CLK" && [$inst findITerm D] ne "NULL") || ([$master isBlock] && [string match *_CLK $pin])} {
+          lappend sinks [list $full $clock $region [$master isBlock]]
+        } else {
+          lappend unknown $full
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+verdict [expr {[llength $unknown] == 0}] "clock loads that are neither tree cells nor sinks: [llength $unknown] [lrange $unknown 0 4]"
+set expected_regions [list code {*}[lmap i {0 1 2 3 4 5 6 7} {string cat lane $i}] {*}[lmap i {0 1 2 3 4 5 6 7} {string cat dump $i}]]
+set missing [lmap region $expected_regions {expr {[dict exists $gates $region] ? [continue] : $region}}]
+verdict [expr {[llength $missing] == 0}] "regional gates found: [dict size $gates] of 17[expr {[llength $missing] ? ", missing $missing" : ""}]"
+
+# Gated share of the clk_core flops
+set core_flops 0
+set gated_flops 0
+foreach sink $sinks {
+  lassign $sink pin clock region macro
+  if {$clock eq "clk_core" && !$macro} {
+    incr core_flops
+    if {$region ne "ungated"} {
+      incr gated_flops
+    }
+  }
+}
+set share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
+verdict [expr {$share >= $gated_share_min}] [format "clk_core flops behind regional gates: %d of %d, %.1f%% (at least %.0f%%)" \
+  $gated_flops $core_flops $share $gated_share_min]
+
+# Enable slack at each gate, with the constraints' derates
+set gate_rows {}
+foreach region $expected_regions {
+  if {![dict exists $gates $region]} {
+    continue
+  }
+  set inst [dict get $gates $region]
+  set enable [get_pins "[$inst getName]/GATE"]
+  set setup [get_property $enable slack_max]
+  set hold [get_property $enable slack_min]
+  lassign [$inst getLocation] x y
+  lappend gate_rows [list $region [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $setup $hold]
+  verdict [expr {[finite $setup] && [finite $hold] && $setup >= 0 && $hold >= 0}] \
+    [format "%-6s enable slack setup %s, hold %s ns" $region $setup $hold]
+}
+
+# Insertion delay and skew, nominal: the tree's own delays without the OCV derates
+unset_timing_derate
+set arrivals {}
+foreach sink $sinks {
+  lassign $sink pin clock region macro
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![finite $arrival]} {
+    verdict 0 "$pin: no clock arrival ($arrival)"
+    continue
+  }
+  dict lappend arrivals $clock $arrival
+  dict lappend arrivals "$clock $region" $arrival
+}
+set region_rows {}
+foreach clock {clk_core clk_smp hclk} {
+  lassign [dict get $limits $clock] insertion_limit skew_limit
+  set groups [list $clock]
+  if {$clock eq "clk_core"} {
+    lappend groups {*}[lmap region [concat ungated $expected_regions] {string cat "$clock " $region}]
+  }
+  foreach group $groups {
+    if {![dict exists $arrivals $group]} {
+      verdict 0 "$group: no sinks"
+      continue
+    }
+    set values [lsort -real [dict get $arrivals $group]]
+    set low [lindex $values 0]
+    set high [lindex $values end]
+    set skew [expr {$high - $low}]
+    lappend region_rows [list $group [llength $values] $low $high $skew]
+    verdict [expr {$high <= $insertion_limit && $skew <= $skew_limit}] \
+      [format "%-17s %5d sinks, insertion %.3f to %.3f ns (at most %.1f), skew %.3f ns (at most %.1f)" \
+        $group [llength $values] $low $high $insertion_limit $skew $skew_limit]
+  }
+}
+
+# Slew at every clock-tree pin, where the constraints limit it on clock paths
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set slew_limit ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_max_transition\s+([0-9.eE+-]+)\s.*-clock_path} $line -> value]} {
+    set slew_limit [expr {$slew_limit eq "" ? $value : min($slew_limit, $value)}]
+  }
+}
+if {$slew_limit eq ""} {
+  puts "clock-tree slew: the constraints set no limit on clock paths"
+} else {
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [lsort -unique $tree_pins] {
+    set object [get_pins $pin]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $object $property]
+      if {![finite $slew]} {
+        verdict 0 "$pin: no slew ($slew)"
+        continue
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $pin
+      }
+      if {$slew > $slew_limit} {
+        incr over
+      }
+    }
+  }
+  verdict [expr {$over == 0}] [format "clock-tree slew: %d pins, worst %.3f ns at %s, %d over %.3f ns" \
+    [llength [lsort -unique $tree_pins]] $worst $worst_pin $over $slew_limit]
+}
+
+# Figures for the trunk plan
+set channel [open $table w]
+puts $channel [list corner $corner parasitics $parasitics share $share]
+foreach row $gate_rows {
+  puts $channel [list gate {*}$row]
+}
+foreach row $region_rows {
+  puts $channel [list group {*}$row]
+}
+close $channel
+
+puts "clock tree at $corner ($parasitics, [file tail $sdc]): [expr {$failures ? "$failures failed" : "passed"}]"
+exit [expr {$failures ? 1 : 0}]
