@@ -28,9 +28,10 @@ First review
      - ``dump_rmw`` takes one value every two cycles, a read slot and then a
        write slot, and a dump takes 2K + 3 cycles. The bank port serves the
        dump, then the peak search, then AHB readback.
-     - Unit testbench of ``dump_rmw`` with back-to-back dumps. The top
-       testbench reads every bank word back and compares it with the model.
-     - not run yet
+     - Unit testbench of ``dump_rmw`` (432 dumps with peak-search and bus
+       reads in the free slots, 9,899 checks). The testbench runs acquire_busy
+       and cases read every bank word back and compare it with the model.
+     - pass
    * - R2
      - res_ready fed a single flop. With res_ready held high, a record in the
        output register is taken at one edge and again at the next, because
@@ -38,9 +39,10 @@ First review
      - high
      - res_ready drives the output register's load enable and the FIFO pop
        directly, so the register loads when it is empty or being taken.
-     - Testbench runs with res_ready held high, random, and low for long
-       stalls. Every record arrives exactly once and in order.
-     - not run yet
+     - Unit testbench of ``range_out``, and the testbench run stalls with
+       res_ready random, stalled and held high. Every record arrives once
+       and in order.
+     - pass
    * - R3
      - The LFSR taps were programmable while the jump matrices are constants.
        With x^18 + x^11 + 1, which is also maximal, a jump of 1,024 chips
@@ -49,9 +51,10 @@ First review
      - high
      - The polynomial is fixed at x^18 + x^7 + 1. Only the start offset is a
        register.
-     - Model test of jump-ahead against single steps for random offsets. The
-       testbench compares code-bank words with the model after jumps.
-     - not run yet
+     - Model tests of jump-ahead against single steps for random offsets and
+       of the period. Every search of the testbench runs from the code bank
+       and matches the model's peaks and bank words.
+     - pass
    * - R4
      - The banks and their logic do not fit the east half as first drawn. Two
        ``dump_rmw`` units need about 28,000 um2 against 17,000 to 21,000 um2
@@ -61,9 +64,9 @@ First review
      - The channels hold only the flops at the macro pins and their delay
        cells. ``dump_rmw``, the peak-search stages and ``range_out`` move to a
        100 um strip west of the banks, and the array starts at about x = 800.
-     - First placed run, with the density map and the utilization of each
-       region recorded. No region may exceed 70%.
-     - not run yet
+     - Run place02, with the utilization of each region recorded. No region
+       may exceed 70%, and every region is under 50%.
+     - pass at placement
    * - R5
      - rst_smp_n alone during replay 4 of a block. The writer restarts at half
        0, word 0, and writes about 68 words under replays 5 to 10, so two
@@ -72,8 +75,8 @@ First review
      - high
      - The first fix aborted the replay without a dump and resumed the
        windows with the next whole block. It is replaced by the fix of S3.
-     - The testbench run of S3.
-     - not run yet
+     - Replaced by S3.
+     - see S3
    * - R6
      - A dwell of one sweep at N = 64 ends in the second replay of the fourth
        block. The peak search, reading words 0 to 255 in about 260 cycles,
@@ -84,18 +87,19 @@ First review
        first sweep writes instead of adding. The peak search uses the slots
        the dump leaves and reads upwards, so it stays ahead of the new
        writes.
-     - Testbench run with a dwell that ends inside a block. The peak report
-       and the next dwell's words match the model, and no replay is idle.
-     - not run yet
+     - Testbench run dwell_mid_block. The peak records and the next dwell's
+       words match the model, and no replay is idle.
+     - pass
    * - R7
      - Gate enables were issued one cycle ahead and then retimed, so the
        first gated edge came one edge after the replay's first sample, and
        the shadow copy and the accumulator restart were missed.
      - medium
      - Enables are issued two cycles ahead, counting the retiming flop.
-     - Assertion in the RTL and a unit testbench. The first gated edge is the
-       replay's first and the last is the dump's last.
-     - not run yet
+     - Unit testbench of the gate enables, and the RTL assertions
+       ``replay_first_edge`` and ``dump_last_edge``. The first gated edge is
+       the replay's first and the last is the dump's last.
+     - pass
    * - R8
      - At N = 80 (W = 26) a block that holds the sweep's last window searches
        768 phases, not 800, and at N = 48 it searches 464, not 480. A limit
@@ -104,9 +108,10 @@ First review
      - The throughput limit is ten replays a block within 2,987 cycles.
        Phases per block are recorded as the average over whole sweeps,
        20,480 / W.
-     - Sustained workload, which prints the cycles, replays and phases per
-       block over whole sweeps.
-     - not run yet
+     - Testbench run workload, which prints the cycles, replays and phases
+       per block over whole sweeps. It gives 10 replays a block, 2,566
+       cycles and 476.3 phases.
+     - pass
    * - R9
      - Hold at the SRAM inputs. A_ADDR needs 0.97 ns of hold at the slow
        corner and 0.37 ns at the fast one, against 0.35 and 0.14 ns of
@@ -114,9 +119,11 @@ First review
      - medium
      - One delay cell a pin, about 10,000 um2 budgeted in the channels. A
        falling-edge launch is the fallback.
-     - Routed timing at the slow and fast corners, with the hold slack of
-       every macro input pin recorded.
-     - not run yet
+     - Hold need at placement recorded in run place02 (337 of 471 pins miss
+       at the slow corner, worst -0.645 ns, and 351 at the fast corner,
+       worst -0.267 ns). Repair after the clock tree and routed timing at
+       both corners are not run yet.
+     - open
 
 The same review found these parts sound: the lane mapping h mod 8 for every N
 from 48 to 80, the 17-bit accumulators and 32-bit bank words, the block time
@@ -147,28 +154,28 @@ A second review of the plan found four more cases.
      - high
      - The bank is used as a ring. The generator writes one new word per
        searched block over the word the search no longer needs.
-     - Unit testbench of the generator comparing every refilled word with
-       the model, and a continuous search of more than 256 blocks in the top
-       testbench.
-     - not run yet
+     - Testbench case code_ring, a continuous search of 262 blocks. It is
+       run by hand and left out of the testbench's eleven runs for its time.
+       The reference model, which has no code bank, gives its peaks.
+     - pass
    * - S2
      - An AHB read of BANK_DATA during tracking waits for a bank whose dump
        gate is closed, so the bus hangs with ahb_hreadyout low.
      - high
      - A pending readback opens its bank's gate from ungated logic, and a
        BANK_DATA read completes in every state.
-     - Testbench reads of BANK_DATA in search, tracking and idle, checked
-       against the model, and an assertion that every read completes.
-     - not run yet
+     - Testbench run track reads BANK_DATA while tracking, and the runs
+       acquire_busy and cases read it in search and idle.
+     - pass
    * - S3
      - A dwell resumed after rst_smp_n adds blocks taken at a different code
        phase, since the sample count restarts from 0.
      - medium
      - rst_smp_n ends the search or track and sets SAMPLE_LOST. A new START
        with a fresh offset is needed. This replaces the fix of R5.
-     - Testbench runs with rst_smp_n in search and in tracking at several
-       points of a replay, then a new START whose result matches the model.
-     - not run yet
+     - Testbench run reset_alone, with rst_smp_n in search and in tracking,
+       then a new START whose search matches the testbench's model.
+     - pass
    * - S4
      - The start offset had no defined time, so no peak hypothesis could be
        checked against a code position.
@@ -176,7 +183,6 @@ A second review of the plan found four more cases.
      - CODE_OFFSET is the code position at the reference sample, the first
        sample taken after START reaches the sample side, and its count is
        readable as REF_SAMPLE.
-     - Testbench runs with START at random points of the sample clock. The
-       peak is checked against the model built from REF_SAMPLE and
-       CODE_OFFSET.
-     - not run yet
+     - Every case run of the testbench checks REF_SAMPLE, and the peak
+       against the model built from REF_SAMPLE and CODE_OFFSET.
+     - pass

@@ -6,9 +6,9 @@ These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
 behind the figures below are in the design plan.
 
-The outline is about 1,990 x 1,245 um (1.6:1) from the first estimate. It is
-fixed at RTL freeze, and the final figure is to be taken from the first
-synthesis.
+The outline at the current placement (run place02) is a die of 2,166.24 x
+1,353.24 um (1.601:1) with a core of 2,125.92 x 1,315.44 um. The RTL is not
+frozen yet, so the outline can still change, and it is fixed at RTL freeze.
 
 Clocks
 ------
@@ -42,7 +42,8 @@ hresetn     100 ns       On a rising edge of hclk, as AHB-Lite requires. It acts
 ==========  ===========  ===============================================================
 
 All three are active low and asserted asynchronously, and each can be used
-alone. A shorter pulse is outside the interface specification. After rst_smp_n
+alone. Inside the block each is released through a synchronizer in every
+clock that it clears, and the hclk side takes hresetn directly. A shorter pulse is outside the interface specification. After rst_smp_n
 the search or track in progress has ended, and software must write START again.
 The effect of each reset is given in the interface specification, section
 Resets.
@@ -55,9 +56,16 @@ every reset acts at its pin without a synchronizer. scan_en is high only while
 the chains shift, and it also holds the seventeen regional clock gates open.
 Both must be held low in functional operation.
 
-The ten chains run from scan_in[k] to scan_out[k]. Chains 0 to 7 are clocked by
-clk_core, chain 8 by clk_smp and chain 9 by hclk. Chain lengths are to be taken
-from the scan insertion.
+The ten chains run from scan_in[k] to scan_out[k]. Their lengths, traced on
+the placed netlist of run place02, are given below.
+
+=========  =========  ======
+Chains     Clock      Flops
+=========  =========  ======
+0 to 7     clk_core   998
+8          clk_smp    183
+9          hclk       319
+=========  =========  ======
 
 Pins
 ----
@@ -72,9 +80,9 @@ South, east half      test_mode, scan_en, scan_in[9:0], scan_out[9:0]           
 East, middle          res_ready, res_valid, res_data[63:0], res_epoch             67
 ====================  ==========================================================  =====
 
-The result pins leave through a gap of about 100 um between the second and
-third bank pairs, so they sit at a pitch of about 1.5 um. The exact pin
-coordinates are to be taken from the LEF abstract.
+The result pins leave through a gap of 50 um between the second and third
+bank pairs, at a pitch of 0.84 um. The exact pin coordinates are to be taken
+from the LEF abstract.
 
 Port budgets
 ------------
@@ -95,10 +103,12 @@ in the shift mode only.
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run north to south over
-the whole block. Signals use Metal1 to Metal5 and the grid uses Metal5 and
-TopMetal1. Nothing of the block is drawn on TopMetal2, so the chip can route
-TopMetal2 over the whole block under its own rules.
+The block's supply pins are its TopMetal1 straps, 3.2 um wide at a 50.4 um
+pitch, which run north to south over the whole block. Signals use Metal1 to
+Metal5. The grid uses Metal1 rails, TopMetal1 straps, Metal5 straps over the
+SRAMs only, and a ring on Metal5 and TopMetal1. Nothing of the block is drawn
+on TopMetal2, so the chip can route TopMetal2 over the whole block under its
+own rules.
 
 The block's static IR drop (at most 3% per rail) is judged with feed points
 where the chip's TopMetal2 straps cross the block's TopMetal1 straps. They are

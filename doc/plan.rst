@@ -21,32 +21,46 @@ which is 21.333 us x 140 MHz = 2,986.7 clk_core cycles. A block must
 therefore be searched in at most 2,987 cycles, or the sample buffer overruns.
 
 The array holds N correlators, a multiple of 8 from 48 to 80 (``CORRELATORS``
-in the shared package, 64 as planned). They are arranged as eight lanes and
-K = N / 8 slices. One replay tests a window of N consecutive hypotheses, and a
-sweep over the 2,048 hypotheses takes W = ceil(2048 / N) replays. A block gets
-ten replays of 256 cycles each, back to back, which costs 2,560 cycles plus
-about 7 cycles of pipeline fill. At 2,567 cycles against 2,987 we keep about
-420 cycles (14%) in hand. The dump of the tenth replay (2K + 3 cycles, at most
-23) would still leave about 397 cycles if it were counted as well.
+in the shared package). They are arranged as eight lanes and K = N / 8
+slices. One replay tests a window of N consecutive hypotheses, and a sweep
+over the 2,048 hypotheses takes W = ceil(2048 / N) replays.
+
+We build N = 48 (K = 6, W = 43). The architecture plan asked for about 30,000
+cells. Synthesis over the range (run syn01) gave 42,431 cells at N = 48 and
+47,884 at N = 64, which is about 370 cells a correlator on about 24,700 cells
+that do not depend on N. No N reaches 30,000, and 48 is the value nearest to
+it. The cost is throughput. The last window of a sweep holds only the 32
+hypotheses 2,016 to 2,047, and a block averages 476.3 phases over whole
+sweeps, against 640 at N = 64.
+
+A block gets ten replays of 256 cycles each, back to back. The first sample
+is issued two cycles after the block is ready, and each sample accumulates
+five cycles after its issue (section Replay pipeline below). The last sample
+of the tenth replay therefore accumulates 2 + 2,559 + 5 = 2,566 cycles after
+block-ready, which leaves 421 cycles (14%) against 2,987. The dump of the
+tenth replay (2K + 5 steps, at most 25) would still leave at least 395 cycles
+if it were counted as well. The workload run of the testbench measures the
+same 2,566 cycles.
 
 A block whose windows are all full updates 10 N phases. The last window of a
 sweep is short whenever N does not divide 2,048, and its missing phases are
 not dumped. The throughput figure is therefore the average over whole sweeps,
 which is 20,480 / W.
 
-===  ===  ===  ===========  ==========================  ==============  ===========
-N    K    W    Last window  Phases in a block with it   Average phases  Dump tail
-===  ===  ===  ===========  ==========================  ==============  ===========
-48   6    43   32           464                         476.3           15
-56   7    37   32           536                         553.5           17
-64   8    32   64           640                         640.0           19
-72   9    29   32           680                         706.2           21
-80   10   26   48           768                         787.7           23
-===  ===  ===  ===========  ==========================  ==============  ===========
+===  ===  ===  ===========  ==========================  ==============  ==========
+N    K    W    Last window  Phases in a block with it   Average phases  Dump steps
+===  ===  ===  ===========  ==========================  ==============  ==========
+48   6    43   32           464                         476.3           17
+56   7    37   32           536                         553.5           19
+64   8    32   64           640                         640.0           21
+72   9    29   32           680                         706.2           23
+80   10   26   48           768                         787.7           25
+===  ===  ===  ===========  ==========================  ==============  ==========
 
 The throughput limit is therefore ten replays a block within 2,987 cycles, at
-every N. The sustained-workload run of the testbench reports the cycles per
-block, replays per block, phases per block (averaged over whole sweeps) and N.
+every N (case R8 of the design review). The workload run of the testbench
+reports the cycles per block, replays per block, phases per block (averaged
+over whole sweeps) and N.
 
 Units
 -----
@@ -61,8 +75,8 @@ Unit                 Clock and gate        Region              Function
                                            the sample buffer   times, one 16-bit sample a cycle
 ``code_generator``   clk_core, ``code``    North-west, under   LFSR with jump-ahead, fills and refills
                                            the code bank       the code bank
-``code_feeder``      clk_core, ``code``    North-west, under   Drives the active and shadow code streams
-                                           the code bank       of the tap line
+``code_feeder``      clk_core, ``code``    North-west, under   Drives the tap and shadow code streams
+                                           the code bank       of the array
 ``corr_slice`` x K   clk_core, ``lane0``   Array, one slice    Eight correlators (one a lane), 16 tap
                      to ``lane7``          column each         flops and 16 shadow flops
 ``dump_rmw`` x 8     clk_core, ``dump0``   Strip, facing its   Lane l's magnitudes, read-modify-write of
@@ -105,9 +119,11 @@ and are driven from flops beside the macro. A_DLY and B_DLY are tied to 1 and
 the BIST pins are tied off. Together the ten macros take 0.585 mm2.
 
 The two-port macro has no conflict handling. The sample side writes block b
-into half b mod 2 while the core replays the other half, and the two sides
-agree on the halves through the block-ready and release toggles listed under
-clock-domain crossings.
+into half b mod 2, chosen by its own sample count, while the core replays the
+other half. A block that is ready before the core has finished the previous
+one is an overrun (section Overrun and ending a search below), and the core
+then leaves the half that the sample side fills next. An assertion in the RTL
+checks that the core never reads the half being written.
 
 Search datapath
 ---------------
@@ -128,7 +144,7 @@ every lane gets the same number of updates. This holds for every N from 48 to
 the counts per bank would come out unequal except at N = 64 (at N = 80, lane 0
 would collect 260 phases for a bank of 256 words).
 
-As an example, at N = 80 hypothesis 1,234 lies in window 15 (base 1,200) as
+As an example, at N = 48 hypothesis 1,234 lies in window 25 (base 1,200) as
 correlator 34. That is slice 4, lane 2, tap position 68, and the value is kept
 in bank 2 at word 154.
 
@@ -143,80 +159,145 @@ bits in two's complement. An update, the sum of the two magnitudes, is at most
 word, far from overflow.
 
 Replays run back to back. At the first sample of a replay each correlator
-copies its I and Q sums into its stage of the lane's dump chain and starts
-again from zero. During a replay the shadow tap line shifts in the first 2N
-code samples of the next replay, and it is copied into the tap line in that
-replay's first cycle. The 16-bit sample goes from the reader flop to a band
-register at the west edge of each band and from there to the band's 2K
-correlators, one cycle a hop.
+copies its I and Q sums into its stage of the lane's dump chain and restarts
+from that sample, and the tap line is loaded from the shadow line at the same
+edge. The code reaches the array as two serial streams from ``code_feeder``,
+one for the tap line and one for the shadow line. Both enter at slice K - 1,
+the east end of the array, and move west one flop a cycle, and slice 0 ends
+both lines. The dump chains leave at slice K - 1 as well, towards the banks.
+
+A shadow load reads three code-bank words and shifts 2N code samples into the
+shadow line. During a replay this prepares the next one. At search start and
+after an overrun there is no replay to hide it in, so the shadow line is
+pre-filled in 2N + 8 cycles before the first replay is issued.
+
+Replay pipeline
+~~~~~~~~~~~~~~~
+
+A sample issued by ``replay_reader`` in cycle R0 goes through the stages below.
+The buffer holds two samples a word, so the reader reads a word every other
+cycle.
+
+=========  ==============================================================
+Cycle      Stage
+=========  ==============================================================
+R0         Issue, address flop loaded at the end of the cycle
+R0 + 1     Macro read (port B)
+R0 + 2     DOUT registered beside the macro
+R0 + 3     Sample select (upper or lower half of the word)
+R0 + 4     Band register
+R0 + 5     Sample accumulated at the end of the cycle
+=========  ==============================================================
+
+Sample 0 of a replay meets the capture flag at the accumulators at the end of
+R0 + 5. The broadcast register has one copy per band, each feeding the band's
+2K correlators. The capture (restart) flag reaches about 70 flops in every
+correlator, so its flop has one copy per band per slice, and no copy drives
+more than two correlators. The first issue of a block comes two cycles after
+block-ready.
 
 Dump timing
 ~~~~~~~~~~~
 
-A single-port accumulator bank takes one access an edge. The
-dump chain of lane l therefore shifts its K values east into ``dump_rmw`` l one
-every two cycles. Each value gets a read slot and then a write slot, in which
-the word read two cycles earlier is written back with the value's magnitude
-sum added.
-A replay's dump takes 2K + 3 cycles from the copy to the last write, which is
-19 cycles at N = 64 and 23 at N = 80. It has to be done before the next copy,
-256 cycles later, and overlaps the next replay with a wide margin. Phases of
-the last window above 2,047 are skipped, and every phase gets exactly one
-update a sweep.
+A single-port accumulator bank takes one access a cycle. A dump therefore runs
+through 2K + 5 steps after the capture edge, and each value of the lane's
+chain gets a read slot and a write slot. Value m comes from slice K - 1 - m,
+and its events fall on the edges below, where edge s ends step s.
 
-The first sweep of a dwell writes the update instead of adding it. The bank
-port serves the dump first, since its deadline is the next copy, then the peak
-search, then AHB readback. The dump occupies 2K port cycles of every 256
-(at most 20), which leaves at least 236 slots a replay for the others.
+===================================  ========
+Event                                Edge
+===================================  ========
+Bank word read                       2m + 2
+``|I|`` and ``|Q|`` registered       2m + 2
+Their sum registered                 2m + 3
+New total registered                 2m + 4
+New total written back               2m + 7
+===================================  ========
+
+Reads fall on even edges and writes on odd ones, so they never meet. The dump
+owns the bank port for steps 1 to 2K + 4 (16 cycles at N = 48, 24 at N = 80)
+and is done long before the next capture, 256 cycles later. That leaves at
+least 232 free port slots a replay for the peak search and readback. The step,
+the window base and the write mode are registered beside each bank on the
+ungated clock, so no control path crosses the die in one cycle (run place01
+found one that did).
+
+The first sweep of a dwell writes the update without reading the old word.
+Words of the last window beyond 2,047 are skipped, and every phase gets exactly
+one update a sweep. The bank port serves the dump first, since its deadline is
+the next capture, then the peak search, then AHB readback.
 
 Dwell and peak search
 ~~~~~~~~~~~~~~~~~~~~~
 
-A dwell is DWELL whole sweeps and can end in any replay of a block. At N = 64
-a dwell of one sweep (32 replays) ends in the second replay of the fourth
-block. The next dwell starts with the next replay, and no replay is ever idle
-(case R6 of the design review).
+A dwell is DWELL whole sweeps and can end in any replay of a block. At N = 48
+a dwell of one sweep (43 replays) ends in the third replay of the fifth block.
+The next dwell starts with the next replay, and no replay is ever idle (case
+R6 of the design review).
 
-When the dwell's last dump is under way, the peak search reads word 0 to 255 of
-all eight banks together in the slots that the dump leaves, which takes about
-256 x 256 / 236 = 278 cycles. The eight values of one word are reduced pairwise
-along the bank column and then compared with the running maximum. A new word
-replaces the maximum only when it is strictly greater, and within a word the
-lower bank wins a tie, which gives the lowest hypothesis among equal values.
-The next dwell's first writes begin with words 0 to K - 1, about one replay
-later, when the search has read some 236 words, and they advance by only K
-words a replay after that. The search thus stays ahead of them and shares the
-port without adding block time. The peak record follows a few cycles after the
-last read, long before tracking could start.
+The peak search starts after step 2K + 5 of the dwell's last dump and waits
+two cycles for its gate. It then reads word 0 to 255 of all eight banks
+together in the slots that the dumps leave, and with the next dump falling
+inside it takes about 256 + 2K + 10 cycles. The eight values of one word are
+reduced pairwise in three registered stages along the bank column and then
+compared with the running maximum. A new word replaces the maximum only when it
+is strictly greater, and within a word the lower bank wins a tie, which gives
+the lowest hypothesis among equal values.
+
+The next dwell's first dump writes words 0 to K - 1 one replay later, when the
+search has read more than 220 words, and the writes advance by only K words a
+replay after that. The search thus stays ahead of them and shares the port
+without adding block time. The peak record follows a few cycles after the last
+read, long before tracking could start.
+
+Overrun and ending a search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An overrun lies outside the operating point, and the testbench provokes it by
+slowing clk_core to 9 ns. When a block is ready before the previous block's
+ten replays are done, the replay in progress is dropped and the old block's
+remaining replays are skipped. After a pre-fill of the shadow line the new
+block resumes with the dropped window. OVERRUN is set, and the dwell's peak
+record carries the overrun flag.
+
+STOP, START and the loss of the sample side end what is running. A dump that
+has already been triggered completes. A dump not yet triggered and a running
+peak search are cancelled, and no record is sent. START crosses to the sample
+side as a 2-bit Gray number, and the sample side returns it as a tag with
+block-ready and with the reference mark of the sample stream. A block or a
+reference sample tagged by an older START is therefore ignored. A START while
+the sample side is in reset sets SAMPLE_LOST, and the block stays idle.
 
 Code generator and code bank
 ----------------------------
 
 The generator is an 18-stage LFSR with the fixed recurrence a(i + 18) =
-a(i + 7) xor a(i), starting from all ones. At START it jumps to the chip of the
-start position by square-and-multiply. Squaring modulo the polynomial is one
-constant 18 x 18 matrix over GF(2), and a single step is a shift with
-feedback. The polynomial is fixed because the jump matrices are constants (case
-R3 of the design review). After the jump it writes 64 chips a word into the code bank.
+a(i + 7) xor a(i), starting from all ones. At START it jumps to chip c0 =
+CODE_OFFSET div 4 by square-and-multiply, one bit of the offset a cycle.
+Squaring modulo the polynomial is one constant 18 x 18 matrix over GF(2), and
+a single step is a shift with feedback. The polynomial is fixed because the
+jump matrices are constants (case R3 of the design review). Code positions in
+the bank are counted from c0, and word i holds 64 chips from c0 + 64 i on. The
+fill takes 18 jump cycles, one cycle to map the residue to the register state,
+and 256 word writes, so it is done about 280 cycles after START.
 
 The code bank is used as a ring of 256 words. A searched block spans 64 chips
 of received code, and its 2,048 hypotheses reach 1,023.5 chips further, so one
 block needs 1,088 consecutive chips, which is 17 words, or 18 when the block
-does not start on a word boundary. The next block starts 64 chips
-later, one word further on. After the first fill of all 256 words the generator
-therefore writes one new word per searched block, over the oldest word, which
-the search no longer needs. The write uses a cycle in which the feeder does not
-read, and the feeder reads only a few words a replay. The ring then always
-holds the 256 words from the current block onwards, about 238 words more than
-the search needs, and a search can run for any number of dwells. Without the
-refill the bank would run out after 240 blocks, about 5.1 ms, which is less
-than one dwell of 256 sweeps (819 blocks at N = 64).
+does not start on a word boundary. The next block starts 64 chips later, one
+word further on. After the first fill, each searched block B >= 1 has the
+generator add word 256 + B - 1 into ring slot (B - 1) mod 256, over the oldest word,
+which the search no longer needs. The only code-bank reads are the three words
+of each shadow load, and the generator writes in any other cycle. The ring
+then always holds the 256 words from the current block onwards, about 238
+words more than the search needs, and a search can run for any number of
+dwells. Without the refill the bank would run out after 240 blocks, about
+5.1 ms, which is less than one dwell of 256 sweeps (about 1,100 blocks at
+N = 48).
 
-The fill is written in increasing word order. Only the first 18 words must
-be in place when the first searched block is ready. That block begins at the
-reference sample or later and is ready at least 256 samples (2,987 cycles)
-after it. The fill time is to be measured in the unit testbench of the
-generator.
+Only the first 18 words must be in place when the first searched block is
+ready. That block begins at the reference sample or later and is ready at
+least 256 samples (2,987 cycles) after it, long after the fill.
 
 The reference sample and the start offset
 -----------------------------------------
@@ -241,10 +322,11 @@ Tracking
 Tracking starts at the first sample of the third searched block after the one
 that held the dwell's last replay. The chip NCO X is loaded with the code
 position of the peak at that sample, and ``track_loop`` jumps a separate code
-replica there. The code bank and its gate are not needed in tracking. The
-NCO has an 18-bit chip index and a 24-bit fraction, and advances each sample
-by NCO_RATE plus the two loop corrections. The default NCO_RATE of 0x400000 is
-a quarter chip a sample.
+replica there. The start phase and the replica are loaded 22 cycles after the
+arm from ``search_ctrl``, long before that sample. The code bank and its gate
+are not needed in tracking. The NCO has an 18-bit chip index and a 24-bit
+fraction, and advances each sample by NCO_RATE plus the two loop corrections.
+The default NCO_RATE of 0x400000 is a quarter chip a sample.
 
 The delay-lock loop correlates each sample with three replicas half a chip
 apart (early, prompt and late) and closes its sums at each symbol boundary.
@@ -261,25 +343,36 @@ ahead of the received code, the local mid-point comes before the received
 transition, both samples still carry d, and M comes out negative, which pulls
 X back. When X lags, both samples carry -d and M pushes X forward.
 
-A symbol has at most 128 chips (512 samples). The six E/P/L sums therefore fit
-18 bits and H fits 17 bits.
+The interface specification asks for sums wide enough for a symbol of 2^20
+samples. A sample adds at most 128 in magnitude, so the six E/P/L sums and H
+are 28-bit signed.
 
 Symbol-aided path
 ~~~~~~~~~~~~~~~~~
 
 The path runs from the clk_core register that takes a sample from the stream
-handshake, which is where a sample enters the core, to the register of X. It
-covers the chip selection from X, the sign products, the mid-symbol sum
-I_prev + I and its shift, the sum NCO_RATE + D + M with its clip, and the add
-into X with its wrap at 2^18 - 1. D depends only on sums closed before the
-sample. It can be prepared while the block waits for the sample, and only M
-lies on the path. The bound is 10 clk_core cycles, fixed by the stability of
-the coupled loops. Samples enter the core 11.67 cycles apart on average and
-at least 10 cycles apart, because the synchronizer can see one toggle an edge
-late and the next on time. With a path of 10 cycles each update is therefore in
-X before the next sample reads it. An
-assertion in the RTL and a unit testbench check the bound. The measured
-latency is to be recorded from the unit testbench.
+handshake, which is where a sample enters the core, to the register of X. Each
+sample walks five registered stages: the chips and symbol events from X, the
+sums with the symbol closing and the mid-symbol term M, the delay-lock term D,
+the clipped advance NCO_RATE + D + M, and the write of X with its wrap at
+2^18 - 1. X takes its new value 6 cycles after the sample enters the core.
+
+The bound is 10 clk_core cycles, fixed by the stability of the coupled loops.
+Samples enter the core 11.67 cycles apart on average and at least 10 cycles
+apart, because the synchronizer can see one toggle an edge late and the next
+on time. With a path of 6 cycles each update is in X before the next sample
+reads it. An assertion in the RTL checks the bound, and the unit testbench of
+the tracking loop measures 6 cycles.
+
+Result port
+-----------
+
+``range_out`` keeps a FIFO of four entries behind the output register. A
+record made in one cycle is written into the FIFO at its end and loaded into
+the output register at the next edge, so it can be on res_valid two cycles
+after it is made. res_epoch is registered from the epoch record's valid and
+comes one cycle after the record is made, as the interface specification
+requires (section Result records).
 
 Clocks
 ------
@@ -305,28 +398,28 @@ scan_en) sit at the trunk's taps inside their regions.
 ================  ====================================================  ===============================
 Gate              Drives                                                Open for
 ================  ====================================================  ===============================
-``lane0`` to      Lane l's accumulators, its share of the tap and       Replays and their dumps
-``lane7``         shadow flops, its dump chain
-``dump0`` to      ``dump_rmw`` l and the CLK pin of bank l              Dumps, the peak search, and a
-``dump7``                                                               pending BANK_DATA read
-``code``          Generator, feeder and the CLK pin of the code bank    The fill, the refills and the
-                                                                        feeder's reads
+``lane0`` to      Lane l's accumulators, its share of the tap and       Replays, their captures and
+``lane7``         shadow flops, its dump chain                          chain shifts, shadow loads
+``dump0`` to      ``dump_rmw`` l and the CLK pin of bank l              Dump steps, the peak search,
+``dump7``                                                               and a pending BANK_DATA read
+                                                                        of bank l
+``code``          Generator, feeder and the CLK pin of the code bank    The search state, and a shadow
+                                                                        load still running
 ================  ====================================================  ===============================
 
 In tracking and idle all seventeen are closed, except that a pending BANK_DATA
-read opens its bank's dump gate. That enable comes from ungated logic in the
-bridge's core side, so a read completes in every state (case S2 of the design
-review).
+read opens the dump gate of its own bank. That enable comes from ungated logic
+in ``search_ctrl``, and the read is issued two cycles later in a free slot, so
+a read completes in every state (case S2 of the design review).
 
-At N = 64 the array holds N x 2 x 17 = 2,176 accumulator flops, as many dump
-chain flops, and 256 tap and shadow flops. With the dump and code logic about
-5,700 of an estimated 7,800 clk_core flops sit behind the gates, about 73%
-against the 60% required. The array makes up most of the gated flops, so the
-share is lowest at N = 48, which is the case to check if N is reduced. The
-measured share is to be taken from the first synthesis.
+On the placed netlist of run place02, 5,114 of the 7,984 clk_core flops sit
+behind the gates, which is 64.1% against the 60% required. The earlier
+estimate of 73% was made for N = 64 and before the band registers and the
+local dump registers were added, which are ungated. The array makes up most of
+the gated flops, so the share is lowest at N = 48, the value built.
 
 Each enable is issued two cycles ahead (case R7 of the design review). It leaves
-``search_ctrl`` from a flop, crosses the block to a retiming flop next to its
+``search_ctrl`` from a flop, crosses the block to a retiming flop beside its
 gate in one cycle, and from there takes a short path to the gate's enable. The
 gate passes exactly the first edge that a replay, dump or code fill needs, and
 closes after the last. The gate's CLK arrives about 1 ns before the clock of
@@ -348,8 +441,10 @@ The ungated logic in the west hangs near the root and is delayed to match the
 gated regions. The trunk uses double-width, double-spaced wires on Metal4 and
 Metal5, with a buffer about every 400 um.
 
-A lane gate drives about 580 flops at N = 64 (720 at N = 80), more than three
-levels of fanout 8 can reach (512). Four leaf levels are therefore budgeted.
+A lane gate drives 72 flops a slice (34 accumulator flops, 34 dump chain flops
+and four tap and shadow flops), which is 432 flops at N = 48 and 720 at
+N = 80. Three levels of fanout 8 reach 512, which covers N = 48 but not the
+whole range, so four leaf levels stay budgeted.
 
 =======================  ==================  ===========================================
 Segment                  Slow corner (ns)    Basis
@@ -369,11 +464,23 @@ Resets
 ------
 
 rst_core_n, rst_smp_n and hresetn are active low and asserted asynchronously.
-rst_core_n and rst_smp_n are released in each domain through ``reset_sync``.
-hresetn acts directly in the hclk domain, because AHB-Lite releases it on a
-rising edge of hclk, and reaches clk_core through ``reset_sync``. In scan shift
-test_mode selects the raw pin for each reset. What each reset alone does is
-given in the interface specification, section Resets.
+They are released through ``reset_sync`` in the clock domains below, and in
+scan shift test_mode selects the raw pin for each reset. The hclk side takes
+hresetn directly, because AHB-Lite releases it on a rising edge of hclk. What
+each reset alone does is given in the interface specification, section Resets.
+
+=====================  ============================  ==========  ==============================================
+Synchronizer           Input                         Clock       Clears
+=====================  ============================  ==========  ==============================================
+Core                   rst_core_n                    clk_core    The core logic
+Sample side            rst_smp_n                     clk_smp     Pin register, sample count and buffer writes
+Sample/core crossing   rst_smp_n AND rst_core_n      clk_smp,    Both ends of the block-ready, sample-stream
+                                                     clk_core    and START crossings (one copy in each clock)
+Bridge                 hresetn AND rst_core_n        clk_core    Core side of the register bridge's handshakes
+                                                                 and event toggles
+Core up                rst_core_n                    hclk        Core-up level for CORE_RESET and the ERROR
+                                                                 response
+=====================  ============================  ==========  ==============================================
 
 A reset must stay low until the slowest clock whose handshakes it clears has
 seen it. That clock has to pass the reset through a two-flop synchronizer (two
@@ -408,22 +515,22 @@ have set_false_path -hold. No scan chain ends on a synchronizer's first stage.
 =======================  ===================  ===============================================
 Crossing                 Direction            How it is made safe
 =======================  ===================  ===============================================
-Block ready              clk_smp to clk_core  Toggle through ``sync_2ff``. The half it names
-                                              is complete and is not written again until
-                                              released.
-Release                  clk_core to clk_smp  Toggle after the tenth replay's last read of a
-                                              half. A block-ready that arrives before it is
-                                              an overrun.
+Block ready              clk_smp to clk_core  Toggle through ``sync_2ff``, with the half,
+                                              a searchable flag and the START tag held.
+                                              The half it names is complete. A block
+                                              tagged by an older START is not searched.
 Sample stream            clk_smp to clk_core  One toggle a sample. The sample, the reference
-                                              mark and the block-start mark are held for a
-                                              whole clk_smp period (83.3 ns), and the core
-                                              takes them 2 to 3 cycles (at most 21.4 ns)
-                                              after the toggle, so they are stable for
-                                              more than 60 ns when sampled.
-START to the sample      clk_core to clk_smp  Toggle. The next sample taken becomes the
-side                                          reference sample.
-Reference acknowledge    clk_smp to clk_core  Toggle with the reference sample's count held
-                                              until the next START, read as REF_SAMPLE.
+                                              mark with its sample count, the block-start
+                                              mark and the START tag are held for a whole
+                                              clk_smp period (83.3 ns), and the core takes
+                                              them 2 to 3 cycles (at most 21.4 ns) after
+                                              the toggle, so they are stable for more than
+                                              60 ns when sampled. The count of a reference
+                                              mark with the current tag is kept as
+                                              REF_SAMPLE.
+START to sample side     clk_core to clk_smp  2-bit Gray number through ``sync_2ff``, one
+                                              step a START. The next sample taken becomes
+                                              the reference sample.
 Bus commands             hclk to clk_core     Request toggle with the command and the
                                               configuration copied at START held until the
                                               acknowledge toggle returns. The COMMAND write
@@ -431,16 +538,14 @@ Bus commands             hclk to clk_core     Request toggle with the command an
 Core reads               hclk to clk_core     Request toggle with the register index and
                          and back             BANK_ADDR held, reply toggle with the read
                                               data held until the next request.
-Events                   clk_core to hclk     One toggle per event kind. Events of one kind
-                                              are hundreds of cycles apart, and they set
-                                              sticky IRQ_STATUS bits, so two of them merging
-                                              would lose nothing.
-Core up                  rst_core_n to hclk   The raw pin through ``sync_2ff`` in hclk.
+Events                   clk_core to hclk     One toggle per event kind, held for eight
+                                              clk_core cycles before the next. An event
+                                              that comes during the hold waits for it, and
+                                              events set sticky IRQ_STATUS bits.
+Core up                  rst_core_n to hclk   ``reset_sync`` in hclk and one more flop.
                                               While low, core register accesses get ERROR.
                                               Its rise sets CORE_RESET.
-Reset synchronizers      all                  rst_core_n into clk_core and clk_smp,
-                                              rst_smp_n into clk_smp and clk_core, hresetn
-                                              into clk_core, each through ``reset_sync``.
+Reset synchronizers      all                  As listed in section Resets.
 =======================  ===================  ===============================================
 
 Neither test_mode, which is static, nor scan_en, which is used only in shift,
@@ -449,45 +554,60 @@ is a crossing.
 Scan
 ----
 
-There are ten chains. Chains 0 to 7 are on clk_core, chain 8 on clk_smp and
-chain 9 on hclk, each stitched by location after a first global placement.
-During shift scan_en holds the regional gates open.
+There are ten chains, each stitched by location after a first global
+placement. During shift scan_en holds the regional gates open. Traced on the
+placed netlist of run place02, the chains hold these flops.
 
-First floorplan
----------------
+=========  =========  ===============
+Chains     Clock      Flops a chain
+=========  =========  ===============
+0 to 7     clk_core   998
+8          clk_smp    183
+9          hclk       319
+=========  =========  ===============
+
+Floorplan
+---------
 
 The outline is 1.6:1 (width to height), and the core is sized so that the
-synthesized cells, scan included, and the macros fill 52% of it. The first
-estimate is 0.70 mm2 of cells and 0.585 mm2 of macros, and the core takes
-(0.70 + 0.585) / 0.52 = 2.47 mm2. Its width is sqrt(2.47 x 1.6) = 1.99 mm and
-its height 1.99 / 1.6 = 1.24 mm, about 1,990 x 1,245 um. The first synthesis
-replaces the cell estimate, and the outline is fixed at RTL freeze.
+cells after the scan swap and the macros fill 52% of it. The first estimate,
+0.70 mm2 of cells, gave a core of about 1,990 x 1,245 um. Run place02 gives
+the figures below, and the outline is fixed at RTL freeze.
+
+=========================  =====================================
+Figure                     Run place02
+=========================  =====================================
+Die                        2,166.24 x 1,353.24 um (1.601:1)
+Core                       2,125.92 x 1,315.44 um
+Cells after the scan swap  868,791 um2
+SRAM                       585,355 um2
+Core utilization           52.0%
+=========================  =====================================
 
 Bank column. The eight accumulator banks form one column along the east edge,
 as four mirrored pairs. In pair p bank 2p is placed in R0 above bank 2p + 1 in
-MX, so both pin rows face a shared channel of 40 to 50 um. The channel holds
-only the flops beside the macro pins and their hold delay cells. Four pairs
-take 4 x (2 x 118.8 + 45) = 1,130 um of the 1,245 um height, and most of the
-remaining 115 um goes to a wider gap between pairs 1 and 2, which carries the
-result pins to the east edge. The column is about 420 um wide.
+MX, so both pin rows face a shared channel of 50 um. The channel holds only
+the flops beside the macro pins and their hold delay cells. A gap of 50 um
+between pairs 1 and 2 carries the result pins to the east edge. The column is
+about 420 um wide.
 
 Strip. ``dump_rmw``, the peak-search stages and ``range_out`` sit in a strip
 about 100 um wide just west of the bank column. Bank l's logic faces the
 channel of its pair, and the pairwise reduction of the peak search runs along the strip.
 
-Array. The array fills the east side from about x = 800 to the strip, about
-670 x 1,245 um = 0.83 mm2, where its estimated 0.48 mm2 of cells sit at
-about 58%. It is cut into four horizontal bands of about 310 um. Band p holds lanes
-2p and 2p + 1 and lines up with bank pair p, so the dump chains run straight
-east along the lanes into their banks. The K slices are columns from west to
-east. The tap line runs down each slice and hops, one bit in one cycle, to the
-top of the next. The sample broadcast enters each band at its west edge
-through the band register.
+Array. The array fills the east side from about x = 800 to the strip. It is to
+be cut into four horizontal bands, band p holding lanes 2p and 2p + 1 and
+lined up with bank pair p, so that the dump chains run straight east along the
+lanes into their banks. The K slices are columns from west to east, with slice
+K - 1 next to the strip. The two code streams enter at slice K - 1 and move
+west, and the sample broadcast enters each band through its band register. At
+present the placer places the array as one mass, and the four bands are not
+imposed yet.
 
 North-west. The sample buffer takes the north-west corner (R0, pins south) with
-its write and read logic under it. The code bank follows below (R0, pins
-south), with the generator and feeder under it. Its east end meets the north-west
-corner of the array, where the tap line starts.
+its write and read logic under it. The code bank follows 60 um below (R0, pins
+south), with the generator and feeder under it. The code streams run from the
+feeder east to slice K - 1.
 
 South-west and centre. The clock root, ``search_ctrl``, ``track_loop`` and the
 core side of the register bridge sit between the clock pin and the array, and
@@ -501,56 +621,74 @@ and res_epoch leave on the east edge through the gap between bank pairs 1 and
 2, towards the ranging processor. The pin counts per edge are listed in the
 integration notes, section Pins.
 
-A picture of the floorplan is to be taken from the first placed run.
+Run place02 puts every region under 50%, against the limit of 70% (case R4 of
+the design review).
+
+=====================  =============
+Region                 Utilization
+=====================  =============
+West logic             35.8%
+Sample and code logic  30.3%
+Array                  47.7%
+Dump strip             47.7%
+Bank channels          32.5 to 37.4%
+=====================  =============
 
 Power grid
 ----------
 
-The standard-cell rows have Metal1 followpins. TopMetal1 straps run north to
-south over the whole core and are the block's supply pins. Metal5 straps run
-over each macro to cross its Metal4 supply pins, and sparsely over the logic to
-join the followpins to TopMetal1. A ring on Metal5 and TopMetal1 closes the
-grid. Nothing is drawn on TopMetal2, which belongs to the chip.
+The standard-cell rows have Metal1 followpins. TopMetal1 straps, 3.2 um wide at
+a 50.4 um pitch, run north to south over the whole core, reach the Metal1 rails
+by stacked vias, and are the block's supply pins. Each SRAM has its own grid of
+Metal5 straps across the macro, which crosses its Metal4 supply pins and meets
+the TopMetal1 straps. A ring on Metal5 and TopMetal1 closes the grid. Nothing
+is drawn on TopMetal2, which belongs to the chip.
 
-The chip's TopMetal2 straps are assumed horizontal at a 100 um pitch, about 12
+Metal5 straps over the logic were left out. They run parallel to the Metal1
+rails and join nothing below, and the grid generator could not place the
+rails' via stacks under them.
+
+The chip's TopMetal2 straps are assumed horizontal at a 100 um pitch, about 13
 over the block's height. Static IR drop is judged with feed points where they
 cross our TopMetal1 straps, and must stay within 3% per rail (36 mV of the
-nominal 1.2 V). Strap widths and pitch are set in the power-grid script, and
-the IR drop is to be measured at the first power-grid run with the activity of
-the sustained workload.
+nominal 1.2 V). The IR drop is to be measured at the first power-grid run with
+the activity of the workload run.
 
 Timing budgets
 --------------
 
 The slow corner gives 7.14 - 0.21 = 6.93 ns for a clk_core path before the 5%
 derate. The port budgets are in the integration notes, section Port budgets.
+Run place02 was timed with ideal clocks, and its worst clk_core setup slack of
++0.834 ns (the energy sums of the tracking loop) bounds every path below that
+it covers.
 
 =========================  ====================================================  ============================
 Path                       Plan                                                  Measured
 =========================  ====================================================  ============================
-Accumulate loop            One 17-bit adder-subtractor between flops of one      To be measured at the first
-                           slice, about 1.7 ns of slack expected                 synthesis
-Sample broadcast           Reader flop, band register, 2K correlators, one       To be measured at the first
-                           cycle a hop                                           synthesis
-Tap line                   One flop a hop, including the hop from the bottom of  To be measured after
-                           a slice to the top of the next                        placement
-SRAM read                  DOUT at about 5.4 ns with derate (5.13 to 5.16 ns     To be measured at the first
-                           at light load) into a flop beside the macro, about    synthesis
+Accumulate loop            One 17-bit adder-subtractor between flops of one      At least +0.834 ns at
+                           slice, about 1.7 ns of slack expected                 placement (place02)
+Sample broadcast           Reader flop, band register, 2K correlators, one       At least +0.834 ns at
+                           cycle a hop                                           placement (place02)
+Tap line                   One flop a hop, including the hop from one slice to   At least +0.834 ns at
+                           the next                                              placement (place02)
+SRAM read                  DOUT at about 5.4 ns with derate (5.13 to 5.16 ns     At least +0.834 ns at
+                           at light load) into a flop beside the macro, about    placement (place02)
                            1.0 ns of slack after setup and skew
-SRAM input hold            Up to 0.97 ns (slow) and 0.37 ns (fast) needed        To be measured after
-                           against 0.35 and 0.14 ns of clock-to-output, so one   routing
-                           delay cell a pin on about 440 pins, about 10,000 um2
-                           in the channels. A falling-edge launch is the
-                           fallback.
+SRAM input hold            Up to 0.97 ns (slow) and 0.37 ns (fast) needed        At placement 337 (slow) and
+                           against 0.35 and 0.14 ns of clock-to-output, so one   351 (fast) of 471 pins miss,
+                           delay cell a pin on about 440 pins, about 10,000 um2  worst -0.645 and -0.267 ns
+                           in the channels. A falling-edge launch is the         (place02). Repair after
+                           fallback.                                             the clock tree.
 Gate enables               One cycle across the block to the retiming flop,      To be measured after clock
                            then about 5.9 ns for a short path to the enable      tree synthesis
-Symbol-aided path          At most 10 registered stages                          To be measured in the unit
-                                                                                 testbench
-res_data, res_valid,       Flops at the pins. 7.14 - 0.21 - 2.9 = 4.03 ns        To be measured after
-res_epoch                  covers about 2.6 ns of insertion, leaving about       routing
-                           1.4 ns for clock-to-output and the wire to the pin
+Symbol-aided path          At most 10 registered stages                          6 cycles (unit testbench)
+Result outputs             res_data, res_valid and res_epoch from flops at the   To be measured after
+                           pins. 7.14 - 0.21 - 2.9 = 4.03 ns covers about 2.6    routing
+                           ns of insertion, leaving about 1.4 ns for
+                           clock-to-output and the wire to the pin
 res_ready                  Drives the output register's load enable and the      To be measured after
-                           FIFO pop directly (about 70 loads) after arriving at        routing
+                           FIFO pop directly (about 70 loads) after arriving at  routing
                            2.5 ns
 Port input hold            Minimum input delay is 0 while the port flops are     To be measured after clock
                            clocked after the insertion delay, so inputs need     tree synthesis
@@ -564,28 +702,35 @@ Crossings                  At most one destination period, hold set false       
 Figures from runs
 -----------------
 
-The estimates above are replaced by measured figures as runs come in.
+Each figure names its run. The bench check is the sign-off run of the
+testbench, and its figures are the FIGURE lines of the workload run.
 
-==============================  =======================  =========================================
-Figure                          Plan                     Measured
-==============================  =======================  =========================================
-Cell area                       0.70 mm2 (estimate)      To be measured at the first synthesis
-Gated share of clk_core flops   About 73%                To be measured at the first synthesis
-Outline                         About 1,990 x 1,245 um   To be fixed after the first synthesis
-Array band utilization          About 58%                To be measured at the first placement
-clk_core insertion delay        2.6 ns                   To be measured after clock tree synthesis
-Enable slack                    About 5 ns               To be measured after clock tree synthesis
-Static IR drop                  At most 3% per rail      To be measured at the first power-grid run
-Cycles per block                About 2,567              To be measured by the sustained workload
-Symbol-aided path               At most 10 cycles        To be measured in the unit testbench
-==============================  =======================  =========================================
+================================  ===================  ============================================  ===========
+Figure                            Plan                 Measured                                      Run
+================================  ===================  ============================================  ===========
+Cells, scan not included          About 30,000         42,431 at N = 48, 47,884 at N = 64            syn01
+Cells at N = 48                   About 30,000         43,584 (RTL of commit bf8782a)                place02
+Cell area after the scan swap     0.70 mm2             868,791 um2                                   place02
+Die                               1,990 x 1,245 um     2,166.24 x 1,353.24 um, 52.0% of the core     place02
+Worst region utilization          Under 70%            47.7% (array and dump strip)                  place02
+Worst setup slack, ideal clocks   At least 0           +0.834 ns                                     place02
+Gated share of clk_core flops     At least 60%         64.1% (5,114 of 7,984)                        place02
+SRAM input pins missing hold      About 440            337 slow, 351 fast, of 471                    place02
+block_cycles                      At most 2,987        2,566                                         bench check
+replays_per_block                 10                   10.00                                         bench check
+phases_per_block                  476.3 at N = 48      476.3                                         bench check
+correlators                       48                   48                                            bench check
+================================  ===================  ============================================  ===========
 
-Figures that rest on the SRAM abstracts or a typical-only SRAM model are marked
-as estimates where they are recorded.
+Still to be measured are the clk_core insertion delay (2.6 ns planned) and the
+enable slack (about 5 ns) after clock tree synthesis, and the static IR drop
+(at most 3% per rail) at the first power-grid run. Figures that rest on the
+SRAM abstracts or a typical-only SRAM model are marked as estimates where they
+are recorded.
 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the outline from the first synthesis
-is fixed and joins the specification's limits, and coverage is collected from
-then on.
+The RTL is not frozen yet, and it has changed since run place02. At freeze the
+outline of the placed run is fixed and joins the specification's limits, and
+coverage is collected from then on.
