@@ -190,6 +190,11 @@ def epoch_record(x_int, x_frac, sample):
             | (x_frac >> 12 & 0xFFF) << 32 | (sample & WORD_MASK))
 
 
+def track_phase_word(x_int, x_frac):
+    """TRACK_PHASE: X_int in [17:0] and X_frac[23:12] in [31:20]."""
+    return (x_frac >> 12 & 0xFFF) << 20 | (x_int & 0x3FFFF)
+
+
 def unpack_record(record):
     kind = record >> 62
     if kind == RECORD_PEAK:

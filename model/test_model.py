@@ -298,6 +298,49 @@ def test_advance_clipped_below_one_chip():
     assert (result.x_int, result.x_frac) == (2, (1 << 24) - 1)
 
 
+def case_words(tmp_path, settings, samples_i, samples_q):
+    result = make_cases.simulate(settings, 0, samples_i, samples_q)
+    make_cases.write_case(tmp_path, "small", settings, 0, samples_i, samples_q, result, False)
+    lines = (tmp_path / "small" / "config.hex").read_text().splitlines()[1:]
+    return [int(line, 16) for line in lines]
+
+
+def test_tracking_words_by_hand(tmp_path):
+    # An all-zero search hands over at hypothesis 0 with THRESHOLD 0, and X = 0 at n_T.
+    # S = 4 chips of 4 samples, so symbols close at X_int 4 and 8 and mid-points fall at
+    # X_int 2, 6 and 10. Chips 0 to 17 are level -1 and chip 2^18 - 2 is +1.
+    track_start = make_cases.track_block(1) * 256
+    settings = model.Settings(auto_track=True, threshold=0, dwell=1,
+                              code_offset=4 * model.CODE_LENGTH - track_start,
+                              dll_shift=0, sym_shift=8, sym_log2=2, epoch_log2=4)
+    samples_i = np.zeros(track_start + 41, dtype=np.int64)
+    samples_q = np.zeros(track_start + 41, dtype=np.int64)
+    samples_q[track_start:track_start + 16] = 100
+    samples_q[track_start + 16:] = 50
+    samples_i[track_start + 39:track_start + 41] = 10
+
+    # Symbol 0 (samples 0 to 15 after n_T): EQ = PQ = -1600, LQ = (2 - 14) * 100 = -1200,
+    # so at sample 16 D = 400 * 256 = 102400 and X = 4 chips.
+    # Symbol 1 (samples 16 to 31): every chip -1, PQ = -800 and D = 0 at sample 32.
+    # Sample 40 is the mid-point of symbol 2 at X = 10 chips + 102400, where H = I(39) = 10,
+    # so M = -(10 + 10) * 2^8 = -5120, and the last advance is 2^22 - 5120.
+    fraction = 102400 + (1 << 22) - 5120
+    words = case_words(tmp_path, settings, samples_i, samples_q)
+    assert len(words) == 18
+    assert words[16] == (fraction >> 12) << 20 | 10 == 0x4170000A
+    assert words[17] == 800
+
+
+def test_tracking_words_without_tracking(tmp_path):
+    zeros = np.zeros(blocks_for(WINDOWS) * 256 + 300, dtype=np.int64)
+    idle = model.Settings(dwell=1, auto_track=True)
+    searching = model.Settings(dwell=1, continuous=True)
+    for settings, state in ((idle, model.STATE_IDLE), (searching, model.STATE_SEARCH)):
+        words = case_words(tmp_path, settings, zeros, zeros)
+        assert words[13] == state
+        assert words[16:] == [0xFFFFFFFF, 0xFFFFFFFF]
+
+
 # Records
 
 def test_record_packing():
