@@ -17,7 +17,8 @@ SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
-.PHONY: all synth equiv floorplan place equiv-place early ci-signoff test ci unit bench route signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
+.PHONY: check-place check-floorplan picture model-test bench-ring
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -55,7 +56,8 @@ $(EQ_DIR)/synth/pass: $(EQ_DIR)/synth.sha
 	$(EQUIVALENCE) $(EQ_DIR)/synth $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).ref.v $(SYNTH_DIR)/stages
 
 # Floorplan, with the scan flops swapped in
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FUNC_SDC) tools/tools.mk \
+  flow/floorplan.tcl flow/kit.tcl flow/layers.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -67,7 +69,8 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
 	  $(ROUTER) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
 # Placement, with the scan chains stitched
-PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
+  flow/place.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
 
 place: $(PNR_DIR)/2_place.odb
 
@@ -127,7 +130,7 @@ ci-signoff:
 
 test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early
 
-ci: unit test
+ci: unit test bench-ring
 
 unit:
 	@for script in tests/run_unit.sh tests/run_track_units.sh; do \
@@ -137,20 +140,62 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
-# Routing and the final views
-ROUTE_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(wildcard flow/*.tcl) tools/tools.mk
+# The code-bank ring past 240 blocks: too long for the bench's own runs, so it runs here
+bench-ring: bench
+	build/tb/obj/rngcorr_tb +test=code_ring +case=code_ring +period_ns=7.14 > build/tb/logs/code_ring.log 2>&1; \
+	  tail -1 build/tb/logs/code_ring.log; test "$$(tail -1 build/tb/logs/code_ring.log)" = "BENCH PASS"
 
-route: $(PNR_DIR)/final.def
+# Clock trees, then setup and hold repair on them in both modes
+STAGE_SCRIPTS = flow/kit.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
+CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(STAGE_SCRIPTS)
 
-$(PNR_DIR)/route.sha: $(PNR_DIR)/2_place.odb FORCE
+cts: $(PNR_DIR)/3_cts.odb
+
+$(PNR_DIR)/cts.sha: $(PNR_DIR)/2_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/3_cts.log flow/cts.tcl
+
+# Global and detailed routing
+ROUTE_INPUTS = $(PNR_DIR)/3_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(STAGE_SCRIPTS)
+
+route: $(PNR_DIR)/4_route.odb
+
+$(PNR_DIR)/route.sha: $(PNR_DIR)/3_cts.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
 
-$(PNR_DIR)/final.def: $(PNR_DIR)/route.sha
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
-	  $(ROUTER) -log $(PNR_DIR)/3_route.log flow/route.tcl
+	  $(ROUTER) -log $(PNR_DIR)/4_route.log flow/route.tcl
+
+# Final views: database, DEF, netlist, GDS, and the check of their layers
+LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FINAL_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/gds.py $(STAGE_SCRIPTS)
+
+final: $(PNR_DIR)/final.gds check-route
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call stamp,$(FINAL_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/5_final.log flow/finish.tcl
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def
+	$(LAYOUT_PYTHON) flow/gds.py $< $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -5 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/gds.log
+
+# Signals on Metal1 to Metal5 and nothing on TopMetal2, in the final DEF and GDS
+check-route: $(PNR_DIR)/final.gds
+	$(LAYOUT_PYTHON) flow/check_route.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(TECH_LEF) \
+	  > $(PNR_DIR)/check_route.log 2>&1 || { cat $(PNR_DIR)/check_route.log; exit 1; }
+	@tail -2 $(PNR_DIR)/check_route.log
 
 # Full sign-off of the routed block
-signoff: route
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 # Own sign-off scripts

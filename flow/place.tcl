@@ -191,6 +191,34 @@ puts "flops fixed in the bank channels: $moved"
 
 global_placement -timing_driven -density 0.60
 
+# Port buffers
+# Sign-off wants a buffer between every port and its logic. buffer_ports
+# leaves out the inputs held by case analysis (scan_en, test_mode) and the
+# resets rst_core_n and hresetn, so any input whose net still reaches other
+# cells gets one by insert_buffer. Those are kept from later repairs, which
+# take out buffers that gain no time.
+estimate_parasitics -placement
+buffer_ports
+set data_inputs [lmap port [all_inputs -no_clocks] {get_name $port}]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getName] ni $data_inputs} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} {
+    continue
+  }
+  set name [$port getName]
+  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port]
+  puts "port buffer added on $name"
+}
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,56 @@
+# Clock trees of rngcorr, then setup and hold repair with the trees in place
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$out_dir/reports"}]
+file mkdir $report_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
+
+read_kit_liberty
+read_db $out_dir/2_place.odb
+read_modes
+set_kit_parasitics
+source $flow_dir/layers.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Trees
+# IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most
+# eight sinks. The skew bound keeps the tool from trading skew for slack, and
+# the slew aim at the slow corner keeps the clock pins under the 150 ps that
+# sign-off allows at the typical corner.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.25 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+report_cts -out_file $report_dir/3_cts_tree.rpt
+global_connect
+
+# Port budgets follow the built trees
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_regions $report_dir/3_cts_clocks_tree.rpt
+report_corner_timing 3_cts_tree $report_dir
+
+# Setup, then hold, in both modes
+# Setup repair keeps the logic and its pins as synthesis left them, which the
+# equivalence check of the routed netlist relies on. The SRAM inputs need up to
+# 0.97 ns of hold at the slow corner against a flop's 0.35 ns of clock to
+# output, so about 440 pins take a delay cell. A hold margin of 0.1 ns leaves
+# room for the extracted wires.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+write_db $out_dir/3_cts.odb
+write_sdc $out_dir/3_cts.sdc
+
+report_clock_regions $report_dir/3_cts_clocks.rpt
+report_gate_enables $report_dir/3_cts_clocks.rpt
+report_corner_timing 3_cts $report_dir
+report_utilization $report_dir/3_cts_utilization.rpt
+show_reports $report_dir {3_cts_tree_timing.rpt 3_cts_timing.rpt 3_cts_clocks.rpt 3_cts_utilization.rpt}

@@ -1,0 +1,241 @@
+# Timing modes and stage reports shared by the tree, routing and final stages
+
+# Both modes at both corners: func gives the scenes slow and fast, shift the
+# scenes shift_slow and shift_fast. The first mode named takes over the
+# corners' scenes, so func is read first.
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set slow_libraries {}
+  set fast_libraries {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match *_slow_* $name]} {
+      lappend slow_libraries $name
+    } elseif {[string match *_fast_* $name]} {
+      lappend fast_libraries $name
+    }
+  }
+  if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+    define_scene shift_slow -mode shift -liberty $slow_libraries
+    define_scene shift_fast -mode shift -liberty $fast_libraries
+  }
+  set_mode func
+}
+
+# Clock sinks by region
+# Walks each clock net from its port through buffers and inverters. A regional
+# gate ends the walk of its clock and starts a region of its own, named after
+# the gate (lane0, dump3, code). Register and macro clock pins are the sinks.
+proc clock_sink_walk {net region sinks_name gates_name} {
+  upvar 1 $sinks_name sinks $gates_name gates
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
+        lappend gates $inst
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        dict lappend sinks $region "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+
+proc gate_region {name} {
+  if {[regexp {(lane|dump)[^0-9]*([0-7])} $name -> kind index]} {
+    return $kind$index
+  }
+  if {[string match *code* $name]} {
+    return code
+  }
+  return [string map {/ .} $name]
+}
+
+# Returns {clock {region {pin ...}}}; the regions of clk_core are its gates and "ungated"
+proc clock_sinks {} {
+  set block [ord::get_db_block]
+  set result {}
+  foreach clock {clk_core clk_smp hclk} {
+    set sinks {}
+    set gates {}
+    clock_sink_walk [[$block findBTerm $clock] getNet] ungated sinks gates
+    foreach gate $gates {
+      clock_sink_walk [[$gate findITerm GCLK] getNet] [gate_region [$gate getName]] sinks gates
+    }
+    dict set result $clock $sinks
+  }
+  return $result
+}
+
+# Early and late arrival of the rising edge at a pin, in one scene
+proc rise_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Insertion (latest late arrival) and skew (spread of late arrivals) per clock
+# and region, at both corners
+proc report_clock_regions {file} {
+  set channel [open $file w]
+  puts $channel [format "%-9s %-9s %-6s %6s %8s %8s %8s %8s" clock region corner sinks \
+    "min ns" "mean ns" "max ns" "skew ns"]
+  dict for {clock regions} [clock_sinks] {
+    foreach scene {slow fast} {
+      set all {}
+      dict for {region pins} $regions {
+        set late {}
+        foreach pin $pins {
+          set arrival [rise_arrival $pin $scene]
+          if {[llength $arrival]} {
+            lappend late [lindex $arrival 1]
+          }
+        }
+        if {![llength $late]} {
+          continue
+        }
+        set low [tcl::mathfunc::min {*}$late]
+        set high [tcl::mathfunc::max {*}$late]
+        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        puts $channel [format "%-9s %-9s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $region $scene \
+          [llength $late] $low $mean $high [expr {$high - $low}]]
+        lappend all {*}$late
+      }
+      set low [tcl::mathfunc::min {*}$all]
+      set high [tcl::mathfunc::max {*}$all]
+      puts $channel [format "%-9s %-9s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock all $scene \
+        [llength $all] $low [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $high [expr {$high - $low}]]
+    }
+  }
+  close $channel
+}
+
+# Enable setup slack at each regional gate, against its early clock
+proc report_gate_enables {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $file a]
+  puts $channel [format "\n%-6s %-24s %8s %8s %10s %10s" region gate "x um" "y um" "slow ns" "fast ns"]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set slacks {}
+    foreach scene {slow fast} {
+      set paths [find_timing_paths -path_delay max -scene $scene -to [get_pins $name/GATE]]
+      lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    }
+    lappend rows [list [gate_region $name] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] {*}$slacks]
+  }
+  foreach row [lsort -index 0 $rows] {
+    puts $channel [format "%-6s %-24s %8.1f %8.1f %10.3f %10.3f" {*}$row]
+  }
+  close $channel
+}
+
+# Setup and hold at both corners: summary, worst paths and endpoints
+proc report_corner_timing {stage report_dir} {
+  set summary [open $report_dir/${stage}_timing.rpt w]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+      set total 0.0
+      foreach path $ends {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      puts $summary [format "%-10s %-5s worst %8.3f ns  tns %10.3f ns  failing ends %d" \
+        $scene $check $worst $total [llength $ends]]
+      report_checks -path_delay $delay -scene $scene -group_path_count 5 -fields {slew cap fanout} \
+        -digits 3 > $report_dir/${stage}_${check}_${scene}.rpt
+    }
+  }
+  close $summary
+}
+
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set counts {cell 0 macro 0 fill 0}
+  set areas {cell 0.0 macro 0.0 fill 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set kind macro
+    } elseif {[$master isFiller] || [string match sg13g2_fill_* [$master getName]]} {
+      set kind fill
+    } else {
+      set kind cell
+    }
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  }
+  set channel [open $file w]
+  puts $channel [format "core %.0f um2" $core_area]
+  foreach kind {cell macro fill} {
+    if {[dict get $counts $kind]} {
+      puts $channel [format "%-6s %7d instances %10.0f um2 %6.1f%%" $kind [dict get $counts $kind] \
+        [dict get $areas $kind] [expr {100 * [dict get $areas $kind] / $core_area}]]
+    }
+  }
+  puts $channel [format "utilization %.1f%% (cells and macros)" \
+    [expr {100 * ([dict get $areas cell] + [dict get $areas macro]) / $core_area}]]
+  close $channel
+}
+
+# Router check afresh, returning the marker count
+proc router_markers {file} {
+  detailed_route -check_only -output_drc $file
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc write_counts {file markers} {
+  set channel [open $file w]
+  puts $channel "router violations $markers"
+  puts $channel "antenna violations [check_antennas]"
+  puts $channel "wiring faults [check_wiring]"
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+  puts $channel "unconnected supply pins $loose"
+  close $channel
+}
+
+proc show_reports {report_dir files} {
+  foreach file $files {
+    set channel [open $report_dir/$file]
+    puts "== $file\n[string trim [read $channel]]"
+    close $channel
+  }
+}

@@ -1,0 +1,84 @@
+# Routing of rngcorr: global route, repair on its wires, antennas, detailed route
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$out_dir/reports"}]
+file mkdir $report_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
+
+read_kit_liberty
+read_db $out_dir/3_cts.odb
+set ::clock_tree_built 1
+read_modes
+set_kit_parasitics
+source $flow_dir/layers.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Global route
+# Capacity is held back most on Metal2, where the cells' pins crowd the
+# tracks, and least on Metal4 and Metal5, which carry the long wires.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $report_dir/4_route_congestion.rpt -verbose
+file copy -force $report_dir/4_route_congestion.rpt $report_dir/4_groute_congestion.rpt
+set channel [open $report_dir/4_groute_congestion.rpt]
+set congested [regexp -all -line {^violation type} [read $channel]]
+close $channel
+
+estimate_parasitics -global_routing
+report_corner_timing 4_groute $report_dir
+show_reports $report_dir {4_groute_timing.rpt}
+
+# Repair on the global routes, in both modes
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+global_connect
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Antennas
+# Diodes go in on the global routes, so that detailed routing takes them into
+# its wires in one pass.
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_timing 4_groute_repaired $report_dir
+
+# Detailed route
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+# Hold after routing
+# The routed wires take up to 0.08 ns off the hold slack of the scan inputs
+# in functional mode. The router's own repair extracts, pads the few ends
+# under 0.05 ns and routes them again. Its extraction leaves the router's
+# wires as they are, which the check below confirms.
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rcx_rules" \
+  -repair_args {-skip_pin_swap}
+global_connect
+set markers [router_markers $report_dir/4_route_drc.rpt]
+write_counts $report_dir/4_route_counts.rpt $markers
+set channel [open $report_dir/4_route_counts.rpt a]
+puts $channel "gcells over the adjusted capacity at the first global route $congested"
+close $channel
+check_antennas -report_file $report_dir/4_route_antenna.rpt
+
+write_db $out_dir/4_route.odb
+write_def $out_dir/4_route.def
+
+# Timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corner_timing 4_route $report_dir
+report_clock_regions $report_dir/4_route_clocks.rpt
+report_gate_enables $report_dir/4_route_clocks.rpt
+report_utilization $report_dir/4_route_utilization.rpt
+show_reports $report_dir {4_route_counts.rpt 4_route_timing.rpt 4_route_clocks.rpt 4_route_utilization.rpt}
