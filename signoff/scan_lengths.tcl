@@ -10,8 +10,8 @@ read_verilog $::env(NETLIST)
 link_design rngcorr
 set block [ord::get_db_block]
 
-# The next scan input or scan output behind a net, through buffers and inverters. An
-# odd number of inverters on the way marks the load as inverted.
+# The next scan input or scan output behind a net, through buffers, hold delay cells
+# and inverters. An odd number of inverters on the way marks the load as inverted.
 proc scan_loads {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -21,8 +21,8 @@ proc scan_loads {net {inverted 0}} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found [list $inst $inverted]
-    } elseif {[regexp {_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    } elseif {[regexp {_(buf|dlygate4sd[123]|inv)_} [[$inst getMaster] getName] -> kind]} {
+      set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[scan_loads $output [expr {$inverted ^ ($kind eq "inv")}]]
       }
