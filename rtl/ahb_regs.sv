@@ -438,7 +438,7 @@ module ahb_regs (
       end else if (rd_ack) begin
         read_outstanding <= 1'b0;
       end
-      if (command_new)
+      if (command_new && command_bits[0] && !command_bits[1])
         cfg <= command_settings;
     end
   end

@@ -75,6 +75,18 @@ module range_out (
     end
   end
 
-  fill_in_range : assert property (@(posedge clk) fill <= 3'd4);
+  // A simulation from a random state runs before the first reset has acted,
+  // so the check waits for one.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fill_in_range : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fill <= 3'd4);
 
 endmodule

@@ -448,15 +448,27 @@ module track_loop (
       cycles_since_sample <= cycles_since_sample + 4'd1;
   end
 
+  // A simulation from a random state runs before the first reset has acted,
+  // so the check waits for one.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The new phase is visible one cycle after the write edge, hence the + 1.
-  nco_latency : assert property (@(posedge clk) disable iff (!rst_n)
+  nco_latency : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     nco_write |-> (cycles_since_sample + 4'd1 <= 4'(NCO_LATENCY_LIMIT)));
 
-  every_sample_advances : assert property (@(posedge clk) disable iff (!rst_n)
+  every_sample_advances : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(active, 4) && !$past(stop || arm, 3) && !$past(stop || arm, 2) && !$past(stop || arm, 1)
     && !stop && !arm |-> nco_write);
 
-  sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  sample_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     stream_valid |-> !(stage1 || stage2 || stage3 || stage4 || stage5));
 
 endmodule

@@ -360,7 +360,11 @@ module ahb_regs_tb;
     write_ok(12'h008, 32'h0);
     repeat (4) @(posedge hclk);
     check(starts == starts_before + 1 && stops == stops_before + 2, "empty COMMAND gave a pulse");
-    check(cfg.code_offset == 20'h12345, "configuration not taken with a later command");
+    check(cfg.code_offset == 20'hABCDE, "configuration taken with a command that is not START");
+    write_ok(12'h008, 32'h1);
+    repeat (4) @(posedge hclk);
+    check(starts == starts_before + 2, "second START gives one cmd_start");
+    check(cfg.code_offset == 20'h12345, "configuration not taken with the next START");
 
     // Events set IRQ_STATUS, ahb_irq follows IRQ_ENABLE, write one to clear
     for (int which = 0; which < 5; which++) begin
