@@ -175,7 +175,12 @@ LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 FINAL_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/gds.py $(STAGE_SCRIPTS)
 
-final: $(PNR_DIR)/final.gds check-route
+final: $(PNR_DIR)/final.gds check-route $(PNR_DIR)/feed_points.toml
+
+# Supply feed points for the drop analysis, where the chip's straps cross the block's; sign-off
+# compares the committed copy with this one
+$(PNR_DIR)/feed_points.toml: $(PNR_DIR)/final.def signoff/feed_points.py
+	python3 signoff/feed_points.py $< $@
 
 $(PNR_DIR)/final.sha: $(PNR_DIR)/4_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block; limits come from the locked file
-include = "signoff/rngcorr.limits.toml"
+include = ["signoff/rngcorr.limits.toml", "signoff/rngcorr_feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -103,3 +103,8 @@ from = ["hresetn"]
 to = ["u_bus_core_reset.stage1", "u_bus_core_reset.stage2"]
 modes = ["func"]
 reason = "hresetn is released on an hclk edge, as AHB-Lite requires, and resets the bus side directly; into clk_core it passes the bridge's reset synchronizer"
+
+# The feed points follow the layout, so the committed copy must equal the one built from it
+[[rebuilt]]
+committed = "signoff/rngcorr_feed_points.toml"
+built = "build/pnr/feed_points.toml"
