@@ -126,7 +126,7 @@ early: $(PNR_DIR)/2_place.odb
 
 # Checks run on every landing
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early
 

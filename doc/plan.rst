@@ -731,6 +731,19 @@ are recorded.
 RTL freeze
 ----------
 
-The RTL is not frozen yet, and it has changed since run place02. At freeze the
-outline of the placed run is fixed and joins the specification's limits, and
-coverage is collected from then on.
+The RTL is frozen at commit 7d0fb71. From there on an RTL change needs a
+reason from a report, a review case or a failing test, and the bench's line
+and branch coverage runs with every landing (99.1% of lines and 98.8% of
+branches when the RTL was frozen).
+
+The frozen netlist, laid out in run route02, gives the outline that the
+layout keeps:
+
+==================================  ===========================================
+Figure                              Run route02
+==================================  ===========================================
+Standard cells, scan included       887,673 um2 (44,065 cells before the scan swap)
+SRAM                                585,355 um2 (ten macros)
+Core at 52%                         2,141.28 x 1,323.00 um = 2,832,913 um2
+Die (1.603:1)                       2,181.60 x 1,360.80 um = 2,968,757 um2
+==================================  ===========================================
