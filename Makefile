@@ -142,8 +142,9 @@ bench:
 
 # The code-bank ring past 240 blocks: too long for the bench's own runs, so it runs here
 bench-ring: bench
-	build/tb/obj/rngcorr_tb +test=code_ring +case=code_ring +period_ns=7.14 > build/tb/logs/code_ring.log 2>&1; \
-	  tail -1 build/tb/logs/code_ring.log; test "$$(tail -1 build/tb/logs/code_ring.log)" = "BENCH PASS"
+	build/tb/obj/rngcorr_tb +test=code_ring +case=code_ring +period_ns=7.14 > build/tb/logs/code_ring.log 2>&1 || true
+	@verdict="$$(grep -v '^- ' build/tb/logs/code_ring.log | tail -1)"; echo "code_ring: $$verdict"; \
+	  test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' build/tb/logs/code_ring.log
 
 # Clock trees, then setup and hold repair on them in both modes
 STAGE_SCRIPTS = flow/kit.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
