@@ -158,14 +158,16 @@ place_macro -macro_name [$sample_buffer getName] -location [list [expr {$core_x0
 place_macro -macro_name [$code_bank getName] -location [list [expr {$core_x0 + 1.0}] $code_y] -orientation R0
 
 # Rows and keep-outs
-# Rows stop 10 um from the sides of every macro and 1 um from its top and
-# bottom, and hard blockages keep the same ring free for pin access. The pin
-# edges need only the 1 um, since the flops at the pins belong next to them.
+# Rows stop 10 um from the sides of every macro and 3 um from its top and
+# bottom, and hard blockages keep the same ring free for pin access. With only
+# 1 um, the p-well between a row's n-well and the macro's n-well was 0.95 um,
+# under the kit's 1.8 um (NW.b1); the pin edges need no more than 3 um, since
+# the flops at the pins belong next to them.
 # Soft blockages keep ordinary logic out of the bank channels, which take only
 # the flops at the bank pins (set there after the first global placement) and
 # their hold cells.
 set halo 10.0
-set halo_y 1.0
+set halo_y 3.0
 cut_rows -halo_width_x $halo -halo_width_y $halo_y
 foreach inst [list $sample_buffer $code_bank {*}$acc_banks] {
   set box [$inst getBBox]
