@@ -15,6 +15,7 @@ place01    2026-12-25  before first  placement   +0.115  0.000   \-      \-     
 place02    2026-12-25  bf8782a       placement   +0.834  0.000   \-      \-        \-     868,791
 route01    2026-12-25  3c4f6e2       route       +0.995  0.000   +0.075  198 (GR)  0      \-
 route02    2026-12-25  7d0fb71       route       +0.609  0.000   +0.084  \-        0      887,673
+signoff01  2026-12-25  3c4f6e2       sign-off    +0.995  0.000   +0.075  \-        66     961,860
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run.
