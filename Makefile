@@ -18,7 +18,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture model-test bench-ring
+.PHONY: check-place check-floorplan picture model-test bench-ring signoff-command
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -201,7 +201,11 @@ check-route: $(PNR_DIR)/final.gds
 	@tail -2 $(PNR_DIR)/check_route.log
 
 # Full sign-off of the routed block
+# The sign-off command, then the project's own scripts; both run even if one fails
 signoff: final
+	$(MAKE) -k signoff-command own-checks
+
+signoff-command: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 # Own sign-off scripts
