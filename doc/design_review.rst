@@ -121,9 +121,11 @@ First review
        falling-edge launch is the fallback.
      - Hold need at placement recorded in run place02 (337 of 471 pins miss
        at the slow corner, worst -0.645 ns, and 351 at the fast corner,
-       worst -0.267 ns). Repair after the clock tree and routed timing at
-       both corners are not run yet.
-     - open
+       worst -0.267 ns). Hold repair after the clock tree added 533 delay
+       and buffer cells, mostly at the SRAM inputs (run route01), and the
+       sign-off command's slack check on the routed layout passed at both
+       corners with +0.075 ns of hold at the fast one (run signoff01).
+     - pass
 
 The same review found these parts sound: the lane mapping h mod 8 for every N
 from 48 to 80, the 17-bit accumulators and 32-bit bank words, the block time
