@@ -457,8 +457,19 @@ Leaf tree                1.00                Four levels at fanout 8
 Total                    2.60                Against 3.0, so 0.4 ns in hand
 =======================  ==================  ===========================================
 
-The measured insertion delay and skew per clock and region are to be taken
-after clock tree synthesis, and they make up the trunk plan handed to the chip.
+The tree as built differs from this plan. The tree builder, bounded to a
+skew of 0.3 ns with clusters of 8, balances through the seventeen gates and
+met the targets with room to spare, so we kept its tree instead of placing a
+trunk by hand. Its root buffer sits at the south-west pin and its trunk runs
+on Metal4 and Metal5, with the tool's wide spacing, to a hub near
+(968, 552) um in the middle of the die. From the hub, branches reach the code
+gate, the lane gates in two groups of four and the dump gates in two groups.
+At the slow corner clk_core arrives at its 8,266 sinks between 1.61 and
+1.88 ns (skew 0.27 ns) in run route02, against the budget's 2.6 ns. The
+trunk plan (the generated document "Clock trunk plan") gives each gate's
+place and each region's insertion delay, skew and enable slack at the slow
+and fast corners, and the project's trunk plan check holds it to the
+layout.
 
 Resets
 ------
