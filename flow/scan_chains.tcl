@@ -131,6 +131,10 @@ for {set index 0} {$index < 10} {incr index} {
     if {[llength [$port_net getITerms]] + [llength [$port_net getBTerms]] <= 1} {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $port_net
+    } elseif {[string match scan_out* [$port_net getName]]} {
+      # The tie still holds other inputs low (SRAM test pins). Its net must not
+      # keep the port's name, or the netlist shows two drivers for scan_out.
+      $port_net rename "scan_tie_$index"
     }
   }
   puts [format "scan chain %d: %d flops, %s" $index [llength $order] \
