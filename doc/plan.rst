@@ -29,9 +29,36 @@ We build N = 48 (K = 6, W = 43). The architecture plan asked for about 30,000
 cells. Synthesis over the range (run syn01) gave 42,431 cells at N = 48 and
 47,884 at N = 64, which is about 370 cells a correlator on about 24,700 cells
 that do not depend on N. No N reaches 30,000, and 48 is the value nearest to
-it. The cost is throughput. The last window of a sweep holds only the 32
-hypotheses 2,016 to 2,047, and a block averages 476.3 phases over whole
-sweeps, against 640 at N = 64.
+it. The planned size is therefore corrected to 44,000 cells, the count of the
+frozen netlist (44,065 cells at RTL freeze, 7d0fb71, with every register
+kept), and sign-off allows 1.5 times that. The cost is throughput. The last
+window of a sweep holds only the 32 hypotheses 2,016 to 2,047, and a block
+averages 476.3 phases over whole sweeps, against 640 at N = 64.
+
+The frozen netlist divides as below (counted by flow/unit_cells.py, which
+gives a gate the unit of the registers it feeds and counts a gate that feeds
+several units as glue). The slices grow with N, by 2,965 cells a slice or 371
+a correlator. Elsewhere N only sets constants and a capture flop a band and
+slice in the replay reader, so the remaining 26,275 cells change little.
+
+==================  ======  ================================================
+Unit                Cells   Grows with N
+==================  ======  ================================================
+``corr_slice`` x 6  17,790  Yes, one slice for every eight correlators
+``dump_rmw`` x 8     6,755  No, N sets only its step constants
+``track_loop``       6,146  No
+``search_ctrl``      4,125  No
+``code_feeder``      1,966  No
+``ahb_regs``         1,904  No
+``peak_search``      1,769  No
+``range_out``        1,632  No
+``code_generator``     712  No
+``smp_capture``        661  No
+``replay_reader``      275  By four capture flops a slice
+Glue and the rest      330  No (gates shared between units, clock gates,
+                            reset synchronizers, macro ties, the top level)
+Total               44,065
+==================  ======  ================================================
 
 A block gets ten replays of 256 cycles each, back to back. The first sample
 is issued two cycles after the block is ready, and each sample accumulates

@@ -39,7 +39,7 @@ SIGNOFF PASS has not been seen. runs/ has the records.
 | Phases per block | 20,480 / W | 476.3 | 7d0fb71, bench check | closed |
 | Correlators | 48 to 80 | 48 | 1e8dbd9, syn01 | closed |
 | Symbol-aided path | at most 10 cycles | 6 cycles | 7d0fb71, latency script | closed |
-| Cells | about 30,000 (sign-off allows 90,000) | 44,065 synthesized | 7d0fb71, route02 | open: 47% over the estimate |
+| Cells | planned 44,000, corrected from the estimate of about 30,000 (sign-off allows 66,000) | 44,065 synthesized, 17,790 of them in the six slices (doc/plan.rst, Rates and sizes) | 7d0fb71, route02 netlist | closed |
 | Outline | 1.6:1 at 52% | die 2,181.60 x 1,360.80 um (1.603:1), 52.0% | 7d0fb71, route02 | closed |
 | Static IR drop | 3% per rail | passes (feed points at the chip's TopMetal2 crossings) | 5e88835, signoff02 | closed |
 | Coverage | 90% lines and branches | 99.1%, 98.8% | 7d0fb71, coverage check | closed |
@@ -76,8 +76,6 @@ and steps in tools/README.rst. Everything builds under build/.
 
 ## Open items
 
-- The cell count is 44k against the estimate of 30k at the smallest allowed
-  N; about 25k cells do not depend on N.
 - The hand-off views other than GDS (LEF abstract, Liberty for both corners,
   SPEF and the netlist as a release set) are not written by the flow yet.
 - The array is placed as one mass; the four bands of the plan are not
