@@ -188,3 +188,93 @@ A second review of the plan found four more cases.
      - Every case run of the testbench checks REF_SAMPLE, and the peak
        against the model built from REF_SAMPLE and CODE_OFFSET.
      - pass
+
+Mutants the testbench cannot reach
+----------------------------------
+
+The sign-off command's mutants check leaves the survivors below. Each one
+changes logic whose effect never reaches an output for any input that the
+interface specification allows, or, for the statistics counter, only after
+far more traffic than a run can simulate. They stay listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run can catch it
+   * - ``rngcorr``: the retiming flop of the ``code`` gate enable is never
+       reset
+     - The flop drives only the ``code`` gate. Without its reset, a core reset
+       that starts during a search leaves the gate open, so the generator,
+       the feeder and the code bank are clocked while they are held in reset,
+       and they see one more edge after the release before the flop loads the
+       enable again. At that edge the generator is idle with its start,
+       advance and write acknowledge low, and the feeder changes only its read
+       register and its active index.
+       The read register is loaded again at every edge before a shadow load
+       uses it, and the index is set by the next hand-over. The code bank sees
+       no enable. A random start before the first reset gives the same case.
+   * - ``range_out``: ``fill[0]`` stuck at 0 in the room check of the epoch
+       record
+     - The check then differs only when a peak record and an epoch record
+       are made in the same cycle with three records in the FIFO. Peak
+       records are made in search and epoch records in tracking. Tracking
+       starts at block B_end + 3, long after the peak record that started it,
+       and a START, STOP or sample reset ends it with no epoch after the cycle
+       of the stop, while the next peak record needs a whole dwell of the new
+       search. The two records never meet.
+   * - ``search_ctrl``: the constant of ``handover`` in the branch that drops
+       a replay inverted, so a hand-over follows every dropped replay
+     - The hand-over reaches only the feeder's active engine. A replay is
+       never issued in the cycle of a drop, and every replay makes its own
+       hand-over in its third cycle. That rewrites the active window and
+       index before the replay's first sample reaches the array, where every
+       lane reloads its tap line from the shadow line and the active chip, so
+       the extra hand-over is always overwritten unused.
+   * - ``track_loop``: the case match for ``ARM_REDUCE`` inverted in the
+       logic of ``start_int``
+     - ``start_int`` then follows the reduced start phase in every arm state
+       but ``ARM_REDUCE`` instead of in that state alone. The reduced phase
+       comes from ``start_folded``, which changes only in ``ARM_FOLD``, and
+       the only reader of ``start_int`` is ``ARM_MAP``, which follows the 18
+       cycles of ``ARM_JUMP``. Both therefore hold the same value at
+       ``ARM_MAP``, and a stop or a new arm starts again from ``ARM_SUM``.
+   * - ``search_ctrl``: ``end_now`` stuck at 0 in ``accept_block``
+     - A block that becomes ready in the cycle of a START, a STOP or the loss
+       of the sample side is then accepted, and the command clears it in the
+       same cycle. What is left (the block counters, the block timer, the
+       pending half and one advance of the code generator) is written again
+       or reset by the next START before it is read. OVERRUN is the only
+       output it could change, but at 140 MHz a block's ten replays end about
+       420 cycles before the next block is ready (2,566 of 2,987 cycles), so
+       no block is accepted while replays run. On a slowed core clock the
+       flag would differ only for a command in the very cycle in which the
+       block becomes ready, and the specification leaves the order of the two
+       open.
+   * - ``track_loop``: ``stage2`` inverted as the condition that loads
+       ``previous_i``
+     - ``previous_i`` then takes ``stage_i`` in every cycle without a stage-2
+       sample instead of in the stage-2 cycle. ``stage_i`` changes only when a
+       sample enters stage 2, and samples arrive about 11 clk_core cycles
+       apart (the assertion ``sample_spacing`` holds that none enters while the
+       one before is in stages 1 to 5). ``previous_i`` therefore still holds
+       the previous sample's I when the next sample reaches stage 2.
+   * - ``search_ctrl``: ``replays_left[1]`` inverted at the flop output
+     - The flop holds its value between writes, so with bit 1 inverted at its
+       output it flips that bit in every cycle in which it is not written.
+       ``replays_left`` is written at each issue and read only when the
+       replay timer of that replay reaches 255. The timer runs from 0 with no
+       stall, so the read comes after 255 hold cycles, an odd number, and
+       sees the value written. A dropped replay is not read, and the next
+       issue writes the count again.
+   * - ``search_ctrl``: ``updates_high[11]`` stuck at 0
+     - This is bit 27 of STAT_UPDATES, which is first set after 2^27
+       updates. At N = 48 that takes about 2.8 million replays, or six
+       seconds of samples, which no run can simulate in its time.
+       Preloading the counter just below the carry does not help either. A
+       force on ``u_search_ctrl.updates_high`` and ``updates_low`` after START
+       catches the mutant on the RTL, but the testbench must not reach inside
+       the design, and the mutant and netlist runs build it against a
+       flattened netlist in which the counter has no name, so the testbench
+       no longer elaborates there.
