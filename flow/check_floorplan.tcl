@@ -105,17 +105,17 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set east [expr {[um [expr {[$core xMax] - [$ub xMax]}]] < 5 && [um [expr {[$core xMax] - [$lb xMax]}]] < 5}]
   item [expr {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"}] \
     "pair $pair: bank [lane_of $upper] [$upper getOrient], bank [lane_of $lower] [$lower getOrient] (R0 over MX)"
-  item [expr {$gap >= 40.0 && $gap <= 50.5 && $east && [$ub yMax] <= $previous_bottom}] \
-    [format "pair %d: on the east edge, north to south in order, channel %.1f um (40 to 50)" $pair $gap]
+  item [expr {$gap >= 40.0 && $gap <= 72.5 && $east && [$ub yMax] <= $previous_bottom}] \
+    [format "pair %d: on the east edge, north to south in order, channel %.1f um (40 to 72)" $pair $gap]
   lappend channels [list [$lb xMin] [$lb yMax] [$ub xMax] [$ub yMin]]
   set previous_bottom [$lb yMin]
 }
 set sb [$sample_buffer getBBox]
 set cb [$code_bank getBBox]
-item [expr {[$sample_buffer getOrient] eq "R0" && [um [expr {[$sb xMin] - [$core xMin]}]] < 5
+item [expr {[$sample_buffer getOrient] eq "R0" && [um [expr {[$sb xMin] - [$core xMin]}]] < 65
             && [um [expr {[$core yMax] - [$sb yMax]}]] < 5}] \
   "sample buffer [$sample_buffer getOrient] in the north-west corner (R0, pins south)"
-item [expr {[$code_bank getOrient] eq "R0" && [$cb yMax] < [$sb yMin] && [um [expr {[$cb xMin] - [$core xMin]}]] < 5}] \
+item [expr {[$code_bank getOrient] eq "R0" && [$cb yMax] < [$sb yMin] && [um [expr {[$cb xMin] - [$core xMin]}]] < 65}] \
   "code bank [$code_bank getOrient] below the sample buffer (R0, pins south)"
 
 # Keep-outs: a hard blockage around every macro, a soft one in every channel
@@ -171,7 +171,7 @@ foreach bterm [$block getBTerms] {
   if {$name in {clk_core rst_core_n}} {
     set ok [expr {$edge eq "left" && $position < [$core yMin] + 30 * $dbu}]
   } elseif {$name in {clk_smp rst_smp_n} || [string match smp_* $name]} {
-    set ok [expr {$edge eq "left" && $position >= $middle_y}]
+    set ok [expr {$edge eq "left" && $position > [$cb yMax] && $position < [$sb yMin]}]
   } elseif {$name in {hclk hresetn} || [string match ahb_* $name]} {
     set ok [expr {$edge eq "bottom" && $position < $middle_x}]
   } elseif {[string match res_* $name]} {

@@ -120,10 +120,12 @@ set bank_height [expr {double([[[lindex $acc_banks 0] getMaster] getHeight]) / $
 # bank 2p+1 in MX, so both face the shared channel with their pins. The gap
 # between pairs 1 and 2 carries the result pins, whose row may run 10 um past
 # it on either side because the wires jog in the margin. The channels take
-# what is left up to 50 um, and the other gaps the rest.
-set result_gap 50.0
+# what is left up to 72 um, and the other gaps the rest. Each channel's mouth
+# passes some 150 nets between the strip and the pins of its two banks, which
+# at 50 um overflowed global routing (route04).
+set result_gap 60.0
 set spare [expr {$core_height - 8 * $bank_height - $result_gap}]
-set channel [expr {min(50.0, ($spare - 2.0) / 4)}]
+set channel [expr {min(72.0, ($spare - 2.0) / 4)}]
 if {$channel < 40.0} {
   error [format "floorplan: core height %.1f um leaves %.1f um channels" $core_height $channel]
 }
@@ -136,6 +138,7 @@ puts [format "bank column: channels %.1f um, result gap %.1f um, pair gaps %.1f 
 set bank_x [snap [expr {$core_x1 - $bank_width - 1.0}] $site_width]
 set top [expr {$core_y1 - 1.0}]
 set channels {}
+set column_gaps {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set upper [lindex $acc_banks [expr {2 * $pair}]]
   set lower [lindex $acc_banks [expr {2 * $pair + 1}]]
@@ -145,17 +148,24 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name [$lower getName] -location [list $bank_x $lower_y] -orientation MX
   lappend channels [list $bank_x [expr {$lower_y + $bank_height}] $core_x1 $upper_y]
   set top [expr {$lower_y - ($pair == 1 ? $result_gap : $pair_gap)}]
+  if {$pair < 3} {
+    lappend column_gaps [list $bank_x [expr {$top + 1.0}] $core_x1 [expr {$lower_y - 1.0}]]
+  }
 }
 
 # Sample buffer in the north-west corner, code bank below it, both pins south.
-# The space between them holds the sample writer and the replay reader.
+# The space between them holds the sample writer and the replay reader. Their
+# wires to the logic below the code bank pass a corridor west of both macros,
+# since the macros block the layers under Metal5. At the core's edge the
+# corridor was the 20 um margin, and it overflowed global routing (route04).
+set west_corridor 60.0
 set sample_height [expr {double([[$sample_buffer getMaster] getHeight]) / $dbu}]
 set code_width [expr {double([[$code_bank getMaster] getWidth]) / $dbu}]
 set code_height [expr {double([[$code_bank getMaster] getHeight]) / $dbu}]
 set sample_y [snap [expr {$core_y1 - $sample_height - 1.0}] 0.42]
 set code_y [snap [expr {$sample_y - 60.0 - $code_height}] 0.42]
-place_macro -macro_name [$sample_buffer getName] -location [list [expr {$core_x0 + 1.0}] $sample_y] -orientation R0
-place_macro -macro_name [$code_bank getName] -location [list [expr {$core_x0 + 1.0}] $code_y] -orientation R0
+place_macro -macro_name [$sample_buffer getName] -location [list [expr {$core_x0 + $west_corridor}] $sample_y] -orientation R0
+place_macro -macro_name [$code_bank getName] -location [list [expr {$core_x0 + $west_corridor}] $code_y] -orientation R0
 
 # Rows and keep-outs
 # Rows stop 10 um from the sides of every macro and 3 um from its top and
@@ -165,7 +175,9 @@ place_macro -macro_name [$code_bank getName] -location [list [expr {$core_x0 + 1
 # the flops at the pins belong next to them.
 # Soft blockages keep ordinary logic out of the bank channels, which take only
 # the flops at the bank pins (set there after the first global placement) and
-# their hold cells.
+# their hold cells, and out of the gaps between the pairs, which carry the
+# result wires and the strip's wires to the east edge. Without them the strip's
+# logic spilled into the result gap and overflowed global routing there.
 set halo 10.0
 set halo_y 3.0
 cut_rows -halo_width_x $halo -halo_width_y $halo_y
@@ -181,16 +193,23 @@ foreach box $channels {
     [um [expr {$x0 - $halo}]] [um [expr {$y0 + $halo_y}]] [um $x1] [um [expr {$y1 - $halo_y}]]]
   $keepout setSoft
 }
+foreach box $column_gaps {
+  lassign $box x0 y0 x1 y1
+  set keepout [odb::dbBlockage_create $block \
+    [um [expr {$x0 - $halo}]] [um [expr {$y0 + $halo_y}]] [um $x1] [um [expr {$y1 - $halo_y}]]]
+  $keepout setSoft
+}
 
 # Pins
 # Ports are taken by name, so each interface stays on the edge that faces its
-# logic.
-set west_north_from [expr {$die_height / 2}]
+# logic. The sample port sits in the gap between the code bank and the sample
+# buffer, where its capture logic lies. Spread over the north half, its wires
+# ran along the margin beside both macros and overflowed global routing there.
 set result_y0 [expr {[lindex $channels 2 3] + $bank_height - 10}]
 set result_y1 [expr {$result_y0 + $result_gap + 20}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 [expr {$core_y0 + 20}]] \
   -pin_names [get_ports {clk_core rst_core_n}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $west_north_from [expr {$die_height - $core_y0}]] \
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$code_y + $code_height + $halo_y}] [expr {$sample_y - $halo_y}]] \
   -pin_names [get_ports {clk_smp rst_smp_n smp_*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 20}] [expr {$die_width / 2}]] \
   -pin_names [get_ports {hclk hresetn ahb_*}]
@@ -207,7 +226,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 # gate under the code bank.
 set strip_x1 [expr {$bank_x - $halo}]
 set strip_x0 [expr {$strip_x1 - 100.0}]
-set array_x0 [expr {$core_x0 + $code_width + $halo}]
+set array_x0 [expr {$core_x0 + $west_corridor + $code_width + $halo}]
 set spine_x [expr {($array_x0 + $strip_x0) / 2}]
 
 set gate_targets [dict create]
@@ -220,7 +239,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   dict set gate_targets dump[expr {2 * $pair}] [list [expr {$strip_x1 - 20}] [expr {$middle + 8}]]
   dict set gate_targets dump[expr {2 * $pair + 1}] [list [expr {$strip_x1 - 20}] [expr {$middle - 8}]]
 }
-dict set gate_targets code [list [expr {$core_x0 + $code_width / 2}] [expr {$code_y - $halo - 20}]]
+dict set gate_targets code [list [expr {$core_x0 + $west_corridor + $code_width / 2}] [expr {$code_y - $halo - 20}]]
 
 set placed_gates {}
 foreach inst [$block getInsts] {
@@ -261,7 +280,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates placed: [llength $placed_gates] ([lsort $placed_gates])"
 if {[llength $placed_gates] != 17} {
-  puts "WARNING: expected 17 regional clock gates"
+  error "floorplan: expected 17 regional clock gates, found [llength $placed_gates]"
 }
 
 # Power grid

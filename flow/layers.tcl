@@ -1,2 +1,14 @@
 # Signal and clock layers: Metal1 to Metal5, TopMetal1 and TopMetal2 stay for power
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Global routing capacity
+# Capacity is held back most on Metal2 and Metal3, where the cells' pins crowd
+# the tracks, and least on Metal4 and Metal5, which carry the long wires. The
+# holdback keeps detailed routing short. At 0.65 on Metal2 the strip's vertical
+# wires beside the bank channels (the dump logic and the bank readback) stood a
+# track over in a few gcells where detailed routing could still fill 97%, so
+# Metal2 is held back by half. Placement reads the same figures, so that its
+# room for wires answers to the router's.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
     RM_IHPSG13_2P_256x32_* { set sample_buffer $inst }
   }
 }
+proc lane_of_bank {name} {
+  return [lindex [regexp -all -inline {\d+} $name] 0]
+}
 proc box_um {box} {
   set scale [expr {1.0 / $::dbu}]
   return [list [expr {[$box xMin] * $scale}] [expr {[$box yMin] * $scale}] \
@@ -45,7 +48,7 @@ foreach bank $acc_banks {
   lassign [box_um [$bank getBBox]] x0 y0 x1 y1
   foreach other $acc_banks {
     lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-    if {[$other getOrient] eq "MX" && $oy1 < $y0 && $y0 - $oy1 < 60} {
+    if {[$other getOrient] eq "MX" && $oy1 < $y0 && $y0 - $oy1 < 80} {
       lappend channels [list $bank $other [list $x0 $oy1 $x1 $y0]]
     }
   }
@@ -64,27 +67,18 @@ foreach channel $channels {
   incr index
 }
 
-# Global placement
-# Synthesis buffers go first, since they were chosen without places. A first pass places the cells with the pins loose on their edges. The scan
-# chains are stitched on it, before timing-driven placement can put buffers on
-# the tie nets that mark the scan outputs. The pins are then placed against the
-# cells, and the full pass starts over.
+# Synthesis buffers go first, since they were chosen without places
 remove_buffers
-global_placement -skip_io -density 0.60
-source $flow_dir/scan_chains.tcl
 
-# The netlist edits above leave the timer with stale exceptions, so the
-# constraints are read again before timing-driven placement and the reports.
-read_sdc $::env(SDC)
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
-
-# Flops at the bank outputs
-# A flop that takes a bank output goes into that pair's channel, in rows next to
-# the bank's edge and in the order of the pins, and stays there, since the read
-# access leaves little of the cycle. The flops that drive bank inputs stay with
-# the placer: their logic is deep (the 32-bit sum of the read-modify-write), and
-# fixed in the channel they put its last wires inside the cycle (-1.55 ns
-# against +0.12 ns at placement). The channel keeps room for the inputs' hold cells.
+# Flops at the macro outputs
+# A flop that takes a macro output goes into rows beside the macro's pin edge,
+# in the order of the pins, and stays there, since the read access leaves
+# little of the cycle: into its pair's channel for an accumulator bank, and
+# under the macro for the code bank and the sample buffer. The flops that drive
+# macro inputs stay with the placer: their logic is deep (the 32-bit sum of the
+# read-modify-write), and fixed in the channel they put its last wires inside
+# the cycle (-1.55 ns against +0.12 ns at placement). The channels keep room for
+# the inputs' hold cells.
 proc is_flop {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}]
 }
@@ -103,93 +97,259 @@ proc macros_on {flop} {
   }
   return [lsort -unique $macros]
 }
-set site_width 0.48
+
+# Rows {y x0 x1 orientation} inside a box, nearest the given edge first
+proc rows_in {box edge} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  foreach row [$::block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$ry0 >= $y0 - 1e-6 && $ry1 <= $y1 + 1e-6 && $rx1 > $x0 && $rx0 < $x1} {
+      lappend found [list $ry0 [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}] [$row getOrient]]
+    }
+  }
+  set found [lsort -real -index 0 $found]
+  return [expr {$edge eq "top" ? [lreverse $found] : $found}]
+}
+
+# Deals a macro's output flops over just enough rows, in pin order, packed from
+# the left at the pins and then pushed back from the right end of each row
+proc fix_output_flops {macro rows} {
+  set site_width 0.48
+  set pin_flops {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set pin [[$other getMTerm] getName]
+      if {$inst ne $macro && [is_flop $inst] && $pin eq "D" && [llength [macros_on $inst]] == 1
+          && ![dict exists $pin_flops $inst]} {
+        dict set pin_flops $inst [expr {$pin_x / $::dbu}]
+      }
+    }
+  }
+  set total 0.0
+  set ordered {}
+  dict for {flop pin_x} $pin_flops {
+    set total [expr {$total + double([[$flop getMaster] getWidth]) / $::dbu}]
+    lappend ordered [list $pin_x $flop]
+  }
+  set row_width [expr {[lindex $rows 0 2] - [lindex $rows 0 1]}]
+  set used [expr {max(1, int(ceil($total / (0.8 * $row_width))))}]
+  if {$used > [llength $rows] / 2} {
+    error "place: no room beside [$macro getName] for its [llength $pin_flops] output flops"
+  }
+  set row_flops [lrepeat $used {}]
+  set count 0
+  foreach item [lsort -real -index 0 $ordered] {
+    set row_index [expr {$count % $used}]
+    lset row_flops $row_index [concat [lindex $row_flops $row_index] [list $item]]
+    incr count
+  }
+
+  set moved 0
+  for {set row_index 0} {$row_index < $used} {incr row_index} {
+    lassign [lindex $rows $row_index] row_y row_x0 row_x1 row_orient
+    set places {}
+    set next_x $row_x0
+    foreach item [lindex $row_flops $row_index] {
+      lassign $item pin_x flop
+      set width [expr {double([[$flop getMaster] getWidth]) / $::dbu}]
+      set x [expr {ceil(max($next_x, $pin_x - $width / 2) / $site_width - 1e-6) * $site_width}]
+      lappend places [list $flop $x $width]
+      set next_x [expr {$x + $width}]
+    }
+    set limit $row_x1
+    for {set i [expr {[llength $places] - 1}]} {$i >= 0} {incr i -1} {
+      lassign [lindex $places $i] flop x width
+      set x [expr {min($x, floor(($limit - $width) / $site_width + 1e-6) * $site_width)}]
+      if {$x < $row_x0} {
+        error "place: the rows beside [$macro getName] are full"
+      }
+      lset places $i 1 $x
+      set limit $x
+    }
+    foreach place $places {
+      lassign $place flop x
+      $flop setOrient $row_orient
+      $flop setLocation [expr {round($x * $::dbu)}] [expr {round($row_y * $::dbu)}]
+      $flop setPlacementStatus FIRM
+      incr moved
+    }
+  }
+  return $moved
+}
+
 set moved 0
 foreach channel $channels {
   lassign $channel upper lower box
-  lassign $box x0 y0 x1 y1
-  set channel_rows {}
-  foreach row [$block getRows] {
-    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
-    if {$ry0 >= $y0 && $ry1 <= $y1 && $rx1 > $x0 && $rx0 < $x1} {
-      lappend channel_rows [list $ry0 [expr {max($rx0, $x0)}] [expr {min($rx1, $x1)}] [$row getOrient]]
-    }
-  }
-  set channel_rows [lsort -real -index 0 $channel_rows]
-  foreach bank [list $upper $lower] {
-    set pin_flops {}
-    foreach iterm [$bank getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        set pin [[$other getMTerm] getName]
-        if {$inst ne $bank && [is_flop $inst] && $pin eq "D" && [llength [macros_on $inst]] == 1
-            && ![dict exists $pin_flops $inst]} {
-          dict set pin_flops $inst [expr {$pin_x / $dbu}]
-        }
-      }
-    }
-    # Upper bank: rows from the top of the channel down; lower bank: upwards.
-    # The flops are dealt out over just enough rows, in pin order.
-    set rows [expr {$bank eq $upper ? [lreverse $channel_rows] : $channel_rows}]
-    set total 0.0
-    set ordered {}
-    dict for {flop pin_x} $pin_flops {
-      set total [expr {$total + double([[$flop getMaster] getWidth]) / $dbu}]
-      lappend ordered [list $pin_x $flop]
-    }
-    set row_width [expr {[lindex $rows 0 2] - [lindex $rows 0 1]}]
-    set used [expr {max(1, int(ceil($total / (0.8 * $row_width))))}]
-    if {$used > [llength $rows] / 2} {
-      error "place: the channel of [$bank getName] is too small for its [llength $pin_flops] flops"
-    }
-    set row_flops [lrepeat $used {}]
-    set count 0
-    foreach item [lsort -real -index 0 $ordered] {
-      set row_index [expr {$count % $used}]
-      lset row_flops $row_index [concat [lindex $row_flops $row_index] [list $item]]
-      incr count
-    }
-
-    # Each row is packed from the left at the pins, then pushed back from the right end
-    for {set row_index 0} {$row_index < $used} {incr row_index} {
-      lassign [lindex $rows $row_index] row_y row_x0 row_x1 row_orient
-      set places {}
-      set next_x $row_x0
-      foreach item [lindex $row_flops $row_index] {
-        lassign $item pin_x flop
-        set width [expr {double([[$flop getMaster] getWidth]) / $dbu}]
-        set x [expr {ceil(max($next_x, $pin_x - $width / 2) / $site_width - 1e-6) * $site_width}]
-        lappend places [list $flop $x $width]
-        set next_x [expr {$x + $width}]
-      }
-      set limit $row_x1
-      for {set i [expr {[llength $places] - 1}]} {$i >= 0} {incr i -1} {
-        lassign [lindex $places $i] flop x width
-        set x [expr {min($x, floor(($limit - $width) / $site_width + 1e-6) * $site_width)}]
-        if {$x < $row_x0} {
-          error "place: the channel of [$bank getName] is full"
-        }
-        lset places $i 1 $x
-        set limit $x
-      }
-      foreach place $places {
-        lassign $place flop x
-        $flop setOrient $row_orient
-        $flop setLocation [expr {round($x * $dbu)}] [expr {round($row_y * $dbu)}]
-        $flop setPlacementStatus FIRM
-        incr moved
-      }
-    }
-  }
+  incr moved [fix_output_flops $upper [rows_in $box top]]
+  incr moved [fix_output_flops $lower [rows_in $box bottom]]
 }
 puts "flops fixed in the bank channels: $moved"
+set gap_box [list $sample_x0 $code_y1 $sample_x1 $sample_y0]
+set moved [fix_output_flops $sample_buffer [rows_in $gap_box top]]
+set under_code [list $code_x0 [expr {$code_y0 - 40.0}] $code_x1 $code_y0]
+incr moved [fix_output_flops $code_bank [rows_in $under_code top]]
+puts "flops fixed under the sample buffer and the code bank: $moved"
 
-global_placement -timing_driven -density 0.60
+# Lane bands and peak-search pairs
+# Band p holds lanes 2p and 2p + 1 beside bank pair p, so that a lane gate's
+# leaf tree stays in its band and the dump chains run straight east into their
+# banks. The first stage of the peak search, which compares the words of bank
+# pair p, goes to a box beside that pair's channel, so that the read data of
+# each pair meets at its own pair. Left to the placer, the stages of the four
+# southern banks sat together beside bank 4, and their 128 read-data wires
+# overflowed global routing there.
+# Each band and box is a region for both placement passes. Its group takes the
+# seed flops and every cell or flop whose loads all lie in that group (the
+# adders, the band registers and the capture copies, the comparators). The
+# regions fence their boxes, so they are removed after the second pass, which
+# leaves the tree and the repairs free to put cells anywhere. The bands stop
+# 140 um short of the dump strip, which gets that room for the read-modify-write
+# and the peak search. Squeezed into its 100 um, the strip's logic spilled into
+# the gap of the result pins, and global routing overflowed there.
+proc seed_group {name} {
+  if {[regexp {^g_slice\\?\[\d+\\?\]\.u_slice\.g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    return [expr {$lane / 2}]
+  }
+  if {[regexp {^u_peak_search\.stage1_value\\?\[(\d+)\\?\]} $name -> bit]} {
+    return [expr {4 + $bit / 32}]
+  }
+  if {[regexp {^u_peak_search\.stage1_lane\\?\[(\d+)\\?\]} $name -> pair]} {
+    return [expr {4 + $pair}]
+  }
+  return ""
+}
+proc lane_band {name} {
+  set group [seed_group $name]
+  return [expr {$group ne "" && $group < 4 ? $group : ""}]
+}
+set array_x0 [expr {$code_x1 + $halo}]
+set strip_room 140.0
+set group_names {band0 band1 band2 band3 peak0 peak1 peak2 peak3}
+set group_boxes [lrepeat 8 {}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y0 1e9
+  set y1 -1e9
+  foreach bank $acc_banks {
+    if {[lane_of_bank [$bank getName]] / 2 == $pair} {
+      lassign [box_um [$bank getBBox]] bx0 by0 bx1 by1
+      set y0 [expr {min($y0, $by0)}]
+      set y1 [expr {max($y1, $by1)}]
+    }
+  }
+  lset group_boxes $pair [list $array_x0 $y0 [expr {$strip_x0 - $strip_room}] $y1]
+}
+foreach channel $channels {
+  lassign $channel upper lower box
+  set pair [expr {[lane_of_bank [$upper getName]] / 2}]
+  set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  lset group_boxes [expr {4 + $pair}] \
+    [list [expr {$strip_x0 - 135.0}] [expr {$middle - 50.0}] [expr {$strip_x0 - 5.0}] [expr {$middle + 50.0}]]
+}
+
+set group_of [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+  set group [seed_group [$inst getName]]
+  if {$group ne ""} {
+    dict set group_of $inst $group
+    lappend pending $inst
+  }
+}
+set seeds [dict size $group_of]
+while {[llength $pending]} {
+  set next {}
+  foreach inst $pending {
+    foreach input [$inst getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set candidate [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $group_of $candidate]
+            || [[$candidate getMaster] isBlock] || [$candidate isFixed]} {
+          continue
+        }
+        set groups {}
+        foreach output [$candidate getITerms] {
+          set out_net [$output getNet]
+          if {![$output isOutputSignal] || $out_net eq "NULL"} {
+            continue
+          }
+          if {[llength [$out_net getBTerms]]} {
+            lappend groups none
+          }
+          foreach load [$out_net getITerms] {
+            if {[$load isInputSignal]} {
+              set load_inst [$load getInst]
+              lappend groups [expr {[dict exists $group_of $load_inst] ? [dict get $group_of $load_inst] : "none"}]
+            }
+          }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] == 1 && $groups ne "none"} {
+          dict set group_of $candidate $groups
+          lappend next $candidate
+        }
+      }
+    }
+  }
+  set pending $next
+}
+
+set placement_groups {}
+set group_area [lrepeat 8 0.0]
+foreach name $group_names box $group_boxes {
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  lappend placement_groups [odb::dbGroup_create $region $name]
+}
+dict for {inst group} $group_of {
+  [lindex $placement_groups $group] addInst $inst
+  set master [$inst getMaster]
+  lset group_area $group [expr {[lindex $group_area $group] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+foreach name $group_names box $group_boxes group $placement_groups area $group_area {
+  lassign $box x0 y0 x1 y1
+  puts [format "%s: %.1f-%.1f x %.1f-%.1f um, %d cells, %.0f um2, %.1f%% of the box" $name $x0 $x1 $y0 $y1 \
+    [llength [$group getInsts]] $area [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+puts "seed flops $seeds, cells in groups [dict size $group_of]"
+
+# Global placement
+# A first pass places the cells with the pins loose on their edges, and the scan chains
+# are stitched on it, before timing-driven placement can put buffers on the tie
+# nets that mark the scan outputs. The pins are then placed against the cells,
+# and the timing-driven pass goes on from the first one's places, which keeps
+# the order of the chains. Started afresh, it moved flops that the chains had
+# taken as neighbours to opposite sides of the code bank, and their scan wires
+# overflowed the margin beside it.
+global_placement -skip_io -density 0.60
+source $flow_dir/scan_chains.tcl
+
+# The netlist edits above leave the timer with stale exceptions, so the
+# constraints are read again before timing-driven placement and the reports.
+read_sdc $::env(SDC)
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
+global_placement -timing_driven -skip_initial_place -density 0.60
+
+foreach group $placement_groups {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Port buffers
 # Sign-off wants a buffer between every port and its logic. buffer_ports
@@ -313,11 +473,33 @@ proc region_report {regions} {
   }
   return [join $lines "\n"]
 }
+# Lane spread: the box of each lane's flops, and the 10% to 90% range in y
+set lane_places [dict create]
+foreach inst [$block getInsts] {
+  set band [lane_band [$inst getName]]
+  if {$band ne ""} {
+    regexp {g_lane\\?\[(\d+)} [$inst getName] -> lane
+    lassign [box_um [$inst getBBox]] x0 y0
+    dict lappend lane_places $lane [list $x0 $y0]
+  }
+}
+set lane_report [open $report_dir/2_place_lanes.rpt w]
+puts $lane_report [format "%-5s %6s %16s %16s %16s" lane flops x y "y 10-90%"]
+foreach lane [lsort -integer [dict keys $lane_places]] {
+  set xs [lsort -real [lmap place [dict get $lane_places $lane] {lindex $place 0}]]
+  set ys [lsort -real [lmap place [dict get $lane_places $lane] {lindex $place 1}]]
+  set count [llength $ys]
+  puts $lane_report [format "%-5s %6d %7.0f-%-8.0f %7.0f-%-8.0f %7.0f-%-8.0f" $lane $count \
+    [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end] \
+    [lindex $ys [expr {$count / 10}]] [lindex $ys [expr {9 * $count / 10}]]]
+}
+close $lane_report
+
 set utilization_report [open $report_dir/2_place_regions.rpt w]
 puts $utilization_report [region_report $regions]
 close $utilization_report
 
-foreach file {2_place_tns.rpt 2_place_sram_hold.rpt 2_place_regions.rpt} {
+foreach file {2_place_tns.rpt 2_place_sram_hold.rpt 2_place_regions.rpt 2_place_lanes.rpt} {
   puts [string trim [read [set channel [open $report_dir/$file]]]]
   close $channel
 }
