@@ -148,7 +148,7 @@ bench-ring: bench
 
 # Clock trees, then setup and hold repair on them in both modes
 STAGE_SCRIPTS = flow/kit.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
-CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -228,8 +228,11 @@ reset-x:
 clock-tree:
 	ROUTER="$(ROUTER)" sh signoff/clock_tree.sh $(CLOCK_DB) $(OWN_DIR)/clock_tree
 
+# The plan names the commit and the run of the layout it was read from: make trunk-plan PLAN_RUN=NAME
+PLAN_RUN ?=
 trunk-plan:
-	ROUTER="$(ROUTER)" sh signoff/trunk_plan.sh write $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan
+	PLAN_COMMIT=$$(git rev-parse --short HEAD) PLAN_RUN=$(PLAN_RUN) ROUTER="$(ROUTER)" \
+	  sh signoff/trunk_plan.sh write $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan
 
 trunk-plan-check:
 	ROUTER="$(ROUTER)" sh signoff/trunk_plan.sh check $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan

@@ -15,15 +15,41 @@ set_kit_parasitics
 source $flow_dir/layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Trees
-# IHP's fanout limit of 8 binds clock nets too, so leaf clusters hold at most
-# eight sinks. The skew bound keeps the tool from trading skew for slack, and
-# the slew aim at the slow corner keeps the clock pins under the 150 ps that
-# sign-off allows at the typical corner.
+# Trunk
+# The clk_core trunk is placed and wired by script from the pin to the
+# seventeen regional gates and the ungated taps, and the cells it lands on are
+# legalized around it.
+source $flow_dir/trunk.tcl
+set leaf_nets [build_trunk]
+detailed_placement
+check_placement
+
+# Leaf trees
+# The tree builder makes only the trees under the gates and the ungated taps,
+# and those of clk_smp and hclk, so the trunk stays as placed. IHP's fanout
+# limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
+# The skew bound keeps the tool from trading skew for slack, and the slew aim
+# at the slow corner keeps the clock pins under the 150 ps that sign-off
+# allows at the typical corner.
+set block [ord::get_db_block]
+set tree_nets [lmap net $leaf_nets {$net getName}]
+foreach clock {clk_smp hclk} {
+  lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.25 \
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.25 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 report_cts -out_file $report_dir/3_cts_tree.rpt
+
+# Trunk padding, set on the leaf trees as built
+trunk_balance
+detailed_placement
+check_placement
+
+# Trunk rule and protection
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+protect_trunk clock_trunk
+trunk_table $report_dir/3_cts_trunk.rpt
 global_connect
 
 # Port budgets follow the built trees

@@ -26,12 +26,14 @@ proc read_modes {} {
 # Clock sinks by region
 # Walks each clock net from its port through buffers and inverters. A regional
 # gate ends the walk of its clock and starts a region of its own, named after
-# the gate (lane0, dump3, code). Register and macro clock pins are the sinks.
+# the gate (lane0, dump3, code), and a trunk tap buffer names the region of
+# the ungated sinks behind it (control_sw, strip2). Register and macro clock
+# pins are the sinks.
 proc clock_sink_walk {net region sinks_name gates_name} {
   upvar 1 $sinks_name sinks $gates_name gates
-  set pending [list $net]
+  set pending [list [list $net $region]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net region
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -43,9 +45,13 @@ proc clock_sink_walk {net region sinks_name gates_name} {
       if {[string match sg13g2_*lgcp_* $master] && $pin eq "CLK"} {
         lappend gates $inst
       } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set next $region
+        if {[regexp {^clk_core_tap_(.+)$} [$inst getName] -> tap] && ![regexp {_(driver|repeater[0-9]+)$} $tap]} {
+          set next $tap
+        }
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] $next]
           }
         }
       } else {
@@ -65,7 +71,7 @@ proc gate_region {name} {
   return [string map {/ .} $name]
 }
 
-# Returns {clock {region {pin ...}}}; the regions of clk_core are its gates and "ungated"
+# Returns {clock {region {pin ...}}}; the regions of clk_core are its gates and trunk taps
 proc clock_sinks {} {
   set block [ord::get_db_block]
   set result {}

@@ -1,5 +1,6 @@
 # Clock tree of a built database at one corner: insertion delay and skew per clock and
-# region, gated share of clk_core, enable slack at the regional gates, clock-tree slew
+# region, gated share of clk_core, enable slack at the regional gates, clock-tree slew, and
+# the clk_core trunk against its planned points
 
 set signoff_dir [file dirname [file normalize [info script]]]
 source [file join $signoff_dir .. flow kit.tcl]
@@ -85,11 +86,11 @@ foreach clock {clk_core clk_smp hclk} {
     verdict 0 "$clock: no port or no net"
     continue
   }
-  set frontier [list [list [$bterm getNet] ungated]]
+  set frontier [list [list [$bterm getNet] ungated ""]]
   while {[llength $frontier]} {
     set next {}
     foreach item $frontier {
-      lassign $item net region
+      lassign $item net region tap
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -109,17 +110,21 @@ foreach clock {clk_core clk_smp hclk} {
           set output [[$inst findITerm GCLK] getNet]
           lappend tree_pins "[$inst getName]/GCLK"
           if {$output ne "NULL"} {
-            lappend next [list $output $gate_region]
+            lappend next [list $output $gate_region ""]
           }
         } elseif {[regexp {_(buf|inv|clkbuf|clkinv)_} [$master getName] -> kind]} {
           set output_pin [expr {[string match *inv $kind] ? "Y" : "X"}]
           lappend tree_pins "[$inst getName]/$output_pin"
           set output [[$inst findITerm $output_pin] getNet]
+          set name [$inst getName]
+          if {[regexp {^clk_core_tap_(.+)$} $name -> tap_name] && ![regexp {_(driver|repeater[0-9]+)$} $tap_name]} {
+            set tap $tap_name
+          }
           if {$output ne "NULL"} {
-            lappend next [list $output $region]
+            lappend next [list $output $region $tap]
           }
         } elseif {($pin eq "CLK" && [$inst findITerm D] ne "NULL") || ([$master isBlock] && [string match *_CLK $pin])} {
-          lappend sinks [list $full $clock $region [$master isBlock]]
+          lappend sinks [list $full $clock $region [$master isBlock] $tap]
         } else {
           lappend unknown $full
         }
@@ -168,8 +173,9 @@ foreach region $expected_regions {
 # Insertion delay and skew, nominal: the tree's own delays without the OCV derates
 unset_timing_derate
 set arrivals {}
+set taps {}
 foreach sink $sinks {
-  lassign $sink pin clock region macro
+  lassign $sink pin clock region macro tap
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   if {![finite $arrival]} {
     verdict 0 "$pin: no clock arrival ($arrival)"
@@ -177,13 +183,19 @@ foreach sink $sinks {
   }
   dict lappend arrivals $clock $arrival
   dict lappend arrivals "$clock $region" $arrival
+  if {$tap ne ""} {
+    dict lappend arrivals "$clock $tap" $arrival
+    if {$tap ni $taps} {
+      lappend taps $tap
+    }
+  }
 }
 set region_rows {}
 foreach clock {clk_core clk_smp hclk} {
   lassign [dict get $limits $clock] insertion_limit skew_limit
   set groups [list $clock]
   if {$clock eq "clk_core"} {
-    lappend groups {*}[lmap region [concat ungated $expected_regions] {string cat "$clock " $region}]
+    lappend groups {*}[lmap region [concat ungated [lsort $taps] $expected_regions] {string cat "$clock " $region}]
   }
   foreach group $groups {
     if {![dict exists $arrivals $group]} {
@@ -238,6 +250,77 @@ if {$slew_limit eq ""} {
     [llength [lsort -unique $tree_pins]] $worst $worst_pin $over $slew_limit]
 }
 
+# Trunk against its plan
+# The planned points are computed afresh from the macros and gates, as the
+# layout flow computes them. Each trunk node and ungated tap buffer must stand
+# within the tolerance of its point, each tap must be fed by the trunk, and the
+# pin must drive the root alone.
+set tolerance 20.0
+source [file join $signoff_dir .. flow trunk.tcl]
+set ::trunk_dbu $dbu
+set trunk_rows {}
+set cell_rows {}
+if {[catch {trunk_layout [trunk_geometry]} layout]} {
+  verdict 0 "trunk plan: $layout"
+  set layout {{} {}}
+}
+lassign $layout planned_nodes planned_taps
+
+# Buffers from an input pin back to the clk_core pin
+proc stages_above {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? -1 : $count}]
+}
+
+set pin_loads [[[$block findBTerm clk_core] getNet] getITerms]
+verdict [expr {[llength $pin_loads] == 1 && [[[lindex $pin_loads 0] getInst] getName] eq "clk_core_trunk_root"}] \
+  "clk_core pin drives the trunk root alone ([llength $pin_loads] loads)"
+set pads {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_core_pad_(.+)_[0-9]+$} $name -> tap]} {
+    dict incr pads $tap
+  } elseif {[string match clk_core_trunk_* $name] || [string match clk_core_tap_* $name]} {
+    lassign [$inst getLocation] x y
+    lappend cell_rows [list $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+foreach item [concat [lmap node $planned_nodes {list {*}$node node}] $planned_taps] {
+  lassign $item name parent px py kind
+  switch $kind {
+    node { set inst [$block findInst clk_core_trunk_$name] }
+    buffer { set inst [$block findInst clk_core_tap_$name] }
+    gate { set inst [expr {[dict exists $gates $name] ? [dict get $gates $name] : "NULL"}] }
+  }
+  if {$inst eq "NULL"} {
+    verdict 0 "trunk $kind $name: no cell"
+    continue
+  }
+  lassign [trunk_box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
+  set stages [stages_above $input]
+  set padding [expr {$kind ne "node" && [dict exists $pads $name] ? [dict get $pads $name] : 0}]
+  set distance [expr {abs($x - $px) + abs($y - $py)}]
+  set fed [expr {$stages > 0 && [string match clk_core_* [[[[$input getNet] getFirstOutput] getInst] getName]]}]
+  if {$kind eq "node" && $name eq "root"} {
+    set fed [expr {$stages == 0}]
+  }
+  verdict [expr {$distance <= $tolerance && $fed}] [format "trunk %-6s %-14s at %.1f %.1f, planned %.1f %.1f (%.1f um off, at most %.0f), %d stages below the pin" \
+    $kind $name $x $y $px $py $distance $tolerance $stages]
+  lappend trunk_rows [list $name $kind [[$inst getMaster] getName] $px $py $x $y $stages $padding]
+}
+
 # Figures for the trunk plan
 set channel [open $table w]
 puts $channel [list corner $corner parasitics $parasitics share $share]
@@ -246,6 +329,12 @@ foreach row $gate_rows {
 }
 foreach row $region_rows {
   puts $channel [list group {*}$row]
+}
+foreach row $trunk_rows {
+  puts $channel [list trunk {*}$row]
+}
+foreach row $cell_rows {
+  puts $channel [list cell {*}$row]
 }
 close $channel
 

@@ -1,0 +1,630 @@
+# clk_core trunk: placed, wired and padded by script around the leaf trees
+
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_16
+set pad_cell sg13g2_buf_4
+set trunk_step 500.0
+set trunk_short_run 100.0
+set trunk_prefix clk_core_trunk
+set tap_prefix clk_core_tap
+set pad_prefix clk_core_pad
+
+# Geometry
+proc trunk_region {name} {
+  if {[regexp {(lane|dump)[^0-9]*([0-7])} $name -> kind index]} {
+    return $kind$index
+  }
+  if {[regexp {(^|[._])code([._\\]|$)} $name]} {
+    return code
+  }
+  return ""
+}
+
+proc trunk_um {value} {
+  return [expr {round($value * $::trunk_dbu)}]
+}
+
+proc trunk_box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::trunk_dbu}}]
+}
+
+# Points of the trunk in um
+# They come from the macros and from the regional gates that the floorplan
+# placed, never from where the placer put the flops.
+proc trunk_geometry {} {
+  set block [ord::get_db_block]
+  set banks {}
+  set code_bank ""
+  set sample_buffer ""
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      RM_IHPSG13_1P_256x32_* { lappend banks $inst }
+      RM_IHPSG13_1P_256x64_* { set code_bank $inst }
+      RM_IHPSG13_2P_256x32_* { set sample_buffer $inst }
+      sg13g2_*lgcp_* { dict set gates [trunk_region [$inst getName]] $inst }
+    }
+  }
+  if {[llength $banks] != 8 || $code_bank eq "" || $sample_buffer eq "" || [dict size $gates] != 17} {
+    error "trunk: expected eight banks, the code bank, the sample buffer and 17 regional gates"
+  }
+  set core [trunk_box_um [$block getCoreArea]]
+  lassign $core core_x0 core_y0 core_x1 core_y1
+
+  # Bank pairs from north to south, each with the middle of its channel
+  set banks [lsort -decreasing -command {apply {{a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+  }}} $banks]
+  set mouths {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    lassign [trunk_box_um [[lindex $banks [expr {2 * $pair}]] getBBox]] bank_x0 upper_y0
+    lassign [trunk_box_um [[lindex $banks [expr {2 * $pair + 1}]] getBBox]] - - - lower_y1
+    lappend mouths [list $bank_x0 [expr {($upper_y0 + $lower_y1) / 2}]]
+  }
+
+  # The lane gates stand on the spine and the dump gates at the channel mouths
+  set gate_points {}
+  dict for {region inst} $gates {
+    lassign [trunk_box_um [$inst getBBox]] x0 y0 x1 y1
+    dict set gate_points $region [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  set spine_x [expr {[tcl::mathop::+ {*}[lmap lane {0 1 2 3 4 5 6 7} {lindex [dict get $gate_points lane$lane] 0}]] / 8}]
+  set strip_x [expr {[tcl::mathop::+ {*}[lmap dump {0 1 2 3 4 5 6 7} {lindex [dict get $gate_points dump$dump] 0}]] / 8}]
+
+  # The hub sits on the spine level with the result gap, halfway between the
+  # middle two channels
+  set hub_y [expr {([lindex $mouths 1 1] + [lindex $mouths 2 1]) / 2}]
+  set north_y [expr {([lindex $mouths 0 1] + [lindex $mouths 1 1]) / 2}]
+  set south_y [expr {([lindex $mouths 2 1] + [lindex $mouths 3 1]) / 2}]
+
+  # The west: control logic between the pin and the array, under the code bank,
+  # and the replay reader between the sample buffer and the code bank
+  lassign [trunk_box_um [$code_bank getBBox]] code_x0 code_y0 code_x1 code_y1
+  lassign [trunk_box_um [$sample_buffer getBBox]] sample_x0 sample_y0 sample_x1 sample_y1
+  set west_x [expr {($core_x0 + $code_x1) / 2}]
+  set control_height [expr {$code_y0 - $core_y0}]
+
+  set pin_box [trunk_box_um [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]]
+  set pin_y [expr {([lindex $pin_box 1] + [lindex $pin_box 3]) / 2}]
+
+  return [dict create core $core spine_x $spine_x strip_x $strip_x mouths $mouths gates $gate_points \
+    hub [list $spine_x $hub_y] north [list $spine_x $north_y] south [list $spine_x $south_y] \
+    root [list [expr {$core_x0 + 10}] $pin_y] \
+    west [list $west_x $hub_y] \
+    control_sw [list $west_x [expr {$core_y0 + $control_height / 3}]] \
+    control_centre [list $code_x1 [expr {$core_y0 + 2 * $control_height / 3}]] \
+    replay [list [expr {($sample_x0 + $sample_x1) / 2}] [expr {($code_y1 + $sample_y0) / 2}]] \
+    result [list [expr {$strip_x - 40}] $hub_y]]
+}
+
+# Nodes as {name parent x y}, parents first, and taps as {name parent x y kind}
+# with kind gate or buffer. The trunk runs from the pin to a hub on the spine,
+# splits north and south to one branch node a bank pair, and each branch feeds
+# the pair's lane gates, dump gates, band registers and strip. The west branch
+# to the code gate and the control and replay taps also leaves from the hub, so
+# that every tap sees about the same length of trunk. Wire delay is what the
+# placement's estimate gets least right, and an error common to all taps
+# costs no skew.
+proc trunk_layout {geometry} {
+  set nodes {}
+  set taps {}
+  lappend nodes [list root "" {*}[dict get $geometry root]]
+  lappend nodes [list hub root {*}[dict get $geometry hub]]
+  lappend nodes [list north hub {*}[dict get $geometry north]]
+  lappend nodes [list south hub {*}[dict get $geometry south]]
+  lappend nodes [list west hub {*}[dict get $geometry west]]
+  set spine_x [dict get $geometry spine_x]
+  set strip_x [dict get $geometry strip_x]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set y [lindex [dict get $geometry mouths] $pair 1]
+    set half [expr {$pair < 2 ? "north" : "south"}]
+    lappend nodes [list band$pair $half [expr {$spine_x - 20}] $y]
+    lappend nodes [list lanes$pair band$pair [expr {$spine_x + 20}] $y]
+    lappend nodes [list dumps$pair band$pair [expr {$strip_x - 20}] $y]
+    foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      lappend taps [list lane$lane lanes$pair {*}[dict get $geometry gates lane$lane] gate]
+      lappend taps [list dump$lane dumps$pair {*}[dict get $geometry gates dump$lane] gate]
+    }
+    lappend taps [list band_registers$pair lanes$pair [expr {$spine_x - 40}] $y buffer]
+    lappend taps [list strip$pair band$pair [expr {$strip_x - 60}] $y buffer]
+  }
+  lappend taps [list result south {*}[dict get $geometry result] buffer]
+  lappend taps [list code west {*}[dict get $geometry gates code] gate]
+  foreach tap {control_sw control_centre replay} {
+    lappend taps [list $tap west {*}[dict get $geometry $tap] buffer]
+  }
+  return [list $nodes $taps]
+}
+
+# Placement
+# Legal spots are taken on the rows nearest the point, clear of fixed and firm
+# cells and of the trunk's own cells. Placed cells there are moved by the
+# legalizer afterwards.
+proc trunk_reserve_fixed {} {
+  set ::trunk_reserved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::trunk_reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc trunk_free {x0 y0 x1 y1} {
+  foreach box $::trunk_reserved {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trunk_legal_spot {x y width} {
+  set block [ord::get_db_block]
+  set px [trunk_um $x]
+  set py [trunk_um $y]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yMin] - $py)}]
+    if {$dy > [trunk_um 60] || ($best ne "" && $dy >= [lindex $best 0])} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMax] - $width}]
+    if {$x1 < $x0} {
+      continue
+    }
+    set center [expr {$x0 + round(double($px - $width / 2 - $x0) / $site) * $site}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach candidate [list [expr {$center + $step * $site}] [expr {$center - $step * $site}]] {
+        if {$candidate < $x0 || $candidate > $x1} {
+          continue
+        }
+        set cost [expr {$dy + abs($candidate + $width / 2 - $px)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        if {[trunk_free $candidate [$box yMin] [expr {$candidate + $width}] [$box yMax]]} {
+          set best [list $cost $candidate [$box yMin] [$row getOrient]]
+        }
+      }
+      if {$best ne "" && $step * $site > [lindex $best 0]} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error [format "trunk: no legal spot near %.1f %.1f" $x $y]
+  }
+  return [lrange $best 1 end]
+}
+
+proc trunk_buffer {name cell x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set width [$master getWidth]
+  lassign [trunk_legal_spot $x $y $width] lx ly orient
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $lx $ly
+  $inst setPlacementStatus FIRM
+  lappend ::trunk_reserved [list $lx $ly [expr {$lx + $width}] [expr {$ly + [$master getHeight]}]]
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Buffer at x y driven from the net, returning its output net
+proc trunk_stage {name cell net x y} {
+  set inst [trunk_buffer $name $cell $x $y]
+  [$inst findITerm A] connect $net
+  set output [trunk_net $name]
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Wire from a point to a point as an L, east-west first, with a repeater
+# wherever a stretch would pass the step. Returns the last net and the number
+# of repeaters.
+proc trunk_run {name net from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $::trunk_step)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$along <= $run_x} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run_x)}]
+    }
+    set net [trunk_stage ${name}_repeater$index $::trunk_cell $net $x $y]
+  }
+  return [list $net [expr {max($count, 0)}]]
+}
+
+# Padding chain of a tap: count stages of the padding cell at the head of the
+# tap's run, beside the node that feeds it, where the array has room
+proc trunk_pad {tap count} {
+  set head [dict get $::trunk_heads $tap]
+  lassign [dict get $::trunk_pad_points $tap] x y
+  $head disconnect
+  set net [dict get $::trunk_feeds $tap]
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [trunk_stage ${::pad_prefix}_${tap}_$index $::pad_cell $net $x [expr {$y - 4 * $index}]]
+  }
+  $head connect $net
+  dict set ::trunk_pads $tap $count
+}
+
+proc trunk_unpad {tap} {
+  set block [ord::get_db_block]
+  set head [dict get $::trunk_heads $tap]
+  $head disconnect
+  for {set index 1} {$index <= [dict get $::trunk_pads $tap]} {incr index} {
+    set inst [$block findInst ${::pad_prefix}_${tap}_$index]
+    set net [[$inst findITerm X] getNet]
+    set box [$inst getBBox]
+    set ::trunk_reserved [lsearch -all -inline -not -exact $::trunk_reserved \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  $head connect [dict get $::trunk_feeds $tap]
+  dict set ::trunk_pads $tap 0
+}
+
+# Build
+# Returns the leaf nets, on which the tree builder makes the leaf trees
+proc build_trunk {} {
+  set block [ord::get_db_block]
+  set ::trunk_dbu [$block getDbUnitsPerMicron]
+  set ::trunk_cells {}
+  set ::trunk_feeds {}
+  set ::trunk_inputs {}
+  set ::trunk_points {}
+  set ::trunk_pads {}
+  set ::trunk_leaves {}
+  set ::trunk_depths {}
+  set ::trunk_node_points {}
+  set ::trunk_pad_points {}
+  set ::trunk_heads {}
+  trunk_reserve_fixed
+
+  set geometry [trunk_geometry]
+  lassign [trunk_layout $geometry] nodes taps
+
+  # Gates and ungated sinks off the pin
+  set pin_net [[$block findBTerm clk_core] getNet]
+  set sinks {}
+  set gates {}
+  foreach iterm [$pin_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set gates [trunk_region [$inst getName]] $iterm
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      error "trunk: clk_core already has a tree ([$inst getName])"
+    } else {
+      lappend sinks $iterm
+    }
+    $iterm disconnect
+  }
+
+  # Nodes
+  set node_nets {}
+  set depths {}
+  foreach node $nodes {
+    lassign $node name parent x y
+    if {$parent eq ""} {
+      set net [trunk_stage ${::trunk_prefix}_$name $::trunk_cell $pin_net $x $y]
+      dict set depths $name 1
+    } else {
+      lassign [dict get $::trunk_node_points $parent] px py
+      lassign [trunk_run ${::trunk_prefix}_$name [dict get $node_nets $parent] [list $px $py] [list $x $y]] net repeaters
+      set net [trunk_stage ${::trunk_prefix}_$name $::trunk_cell $net $x $y]
+      dict set depths $name [expr {[dict get $depths $parent] + $repeaters + 1}]
+    }
+    dict set node_nets $name $net
+    dict set ::trunk_node_points $name [list $x $y]
+  }
+
+  # Taps: a gate's clock pin or a tap buffer's input, fed from its node
+  set buffer_taps {}
+  foreach tap $taps {
+    lassign $tap name parent x y kind
+    set parent_point [dict get $::trunk_node_points $parent]
+    set feed [dict get $node_nets $parent]
+    lassign $parent_point px py
+    set run [expr {abs($x - $px) + abs($y - $py)}]
+    set head ""
+    set driven 0
+    if {$run > $::trunk_short_run} {
+      set driver [trunk_buffer ${::tap_prefix}_${name}_driver $::trunk_cell $px $py]
+      set head [$driver findITerm A]
+      $head connect $feed
+      set net [trunk_net ${::tap_prefix}_${name}_driver]
+      [$driver findITerm X] connect $net
+      set driven 1
+    } else {
+      set net $feed
+    }
+    lassign [trunk_run ${::tap_prefix}_$name $net $parent_point [list $x $y]] net repeaters
+    incr repeaters $driven
+    dict set ::trunk_feeds $name $feed
+    dict set ::trunk_points $name [list $x $y]
+    dict set ::trunk_pad_points $name $parent_point
+    dict set ::trunk_pads $name 0
+    dict set ::trunk_depths $name [expr {[dict get $depths $parent] + $repeaters}]
+    if {$kind eq "gate"} {
+      set input [dict get $gates $name]
+      $input connect $net
+      dict set ::trunk_leaves $name [[[$input getInst] findITerm GCLK] getNet]
+    } else {
+      set inst [trunk_buffer ${::tap_prefix}_$name $::tap_cell $x $y]
+      set input [$inst findITerm A]
+      $input connect $net
+      set leaf [trunk_net ${::tap_prefix}_$name]
+      [$inst findITerm X] connect $leaf
+      dict set ::trunk_leaves $name $leaf
+      lappend buffer_taps $name
+    }
+    dict set ::trunk_inputs $name $input
+    if {$head ne ""} {
+      dict set ::trunk_heads $name $head
+    } elseif {$repeaters} {
+      dict set ::trunk_heads $name [[$block findInst ${::tap_prefix}_${name}_repeater1] findITerm A]
+    } else {
+      dict set ::trunk_heads $name $input
+    }
+  }
+
+  # Each ungated sink goes to the nearest ungated tap
+  foreach iterm $sinks {
+    lassign [trunk_box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
+    set best ""
+    foreach tap $buffer_taps {
+      lassign [dict get $::trunk_points $tap] tx ty
+      set distance [expr {abs(($x0 + $x1) / 2 - $tx) + abs(($y0 + $y1) / 2 - $ty)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $tap]
+      }
+    }
+    $iterm connect [dict get $::trunk_leaves [lindex $best 1]]
+  }
+
+  # Padding by design: every tap the same number of stages below the pin
+  set deepest [tcl::mathfunc::max {*}[dict values $::trunk_depths]]
+  dict for {tap depth} $::trunk_depths {
+    if {$depth < $deepest} {
+      trunk_pad $tap [expr {$deepest - $depth}]
+    }
+  }
+  set padding [tcl::mathop::+ {*}[dict values $::trunk_pads]]
+  puts "trunk: [expr {[llength $::trunk_cells] - $padding}] buffers and $padding padding stages,\
+    [llength $taps] taps at $deepest stages below the pin"
+  return [dict values $::trunk_leaves]
+}
+
+# Balance
+# Each tap is measured by the earliest and latest late arrival at its sinks, at
+# both corners. Less its padding, that gives the tap's own window. The padding
+# then brings the taps into one band in whole stages, where the stage delay at
+# each corner is that measured on the padding already placed: first each
+# window's middle is brought to the latest one, then single stages are moved
+# while that narrows the band. The fast corner weighs by the ratio of the
+# corners' insertion, so that both count alike.
+proc tap_arrivals {tap scene} {
+  set late {}
+  foreach pin [tap_sinks $tap flops] {
+    set arrival [rise_arrival $pin $scene]
+    if {[llength $arrival]} {
+      lappend late [lindex $arrival 1]
+    }
+  }
+  return $late
+}
+
+# Sink pins of a tap: its flops or its SRAMs
+proc tap_sinks {tap kind} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set gates {}
+  clock_sink_walk [dict get $::trunk_leaves $tap] $tap sinks gates
+  set found {}
+  foreach pin [dict get $sinks $tap] {
+    set macro [[[$block findInst [file dirname $pin]] getMaster] isBlock]
+    if {($kind eq "macros") == $macro} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Returns {tap {scene {low high}}}, the windows without padding, and the stage
+# delay by scene
+proc trunk_measure {} {
+  estimate_parasitics -placement
+  set windows {}
+  set pad_delay {slow {0.0 0} fast {0.0 0}}
+  dict for {tap input} $::trunk_inputs {
+    foreach scene {slow fast} {
+      set late [tap_arrivals $tap $scene]
+      set padding 0.0
+      set count [dict get $::trunk_pads $tap]
+      if {$count} {
+        set first [[ord::get_db_block] findInst ${::pad_prefix}_${tap}_1]
+        set padding [expr {[lindex [rise_arrival [iterm_name [dict get $::trunk_heads $tap]] $scene] 1] \
+          - [lindex [rise_arrival [iterm_name [$first findITerm A]] $scene] 1]}]
+        lassign [dict get $pad_delay $scene] total stages
+        dict set pad_delay $scene [list [expr {$total + $padding}] [expr {$stages + $count}]]
+      }
+      dict set windows $tap $scene [list [expr {[tcl::mathfunc::min {*}$late] - $padding}] \
+        [expr {[tcl::mathfunc::max {*}$late] - $padding}]]
+    }
+  }
+  set stage {}
+  dict for {scene sum} $pad_delay {
+    lassign $sum total stages
+    if {!$stages} {
+      error "trunk: no padding stage to measure at $scene"
+    }
+    dict set stage $scene [expr {$total / $stages}]
+  }
+  return [list $windows $stage]
+}
+
+# Band of all taps at a corner for the given padding counts
+proc trunk_band {windows stage counts scene} {
+  set lows {}
+  set highs {}
+  dict for {tap window} $windows {
+    set shift [expr {[dict get $counts $tap] * [dict get $stage $scene]}]
+    lassign [dict get $window $scene] low high
+    lappend lows [expr {$low + $shift}]
+    lappend highs [expr {$high + $shift}]
+  }
+  return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
+}
+
+proc trunk_cost {windows stage counts weight} {
+  set cost 0.0
+  foreach scene {slow fast} {
+    lassign [trunk_band $windows $stage $counts $scene] low high
+    set cost [expr {max($cost, ($high - $low) * ($scene eq "fast" ? $weight : 1.0))}]
+  }
+  return $cost
+}
+
+proc trunk_balance {{rounds 2}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [trunk_measure] windows stage
+    set middle {}
+    foreach scene {slow fast} {
+      dict set middle $scene [tcl::mathfunc::max {*}[lmap tap [dict keys $windows] {
+        tcl::mathop::+ {*}[dict get $windows $tap $scene]
+      }]]
+      dict set middle $scene [expr {[dict get $middle $scene] / 2}]
+    }
+    set weight [expr {[dict get $middle slow] / [dict get $middle fast]}]
+
+    # Middles aligned
+    set counts {}
+    dict for {tap window} $windows {
+      set best ""
+      for {set count 0} {$count <= 24} {incr count} {
+        set cost 0.0
+        foreach scene {slow fast} {
+          lassign [dict get $window $scene] low high
+          set miss [expr {abs([dict get $middle $scene] - ($low + $high) / 2 - $count * [dict get $stage $scene])}]
+          set cost [expr {max($cost, $miss * ($scene eq "fast" ? $weight : 1.0))}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0] - 1e-6} {
+          set best [list $cost $count]
+        }
+      }
+      dict set counts $tap [lindex $best 1]
+    }
+
+    # Single stages moved while the band narrows
+    set cost [trunk_cost $windows $stage $counts $weight]
+    for {set move 0} {$move < 100} {incr move} {
+      set best ""
+      dict for {tap count} $counts {
+        foreach step {1 -1} {
+          if {$count + $step < 0} {
+            continue
+          }
+          set trial [dict replace $counts $tap [expr {$count + $step}]]
+          set trial_cost [trunk_cost $windows $stage $trial $weight]
+          if {$trial_cost < $cost - 1e-4 && ($best eq "" || $trial_cost < [lindex $best 0])} {
+            set best [list $trial_cost $trial]
+          }
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best cost counts
+    }
+    lassign [trunk_band $windows $stage $counts slow] slow_low slow_high
+    lassign [trunk_band $windows $stage $counts fast] fast_low fast_high
+    puts [format "trunk balance %d: padding stage %.3f ns slow, %.3f ns fast; band %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
+      $round [dict get $stage slow] [dict get $stage fast] $slow_low $slow_high $fast_low $fast_high]
+    dict for {tap count} $counts {
+      puts [format "  %-14s own %.3f to %.3f ns slow, %.3f to %.3f ns fast, padding %d -> %d" $tap \
+        {*}[dict get $windows $tap slow] {*}[dict get $windows $tap fast] [dict get $::trunk_pads $tap] $count]
+      if {$count != [dict get $::trunk_pads $tap]} {
+        trunk_unpad $tap
+        if {$count} {
+          trunk_pad $tap $count
+        }
+      }
+    }
+  }
+  lassign [trunk_measure] windows stage
+  set counts [dict map {tap count} $::trunk_pads {set count}]
+  foreach scene {slow fast} {
+    lassign [trunk_band $windows $stage $counts $scene] low high
+    puts [format "trunk balanced at %s: %.3f to %.3f ns, band %.3f ns" $scene $low $high [expr {$high - $low}]]
+  }
+}
+
+# Routing rule and protection
+# The trunk's long nets get double width and double spacing on Metal4 and
+# Metal5. Once wired, trunk cells and nets are kept from the later steps, which
+# would otherwise resize and rebuffer cells placed by hand.
+proc protect_trunk {rule} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findBTerm clk_core] getNet] getName]]
+  foreach inst $::trunk_cells {
+    set net [[$inst findITerm X] getNet]
+    if {$net ni [dict values $::trunk_leaves]} {
+      lappend nets [$net getName]
+    }
+  }
+  set_net_routing -layers Metal4-Metal5 [get_nets $nets]
+  if {$rule ne ""} {
+    foreach name $nets {
+      assign_ndr -ndr $rule -net $name
+    }
+  }
+  set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+  set_dont_touch [get_nets $nets]
+  return $nets
+}
+
+# Trunk cells, taps and padding for the reports
+proc trunk_table {file} {
+  set channel [open $file w]
+  puts $channel [format "%-28s %-14s %9s %9s %s" cell master "x um" "y um" drives]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::trunk_cells] {
+    lassign [$inst getLocation] x y
+    puts $channel [format "%-28s %-14s %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $::trunk_dbu}] [expr {double($y) / $::trunk_dbu}] [[[$inst findITerm X] getNet] getName]]
+  }
+  puts $channel ""
+  puts $channel [format "%-14s %6s %7s %9s %9s" tap stages padding "x um" "y um"]
+  dict for {tap depth} $::trunk_depths {
+    lassign [dict get $::trunk_points $tap] x y
+    puts $channel [format "%-14s %6d %7d %9.2f %9.2f" $tap $depth [dict get $::trunk_pads $tap] $x $y]
+  }
+  close $channel
+}
