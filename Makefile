@@ -18,7 +18,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture model-test bench-ring signoff-command
+.PHONY: check-place check-floorplan picture model-test bench-ring signoff-command release
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -201,12 +201,17 @@ check-route: $(PNR_DIR)/final.gds
 	@tail -2 $(PNR_DIR)/check_route.log
 
 # Full sign-off of the routed block
-# The sign-off command, then the project's own scripts; both run even if one fails
+# The sign-off command, the project's own scripts and the hand-off views with their check; all run even if
+# one fails
 signoff: final
-	$(MAKE) -k signoff-command own-checks
+	$(MAKE) -k signoff-command own-checks views
 
 signoff-command: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+# The release bars on the same layout, with nothing open
+release: final
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
 
 # Own sign-off scripts
 # What the sign-off command does not measure: scan shift, unknown outputs after reset, the clock tree,
@@ -251,6 +256,10 @@ own-checks:
 	echo "own checks passed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(PNR_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(PNR_DIR) $(BUILD)/signoff $(BUILD)/views $(BUILD)/views_work
+
+# Hand-off views, from the routed layout
+include flow/views.mk
+$(VIEWS_WORK)/layout.sha: final
 
 FORCE:
