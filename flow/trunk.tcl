@@ -217,8 +217,10 @@ proc trunk_buffer {name cell x y} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since the netlist reader of
+# sign-off refuses a net and a cell of one name
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
   $net setSigType CLOCK
   return $net
 }
