@@ -18,7 +18,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture model-test bench-ring signoff-command release
+.PHONY: check-place check-floorplan picture picture-route model-test bench-ring signoff-command release
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -115,6 +115,10 @@ check-floorplan: $(PNR_DIR)/2_place.odb
 picture: $(PNR_DIR)/2_place.odb
 	DEF=$(PNR_DIR)/2_place.def PICTURE=$(PNR_DIR)/2_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# Picture of the routed layout's clock: the trunk over the leaf wires, the gates and the SRAMs
+picture-route: $(PNR_DIR)/final.def
+	$(LAYOUT_PYTHON) flow/picture_clock.py $< $(KIT_REF)/sg13g2_sram/lef $(PNR_DIR)/final_clock.png 700
 
 # Reference model
 model-test:
