@@ -439,8 +439,8 @@ read opens the dump gate of its own bank. That enable comes from ungated logic
 in ``search_ctrl``, and the read is issued two cycles later in a free slot, so
 a read completes in every state (case S2 of the design review).
 
-On the placed netlist of run place02, 5,114 of the 7,984 clk_core flops sit
-behind the gates, which is 64.1% against the 60% required. The earlier
+In the routed layout of run route06, 65.2% of the clk_core flops sit behind
+the gates, against the 60% required (the trunk plan counts them). The earlier
 estimate of 73% was made for N = 64 and before the band registers and the
 local dump registers were added, which are ungated. The array makes up most of
 the gated flops, so the share is lowest at N = 48, the value built.
@@ -454,49 +454,158 @@ the flops it drives, since it sits above the four leaf levels, and the retiming
 flop is clocked with those flops. The short path thus has about 7.14 - 1.0 -
 0.21 = 5.9 ns, less the gate's setup and the derate, for one clock-to-output
 delay and a short wire. Both legs are checked at both corners against the early
-gate clock. The measured enable slack is to be taken after clock tree
-synthesis.
+gate clock. In run route06 the enables have at least 5.25 ns of setup slack
+at the slow corner and 0.34 ns of hold slack at the fast one.
 
 The trunk
 ~~~~~~~~~
 
-The trunk runs from the south-west pin east along the south of the die to the
-middle of the array, and from there north and south along a spine through the
-array. It has a tap for each band's two lane gates and a branch east to each
-bank pair's two dump gates. A separate branch goes north to the ``code`` gate.
-The ungated logic in the west hangs near the root and is delayed to match the
-gated regions. The trunk uses double-width, double-spaced wires on Metal4 and
-Metal5, with a buffer about every 400 um.
+The clk_core trunk is placed and wired by the layout flow's trunk script
+(flow/trunk.tcl) before the tree builder runs. The tree builder then makes only
+the leaf trees, one below each regional gate and one below each ungated tap
+buffer, and the trees of clk_smp and hclk, and it leaves the trunk as placed.
+Every point of the trunk is computed from the macros and from the seventeen
+gates that the floorplan places. The placer's flops only decide which ungated
+tap a flop hangs from, and each ungated flop takes the nearest tap. A missing
+gate stops the floorplan.
 
-A lane gate drives 72 flops a slice (34 accumulator flops, 34 dump chain flops
-and four tap and shadow flops), which is 432 flops at N = 48 and 720 at
-N = 80. Three levels of fanout 8 reach 512, which covers N = 48 but not the
-whole range, so four leaf levels stay budgeted.
+=====================  ===================================  =========================================
+Point                  Place                                Feeds
+=====================  ===================================  =========================================
+Root                   Beside the clk_core pin              Hub, through three repeaters
+Hub                    Spine, level with the result gap     North and south nodes, west node
+North, south           Spine, between bank pairs 0 and 1,   Two branch nodes each, and the result tap
+                       and between pairs 2 and 3            from the south node
+Branch node p          Spine, level with channel p          Lane node p, dump node p, strip tap p
+Lane node p            Spine, level with channel p          Lane gates 2p and 2p + 1, band register
+                                                            tap p
+Dump node p            Mouth of channel p                   Dump gates 2p and 2p + 1
+West node              Level with the hub, halfway across   Code gate, control taps, replay tap
+                       the code bank
+Control taps           South-west and centre                Ungated ``search_ctrl``, ``track_loop``,
+                                                            register bridge and ``ahb_regs``
+Replay tap             Between the sample buffer and the    ``replay_reader`` and the sample buffer's
+                       code bank                            read clock
+Strip tap p            Strip, level with channel p          ``dump_rmw`` flops of pair p, the peak
+                                                            search, the enable retiming flops
+Result tap             Strip, level with the result gap     ``range_out``
+=====================  ===================================  =========================================
 
-=======================  ==================  ===========================================
-Segment                  Slow corner (ns)    Basis
-=======================  ==================  ===========================================
-Root                     0.30                Pin to the first trunk buffer
-Trunk                    0.95                About 2.9 mm to the farthest bank pair,
-                                             seven buf_16 stages
-Regional gate            0.35                sg13g2_slgcp_1
-Leaf tree                1.00                Four levels at fanout 8
-Total                    2.60                Against 3.0, so 0.4 ns in hand
-=======================  ==================  ===========================================
+In run route06 the spine lies at x = 1,258 um, the channel mouths at
+x = 1,718 um, and the hub at y = 681 um. The west branch leaves from the hub
+rather than from the root, so that every tap sees a similar length of trunk
+(2.4 to 3.2 mm). Wire delay is what the placement's estimate gets least right,
+and an error common to all taps costs no skew.
 
-The tree as built differs from this plan. The tree builder, bounded to a
-skew of 0.3 ns with clusters of 8, balances through the seventeen gates and
-met the targets with room to spare, so we kept its tree instead of placing a
-trunk by hand. Its root buffer sits at the south-west pin and its trunk runs
-on Metal4 and Metal5, with the tool's wide spacing, to a hub near
-(968, 552) um in the middle of the die. From the hub, branches reach the code
-gate, the lane gates in two groups of four and the dump gates in two groups.
-At the slow corner clk_core arrives at its 8,266 sinks between 1.61 and
-1.88 ns (skew 0.27 ns) in run route02, against the budget's 2.6 ns. The
-trunk plan (the generated document "Clock trunk plan") gives each gate's
-place and each region's insertion delay, skew and enable slack at the slow
-and fast corners, and the project's trunk plan check holds it to the
-layout.
+Lengths and stages. The trunk is built from sg13g2_buf_16, with a repeater
+wherever a wire would run longer than 500 um and a driver of its own for a run
+of more than 100 um from a node to a tap. The longest path, from the pin to
+the dump gates of pair 0, is about 1,870 um to the hub, 345 um north, 160 um to
+the branch node and 460 um to the channel mouth, 2,835 um in all.
+
+===============================  ===========  ========  ==========  ==========
+Segment                          Length (um)  Buffers   Slow (ns)   Fast (ns)
+===============================  ===========  ========  ==========  ==========
+Pin to hub (root, 3 repeaters)   1,870        4         0.53        0.26
+Hub to north, south or west      345 or 816   1 or 2    0.17-0.32   0.08-0.15
+North or south to branch node    160 to 180   1         0.16        0.07
+Branch node to lane or dump      40 to 460    1         0.13-0.14   0.06-0.07
+node
+Node to gate or tap buffer       25 to 90     1         0.13        0.06
+Padding stage (sg13g2_buf_4)     \-           1         0.134       0.057
+Regional gate and leaf tree      \-           gate and  0.9-1.0     0.40-0.45
+                                              4 to 6
+                                              levels
+===============================  ===========  ========  ==========  ==========
+
+The stage delays are the placement's estimate at the tree stage, without
+derate. A trunk stage costs 0.13 to 0.17 ns at the slow corner and 0.06 to
+0.08 ns at the fast one, so the clock reaches the taps after 1.25 to 1.4 ns at
+slow and 0.6 to 0.65 ns at fast.
+
+Balance. Every tap stands eight buffers below the pin, except the replay tap,
+whose long run takes a ninth. Equal depth does not make equal insertion,
+because the leaf trees differ: a lane gate drives 432 flops through four
+levels, a dump gate 160 flops and a bank through five or six, and a strip tap
+some 50 flops through two. The trunk script therefore measures each tap once
+the tree builder has made the leaf trees. For each tap it takes the earliest
+and latest arrival at its flops at both corners, less its padding, and sets
+the padding in whole stages so that all taps fall into one band. It first
+brings the middle of each tap's window to that of the latest tap, then moves
+single stages while the band narrows, with the fast corner weighted by the
+ratio of the corners' insertion. Two such rounds are made, and the result is
+the same for a given placement. Padding sits at the head of each tap's run,
+beside the node that feeds it, so none of it lands in the strip or the
+channels. In run route06 the taps took these padding stages, and the band of
+the flops came out at 2.230 to 2.472 ns at slow and 1.046 to 1.155 ns at fast
+(flow estimate, with derate).
+
+==================  =======
+Taps                Padding
+==================  =======
+Lane gates          2 or 3
+Dump gates          0 to 3
+Code gate           1
+Control taps        3 or 4
+Replay tap          0
+Band register taps  6
+Strip taps          5 or 6
+Result tap          5
+==================  =======
+
+The trunk has 44 buffers (nodes, repeaters, run drivers and tap buffers) and
+the padding cells that the report of the tree stage lists. The SRAM clock pins
+are not padded. The tree builder clocks each SRAM 0.15 to 0.2 ns ahead of the
+flops of its own leaf tree, which helps the hold of the SRAM inputs and the
+read paths. Padding them into the flops' band (tried on this layout) took the
+hold repair from about 600 to about 660 delay cells and tipped global routing
+over capacity in one gcell, so we kept the early SRAM clock.
+
+Routing rule. The trunk's nets, from the pin to each tap, are routed on Metal4
+and Metal5 with a non-default rule of double width and double spacing on those
+two layers (``clock_trunk``). The wider wire halves the resistance and the
+spacing keeps coupling off the trunk. Setup and hold repair, global and
+detailed routing take the rule without complaint, and sign-off's routing check
+passes (it holds such nets to the LEF's spacing, not to the rule's). In run
+route06 the trunk carries 13.3 mm of wire under the rule. Once the padding is
+set, the trunk's cells and nets are marked dont_touch, so that repair and
+legalization leave them as placed.
+
+Planned and measured figures. We plan for a clk_core skew of 0.3 ns at the
+slow corner and 0.15 ns at the fast one as sign-off measures it, half of the
+specification's 0.6 ns, with insertion of at most 2.6 ns against its 3.0 ns.
+The measured figures are in the README and the run records. The trunk plan
+(the generated document "Clock trunk plan") gives each trunk point, buffer and
+gate, and each region's insertion delay, skew and enable slack in both modes at
+both corners, read one corner at a time from the extracted layout without
+derate and over every flop and SRAM clock pin. Its spread over all clk_core
+sinks is wider than sign-off's skew (0.446 ns at slow in run route06). The
+replay tap lands 0.2 to 0.3 ns ahead of the others there, since its run is the
+longest and the padding is set on the placement's estimate, and the early SRAM
+pins add the rest. The trunk plan check holds the layout to the planned points
+within 20 um and every region to the specification's limits.
+
+Before the designed trunk, the tree builder built the whole tree from the pin
+(run route04). The table compares the two on the extracted layouts.
+
+===============================  =========================  =========================
+Figure                           Tree builder (route04)     Designed trunk (route06)
+===============================  =========================  =========================
+clk_core insertion, all sinks,   0.794 to 1.284 ns          1.488 to 1.934 ns
+slow (trunk plan)
+All-sink spread, slow / fast     0.489 / 0.216 ns           0.446 / 0.186 ns
+(trunk plan)
+Lane regions, slow               1.158 to 1.284 ns          1.754 to 1.889 ns
+clk_core clock wire              211 mm, 11.6 mm under a    218 mm, 43.6 mm under a
+                                 non-default rule           non-default rule
+Worst setup, slow (flow)         +0.666 ns                  +0.936 ns
+Worst hold, fast (flow)          +0.057 ns                  +0.052 ns
+Sample broadcast, worst setup    +0.843 ns                  +0.996 ns
+at slow
+===============================  =========================  =========================
+
+The designed trunk has more insertion than the tree builder's own tree, since
+every tap is padded up to the slowest, and stays well inside 3.0 ns.
 
 Resets
 ------
@@ -609,43 +718,70 @@ Floorplan
 
 The outline is 1.6:1 (width to height), and the core is sized so that the
 cells after the scan swap and the macros fill 52% of it. The first estimate,
-0.70 mm2 of cells, gave a core of about 1,990 x 1,245 um. Run place02 gives
-the figures below, and the outline is fixed at RTL freeze.
+0.70 mm2 of cells, gave a core of about 1,990 x 1,245 um. The outline was
+fixed at RTL freeze (section RTL freeze below), and the locked limits hold the
+die area to it.
 
 =========================  =====================================
-Figure                     Run place02
+Figure                     Run route02 (frozen netlist)
 =========================  =====================================
-Die                        2,166.24 x 1,353.24 um (1.601:1)
-Core                       2,125.92 x 1,315.44 um
-Cells after the scan swap  868,791 um2
+Die                        2,181.60 x 1,360.80 um (1.603:1)
+Core                       2,141.28 x 1,323.00 um
+Cells after the scan swap  887,673 um2
 SRAM                       585,355 um2
 Core utilization           52.0%
 =========================  =====================================
 
 Bank column. The eight accumulator banks form one column along the east edge,
 as four mirrored pairs. In pair p bank 2p is placed in R0 above bank 2p + 1 in
-MX, so both pin rows face a shared channel of 50 um. The channel holds only
-the flops beside the macro pins and their hold delay cells. A gap of 50 um
-between pairs 1 and 2 carries the result pins to the east edge. The column is
-about 420 um wide.
+MX, so both pin rows face a shared channel of 72 um. The channel holds only
+the flops beside the macro pins and their hold delay cells, and its mouth
+passes some 150 nets between the strip and the pins of its two banks. A gap of
+60 um between pairs 1 and 2 carries the result pins to the east edge, and the
+other pairs stand 11.4 um apart. Soft blockages keep logic out of the
+channels and the gaps. The column is about 420 um wide. With 50 um channels
+and the strip's logic spilling into the result gap, global routing overflowed
+at the channel mouths (run route04).
 
 Strip. ``dump_rmw``, the peak-search stages and ``range_out`` sit in a strip
-about 100 um wide just west of the bank column. Bank l's logic faces the
-channel of its pair, and the pairwise reduction of the peak search runs along the strip.
+about 100 um wide just west of the bank column, with 140 um more between it
+and the array. Bank l's logic faces the channel of its pair. The first stage of
+the peak search for pair p is placed in a box of 130 x 100 um beside that
+pair's channel, so that each pair's read data meet at the pair, and the later
+stages run along the strip. Left to the placer, the first stages of the four
+southern banks sat together beside bank 4 and overflowed global routing there.
 
-Array. The array fills the east side from about x = 800 to the strip. It is to
-be cut into four horizontal bands, band p holding lanes 2p and 2p + 1 and
-lined up with bank pair p, so that the dump chains run straight east along the
-lanes into their banks. The K slices are columns from west to east, with slice
-K - 1 next to the strip. The two code streams enter at slice K - 1 and move
-west, and the sample broadcast enters each band through its band register. At
-present the placer places the array as one mass, and the four bands are not
-imposed yet.
+Array. The array fills the east side from x = 875 um to 140 um short of the
+strip. It is cut into four horizontal bands, band p holding lanes 2p and
+2p + 1 and lined up with bank pair p, so that the dump chains run straight
+east along the lanes into their banks and each lane gate's leaf tree stays in
+its band. The K slices are columns from west to east, with slice K - 1 next to
+the strip. The two code streams enter at slice K - 1 and move west, and the
+sample broadcast enters each band through its band register. Each band is a
+placement region for both placement passes, holding its lane flops and every
+cell whose loads all lie in the band (adders, band registers, capture
+copies), and the regions are removed before legalization, so that the tree
+and the repairs can put cells anywhere. Before the bands, lanes 4 and 5
+reached up into band 1, and lanes 2 and 3 spread west under the code bank
+(route04).
+
+=====  ================================  =================================
+Lane   Flops, y range in route04 (um)    Flops, y range in route06 (um)
+=====  ================================  =================================
+0, 1   1,002 to 1,300                    1,028 to 1,312
+2, 3   711 to 1,074 (x from 539)         707 to 1,017
+4, 5   491 to 1,111                      336 to 646
+6, 7   19 to 348                         53 to 325
+=====  ================================  =================================
 
 North-west. The sample buffer takes the north-west corner (R0, pins south) with
 its write and read logic under it. The code bank follows 60 um below (R0, pins
-south), with the generator and feeder under it. The code streams run from the
-feeder east to slice K - 1.
+south), with the generator and feeder under it. Both stand 60 um in from the
+core's west edge, since their wires between the gap and the logic below the
+code bank pass west of them, and the 20 um margin that was left at the core's
+edge overflowed global routing (route04). The flops at both macros' outputs
+are placed beside their pins. The code streams run from the feeder east to
+slice K - 1.
 
 South-west and centre. The clock root, ``search_ctrl``, ``track_loop`` and the
 core side of the register bridge sit between the clock pin and the array, and
@@ -653,23 +789,25 @@ core side of the register bridge sit between the clock pin and the array, and
 
 Pins. The clk_core pin and rst_core_n are on the west edge at the south-west
 corner, next to the chip's clock pad. The sample port and clk_smp are on the
-north half of the west edge, beside the sample buffer. AHB-Lite takes the west
+west edge, in the gap between the code bank and the sample buffer, where the
+sample writer lies. AHB-Lite takes the west
 half of the south edge, the scan and test pins the east half. The result port
 and res_epoch leave on the east edge through the gap between bank pairs 1 and
 2, towards the ranging processor. The pin counts per edge are listed in the
 integration notes, section Pins.
 
-Run place02 puts every region under 50%, against the limit of 70% (case R4 of
-the design review).
+Run route06 puts every region under 50% at placement, against the limit of
+70% (case R4 of the design review). Global routing reports no gcell over its
+capacity, and the flow stops before detailed routing if it does.
 
 =====================  =============
 Region                 Utilization
 =====================  =============
-West logic             35.8%
-Sample and code logic  30.3%
-Array                  47.7%
-Dump strip             47.7%
-Bank channels          32.5 to 37.4%
+West logic             43.0%
+Sample and code logic  37.3%
+Array                  45.7%
+Dump strip             49.8%
+Bank channels          23.8 to 24.1%
 =====================  =============
 
 Power grid
