@@ -8,11 +8,11 @@ rngcorr,core_area_um2,2.83291e+06
 rngcorr,die_area_um2,2.96872e+06
 rngcorr,excepted_endpoints,17558
 rngcorr,exceptions,72
-rngcorr,hold_slack_ns,0.043021
+rngcorr,hold_slack_ns,0.042342
 rngcorr,max_delays_ns,222.613
 rngcorr,period_ns,7.14
-rngcorr,power_mw,35.8172
-rngcorr,setup_slack_ns,0.812212
+rngcorr,power_mw,41.4378
+rngcorr,setup_slack_ns,1.09728
 rngcorr,synth_cells,44055
 rngcorr,timed_endpoints,52926
-rngcorr,wire_length_um,3.40268e+06
+rngcorr,wire_length_um,3.60598e+06
