@@ -18,10 +18,21 @@ route02    2026-12-25  7d0fb71       route       +0.609  0.000   +0.084  \-     
 signoff01  2026-12-25  3c4f6e2       sign-off    +0.995  0.000   +0.075  \-        66     961,860
 route03    2026-12-25  7d0fb71       route       +0.666  0.000   +0.057  \-        0      887,673
 signoff02  2026-12-25  7d0fb71       sign-off    +0.812  0.000   +0.043  \-        0      961,410
-route04    2026-12-25  7d0fb71       route       +0.666  0.000   +0.057  \-        0      887,673
+route04    2026-12-25  7d0fb71       route       +0.666  0.000   +0.057  171 (GR)  0      887,673
+route05    2026-12-25  7d0fb71       route       +0.936  0.000   +0.052  0 (GR)    0      976,187
+signoff03  2026-12-25  7d0fb71       sign-off    \-      \-      \-      \-        \-     \-
+route06    2026-12-25  7d0fb71       route       +0.936  0.000   +0.052  0 (GR)    0      976,187
+signoff04  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,190
+signoff05  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,187
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
 is the layout of signoff02 and route04 the same flow after the scan tie
-rename, which signoff02's record describes. signoff.csv holds signoff02's
-figures, written by the sign-off command.
+rename, which signoff02's record describes. route05 and route06 (one record)
+are the banded placement with the designed clk_core trunk; route06 only
+renames the trunk nets. signoff03 was stopped on a naming fault, and
+signoff03 to signoff05 share a record. Area from route05 on is the routed
+cell area, clock trunk, trees and hold cells included; route layouts' timing
+is the flow's own extraction. route06.png is the routed clock of route06.
+signoff.csv holds the figures of the layout route06, written by the sign-off
+command with --record.

@@ -1,5 +1,5 @@
 route05 and route06: banded placement, no global-route overflow, designed trunk
-==============================================================================
+===============================================================================
 
 The layout flow of commits ad2fd00 to 0b0dc23 on the frozen RTL (7d0fb71), 8
 threads. route05 is the first layout with all the changes below; route06 is
@@ -85,7 +85,9 @@ Hold delay cells after the tree  \-                         599
 
 Sign-off's clocks and slack checks alone on route05 (build/signoff/clk2):
 22 of 22 and 42 of 42 items pass, clk_core skew 0.261 ns and latency
-1.954 ns at slow, setup +1.097 ns, hold +0.042 ns (fast). An earlier balance
+1.954 ns at slow, setup +1.097 ns, hold +0.042 ns (fast). The whole run on
+route06 (signoff05) reports skew 0.178 ns and a mean arrival of 2.335 ns at
+the port registers at slow. An earlier balance
 that counted the SRAM clock pins in each tap's window gave 0.320 ns.
 
 Tried and not kept: padding the SRAM clock pins into their taps' band. The
