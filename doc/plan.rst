@@ -856,23 +856,24 @@ SRAM input hold            Up to 0.97 ns (slow) and 0.37 ns (fast) needed       
                            delay cell a pin on about 440 pins, about 10,000 um2  worst -0.645 and -0.267 ns
                            in the channels. A falling-edge launch is the         (place02). Repair after
                            fallback.                                             the clock tree.
-Gate enables               One cycle across the block to the retiming flop,      To be measured after clock
-                           then about 5.9 ns for a short path to the enable      tree synthesis
+Gate enables               One cycle across the block to the retiming flop,      At least +5.25 ns setup
+                           then about 5.9 ns for a short path to the enable      (slow), +0.34 ns hold (fast),
+                                                                                 route06
 Symbol-aided path          At most 10 registered stages                          6 cycles (unit testbench)
-Result outputs             res_data, res_valid and res_epoch from flops at the   To be measured after
-                           pins. 7.14 - 0.21 - 2.9 = 4.03 ns covers about 2.6    routing
+Result outputs             res_data, res_valid and res_epoch from flops at the   Met in signoff05 (slack
+                           pins. 7.14 - 0.21 - 2.9 = 4.03 ns covers about 2.6    check, both modes)
                            ns of insertion, leaving about 1.4 ns for
                            clock-to-output and the wire to the pin
-res_ready                  Drives the output register's load enable and the      To be measured after
-                           FIFO pop directly (about 70 loads) after arriving at  routing
+res_ready                  Drives the output register's load enable and the      Met in signoff05 (slack
+                           FIFO pop directly (about 70 loads) after arriving at  check, both modes)
                            2.5 ns
-Port input hold            Minimum input delay is 0 while the port flops are     To be measured after clock
-                           clocked after the insertion delay, so inputs need     tree synthesis
+Port input hold            Minimum input delay is 0 while the port flops are     Met in signoff05 (slack
+                           clocked after the insertion delay, so inputs need     check, both modes)
                            hold delay cells beside their flops
-AHB-Lite                   Address phase registered, hrdata and hreadyout from   To be measured after
-                           flops                                                 routing
-Crossings                  At most one destination period, hold set false        To be measured after
-                                                                                 routing
+AHB-Lite                   Address phase registered, hrdata and hreadyout from   Met in signoff05 (slack
+                           flops                                                 check, both modes)
+Crossings                  At most one destination period, hold set false        Met in signoff05 (slack
+                                                                                 check, both modes)
 =========================  ====================================================  ============================
 
 Figures from runs
@@ -898,11 +899,13 @@ phases_per_block                  476.3 at N = 48      476.3                    
 correlators                       48                   48                                            bench check
 ================================  ===================  ============================================  ===========
 
-Still to be measured are the clk_core insertion delay (2.6 ns planned) and the
-enable slack (about 5 ns) after clock tree synthesis, and the static IR drop
-(at most 3% per rail) at the first power-grid run. Figures that rest on the
-SRAM abstracts or a typical-only SRAM model are marked as estimates where they
-are recorded.
+The routed figures of the layout that was signed off (route06, run
+signoff05) are in the README: every path in the table above meets setup and
+hold in both modes at both corners (worst +1.097 ns setup at slow and
++0.042 ns hold at fast), the clk_core insertion stays under 2.6 ns in the trunk
+plan, the enables keep at least 5.25 ns of setup slack, and the static IR drop
+is 0.036%. Figures that rest on the SRAM abstracts or a typical-only SRAM
+model are marked as estimates where they are recorded.
 
 RTL freeze
 ----------
