@@ -24,6 +24,7 @@ signoff03  2026-12-25  7d0fb71       sign-off    \-      \-      \-      \-     
 route06    2026-12-25  7d0fb71       route       +0.936  0.000   +0.052  0 (GR)    0      976,187
 signoff04  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,190
 signoff05  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,187
+release01  2026-12-25  7d0fb71       release     +1.097  0.000   +0.042  \-        0      976,187
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -31,7 +32,7 @@ is the layout of signoff02 and route04 the same flow after the scan tie
 rename, which signoff02's record describes. route05 and route06 (one record)
 are the banded placement with the designed clk_core trunk; route06 only
 renames the trunk nets. signoff03 was stopped on a naming fault, and
-signoff03 to signoff05 share a record. Area from route05 on is the routed
+signoff03 to signoff05 share a record. release01 is the release run of 1.0. Area from route05 on is the routed
 cell area, clock trunk, trees and hold cells included; route layouts' timing
 is the flow's own extraction. route06.png is the routed clock of route06.
 signoff.csv holds the figures of the layout route06, written by the sign-off
