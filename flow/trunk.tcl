@@ -422,38 +422,30 @@ proc build_trunk {} {
 }
 
 # Balance
-# Each tap is measured by the earliest and latest late arrival at its sinks, at
-# both corners. Less its padding, that gives the tap's own window. The padding
+# Each tap is measured by the earliest and latest late arrival at its flops, at
+# both corners; its SRAM clock pins, which the tree builder clocks early, are
+# left out. Less its padding, that gives the tap's own window. The padding
 # then brings the taps into one band in whole stages, where the stage delay at
 # each corner is that measured on the padding already placed: first each
 # window's middle is brought to the latest one, then single stages are moved
 # while that narrows the band. The fast corner weighs by the ratio of the
 # corners' insertion, so that both count alike.
 proc tap_arrivals {tap scene} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set gates {}
+  clock_sink_walk [dict get $::trunk_leaves $tap] $tap sinks gates
   set late {}
-  foreach pin [tap_sinks $tap flops] {
+  foreach pin [dict get $sinks $tap] {
+    if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
+      continue
+    }
     set arrival [rise_arrival $pin $scene]
     if {[llength $arrival]} {
       lappend late [lindex $arrival 1]
     }
   }
   return $late
-}
-
-# Sink pins of a tap: its flops or its SRAMs
-proc tap_sinks {tap kind} {
-  set block [ord::get_db_block]
-  set sinks {}
-  set gates {}
-  clock_sink_walk [dict get $::trunk_leaves $tap] $tap sinks gates
-  set found {}
-  foreach pin [dict get $sinks $tap] {
-    set macro [[[$block findInst [file dirname $pin]] getMaster] isBlock]
-    if {($kind eq "macros") == $macro} {
-      lappend found $pin
-    }
-  }
-  return $found
 }
 
 proc iterm_name {iterm} {
