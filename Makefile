@@ -70,7 +70,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
 
 # Placement, with the scan chains stitched
 PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
-  flow/place.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
+  flow/place.tcl flow/spares.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
 
 place: $(PNR_DIR)/2_place.odb
 
@@ -178,9 +178,9 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 # Final views: database, DEF, netlist, GDS, and the check of their layers
 LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-FINAL_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/gds.py $(STAGE_SCRIPTS)
+FINAL_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/spares.tcl flow/gds.py $(STAGE_SCRIPTS)
 
-final: $(PNR_DIR)/final.gds check-route $(PNR_DIR)/feed_points.toml
+final: $(PNR_DIR)/final.gds check-route $(PNR_DIR)/feed_points.toml $(PNR_DIR)/spare_cells.rst
 
 # Supply feed points for the drop analysis, where the chip's straps cross the block's; sign-off
 # compares the committed copy with this one
@@ -226,7 +226,7 @@ CLOCK_DB = $(firstword $(wildcard $(PNR_DIR)/final.odb) $(PNR_DIR)/3_cts.odb)
 TRUNK_PLAN = doc/trunk_plan.rst
 OWN_CHECKS = scan-shift reset-x clock-tree trunk-plan-check track-latency
 
-.PHONY: own-checks $(OWN_CHECKS) trunk-plan
+.PHONY: own-checks $(OWN_CHECKS) trunk-plan spare-inventory
 
 scan-shift:
 	SIMULATE="$(SIMULATE)" sh signoff/scan_shift.sh $(SCAN_NETLIST) $(OWN_DIR)/scan_shift
@@ -236,6 +236,16 @@ reset-x:
 
 clock-tree:
 	ROUTER="$(ROUTER)" sh signoff/clock_tree.sh $(CLOCK_DB) $(OWN_DIR)/clock_tree
+
+# Spare-cell inventory for the next metal fix, written from the routed database; sign-off holds the
+# committed copy to the one built here
+SPARE_INVENTORY = doc/spare_cells.rst
+$(PNR_DIR)/spare_cells.rst: $(PNR_DIR)/final.def flow/spare_inventory.tcl flow/spares.tcl
+	DATABASE=$(PNR_DIR)/final.odb INVENTORY=$@ $(ROUTER) -log $(PNR_DIR)/spare_inventory.log flow/spare_inventory.tcl > /dev/null \
+	  || { grep -i 'error' $(PNR_DIR)/spare_inventory.log; exit 1; }
+
+spare-inventory: $(PNR_DIR)/spare_cells.rst
+	cp $< $(SPARE_INVENTORY)
 
 # The plan names the commit and the run of the layout it was read from: make trunk-plan PLAN_RUN=NAME
 PLAN_RUN ?=

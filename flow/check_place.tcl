@@ -53,6 +53,10 @@ foreach line [split $messages "\n"] {
       continue
     }
   }
+  # Spare flops have their clock pins tied low until a metal fix uses them
+  if {$section eq "unclocked register/latch pins" && [regexp {^spare_[a-z0-9]+_\d+_flop\d/CLK$} $name]} {
+    continue
+  }
   finding "check_setup: $section: $name"
 }
 

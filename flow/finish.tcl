@@ -22,6 +22,13 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# Spare groups, counted and measured once more on the routed layout
+source $flow_dir/spares.tcl
+set spare_findings [check_spares $report_dir/5_final_spares.rpt]
+if {[llength $spare_findings]} {
+  error "spares: [join $spare_findings {; }] (5_final_spares.rpt)"
+}
+
 set markers [router_markers $report_dir/5_final_drc.rpt]
 write_counts $report_dir/5_final_counts.rpt $markers
 check_antennas -report_file $report_dir/5_final_antenna.rpt
@@ -37,4 +44,4 @@ report_corner_timing 5_final $report_dir
 report_clock_regions $report_dir/5_final_clocks.rpt
 report_gate_enables $report_dir/5_final_clocks.rpt
 report_utilization $report_dir/5_final_utilization.rpt
-show_reports $report_dir {5_final_counts.rpt 5_final_timing.rpt 5_final_clocks.rpt 5_final_utilization.rpt}
+show_reports $report_dir {5_final_counts.rpt 5_final_timing.rpt 5_final_clocks.rpt 5_final_utilization.rpt 5_final_spares.rpt}

@@ -7,8 +7,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # holdback keeps detailed routing short. At 0.65 on Metal2 the strip's vertical
 # wires beside the bank channels (the dump logic and the bank readback) stood a
 # track over in a few gcells where detailed routing could still fill 97%, so
-# Metal2 is held back by half. Placement reads the same figures, so that its
-# room for wires answers to the router's.
+# Metal2 is held back by half. With the spare groups in, two gcells on the
+# spine beside the hub stood one horizontal track over at 0.5 on Metal3, so
+# Metal3 keeps 0.45 back, about one track more a gcell. Placement reads the
+# same figures, so that its room for wires answers to the router's.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -1,8 +1,8 @@
 """Picture of a routed layout's clock: picture_clock.py DEF SRAM_LEF_DIR PNG [WIDTH].
 
 Draws the die, the SRAMs, the clk_core trunk (the nets with the trunk's
-routing rule) over the leaf clock wires, the trunk's cells and the regional
-clock gates, and writes a PNG with KLayout.
+routing rule) over the leaf clock wires, the trunk's cells, the regional
+clock gates and the spare-cell groups, and writes a PNG with KLayout.
 """
 import re
 import sys
@@ -62,10 +62,11 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("rngcorr")
     layers = {name: layout.layer(index, 0) for index, name in
-              enumerate(["die", "macro", "leaf", "trunk", "trunk_cell", "gate"], start=1)}
+              enumerate(["die", "macro", "leaf", "trunk", "trunk_cell", "gate", "spare"], start=1)}
 
     top.shapes(layers["die"]).insert(db.DBox(*die))
     gates = 0
+    spare_groups = set()
     for name, master, x, y in components:
         if master in sizes:
             top.shapes(layers["macro"]).insert(db.DBox(x, y, x + sizes[master][0], y + sizes[master][1]))
@@ -74,6 +75,9 @@ def main():
             gates += 1
         elif name.startswith(("clk_core_trunk", "clk_core_tap", "clk_core_pad")):
             top.shapes(layers["trunk_cell"]).insert(db.DBox(x - 5, y - 5, x + 5, y + 5))
+        elif name.startswith("spare_"):
+            top.shapes(layers["spare"]).insert(db.DBox(x - 4, y - 4, x + 4, y + 4))
+            spare_groups.add(name.rsplit("_", 1)[0])
     trunk_length = 0.0
     for trunk, segments in nets:
         layer = layers["trunk" if trunk else "leaf"]
@@ -92,7 +96,8 @@ def main():
     view.show_layout(layout, False)
     view.clear_layers()
     colors = {"die": (0x000000, 0xffffff, 0), "macro": (0x2f6b2f, 0x9fd49f, 1), "leaf": (0x9aa7c7, 0x9aa7c7, 0),
-              "trunk": (0xc0392b, 0xc0392b, 0), "trunk_cell": (0x7b241c, 0x7b241c, 0), "gate": (0x1f3fbf, 0x3f6fff, 0)}
+              "trunk": (0xc0392b, 0xc0392b, 0), "trunk_cell": (0x7b241c, 0x7b241c, 0), "gate": (0x1f3fbf, 0x3f6fff, 0),
+              "spare": (0xd68910, 0xf5b041, 0)}
     for name, layer in layers.items():
         frame, fill, pattern = colors[name]
         properties = lay.LayerPropertiesNode()
@@ -106,7 +111,7 @@ def main():
     view.zoom_box(db.DBox(*die).enlarged(20, 20))
     height = int(width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40))
     view.save_image(png, width, height)
-    print(f"picture: {gates} gates, {trunk_length:.0f} um of trunk wire, written to {png}")
+    print(f"picture: {gates} gates, {trunk_length:.0f} um of trunk wire, {len(spare_groups)} spare groups, written to {png}")
 
 
 if __name__ == "__main__":

@@ -379,11 +379,22 @@ foreach port [$block getBTerms] {
   puts "port buffer added on $name"
 }
 
+# Spare cells
+# Set down once the cells and port buffers have their places and before any
+# repair, so that the legalizer makes room for them with the rest.
+source $flow_dir/spares.tcl
+place_spares
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+fix_spares
+set spare_findings [check_spares $report_dir/2_place_spares.rpt]
+if {[llength $spare_findings]} {
+  error "spares: [join $spare_findings {; }] (2_place_spares.rpt)"
+}
 
 write_db $out_dir/2_place.odb
 write_def $out_dir/2_place.def
@@ -499,7 +510,7 @@ set utilization_report [open $report_dir/2_place_regions.rpt w]
 puts $utilization_report [region_report $regions]
 close $utilization_report
 
-foreach file {2_place_tns.rpt 2_place_sram_hold.rpt 2_place_regions.rpt 2_place_lanes.rpt} {
+foreach file {2_place_tns.rpt 2_place_sram_hold.rpt 2_place_regions.rpt 2_place_lanes.rpt 2_place_spares.rpt} {
   puts [string trim [read [set channel [open $report_dir/$file]]]]
   close $channel
 }

@@ -108,3 +108,8 @@ reason = "hresetn is released on an hclk edge, as AHB-Lite requires, and resets 
 [[rebuilt]]
 committed = "signoff/rngcorr_feed_points.toml"
 built = "build/pnr/feed_points.toml"
+
+# The spare-cell inventory follows the layout too
+[[rebuilt]]
+committed = "doc/spare_cells.rst"
+built = "build/pnr/spare_cells.rst"
