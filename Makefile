@@ -17,7 +17,7 @@ SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
-.PHONY: all synth equiv floorplan place cts route final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
 .PHONY: check-place check-floorplan picture picture-route model-test bench-ring signoff-command release
 .DELETE_ON_ERROR:
 
@@ -175,10 +175,22 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
 	  $(ROUTER) -log $(PNR_DIR)/4_route.log flow/route.tcl
 
+# Trunk padding set again from the routed and extracted layout, as an ECO on the routed database
+BALANCE_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/balance.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
+
+balance: $(PNR_DIR)/4_balance.odb
+
+$(PNR_DIR)/balance.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call stamp,$(BALANCE_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/4_balance.odb: $(PNR_DIR)/balance.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/4_balance.log flow/balance.tcl
+
 # Final views: database, DEF, netlist, GDS, and the check of their layers
 LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-FINAL_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/spares.tcl flow/gds.py $(STAGE_SCRIPTS)
+FINAL_INPUTS = $(PNR_DIR)/4_balance.odb $(FUNC_SDC) $(SHIFT_SDC) flow/finish.tcl flow/spares.tcl flow/gds.py $(STAGE_SCRIPTS)
 
 final: $(PNR_DIR)/final.gds check-route $(PNR_DIR)/feed_points.toml $(PNR_DIR)/spare_cells.rst
 
@@ -187,7 +199,7 @@ final: $(PNR_DIR)/final.gds check-route $(PNR_DIR)/feed_points.toml $(PNR_DIR)/s
 $(PNR_DIR)/feed_points.toml: $(PNR_DIR)/final.def signoff/feed_points.py
 	python3 signoff/feed_points.py $< $@
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/4_route.odb FORCE
+$(PNR_DIR)/final.sha: $(PNR_DIR)/4_balance.odb FORCE
 	$(call stamp,$(FINAL_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
 
 $(PNR_DIR)/final.def: $(PNR_DIR)/final.sha

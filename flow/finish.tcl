@@ -9,7 +9,7 @@ source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
 
 read_kit_liberty
-read_db $out_dir/4_route.odb
+read_db $out_dir/4_balance.odb
 set ::clock_tree_built 1
 read_modes
 set_kit_parasitics

@@ -138,24 +138,79 @@ proc trunk_layout {geometry} {
 }
 
 # Placement
-# Legal spots are taken on the rows nearest the point, clear of fixed and firm
-# cells and of the trunk's own cells. Placed cells there are moved by the
-# legalizer afterwards.
-proc trunk_reserve_fixed {} {
+# Legal spots are taken on the rows nearest the point, clear of the reserved
+# cells. The tree stage reserves fixed and firm cells and the trunk's own, and
+# the cells it lands on are legalized afterwards. The balance stage on the
+# routed layout reserves every placed cell, so that nothing else moves.
+# Reserved boxes are kept in bins of 20 um for the search.
+proc trunk_reserve_clear {} {
   set ::trunk_reserved {}
+  set ::trunk_bin [trunk_um 20]
+}
+
+proc trunk_bins {x0 y0 x1 y1} {
+  set bins {}
+  for {set bx [expr {$x0 / $::trunk_bin}]} {$bx <= ($x1 - 1) / $::trunk_bin} {incr bx} {
+    for {set by [expr {$y0 / $::trunk_bin}]} {$by <= ($y1 - 1) / $::trunk_bin} {incr by} {
+      lappend bins $bx,$by
+    }
+  }
+  return $bins
+}
+
+proc trunk_reserve {x0 y0 x1 y1} {
+  foreach bin [trunk_bins $x0 $y0 $x1 $y1] {
+    dict lappend ::trunk_reserved $bin [list $x0 $y0 $x1 $y1]
+  }
+}
+
+proc trunk_release {x0 y0 x1 y1} {
+  foreach bin [trunk_bins $x0 $y0 $x1 $y1] {
+    if {[dict exists $::trunk_reserved $bin]} {
+      dict set ::trunk_reserved $bin [lsearch -all -inline -not -exact [dict get $::trunk_reserved $bin] \
+        [list $x0 $y0 $x1 $y1]]
+    }
+  }
+}
+
+proc trunk_reserve_fixed {} {
+  trunk_reserve_clear
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend ::trunk_reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      trunk_reserve [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+# Every placed cell and macro, and the hard placement blockages
+proc trunk_reserve_placed {} {
+  trunk_reserve_clear
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      trunk_reserve [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      trunk_reserve [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
   }
 }
 
 proc trunk_free {x0 y0 x1 y1} {
-  foreach box $::trunk_reserved {
-    lassign $box bx0 by0 bx1 by1
-    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
-      return 0
+  foreach bin [trunk_bins $x0 $y0 $x1 $y1] {
+    if {![dict exists $::trunk_reserved $bin]} {
+      continue
+    }
+    foreach box [dict get $::trunk_reserved $bin] {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+        return 0
+      }
     }
   }
   return 1
@@ -212,7 +267,7 @@ proc trunk_buffer {name cell x y} {
   $inst setOrient $orient
   $inst setLocation $lx $ly
   $inst setPlacementStatus FIRM
-  lappend ::trunk_reserved [list $lx $ly [expr {$lx + $width}] [expr {$ly + [$master getHeight]}]]
+  trunk_reserve $lx $ly [expr {$lx + $width}] [expr {$ly + [$master getHeight]}]
   lappend ::trunk_cells $inst
   return $inst
 }
@@ -279,14 +334,160 @@ proc trunk_unpad {tap} {
     set inst [$block findInst ${::pad_prefix}_${tap}_$index]
     set net [[$inst findITerm X] getNet]
     set box [$inst getBBox]
-    set ::trunk_reserved [lsearch -all -inline -not -exact $::trunk_reserved \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    trunk_release [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
   $head connect [dict get $::trunk_feeds $tap]
   dict set ::trunk_pads $tap 0
+}
+
+# Trunk of a built layout
+# Taps, their inputs, leaf nets, feeds, heads and padding are found again by
+# name from the planned taps. A tap's run is walked up from its input through
+# its repeaters, run driver and padding to the node's net that feeds it.
+proc trunk_recover {} {
+  set block [ord::get_db_block]
+  set ::trunk_dbu [$block getDbUnitsPerMicron]
+  set ::trunk_cells {}
+  set ::trunk_feeds {}
+  set ::trunk_inputs {}
+  set ::trunk_points {}
+  set ::trunk_pads {}
+  set ::trunk_leaves {}
+  set ::trunk_pad_points {}
+  set ::trunk_heads {}
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^(${::trunk_prefix}|${::tap_prefix}|${::pad_prefix})_" $name]} {
+      lappend ::trunk_cells $inst
+    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      dict set gates [trunk_region $name] $inst
+    }
+  }
+  lassign [trunk_layout [trunk_geometry]] nodes taps
+  set node_points {}
+  foreach node $nodes {
+    lassign $node name parent x y
+    dict set node_points $name [list $x $y]
+  }
+
+  foreach tap $taps {
+    lassign $tap name parent x y kind
+    if {$kind eq "gate"} {
+      set inst [dict get $gates $name]
+      set input [$inst findITerm CLK]
+      set leaf [[$inst findITerm GCLK] getNet]
+    } else {
+      set inst [$block findInst ${::tap_prefix}_$name]
+      if {$inst eq "NULL"} {
+        error "trunk: no tap buffer ${::tap_prefix}_$name"
+      }
+      set input [$inst findITerm A]
+      set leaf [[$inst findITerm X] getNet]
+    }
+    set head $input
+    set pads 0
+    set net [$input getNet]
+    while 1 {
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "trunk: the run of tap $name is not driven"
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set driver_name [$driver getName]
+      if {[regexp "^${::pad_prefix}_${name}_\[0-9\]+\$" $driver_name]} {
+        incr pads
+      } elseif {[regexp "^${::tap_prefix}_${name}_(driver|repeater\[0-9\]+)\$" $driver_name]} {
+        if {$pads} {
+          error "trunk: $driver_name stands above the padding of tap $name"
+        }
+        set head [$driver findITerm A]
+      } else {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    for {set index 1} {$index <= $pads} {incr index} {
+      if {[$block findInst ${::pad_prefix}_${name}_$index] eq "NULL"} {
+        error "trunk: tap $name has $pads padding stages but no ${::pad_prefix}_${name}_$index"
+      }
+    }
+    dict set ::trunk_inputs $name $input
+    dict set ::trunk_leaves $name $leaf
+    dict set ::trunk_heads $name $head
+    dict set ::trunk_feeds $name $net
+    dict set ::trunk_pads $name $pads
+    dict set ::trunk_points $name [list $x $y]
+    dict set ::trunk_pad_points $name [dict get $node_points $parent]
+  }
+}
+
+# Padding of a tap changed in place on a placed layout. Stages are added or
+# taken off at the head's end, and the others stay as they are. Returns the
+# nets whose pins changed, of which the new ones have no wire yet.
+proc trunk_repad {tap count} {
+  set block [ord::get_db_block]
+  set head [dict get $::trunk_heads $tap]
+  set current [dict get $::trunk_pads $tap]
+  set touched [list [$head getNet]]
+
+  # Marks are taken off the cells and nets edited here and set again after,
+  # since the database refuses to connect to a kept net
+  set edited [list [$head getInst]]
+  for {set index [expr {max(min($count, $current), 1)}]} {$index <= $current} {incr index} {
+    lappend edited [$block findInst ${::pad_prefix}_${tap}_$index]
+  }
+  set marks {}
+  foreach inst $edited {
+    lappend marks inst [$inst getName] [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend marks net [$net getName] [$net isDoNotTouch]
+        $net setDoNotTouch 0
+      }
+    }
+  }
+
+  $head disconnect
+  if {$count > $current} {
+    lassign [dict get $::trunk_pad_points $tap] x y
+    set net [lindex $touched 0]
+    for {set index [expr {$current + 1}]} {$index <= $count} {incr index} {
+      set net [trunk_stage ${::pad_prefix}_${tap}_$index $::pad_cell $net $x [expr {$y - 4 * $index}]]
+      lappend touched $net
+    }
+  } else {
+    for {set index $current} {$index > $count} {incr index -1} {
+      set inst [$block findInst ${::pad_prefix}_${tap}_$index]
+      set output [[$inst findITerm X] getNet]
+      set box [$inst getBBox]
+      trunk_release [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+      set touched [lsearch -all -inline -not -exact $touched $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    if {$count} {
+      set net [[[$block findInst ${::pad_prefix}_${tap}_$count] findITerm X] getNet]
+    } else {
+      set net [dict get $::trunk_feeds $tap]
+    }
+    lappend touched $net
+  }
+  $head connect $net
+  dict set ::trunk_pads $tap $count
+  foreach {kind name mark} $marks {
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object ne "NULL"} {
+      $object setDoNotTouch $mark
+    }
+  }
+  return [lsort -unique $touched]
 }
 
 # Build
@@ -422,30 +623,44 @@ proc build_trunk {} {
 }
 
 # Balance
-# Each tap is measured by the earliest and latest late arrival at its flops, at
-# both corners; its SRAM clock pins, which the tree builder clocks early, are
-# left out. Less its padding, that gives the tap's own window. The padding
+# Each tap is measured by the earliest and latest late arrival at its sinks, at
+# both corners. Less its padding, that gives the tap's own window. The padding
 # then brings the taps into one band in whole stages, where the stage delay at
-# each corner is that measured on the padding already placed: first each
-# window's middle is brought to the latest one, then single stages are moved
-# while that narrows the band. The fast corner weighs by the ratio of the
-# corners' insertion, so that both count alike.
-proc tap_arrivals {tap scene} {
+# each corner is that measured on the padding already placed. The tree stage
+# takes the windows of the flops from the placement's estimate and leaves out
+# the SRAM clock pins, which the tree builder clocks early. The balance stage
+# takes them from the extracted routed layout, SRAM clock pins included.
+proc trunk_tap_sinks {tap} {
   set block [ord::get_db_block]
   set sinks {}
   set gates {}
   clock_sink_walk [dict get $::trunk_leaves $tap] $tap sinks gates
-  set late {}
+  set flops {}
+  set srams {}
   foreach pin [dict get $sinks $tap] {
     if {[[[$block findInst [file dirname $pin]] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [rise_arrival $pin $scene]
-    if {[llength $arrival]} {
-      lappend late [lindex $arrival 1]
+      lappend srams $pin
+    } else {
+      lappend flops $pin
     }
   }
-  return $late
+  return [list $flops $srams]
+}
+
+# Late arrivals at a tap's flops and at its SRAM clock pins
+proc tap_arrivals {tap scene} {
+  set result {}
+  foreach pins [trunk_tap_sinks $tap] {
+    set late {}
+    foreach pin $pins {
+      set arrival [rise_arrival $pin $scene]
+      if {[llength $arrival]} {
+        lappend late [lindex $arrival 1]
+      }
+    }
+    lappend result $late
+  }
+  return $result
 }
 
 proc iterm_name {iterm} {
@@ -453,14 +668,24 @@ proc iterm_name {iterm} {
 }
 
 # Returns {tap {scene {low high}}}, the windows without padding, and the stage
-# delay by scene
-proc trunk_measure {} {
-  estimate_parasitics -placement
+# delay by scene. The windows span the flops, or with sinks "all" the SRAM
+# clock pins too. The arrivals, padding included, are kept in trunk_arrivals
+# as {tap {scene {flops srams}}}.
+proc trunk_measure {{sinks flops}} {
   set windows {}
+  set ::trunk_arrivals {}
   set pad_delay {slow {0.0 0} fast {0.0 0}}
   dict for {tap input} $::trunk_inputs {
     foreach scene {slow fast} {
-      set late [tap_arrivals $tap $scene]
+      set arrivals [tap_arrivals $tap $scene]
+      dict set ::trunk_arrivals $tap $scene $arrivals
+      set late [lindex $arrivals 0]
+      if {$sinks eq "all"} {
+        lappend late {*}[lindex $arrivals 1]
+      }
+      if {![llength $late]} {
+        error "trunk: no arrival measured below tap $tap at $scene"
+      }
       set padding 0.0
       set count [dict get $::trunk_pads $tap]
       if {$count} {
@@ -507,20 +732,23 @@ proc trunk_cost {windows stage counts weight} {
   return $cost
 }
 
-proc trunk_balance {{rounds 2}} {
-  for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [trunk_measure] windows stage
-    set middle {}
-    foreach scene {slow fast} {
-      dict set middle $scene [tcl::mathfunc::max {*}[lmap tap [dict keys $windows] {
-        tcl::mathop::+ {*}[dict get $windows $tap $scene]
-      }]]
-      dict set middle $scene [expr {[dict get $middle $scene] / 2}]
-    }
-    set weight [expr {[dict get $middle slow] / [dict get $middle fast]}]
+# Padding counts for the windows. Without a start, each window's middle is
+# first brought to the latest one. From there, or from the given counts,
+# single stages are moved while that narrows the band by more than the gain.
+# The fast corner weighs by the ratio of the corners' insertion, so that both
+# count alike.
+proc trunk_decide {windows stage {counts {}} {gain 1e-4}} {
+  set middle {}
+  foreach scene {slow fast} {
+    dict set middle $scene [tcl::mathfunc::max {*}[lmap tap [dict keys $windows] {
+      tcl::mathop::+ {*}[dict get $windows $tap $scene]
+    }]]
+    dict set middle $scene [expr {[dict get $middle $scene] / 2}]
+  }
+  set weight [expr {[dict get $middle slow] / [dict get $middle fast]}]
 
-    # Middles aligned
-    set counts {}
+  # Middles aligned
+  if {![llength $counts]} {
     dict for {tap window} $windows {
       set best ""
       for {set count 0} {$count <= 24} {incr count} {
@@ -536,28 +764,37 @@ proc trunk_balance {{rounds 2}} {
       }
       dict set counts $tap [lindex $best 1]
     }
+  }
 
-    # Single stages moved while the band narrows
-    set cost [trunk_cost $windows $stage $counts $weight]
-    for {set move 0} {$move < 100} {incr move} {
-      set best ""
-      dict for {tap count} $counts {
-        foreach step {1 -1} {
-          if {$count + $step < 0} {
-            continue
-          }
-          set trial [dict replace $counts $tap [expr {$count + $step}]]
-          set trial_cost [trunk_cost $windows $stage $trial $weight]
-          if {$trial_cost < $cost - 1e-4 && ($best eq "" || $trial_cost < [lindex $best 0])} {
-            set best [list $trial_cost $trial]
-          }
+  # Single stages moved while the band narrows
+  set cost [trunk_cost $windows $stage $counts $weight]
+  for {set move 0} {$move < 100} {incr move} {
+    set best ""
+    dict for {tap count} $counts {
+      foreach step {1 -1} {
+        if {$count + $step < 0} {
+          continue
+        }
+        set trial [dict replace $counts $tap [expr {$count + $step}]]
+        set trial_cost [trunk_cost $windows $stage $trial $weight]
+        if {$trial_cost < $cost - $gain && ($best eq "" || $trial_cost < [lindex $best 0])} {
+          set best [list $trial_cost $trial]
         }
       }
-      if {$best eq ""} {
-        break
-      }
-      lassign $best cost counts
     }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cost counts
+  }
+  return $counts
+}
+
+proc trunk_balance {{rounds 2}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    lassign [trunk_measure] windows stage
+    set counts [trunk_decide $windows $stage]
     lassign [trunk_band $windows $stage $counts slow] slow_low slow_high
     lassign [trunk_band $windows $stage $counts fast] fast_low fast_high
     puts [format "trunk balance %d: padding stage %.3f ns slow, %.3f ns fast; band %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
@@ -573,6 +810,7 @@ proc trunk_balance {{rounds 2}} {
       }
     }
   }
+  estimate_parasitics -placement
   lassign [trunk_measure] windows stage
   set counts [dict map {tap count} $::trunk_pads {set count}]
   foreach scene {slow fast} {

@@ -1,0 +1,308 @@
+# Trunk balance of rngcorr on the routed layout: padding set from extracted arrivals
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$out_dir/reports"}]
+file mkdir $report_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
+source $flow_dir/trunk.tcl
+
+read_kit_liberty
+read_db $out_dir/4_route.odb
+set ::clock_tree_built 1
+read_modes
+set_kit_parasitics
+source $flow_dir/layers.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Spread of the clk_core sinks in ns, of the flops at each corner and of all
+# sinks, SRAM clock pins included, against the specification's skew
+set flop_spread_limit {slow 0.30 fast 0.15}
+set all_spread_limit 0.6
+
+# Arrivals are read without the derate, as the trunk plan reads them, so the
+# derate is taken off the functional mode for each measurement and the SDC's
+# own derate lines are run again after it
+proc derate_off {} {
+  set_mode func
+  unset_timing_derate
+}
+
+proc derate_on {} {
+  set_mode func
+  set channel [open $::env(SDC)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      eval $line
+    }
+  }
+  close $channel
+}
+
+# Worst slack and failing ends by scene and check
+proc timing_summary {} {
+  set summary {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
+      if {![llength $paths]} {
+        error "balance: no $check path at $scene"
+      }
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max 0 -group_path_count 100000 \
+        -endpoint_path_count 1]
+      dict set summary $scene $check [list $worst [llength $ends]]
+    }
+  }
+  return $summary
+}
+
+proc failing_ends {summary check} {
+  set count 0
+  dict for {scene checks} $summary {
+    incr count [lindex [dict get $checks $check] 1]
+  }
+  return $count
+}
+
+proc hold_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Power of the clock network at the slow corner, in mW. The SDC sets no
+# activity, so the tool's default input activity stands; clock nets toggle
+# at their clock's rate.
+proc clock_power {} {
+  with_output_to_variable text {report_power -scene slow -digits 4}
+  if {![regexp -line {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total] || ![string is double -strict $total]} {
+    error "balance: no clock row in the power report"
+  }
+  return [expr {1000.0 * $total}]
+}
+
+# Windows, stage delay and figures of the trunk as it stands, without derate
+proc measure_trunk {} {
+  derate_off
+  lassign [trunk_measure all] windows stage
+  derate_on
+  set flops {slow {} fast {}}
+  set all {slow {} fast {}}
+  set sinks 0
+  dict for {tap scenes} $::trunk_arrivals {
+    dict for {scene lists} $scenes {
+      lassign $lists flop_arrivals sram_arrivals
+      dict lappend flops $scene {*}$flop_arrivals
+      dict lappend all $scene {*}$flop_arrivals {*}$sram_arrivals
+      if {$scene eq "slow"} {
+        incr sinks [expr {[llength $flop_arrivals] + [llength $sram_arrivals]}]
+      }
+    }
+  }
+  set spread {}
+  foreach scene {slow fast} {
+    foreach {kind values} [list flops [dict get $flops $scene] all [dict get $all $scene]] {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      dict set spread $scene $kind [list $low $high [expr {$high - $low}]]
+    }
+  }
+  return [dict create windows $windows stage $stage arrivals $::trunk_arrivals spread $spread sinks $sinks \
+    pads $::trunk_pads]
+}
+
+proc window_text {values} {
+  if {![llength $values]} {
+    return [format "%13s" -]
+  }
+  return [format "%6.3f %6.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Trunk as found
+# The extraction's wires are the ones timing sees from here on. The trunk's
+# layers, rule and marks are set again, since the layers are not kept in the
+# database.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+trunk_recover
+trunk_reserve_placed
+protect_trunk clock_trunk
+
+# Every clk_core clock pin must be timed below some tap
+set clock_pins 0
+dict for {region pins} [dict get [clock_sinks] clk_core] {
+  incr clock_pins [llength $pins]
+}
+proc check_sinks {state} {
+  if {[dict get $state sinks] != $::clock_pins} {
+    error "balance: [dict get $state sinks] of the $::clock_pins clk_core clock pins timed below the taps"
+  }
+}
+
+set before [measure_trunk]
+check_sinks $before
+set before_timing [timing_summary]
+set before_hold_cells [hold_cells]
+set before_power [clock_power]
+
+# Padding
+# The band spans every clk_core sink, SRAM clock pins included. A tap's SRAM
+# pins keep their lead on its own flops, which the hold of the SRAM inputs
+# relies on, so a tap whose SRAM pins set the bottom of the band is padded as a
+# whole. Counts start from the padding in place, and a stage is moved only
+# where it narrows the band by 5 ps or more, so that few of the trunk's nets
+# change.
+set counts [trunk_decide [dict get $before windows] [dict get $before stage] $::trunk_pads 0.005]
+set changes {}
+dict for {tap count} $counts {
+  if {$count != [dict get $::trunk_pads $tap]} {
+    dict set changes $tap [list [dict get $::trunk_pads $tap] $count]
+  }
+}
+puts "balance: [dict size $changes] taps change their padding: $changes"
+
+# Edits and routing
+# New padding cells take free sites beside the node that feeds the tap, and
+# nothing else moves. Only the nets whose pins changed lose their wires.
+set touched {}
+if {[dict size $changes]} {
+  global_route -start_incremental
+  dict for {tap change} $changes {
+    lappend touched {*}[trunk_repad $tap [lindex $change 1]]
+  }
+  global_connect
+  protect_trunk clock_trunk
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+}
+check_placement
+
+# Hold after the edits
+# A later tap delays the capture of paths into it, so ends that now miss hold
+# are padded on the routed layout, as the routing stage does.
+set after_timing [timing_summary]
+set hold_misses [failing_ends $after_timing hold]
+if {$hold_misses} {
+  repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rcx_rules" \
+    -repair_args {-skip_pin_swap}
+  global_connect
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  set after_timing [timing_summary]
+}
+
+set after [measure_trunk]
+check_sinks $after
+set after_hold_cells [hold_cells]
+set after_power [clock_power]
+set markers [router_markers $report_dir/4_balance_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/4_balance_antenna.rpt]
+report_corner_timing 4_balance $report_dir
+
+# Report
+set channel [open $report_dir/4_balance.rpt w]
+puts $channel "Trunk balance on $out_dir/4_route.odb, extracted, without derate"
+puts $channel [format "Padding stage %.3f ns slow, %.3f ns fast (measured before the edits)" \
+  [dict get $before stage slow] [dict get $before stage fast]]
+puts $channel ""
+puts $channel "Arrivals by tap in ns, flops and SRAM clock pins, earliest and latest, padding included"
+puts $channel [format "%-16s %-6s %7s  %-13s %-13s  %-13s %-13s" tap corner padding "flops before" "SRAMs before" \
+  "flops after" "SRAMs after"]
+foreach tap [lsort -dictionary [dict keys $counts]] {
+  foreach scene {slow fast} {
+    lassign [dict get $before arrivals $tap $scene] flops_before srams_before
+    lassign [dict get $after arrivals $tap $scene] flops_after srams_after
+    puts $channel [format "%-16s %-6s %3d %3d  %s %s  %s %s" $tap $scene [dict get $before pads $tap] \
+      [dict get $after pads $tap] [window_text $flops_before] [window_text $srams_before] \
+      [window_text $flops_after] [window_text $srams_after]]
+  }
+}
+puts $channel ""
+puts $channel [format "%-40s %20s %20s" figure before after]
+foreach scene {slow fast} {
+  foreach {kind label} {flops "flops" all "flops and SRAM pins"} {
+    set row {}
+    foreach state [list $before $after] {
+      lassign [dict get $state spread $scene $kind] low high spread
+      lappend row [format "%.3f (%.3f-%.3f)" $spread $low $high]
+    }
+    puts $channel [format "%-40s %20s %20s" "spread at $scene, $label" {*}$row]
+  }
+  set row {}
+  foreach state [list $before $after] {
+    lappend row [format "%.3f" [expr {[lindex [dict get $state spread $scene all] 2] - \
+      [lindex [dict get $state spread $scene flops] 2]}]]
+  }
+  puts $channel [format "%-40s %20s %20s" "SRAM pins' share of the spread, $scene" {*}$row]
+}
+puts $channel [format "%-40s %20d %20d" "clk_core clock pins" [dict get $before sinks] [dict get $after sinks]]
+puts $channel [format "%-40s %20d %20d" "padding stages" [tcl::mathop::+ {*}[dict values [dict get $before pads]]] \
+  [tcl::mathop::+ {*}[dict values [dict get $after pads]]]]
+puts $channel [format "%-40s %20d %20d" "hold cells" $before_hold_cells $after_hold_cells]
+foreach {scene check} {slow setup fast setup slow hold fast hold shift_slow setup shift_fast setup shift_slow hold
+  shift_fast hold} {
+  set row {}
+  foreach summary [list $before_timing $after_timing] {
+    lassign [dict get $summary $scene $check] worst ends
+    lappend row [format "%.3f (%d failing)" $worst $ends]
+  }
+  puts $channel [format "%-40s %20s %20s" "worst $check at $scene, ns" {*}$row]
+}
+puts $channel [format "%-40s %20.3f %20.3f" "clock network power at slow, mW" $before_power $after_power]
+puts $channel ""
+puts $channel "Taps edited [dict size $changes], nets routed again [llength $touched]"
+puts $channel "Hold misses after the edits, ends summed over the scenes, $hold_misses[expr {$hold_misses ? ", repaired" : ""}]"
+puts $channel "Router markers $markers, antenna violations $antennas"
+puts $channel "Power from report_power at the slow corner, Clock group, with the default activity (the SDC sets none)"
+puts $channel "The SRAM clock pins are clocked ahead of their flops on purpose, for the hold of the SRAM inputs"
+foreach scene {slow fast} {
+  set spread [lindex [dict get $after spread $scene all] 2]
+  set limit [dict get $flop_spread_limit $scene]
+  set share [expr {$spread - [lindex [dict get $after spread $scene flops] 2]}]
+  puts $channel [format "All-sink spread at %s %.3f ns, target %.2f ns, %s; the SRAM pins widen the flops' spread by %.3f ns" \
+    $scene $spread $limit [expr {$spread <= $limit ? "met" : [format "over by %.3f ns" [expr {$spread - $limit}]]}] $share]
+}
+
+# Targets
+set failures {}
+foreach scene {slow fast} {
+  set spread [lindex [dict get $after spread $scene flops] 2]
+  if {$spread > [dict get $flop_spread_limit $scene]} {
+    lappend failures [format "flop spread at %s %.3f ns over %.3f ns" $scene $spread [dict get $flop_spread_limit $scene]]
+  }
+  set spread [lindex [dict get $after spread $scene all] 2]
+  if {$spread > $all_spread_limit} {
+    lappend failures [format "all-sink spread at %s %.3f ns over %.3f ns" $scene $spread $all_spread_limit]
+  }
+}
+if {[failing_ends $after_timing setup]} {
+  lappend failures "[failing_ends $after_timing setup] setup ends failing"
+}
+if {[failing_ends $after_timing hold]} {
+  lappend failures "[failing_ends $after_timing hold] hold ends failing"
+}
+if {$markers} {
+  lappend failures "$markers router markers"
+}
+puts $channel [expr {[llength $failures] ? "FAIL [join $failures {; }]" : "PASS"}]
+close $channel
+show_reports $report_dir {4_balance.rpt}
+if {[llength $failures]} {
+  error "balance: [join $failures {; }]"
+}
+
+write_db $out_dir/4_balance.odb
+write_def $out_dir/4_balance.def
