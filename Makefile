@@ -231,12 +231,12 @@ release: final
 
 # Own sign-off scripts
 # What the sign-off command does not measure: scan shift, unknown outputs after reset, the clock tree,
-# the trunk plan and the symbol-aided latency. None of them builds its inputs, and a missing input fails.
+# the trunk plan, the symbol-aided latency and the reset networks. None of them builds its inputs, and a missing input fails.
 OWN_DIR = $(BUILD)/own
 SCAN_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/2_place.v)
 CLOCK_DB = $(firstword $(wildcard $(PNR_DIR)/final.odb) $(PNR_DIR)/3_cts.odb)
 TRUNK_PLAN = doc/trunk_plan.rst
-OWN_CHECKS = scan-shift reset-x clock-tree trunk-plan-check track-latency
+OWN_CHECKS = scan-shift reset-x clock-tree trunk-plan-check track-latency reset-network
 
 .PHONY: own-checks $(OWN_CHECKS) trunk-plan spare-inventory
 
@@ -270,6 +270,12 @@ trunk-plan-check:
 
 track-latency:
 	SIMULATE="$(SIMULATE)" sh signoff/track_latency.sh rtl/track_loop.sv $(OWN_DIR)/track_latency
+
+# Reset networks of the routed layout: flops, buffer depth, arrival, recovery and removal at both corners
+reset-network:
+	@mkdir -p $(OWN_DIR)/reset_network
+	DB=$(PNR_DIR)/final.odb REPORT_DIR=$(OWN_DIR)/reset_network SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(OWN_DIR)/reset_network/reset_report.log flow/reset_report.tcl
 
 # Every script runs, and the target fails if any of them did
 own-checks:
