@@ -217,10 +217,10 @@ check-route: $(PNR_DIR)/final.gds
 	@tail -2 $(PNR_DIR)/check_route.log
 
 # Full sign-off of the routed block
-# The sign-off command, the project's own scripts and the hand-off views with their check; all run even if
-# one fails
+# The sign-off command, the project's own scripts, the hand-off views with their check and the power of each
+# operating state; all run even if one fails
 signoff: final
-	$(MAKE) -k signoff-command own-checks views
+	$(MAKE) -k signoff-command own-checks views power-states
 
 signoff-command: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
@@ -292,6 +292,9 @@ clean:
 
 # Hand-off views, from the routed layout
 include flow/views.mk
+
+# Power by operating state
+include signoff/power.mk
 $(VIEWS_WORK)/layout.sha: final
 
 FORCE:

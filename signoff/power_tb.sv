@@ -1,0 +1,565 @@
+// Power runs of a netlist, one operating state a run, dumped over a window
+`timescale 1ns / 1ps
+
+module power_tb;
+
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_COMMAND = 12'h008;
+  localparam logic [11:0] A_CODE_OFFSET = 12'h00C;
+  localparam logic [11:0] A_DWELL = 12'h010;
+  localparam logic [11:0] A_THRESHOLD = 12'h014;
+  localparam logic [11:0] A_NCO_RATE = 12'h018;
+  localparam logic [11:0] A_LOOP = 12'h01C;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h020;
+  localparam logic [11:0] A_STATUS = 12'h040;
+  localparam logic [11:0] A_STAT_REPLAYS = 12'h060;
+  localparam logic [11:0] A_STAT_UPDATES = 12'h064;
+
+  localparam int BLOCK = 256;
+  localparam int REPLAYS_PER_BLOCK = 10;
+  localparam int MAX_SAMPLES = 1 << 14;
+  localparam int MAX_RECORDS = 256;
+  localparam int GATES = 17;
+  localparam int CHAINS = 10;
+  localparam real CORE_PERIOD = 7.14;
+  localparam real SMP_PERIOD = 83.333;
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam int SHIFT_FILL = 1100;
+  localparam int SHIFT_WINDOW = 2000;
+
+  logic clk_core = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic clk_smp = 1'b0;
+  logic rst_smp_n = 1'b0;
+  logic [7:0] smp_i = '0;
+  logic [7:0] smp_q = '0;
+  logic smp_valid = 1'b0;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [31:0] ahb_hwdata = '0;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire ahb_irq;
+  logic res_ready = 1'b1;
+  wire res_valid;
+  wire [63:0] res_data;
+  wire res_epoch;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [9:0] scan_in = '0;
+  wire [9:0] scan_out;
+
+  rngcorr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_valid(smp_valid),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(3'd2),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .res_ready(res_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_epoch(res_epoch),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Regional gate enables and gated clocks
+  wire [GATES-1:0] gate_enable = {
+    dut.\u_gate_code.u_cell .GATE,
+    dut.\u_gate_dump7.u_cell .GATE, dut.\u_gate_dump6.u_cell .GATE,
+    dut.\u_gate_dump5.u_cell .GATE, dut.\u_gate_dump4.u_cell .GATE,
+    dut.\u_gate_dump3.u_cell .GATE, dut.\u_gate_dump2.u_cell .GATE,
+    dut.\u_gate_dump1.u_cell .GATE, dut.\u_gate_dump0.u_cell .GATE,
+    dut.\u_gate_lane7.u_cell .GATE, dut.\u_gate_lane6.u_cell .GATE,
+    dut.\u_gate_lane5.u_cell .GATE, dut.\u_gate_lane4.u_cell .GATE,
+    dut.\u_gate_lane3.u_cell .GATE, dut.\u_gate_lane2.u_cell .GATE,
+    dut.\u_gate_lane1.u_cell .GATE, dut.\u_gate_lane0.u_cell .GATE
+  };
+  wire [GATES-1:0] gated_clock = {
+    dut.\u_gate_code.u_cell .GCLK,
+    dut.\u_gate_dump7.u_cell .GCLK, dut.\u_gate_dump6.u_cell .GCLK,
+    dut.\u_gate_dump5.u_cell .GCLK, dut.\u_gate_dump4.u_cell .GCLK,
+    dut.\u_gate_dump3.u_cell .GCLK, dut.\u_gate_dump2.u_cell .GCLK,
+    dut.\u_gate_dump1.u_cell .GCLK, dut.\u_gate_dump0.u_cell .GCLK,
+    dut.\u_gate_lane7.u_cell .GCLK, dut.\u_gate_lane6.u_cell .GCLK,
+    dut.\u_gate_lane5.u_cell .GCLK, dut.\u_gate_lane4.u_cell .GCLK,
+    dut.\u_gate_lane3.u_cell .GCLK, dut.\u_gate_lane2.u_cell .GCLK,
+    dut.\u_gate_lane1.u_cell .GCLK, dut.\u_gate_lane0.u_cell .GCLK
+  };
+
+  string state = "";
+  string case_dir = "tests/cases/workload/";
+  string vcd_file = "";
+  int errors = 0;
+  bit shift_clocks = 1'b0;
+
+  // Case files
+  logic [31:0] case_config[18];
+  logic [15:0] case_samples[MAX_SAMPLES];
+  logic [63:0] case_records[MAX_RECORDS];
+  int case_ref;
+  int case_count;
+  int case_record_count;
+  int case_blocks;
+
+  // Window
+  bit in_window = 1'b0;
+  realtime window_begin;
+  realtime window_end;
+  int core_edges = 0;
+  int gated_edges[GATES];
+  bit enable_seen = 1'b0;
+  int epoch_pulses = 0;
+  int window_records = 0;
+
+  // Samples and records
+  int offer_next = 0;
+  int offer_end = 0;
+  bit offer_random = 1'b0;
+  int taken_count = 0;
+  int smp_edges = 0;
+  logic [63:0] got_records[$];
+
+  task automatic fail(input string message);
+    errors++;
+    $display("FAIL %s: %s", state, message);
+  endtask
+
+  // Clocks
+  initial begin
+    #1.3;
+    forever #((shift_clocks ? SHIFT_PERIOD : CORE_PERIOD) / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #2.9;
+    forever #((shift_clocks ? SHIFT_PERIOD : SMP_PERIOD) / 2.0) clk_smp = ~clk_smp;
+  end
+
+  initial begin
+    #0.7;
+    forever #((shift_clocks ? SHIFT_PERIOD : HCLK_PERIOD) / 2.0) hclk = ~hclk;
+  end
+
+  // Sample port
+  // The count follows the sample side, which takes nothing at the two edges after its reset.
+  always @(posedge clk_smp) begin
+    if (rst_smp_n && !shift_clocks) begin
+      if (smp_edges >= 2 && smp_valid)
+        taken_count++;
+      smp_edges++;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk_smp);
+      #2;
+      if (offer_next < offer_end) begin
+        {smp_i, smp_q} = case_samples[offer_next];
+        smp_valid = 1'b1;
+        offer_next++;
+      end else if (offer_random) begin
+        {smp_i, smp_q} = 16'($urandom);
+        smp_valid = 1'b1;
+      end else begin
+        smp_valid = 1'b0;
+      end
+    end
+  end
+
+  // Result port and gate monitors, sampled between edges
+  always @(negedge clk_core) begin
+    if (rst_core_n && !shift_clocks) begin
+      if (res_valid && res_ready)
+        got_records.push_back(res_data);
+      if (res_epoch && in_window)
+        epoch_pulses++;
+      if (res_valid && in_window)
+        window_records++;
+    end
+    if (in_window && gate_enable !== '0)
+      enable_seen = 1'b1;
+  end
+
+  always @(posedge clk_core)
+    if (in_window)
+      core_edges++;
+
+  for (genvar g = 0; g < GATES; g++) begin : gated
+    always @(posedge gated_clock[g])
+      if (in_window)
+        gated_edges[g]++;
+  end
+
+  // AHB-Lite manager, one transfer at a time
+  task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                     output logic [31:0] rdata);
+    int waits;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (ahb_hreadyout === 1'b1 || waits > 5000)
+        break;
+      waits++;
+    end
+    rdata = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("transfer to 0x%03h: HREADYOUT %b HRESP %b after %0d waits", address, ahb_hreadyout,
+                     ahb_hresp, waits));
+    @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bus(1'b1, address, value, unused);
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
+    bus(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic expect_state(input int expected, input string when);
+    logic [31:0] value;
+    read_reg(A_STATUS, value);
+    if (value[1:0] !== 2'(expected))
+      fail($sformatf("STATUS state %0d %s, expected %0d", value[1:0], when, expected));
+  endtask
+
+  task automatic wait_taken(input int count);
+    wait (taken_count >= count);
+  endtask
+
+  // Dump from here on, and count what the checks need
+  task automatic open_window();
+    if (vcd_file == "") begin
+      fail("no +vcd=FILE");
+      $fatal(1);
+    end
+    $dumpfile(vcd_file);
+    $dumpvars(1, dut);
+    window_begin = $realtime;
+    in_window = 1'b1;
+  endtask
+
+  task automatic close_window();
+    in_window = 1'b0;
+    window_end = $realtime;
+    $dumpflush;
+    $display("POWER window %s %0d %0d ps, %0d clk_core edges", state, longint'(window_begin * 1000.0),
+             longint'(window_end * 1000.0), core_edges);
+  endtask
+
+  task automatic reset_all();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #200;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    #400;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    repeat (8) @(posedge hclk);
+    #1;
+  endtask
+
+  task automatic load_case();
+    $readmemh({case_dir, "config.hex"}, case_config);
+    if (case_config[6] === 'x || case_config[7] === 'x || case_config[10] === 'x) begin
+      fail($sformatf("no case in %s", case_dir));
+      $fatal(1);
+    end
+    $readmemh({case_dir, "samples.hex"}, case_samples);
+    $readmemh({case_dir, "records.hex"}, case_records);
+    case_ref = int'(case_config[6]);
+    case_count = case_ref + int'(case_config[7]);
+    case_record_count = int'(case_config[8]);
+    case_blocks = int'(case_config[10]);
+    if (case_count > MAX_SAMPLES || case_record_count > MAX_RECORDS || case_config[13] != 2) begin
+      fail($sformatf("case %s does not fit the power runs (%0d samples, %0d records, state %0d)", case_dir,
+                     case_count, case_record_count, case_config[13]));
+      $fatal(1);
+    end
+  endtask
+
+  // The case's samples up to the reference, START, then the rest
+  task automatic start_case();
+    write_reg(A_CTRL, case_config[0]);
+    write_reg(A_CODE_OFFSET, case_config[1]);
+    write_reg(A_DWELL, case_config[2]);
+    write_reg(A_THRESHOLD, case_config[3]);
+    write_reg(A_NCO_RATE, case_config[4]);
+    write_reg(A_LOOP, case_config[5]);
+    write_reg(A_IRQ_STATUS, 32'h3F);
+    offer_next = 0;
+    offer_end = case_ref;
+    wait_taken(case_ref);
+    write_reg(A_COMMAND, 32'h1);
+    repeat (16) @(posedge clk_smp);
+    #1;
+    offer_end = case_count;
+  endtask
+
+  // Records so far must be the case's, in order
+  task automatic compare_records(input int least);
+    if (got_records.size() < least)
+      fail($sformatf("%0d records taken, at least %0d expected", got_records.size(), least));
+    foreach (got_records[k]) begin
+      if (k >= case_record_count)
+        fail($sformatf("record %0d %016h beyond the case's %0d", k, got_records[k], case_record_count));
+      else if (got_records[k] !== case_records[k])
+        fail($sformatf("record %0d is %016h, the case has %016h", k, got_records[k], case_records[k]));
+    end
+  endtask
+
+  // First searched block, whose first sample is the reference or later
+  function automatic int first_block_count();
+    return case_ref + (BLOCK - case_ref % BLOCK) % BLOCK;
+  endfunction
+
+  // Search, with the replays of the last two whole blocks before the dwell's final one in the window
+  task automatic run_search();
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    int begin_count;
+    begin_count = first_block_count() + BLOCK * (case_blocks - 2);
+    start_case();
+    wait_taken(begin_count - 8);
+    expect_state(1, "before the window");
+    read_reg(A_STAT_REPLAYS, replays_before);
+    read_reg(A_STAT_UPDATES, updates_before);
+    wait_taken(begin_count);
+    open_window();
+    wait_taken(begin_count + 2 * BLOCK);
+    close_window();
+    expect_state(1, "after the window");
+    read_reg(A_STAT_REPLAYS, replays_after);
+    read_reg(A_STAT_UPDATES, updates_after);
+    if (replays_after - replays_before < 2 * REPLAYS_PER_BLOCK - 1)
+      fail($sformatf("%0d replays across the window, at least %0d expected", replays_after - replays_before,
+                     2 * REPLAYS_PER_BLOCK - 1));
+    if (updates_after == updates_before)
+      fail("no accumulator update across the window");
+    for (int g = 0; g < GATES; g++)
+      if (gated_edges[g] == 0)
+        fail($sformatf("regional gate %0d passed no edge in the window", g));
+    if (window_records != 0)
+      fail("a result record in the search window");
+    // The dwell's peak follows the window
+    wait (got_records.size() >= 1 || $realtime > window_end + 2.0 * BLOCK * SMP_PERIOD);
+    compare_records(1);
+    $display("search: %0d replays, %0d updates in the window; peak record %016h", replays_after - replays_before,
+             updates_after - updates_before, got_records.size() ? got_records[0] : 64'h0);
+  endtask
+
+  // Tracking from one block after the hand-over, with the gates closed or held open
+  task automatic run_track(input bit held_open);
+    int begin_count;
+    int expected_epochs;
+    logic [31:0] status;
+    begin_count = first_block_count() + BLOCK * (case_blocks + 3);
+    if (begin_count + 2 * BLOCK + 64 > case_count) begin
+      fail($sformatf("case ends at %0d samples, the tracking window needs %0d", case_count,
+                     begin_count + 2 * BLOCK + 64));
+      $fatal(1);
+    end
+    expected_epochs = 0;
+    for (int k = 0; k < case_record_count; k++)
+      if (case_records[k][63:62] == 2'b10 && int'(case_records[k][31:0]) >= begin_count - case_ref &&
+          int'(case_records[k][31:0]) < begin_count + 2 * BLOCK - case_ref)
+        expected_epochs++;
+    start_case();
+    wait_taken(begin_count - 12);
+    expect_state(2, "before the window");
+    read_reg(A_IRQ_STATUS, status);
+    if (!status[1])
+      fail("IRQ_STATUS TRACKING not set");
+    // Forced only for this measurement, since no function of the block holds every gate open
+    if (held_open) begin
+      force dut.\u_gate_code.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump0.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump1.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump2.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump3.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump4.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump5.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump6.u_cell .GATE = 1'b1;
+      force dut.\u_gate_dump7.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane0.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane1.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane2.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane3.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane4.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane5.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane6.u_cell .GATE = 1'b1;
+      force dut.\u_gate_lane7.u_cell .GATE = 1'b1;
+    end
+    wait_taken(begin_count);
+    open_window();
+    wait_taken(begin_count + 2 * BLOCK);
+    close_window();
+    expect_state(2, "after the window");
+    // Epochs near the window's end are taken a few cycles after it
+    repeat (6) @(posedge clk_smp);
+    if (epoch_pulses < expected_epochs - 1 || epoch_pulses > expected_epochs + 1)
+      fail($sformatf("%0d res_epoch pulses in the window, the case has %0d epochs there", epoch_pulses,
+                     expected_epochs));
+    if (expected_epochs < 2)
+      fail($sformatf("only %0d epochs of the case fall in the window", expected_epochs));
+    compare_records(2);
+    for (int g = 0; g < GATES; g++) begin
+      if (held_open && gated_edges[g] != core_edges)
+        fail($sformatf("regional gate %0d held open passed %0d of %0d edges", g, gated_edges[g], core_edges));
+      if (!held_open && gated_edges[g] != 0)
+        fail($sformatf("regional gate %0d passed %0d edges in tracking", g, gated_edges[g]));
+    end
+    if (!held_open && enable_seen)
+      fail("a regional gate enable was high in tracking");
+    $display("%s: %0d epochs in the window (case %0d), %0d records so far", state, epoch_pulses, expected_epochs,
+             got_records.size());
+  endtask
+
+  // Idle after reset, with samples streaming in and nothing started
+  task automatic run_idle();
+    offer_random = 1'b1;
+    wait_taken(2 * BLOCK - 8);
+    expect_state(0, "before the window");
+    wait_taken(2 * BLOCK);
+    open_window();
+    wait_taken(4 * BLOCK);
+    close_window();
+    expect_state(0, "after the window");
+    if (epoch_pulses != 0 || window_records != 0 || got_records.size() != 0)
+      fail("result port active while idle");
+    if (enable_seen)
+      fail("a regional gate enable was high while idle");
+    for (int g = 0; g < GATES; g++)
+      if (gated_edges[g] != 0)
+        fail($sformatf("regional gate %0d passed %0d edges while idle", g, gated_edges[g]));
+  endtask
+
+  // Scan shift on all three clocks at once, each chain carrying scan_in to scan_out
+  task automatic run_shift();
+    int length[CHAINS];
+    bit pattern[CHAINS][$];
+    int wrong[CHAINS];
+    for (int i = 0; i < CHAINS; i++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", i), length[i]) || length[i] <= 0 || length[i] >= SHIFT_FILL) begin
+        fail($sformatf("no usable length for chain %0d", i));
+        $fatal(1);
+      end
+      wrong[i] = 0;
+    end
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    hresetn = 1'b1;
+    shift_clocks = 1'b1;
+    for (int c = 0; c < SHIFT_FILL + SHIFT_WINDOW; c++) begin
+      @(negedge clk_core);
+      if (c == SHIFT_FILL)
+        open_window();
+      for (int i = 0; i < CHAINS; i++) begin
+        if (c >= SHIFT_FILL && scan_out[i] !== pattern[i][c - length[i]])
+          wrong[i]++;
+        pattern[i].push_back(1'($urandom));
+        scan_in[i] = pattern[i][c];
+      end
+    end
+    @(negedge clk_core);
+    close_window();
+    for (int i = 0; i < CHAINS; i++)
+      if (wrong[i] != 0)
+        fail($sformatf("chain %0d: %0d of %0d bits wrong at scan_out", i, wrong[i], SHIFT_WINDOW));
+    for (int g = 0; g < GATES; g++)
+      if (gated_edges[g] != core_edges)
+        fail($sformatf("regional gate %0d passed %0d of %0d shift edges", g, gated_edges[g], core_edges));
+  endtask
+
+  initial begin
+    for (int g = 0; g < GATES; g++)
+      gated_edges[g] = 0;
+    void'($value$plusargs("state=%s", state));
+    void'($value$plusargs("case=%s", case_dir));
+    void'($value$plusargs("vcd=%s", vcd_file));
+    case (state)
+      "search": begin
+        load_case();
+        reset_all();
+        run_search();
+      end
+      "track": begin
+        load_case();
+        reset_all();
+        run_track(1'b0);
+      end
+      "track_open": begin
+        load_case();
+        reset_all();
+        run_track(1'b1);
+      end
+      "idle": begin
+        reset_all();
+        run_idle();
+      end
+      "shift":
+        run_shift();
+      default: begin
+        fail($sformatf("unknown state '%s'", state));
+        $fatal(1);
+      end
+    endcase
+    if (errors != 0)
+      $fatal(1, "power run %s: %0d checks failed", state, errors);
+    $display("power run %s: in its state", state);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    fail("no end within 2 ms");
+    $fatal(1);
+  end
+
+endmodule
