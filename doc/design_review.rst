@@ -189,6 +189,86 @@ A second review of the plan found four more cases.
        against the model built from REF_SAMPLE and CODE_OFFSET.
      - pass
 
+Review of release 1.0 for hand-off
+----------------------------------
+
+Release 1.0 was read again as a chip's physical design lead reads a block for
+hand-off. Four cases were found, and a fifth came up while the trunk was
+measured for the first of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - H1
+     - No spare cells. A register-map or control fix found after tape-out
+       needs new cells, so it would take new base layers instead of a change
+       of metal.
+     - medium
+     - 49 groups of spare cells (two flops with reset, gates, a mux, AOI,
+       OAI, XOR, XNOR, inverters, a buffer) at computed points in every
+       region, tied off and fixed, within 300 um of every cell. The plan's
+       section Spare cells derives the mix, counts and reach. A generated
+       inventory lists them for the next fix.
+     - Run route10 (the flow's spare check, 282.5 um largest distance) and
+       the sign-off run of release 1.1, whose structure, equivalence, RTL,
+       gate-level simulation, LVS and crossings checks pass with the spares.
+     - pass
+   * - H2
+     - The trunk's padding is set on the placement's estimate. On the
+       extracted layout the trunk plan gave an all-sink spread of 0.446 ns at
+       slow, against the planned 0.3 ns, with the replay tap 0.2 to 0.3 ns
+       early.
+     - medium
+     - A balance stage on the routed layout times every tap on the extracted
+       wires and moves padding stages as an ECO, rerouting only the trunk
+       nets it touches. The SRAM clock pins stay early for hold, and the plan
+       gives their share.
+     - Run route10: flops spread 0.228 ns at slow and 0.072 ns at fast, all
+       sinks 0.314 and 0.125 ns, within the specification's 0.6 ns. The
+       stage stops the flow if the flops miss 0.3 or 0.15 ns.
+     - pass over the flops, 14 ps over 0.3 ns with the SRAM pins
+   * - H3
+     - The trunk plan and the clock-tree check timed the routed trees
+       without wire parasitics, since the extraction was not handed to the
+       timer. Every insertion and skew figure in the trunk plan of release
+       1.0 was therefore too small (0.446 ns of spread where the wires give
+       0.356 ns, and insertion 0.4 ns short).
+     - medium
+     - The script hands the extraction to the timer, and the trunk plan is
+       written again from the layout.
+     - Trunk plan of run route10 and the clock-tree check in the own checks
+       of release 1.1.
+     - pass
+   * - H4
+     - The core reset's network was built by timing repair, not designed.
+       Its depth, arrival and slack were not known from any document.
+     - low
+     - The plan's section The reset network gives the network as built and
+       its recovery and removal slack at both corners, and the reasons for
+       keeping it.
+     - Reset network report (make reset-network) on the layout of release
+       1.1.
+     - pass
+   * - H5
+     - The power that the receiver's tracking-only budget asks about was not
+       measured. The regional gates exist for it, but the only figure was
+       sign-off's workload power.
+     - medium
+     - A power measurement of each operating state (search, tracking with
+       the gates closed and held open, idle, scan shift) at the typical and
+       slow corners, from gate-level activity on the routed netlist with its
+       extracted wires.
+     - make power-states on the layout of release 1.1, given in the
+       integration notes.
+     - pass
+
 Mutants the testbench cannot reach
 ----------------------------------
 

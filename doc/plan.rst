@@ -536,17 +536,16 @@ single stages while the band narrows, with the fast corner weighted by the
 ratio of the corners' insertion. Two such rounds are made, and the result is
 the same for a given placement. Padding sits at the head of each tap's run,
 beside the node that feeds it, so none of it lands in the strip or the
-channels. In run route06 the taps took these padding stages, and the band of
-the flops came out at 2.230 to 2.472 ns at slow and 1.046 to 1.155 ns at fast
-(flow estimate, with derate).
+channels. In run route10 the taps took these padding stages (the tree stage's
+and, for ``dump2``, one more from the balance stage below).
 
 ==================  =======
 Taps                Padding
 ==================  =======
 Lane gates          2 or 3
-Dump gates          0 to 3
+Dump gates          0 to 2
 Code gate           1
-Control taps        3 or 4
+Control taps        3
 Replay tap          0
 Band register taps  6
 Strip taps          5 or 6
@@ -561,6 +560,74 @@ read paths. Padding them into the flops' band (tried on this layout) took the
 hold repair from about 600 to about 660 delay cells and tipped global routing
 over capacity in one gcell, so we kept the early SRAM clock.
 
+Balance on the routed layout. The tree stage sets the padding on the
+placement's estimate, before hold repair and routing. A balance stage between
+routing and fill (flow/balance.tcl) then measures the trunk on the routed
+layout and corrects the padding where the extracted wires ask for it. It is an
+ECO on the routed database, so only the trunk's padding and the nets around it
+change. The stage extracts the wires with the kit's rules and finds the trunk
+again by its cell names. For every tap it times the earliest and latest arrival
+at the tap's flops and, separately, at its SRAM clock pins, at both corners and
+without the derate, as the trunk plan reads them. The padding is decided by
+the same procedure as in the tree stage, with two differences. It starts from
+the padding in place and moves one stage at a time only where that narrows
+the band by 5 ps or more, and the band spans every clk_core sink, SRAM clock
+pins included. New padding cells take free sites beside the node that feeds
+the tap, so no other cell moves. The nets whose pins changed lose their wires
+and are routed again under the trunk's rule, and the new cells and nets are
+marked dont_touch like the rest of the trunk. The stage then extracts again,
+checks setup and hold in both modes at both corners (and repairs hold on the
+routed layout if an end now misses), and checks that the router finds no
+marker. It stops with an error if the flops spread over 0.3 ns at slow or
+0.15 ns at fast, if all sinks spread over the specification's 0.6 ns, or if a
+marker or a timing miss remains.
+
+We chose an ECO on the routed layout over a corrected estimate, because the
+estimate is not wrong by one factor. For the trunk's double-width wires on
+Metal4 and Metal5 it takes the platform's single-width resistance (0.63 and
+0.68 ohm/um, where the extraction gives about 0.26 ohm/um) and too little
+capacitance (about 0.076 fF/um against 0.099 to 0.138 fF/um extracted). On the
+replay tap's 3.7 mm run of release 1.0 the two errors cancel, and the estimate
+reaches the tap buffer 11 ps after the extraction at the slow corner. On
+another layout they need not cancel, and hold repair and routing change the
+leaf trees after the tree stage in any case. The ECO measures what the layout
+has and reroutes a few nets in seconds.
+
+The release 1.0 trunk plan gave an all-sink spread of 0.446 ns at slow and
+0.186 ns at fast, with the replay tap 0.2 to 0.3 ns ahead of the others. Those
+figures were timed without wire parasitics, because the clock-tree script did
+not hand its extraction to the timer. With the wires, the same layout (route06)
+spreads 0.356 ns at slow and 0.152 ns at fast, and the replay tap's flops
+arrive 0.03 to 0.16 ns ahead of the lanes. The script now reads the wires.
+
+In run route10 the stage added one padding stage to the tap of ``dump2``,
+whose SRAM clock pin set the bottom of the band at the slow corner, and
+rerouted two trunk nets. Arrivals are without derate and slack with it.
+
+=========================================  ===============  ===============
+Figure (route10)                           Before the ECO   After the ECO
+=========================================  ===============  ===============
+Spread of the flops, slow / fast           0.228 / 0.083    0.228 / 0.072
+Spread of all sinks, slow / fast           0.347 / 0.142    0.314 / 0.125
+SRAM pins' share of the spread, slow/fast  0.119 / 0.059    0.086 / 0.053
+Insertion, all sinks, slow                 1.963 to 2.309   1.996 to 2.309
+Insertion, all sinks, fast                 0.860 to 1.002   0.877 to 1.002
+Padding stages                             82               83
+Hold cells                                 1,011            1,011
+Worst hold, fast, both modes               +0.087           +0.087
+Worst setup, slow, functional              +0.686           +0.686
+Clock network power, slow (mW)             13.213           13.218
+=========================================  ===============  ===============
+
+The flops meet the planned 0.3 ns at slow and 0.15 ns at fast. All sinks meet
+0.15 ns at fast and spread 14 ps more than 0.3 ns at slow. The SRAM clock pins
+stay 0.15 to 0.2 ns ahead of the flops of their own tap on purpose, as above,
+and add 0.086 ns to the flops' spread at slow. A whole padding stage (0.13 ns
+at slow) cannot close the last 14 ps without moving the flops of the same tap
+past the top of the band. Every sink stays well inside the specification's
+0.6 ns. The power is the clock network's at the slow corner with the timer's
+default activity, since the constraints set none.
+
 Routing rule. The trunk's nets, from the pin to each tap, are routed on Metal4
 and Metal5 with a non-default rule of double width and double spacing on those
 two layers (``clock_trunk``). The wider wire halves the resistance and the
@@ -572,18 +639,16 @@ set, the trunk's cells and nets are marked dont_touch, so that repair and
 legalization leave them as placed.
 
 Planned and measured figures. We plan for a clk_core skew of 0.3 ns at the
-slow corner and 0.15 ns at the fast one as sign-off measures it, half of the
+slow corner and 0.15 ns at the fast one over the flops, half of the
 specification's 0.6 ns, with insertion of at most 2.6 ns against its 3.0 ns.
 The measured figures are in the README and the run records. The trunk plan
 (the generated document "Clock trunk plan") gives each trunk point, buffer and
 gate, and each region's insertion delay, skew and enable slack in both modes at
 both corners, read one corner at a time from the extracted layout without
 derate and over every flop and SRAM clock pin. Its spread over all clk_core
-sinks is wider than sign-off's skew (0.446 ns at slow in run route06). The
-replay tap lands 0.2 to 0.3 ns ahead of the others there, since its run is the
-longest and the padding is set on the placement's estimate, and the early SRAM
-pins add the rest. The trunk plan check holds the layout to the planned points
-within 20 um and every region to the specification's limits.
+sinks is wider than sign-off's skew, which is measured at the port registers.
+The trunk plan check holds the layout to the planned points within 20 um and
+every region to the specification's limits.
 
 Before the designed trunk, the tree builder built the whole tree from the pin
 (run route04). The table compares the two on the extracted layouts.
@@ -605,7 +670,10 @@ at slow
 ===============================  =========================  =========================
 
 The designed trunk has more insertion than the tree builder's own tree, since
-every tap is padded up to the slowest, and stays well inside 3.0 ns.
+every tap is padded up to the slowest, and stays well inside 3.0 ns. The rows
+marked trunk plan in this table were read without wire parasitics, as
+explained under Balance above, and compare the two trees on that footing only.
+With the wires, route06 spreads 0.356 ns at slow and 0.152 ns at fast.
 
 Resets
 ------
@@ -650,6 +718,116 @@ hresetn     hclk, clk_core (core side of      hclk            80 ns        100 n
 rst_smp_n ends a search or track outright, because a dwell resumed after it
 would add blocks at a different code phase (case S3 of the design review). A
 new START with a fresh offset is needed afterwards.
+
+The reset network
+~~~~~~~~~~~~~~~~~
+
+Each synchronizer in section Resets drives its flops' asynchronous reset pins
+through one AND-OR gate, which passes the raw pin under test_mode, and then a
+buffer tree. Assertion is asynchronous. The release leaves the second stage on
+a clock edge and must reach every reset pin within one period of that clock
+(recovery), and no earlier than the hold window of the same edge (removal). It
+is timed like any other register path, so no timing exception is needed.
+``make reset-network`` runs flow/reset_report.tcl on the routed database. It
+measures the flops, the buffer depth and the arrival of the release of every
+network, and its recovery and removal slack at both corners in both modes.
+
+The table gives the networks as built in route10, the layout of release 1.1,
+with extracted parasitics, in functional mode. Depth counts the buffers from
+the second stage to a reset pin. Arrival is counted from the clock edge at the
+clock pin, and the figure in parentheses is the part after the second stage's
+output.
+
+===================  ======  =======  =====  ===============  ===================  =================
+Reset                Flops   Buffers  Depth  Latest at slow   Recovery slow, fast  Removal slow, fast
+                                             (ns)             (ns)                 (ns)
+===================  ======  =======  =====  ===============  ===================  =================
+Core                 7,865   2,053    3-27   7.103 (4.527)    +1.790, +4.717       +0.812, +0.345
+Sample side          109     27       2-9    3.249 (2.240)    +77.874, +79.638     +0.879, +0.325
+Crossing, clk_smp    70      22       0-10   3.587 (2.595)    +77.582, +79.512     +0.738, +0.260
+Crossing, clk_core   63      17       1-10   5.344 (2.638)    +3.438, +5.533       +0.756, +0.274
+Bridge               34      8        1-3    3.591 (0.873)    +5.377, +6.297       +0.871, +0.310
+hresetn (hclk)       202     42       2-6    10.954 (1.446)   +8.590, +9.657       +0.572, +0.198
+===================  ======  =======  =====  ===============  ===================  =================
+
+The core-up synchronizer in hclk drives no reset pin. Its output is a level
+taken by one flop. hresetn has no synchronizer, and its arrival includes the
+bus input delay of 9 ns. In shift the synchronizers' paths have at least
+33.6 ns of recovery slack (21.0 ns for hresetn, whose input delay is 16 ns
+there), removal is as in functional mode, and the raw pins reach every reset
+pin within their 40 ns bound with at least 33.6 ns to spare.
+
+How the core network was built. No script plans the reset networks. Their
+buffers come from three repairs, which we traced on the layout of release 1.0
+(route06) by measuring the core network after each step of a copy of the
+placement stage.
+
+1. Timing-driven global placement runs a repair of its own partway through and
+   keeps its buffers. It put 1,432 buffers on the 7,865 pins at a depth of up
+   to 13, where a tree of fanout 8 needs 5.
+2. The repair after the port buffers ran on the final places, where many of
+   those buffers stood far from their loads. It added 300 buffers, mostly for
+   slew, and the depth reached 26.
+3. Timing repair after the clock tree took 354 buffers out again and left the
+   depth at 26, with 39% of the flops at a depth of 17 or more (6% before).
+
+The worst recovery path, to the peak search, shows the result. It passes 24
+buffers after the gate at (537, 947) um. The first thirteen, twelve of them
+sg13g2_buf_8 with one or two loads and ten of those slew repeaters from step 2,
+take 1.55 ns. Eleven smaller buffers of the tree take 2.82 ns more. Port
+buffering plays no part, because the synchronizer's output is an internal net,
+and neither does a single fanout repair. The shape is not the same from one
+run to the next. Given a tree that had been built before it, timing-driven
+placement took that tree out and made one of depth 31. In route10 the timing
+repair after the tree was taken back by the repair itself (it ended worse
+than it began), so it removed none of the placement's buffers, and the core
+network kept 2,053 buffers against 1,378 in route06, with about the same depth
+and recovery slack.
+
+Why the repaired network stands. We built the alternative and ran it through
+routing on the flow of release 1.0, before the spare cells. It is a tree
+planned like the clock trunk, built in the placement stage after global
+placement. The core reset gets one branch per region (west logic, sample and
+code logic, and one for each of the four lane bands with its bank pair). Inside
+a region the reset pins are clustered by eight from the flops up, with a buffer
+at the centre of each cluster, so that every net keeps the kit's fanout of 8.
+The tree is kept from repair, and only the net from the gate to the six region
+roots is left to it. The smaller networks get the same tree with a single
+region. Both layouts below come from the same floorplan and flow.
+
+=================================  ===================  ===================
+Core reset, routed                 Repaired (route06)   Planned
+=================================  ===================  ===================
+Buffers                            1,378                1,148
+Depth                              3-26                 6-11
+Release after the second stage,    4.518 ns             2.512 ns
+latest at slow
+Arrival window at slow             2.958-7.125 ns       3.364-5.109 ns
+Recovery slow, fast                +1.714, +4.732 ns    +3.717, +5.584 ns
+Removal slow, fast                 +1.031, +0.370 ns    +1.188, +0.463 ns
+Wire of the network                126 mm               165 mm
+Worst setup, slow (flow)           +0.936 ns            +0.827 ns
+Worst hold, fast (flow)            +0.052 ns            +0.087 ns
+Cells and macros in the core       55.1%                55.4%
+Gcells over capacity at the        0                    1
+first global route
+=================================  ===================  ===================
+
+The planned tree doubles the recovery slack and adds 0.09 ns of removal slack
+at the fast corner, but the repaired network needs neither. Its recovery slack
+(+1.714 ns in route06, +1.790 ns in route10) is a quarter of the period and
+more than the block's worst setup slack, and its removal slack at the fast
+corner is seven times the hold uncertainty. It reaches every unit, from x = 29
+to 2,150 um and y = 55 to 1,314 um. The spread of arrival does not matter,
+because every flop sees the release before the next edge and leaves reset on
+the same one. The planned tree costs 31% more wire. In both of our runs with a
+planned tree, built before and after timing-driven placement, the first global
+route overflowed beside the dump logic of banks 4 and 5, by 3 gcells and then
+by 1, and the flow stops there. That spot stood at 96% in route06, and the same
+flow without the tree kept it there. Taking the tree in would reopen the
+layout's closure for margin that nobody needs. The repaired network therefore
+stays, and its shape is measured again on every layout, since the repairs can
+build it differently each time.
 
 Clock-domain crossings
 ----------------------
@@ -712,6 +890,122 @@ Chains     Clock      Flops a chain
 8          clk_smp    183
 9          hclk       319
 =========  =========  ===============
+
+Spare cells
+-----------
+
+A late fix in this block is most likely a register-map or control fix in
+``search_ctrl``, ``track_loop`` or the register bridge: a decode term, an
+enable, a flop for a new state bit. For such a fix to need only new metal, the
+cells must already stand near the logic it changes. The block therefore holds
+groups of spare cells, placed by the layout flow (flow/spares.tcl) and listed
+for the next fix in the generated document "Spare cells".
+
+Each group holds the cells below and four tie cells (sg13g2_tielo). Every input
+of a spare is wired on its own to one of the group's tie cells, at most eight
+to a tie cell (the Liberty's fanout limit), so that a fix frees one input by
+cutting its branch and leaves the others tied. Outputs stay open.
+
+==================  ===============  ======  ===============================================
+Spare               Cell             Count   Use in a fix
+==================  ===============  ======  ===============================================
+Flop with reset     sg13g2_dfrbp_1   2       A new state bit or a retimed control signal
+NAND2, NOR2         sg13g2_nand2_1,  2 each  Any decode term, and with the inverters any gate
+                    sg13g2_nor2_1
+Mux                 sg13g2_mux2_1    1       An enable or hold term for a flop, a select
+AOI21, OAI21        sg13g2_a21oi_1,  1 each  A set or clear term folded into a next state
+                    sg13g2_o21ai_1
+XOR2, XNOR2         sg13g2_xor2_1,   1 each  A parity, compare or polarity fix
+                    sg13g2_xnor2_1
+Inverter            sg13g2_inv_2     2       Polarity, and with a NAND or NOR an AND or OR
+Buffer              sg13g2_buf_4     1       Driving a changed net across a region
+==================  ===============  ======  ===============================================
+
+A group is 68 um of row (257 um2). We place no spare clock gate. A gate added
+by a metal fix would have to join a leaf net of the balanced trunk, and the
+gate's own delay would move every flop behind it out of the trunk's band, so
+hold and skew would need new cells, which a metal-only fix cannot have. A fix
+that must hold a register uses a spare mux as a feedback enable instead.
+
+Spare flops have D, CLK and RESET_B tied low. With the clock pin tied they
+stand on no clock tree, so the tree builder neither balances nor buffers them,
+and they draw no clock power. With RESET_B low their output stays at 0. They
+are plain flops and stand in no scan chain, since the chains are stitched
+before the spares are placed and a chain must not change when a fix takes a
+spare. A flop taken into use by a fix is therefore not scanned. The clocks'
+leaf nets run past every group, and a fix connects the flop's clock pin to the
+nearest leaf net of the clock that the group's region uses (hclk in the bus
+region, clk_smp in the sample region, clk_core elsewhere).
+
+Regions. The groups follow the logic, which we find from the flops. A flop on
+hclk belongs to the bus region and one on clk_smp to the sample region. Of the
+clk_core flops, the correlator slices go to the band of the bank pair nearest
+them, the peak search, the read-modify-write and the result port to the strip,
+the code generator and feeder to the code region, and the rest (the search
+controller, the tracking loop, the core side of the bridge, the replay reader)
+to the control region. Each region takes a planned number of groups, about one
+for 300 flops in the control, code and band regions, where fixes are likely,
+and at least two in every region, so that a fix has two flops of each clock
+near it. The strip's logic is wide and regular and is planned two groups; its
+channels need more for reach, as below.
+
+The points of a region's groups are the k-means centres of its flops,
+started from the flop nearest the region's centre and then the farthest flops.
+Each point is then moved onto the nearest flop of the region outside the gaps
+narrower than 100 um between stacked macros. Those gaps carry the wires of the
+macros' pins and of the logic packed beside them, and a group in the gap under
+the sample buffer tipped global routing over capacity there (run route07). The
+channels of the bank pairs stay open to spares, since they hold only the flops
+at the pins and their delay cells. Groups are then added wherever a standard
+cell still lies more than 250 um from a group, each at the farthest cell (or
+the nearest cell outside a gap) and given to the region of the flop nearest
+it. The 50 um left to the limit below takes the cells that repair and the tree
+add later.
+
+Reach. Every standard cell lies within 300 um (Manhattan, from the cell's
+centre to the centre of its group) of a group. A fix that routes a signal to a
+spare and back adds up to 600 um of wire. At the kit's wire estimate (about
+2.1 ohm and 0.17 fF a micron) that is 1.2 kohm and 105 fF, about 0.07 ns of
+wire delay and a load that the group's buffer drives in a few tenths of a
+nanosecond at the slow corner. A fix of that kind costs about 0.5 ns, which
+the control paths have in hand (the worst path of the block, in the dump
+logic, keeps +0.69 ns at the slow corner in the flow's timing of run route10).
+
+Placement. The spares are set down after global placement, the scan chains
+and the port buffers, and before repair, at their points in two short rows,
+and the detailed placer legalizes them with the rest. They are then fixed, so
+that the tree, the repairs and the router leave them where they are. The
+combinational spares and the tie cells and nets are dont_touch. The spare
+flops are not, because a dont_touch flop stops the tree builder. The check in
+flow/spares.tcl runs in the placement stage and again in the final stage on the
+routed layout. It counts the complete groups of each region (the whole mix,
+fixed, every input tied within the group, the combinational spares kept) and
+measures the largest distance from any standard cell to a group, and it stops
+the flow if a region falls short of its planned count or a cell lies over
+300 um from every group.
+
+In run route10 the flow placed 49 groups, 882 cells with their tie cells, 2.0%
+of the 44,055 synthesized cells and 1.3% of the cell area.
+
+==========  =======  =================  ===============================
+Region      Planned  Placed (route10)   Logic
+==========  =======  =================  ===============================
+Control     6        10                 ``search_ctrl``, ``track_loop``,
+                                        core side of the bridge, replay
+                                        reader
+Bus         2        2                  ``ahb_regs`` on hclk
+Sample      2        2                  ``smp_capture`` on clk_smp
+Code        2        5                  ``code_generator``, ``code_feeder``
+Strip       2        17                 Peak search, read-modify-write,
+                                        result port, bank channels
+Band 0-2    3 each   3 each             Slices of lanes 0 to 5
+Band 3      3        4                  Slices of lanes 6 and 7
+==========  =======  =================  ===============================
+
+The strip takes most of the added groups, along the four bank channels, whose
+far ends lie 400 um east of the strip. The largest distance from a standard
+cell to a group is 282.5 um after placement and after routing, against the
+300 um limit.
 
 Floorplan
 ---------
