@@ -25,6 +25,15 @@ route06    2026-12-25  7d0fb71       route       +0.936  0.000   +0.052  0 (GR) 
 signoff04  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,190
 signoff05  2026-12-25  7d0fb71       sign-off    +1.097  0.000   +0.042  \-        0      976,187
 release01  2026-12-25  7d0fb71       release     +1.097  0.000   +0.042  \-        0      976,187
+place03    2026-12-25  7d0fb71       placement   \-      \-      \-      \-        \-     \-
+route07    2026-12-25  7d0fb71       global      \-      \-      \-      1 (GR)    \-     \-
+                                     route
+route08    2026-12-25  7d0fb71       global      \-      \-      \-      2 (GR)    \-     \-
+                                     route
+route09    2026-12-25  7d0fb71       route       +0.686  0.000   +0.087  0 (GR)    0      1,002,703
+route10    2026-12-25  7d0fb71       route       +0.686  0.000   +0.087  0 (GR)    0      1,002,703
+reset01    2026-12-25  7d0fb71       route       +0.827  0.000   +0.087  1 (GR)    \-     \-
+power01    2026-12-25  7d0fb71       power       \-      \-      \-      \-        \-     \-
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -32,8 +41,16 @@ is the layout of signoff02 and route04 the same flow after the scan tie
 rename, which signoff02's record describes. route05 and route06 (one record)
 are the banded placement with the designed clk_core trunk; route06 only
 renames the trunk nets. signoff03 was stopped on a naming fault, and
-signoff03 to signoff05 share a record. release01 is the release run of 1.0. Area from route05 on is the routed
-cell area, clock trunk, trees and hold cells included; route layouts' timing
-is the flow's own extraction. route06.png is the routed clock of route06.
-signoff.csv holds the figures of the layout route06, written by the sign-off
-command with --record.
+signoff03 to signoff05 share a record. release01 is the release run of 1.0.
+place03 to route10 (one record) add the spare cells and the trunk balance on
+the routed layout: place03 stopped at the spare check, route07 and route08 at
+the first global route, route09 ran in a scratch folder and route10 is the
+same layout from a clean clone at 8 threads, the layout of release 1.1.
+reset01 is the planned reset tree, tried on release 1.0's flow and not taken
+(its timing is the flow's after routing with the overflow check lifted), and
+power01 the first power measurement of each operating state, on route06.
+Area from route05 on is the routed cell area, clock trunk, trees, hold cells
+and spares included; route layouts' timing is the flow's own extraction.
+route06.png is the routed clock of route06 and route10.png that of route10
+with the spare groups. signoff.csv holds the figures that the sign-off
+command's record check holds a run to, written by it with --record.

@@ -3,16 +3,16 @@ rngcorr,bench_block_cycles,2566
 rngcorr,bench_correlators,48
 rngcorr,bench_phases_per_block,476.3
 rngcorr,bench_replays_per_block,10
-rngcorr,cell_area_um2,961412
+rngcorr,cell_area_um2,1.0027e+06
 rngcorr,core_area_um2,2.83291e+06
 rngcorr,die_area_um2,2.96872e+06
 rngcorr,excepted_endpoints,17558
 rngcorr,exceptions,72
-rngcorr,hold_slack_ns,0.042342
+rngcorr,hold_slack_ns,0.076875
 rngcorr,max_delays_ns,222.613
 rngcorr,period_ns,7.14
-rngcorr,power_mw,41.4378
-rngcorr,setup_slack_ns,1.09728
+rngcorr,power_mw,41.5886
+rngcorr,setup_slack_ns,0.825477
 rngcorr,synth_cells,44055
 rngcorr,timed_endpoints,52926
-rngcorr,wire_length_um,3.60598e+06
+rngcorr,wire_length_um,3.75388e+06
