@@ -70,6 +70,24 @@ marker. From its report (arrivals without derate):
     spread at fast, flops and SRAM pins       0.142 (0.860-1.002)  0.125 (0.877-1.002)
     All-sink spread at slow 0.314 ns, target 0.30 ns, over by 0.014 ns; the SRAM pins widen the flops' spread by 0.086 ns
 
+Insertion by region, without derate, in ns, as the balance stage reads it
+(route06 is release 1.0's layout as built, timed with its wires; route10 is
+after the balance stage):
+
+===========================  ==============  ==============  ==============  ==============
+Region                       route06, slow   route10, slow   route06, fast   route10, fast
+===========================  ==============  ==============  ==============  ==============
+Lane gates                   2.208 to 2.291  2.206 to 2.309  0.958 to 0.995  0.956 to 1.002
+Dump gates, flops            2.200 to 2.342  2.183 to 2.291  0.954 to 1.015  0.949 to 0.998
+Dump gates, SRAM clock pins  2.002 to 2.179  1.999 to 2.093  0.875 to 0.950  0.877 to 0.914
+Code gate                    2.198 to 2.257  2.193 to 2.230  0.965 to 0.998  0.959 to 0.977
+Control taps                 2.197 to 2.350  2.188 to 2.236  0.958 to 1.025  0.960 to 0.979
+Replay tap, flops            2.127 to 2.174  2.082 to 2.130  0.940 to 0.973  0.930 to 0.986
+Replay tap, SRAM read clock  1.994           1.996           0.873           0.907
+Band register taps           2.239 to 2.282  2.250 to 2.288  0.967 to 0.988  0.971 to 0.991
+Strip and result taps        2.225 to 2.262  2.236 to 2.277  0.965 to 0.979  0.970 to 0.986
+===========================  ==============  ==============  ==============  ==============
+
 While the stage was written, its timing disagreed with the trunk plan of
 release 1.0 by 0.09 ns of spread. The clock-tree script had extracted the
 routed wires without handing them to the timer, so the trunk plan and the

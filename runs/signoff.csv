@@ -11,6 +11,7 @@ rngcorr,exceptions,72
 rngcorr,hold_slack_ns,0.076875
 rngcorr,max_delays_ns,222.613
 rngcorr,period_ns,7.14
+rngcorr,phases_per_correlator,9.92292
 rngcorr,power_mw,41.5886
 rngcorr,setup_slack_ns,0.825477
 rngcorr,synth_cells,44055
