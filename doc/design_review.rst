@@ -217,8 +217,8 @@ measured for the first of them.
        section Spare cells derives the mix, counts and reach. A generated
        inventory lists them for the next fix.
      - Run route10 (the flow's spare check, 282.5 um largest distance) and
-       the sign-off run of release 1.1, whose structure, equivalence, RTL,
-       gate-level simulation, LVS and crossings checks pass with the spares.
+       run signoff07, whose structure, equivalence, RTL, gate-level
+       simulation, LVS and crossings checks pass with the spares.
      - pass
    * - H2
      - The trunk's padding is set on the placement's estimate. On the
@@ -244,7 +244,7 @@ measured for the first of them.
      - The script hands the extraction to the timer, and the trunk plan is
        written again from the layout.
      - Trunk plan of run route10 and the clock-tree check in the own checks
-       of release 1.1.
+       of run signoff07.
      - pass
    * - H4
      - The core reset's network was built by timing repair, not designed.
@@ -253,8 +253,8 @@ measured for the first of them.
      - The plan's section The reset network gives the network as built and
        its recovery and removal slack at both corners, and the reasons for
        keeping it.
-     - Reset network report (make reset-network) on the layout of release
-       1.1.
+     - Reset network report (make reset-network) in the own checks of run
+       signoff07: recovery +1.790 ns at slow, removal +0.345 ns at fast.
      - pass
    * - H5
      - The power that the receiver's tracking-only budget asks about was not
@@ -265,8 +265,9 @@ measured for the first of them.
        the gates closed and held open, idle, scan shift) at the typical and
        slow corners, from gate-level activity on the routed netlist with its
        extracted wires.
-     - make power-states on the layout of release 1.1, given in the
-       integration notes.
+     - make power-states in the build of run signoff07, given in the
+       integration notes: the gates save 42.0 mW of 61.6 mW in tracking at
+       the typical corner.
      - pass
 
 Mutants the testbench cannot reach

@@ -5,7 +5,7 @@ Herneshaw-RNG integration notes
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
 behind the figures below are in the design plan. Every figure names the run
-it comes from. Run route06 is the layout of release 1.0, and signoff05 is the
+it comes from. Run route10 is the layout of release 1.1, and signoff07 is the
 sign-off run on it.
 
 Outline
@@ -45,7 +45,7 @@ Clocks
 Clock pin   Period     Limits      Insertion delay to registers and SRAMs (ns)
 ==========  =========  ==========  ================================================
 clk_core    7.14 ns    3.0, 0.6    See the table below
-clk_smp     83.333 ns  2.7, 0.5    At most 1.02 slow, 0.63 typical, 0.42 fast
+clk_smp     83.333 ns  2.7, 0.5    At most 0.62 slow, 0.39 typical, 0.26 fast
 hclk        20 ns      2.7, 0.5    At most 0.49 slow, 0.31 typical, 0.21 fast
 ==========  =========  ==========  ================================================
 
@@ -56,20 +56,20 @@ them. In scan shift all three pins run at 25 MHz.
 The chip balances clk_core against its other clk_core blocks with the insertion
 delay below, from the pin to every flop and SRAM clock pin. Sign-off gives the
 mean arrival at the registers behind the ports, with its 5% derate (run
-signoff05). The Liberty models give the earliest and latest arrival without
+signoff07). The Liberty models give the earliest and latest arrival without
 derate as min_clock_tree_path and max_clock_tree_path of the clk_core pin,
 leaving out the chip's own driver.
 
 ==================  ======================  ===================  =====================
 Corner              Port registers, mean    Models, earliest     Models, latest
 ==================  ======================  ===================  =====================
-Slow, 1.08 V 125 C  2.34 ns                 1.94 ns              2.34 ns
-Typical             1.50 ns                 1.21 ns              1.46 ns
-Fast, 1.32 V -40 C  1.04 ns                 0.81 ns              0.98 ns
+Slow, 1.08 V 125 C  2.33 ns                 1.94 ns              2.31 ns
+Typical             1.50 ns                 1.21 ns              1.44 ns
+Fast, 1.32 V -40 C  1.04 ns                 0.81 ns              0.96 ns
 ==================  ======================  ===================  =====================
 
 The model figures are read at the smallest input slew of their tables, from
-the models of run route06 in the functional mode (the shift models give the
+the models of run route10 in the functional mode (the shift models give the
 same). They are taken on the models' own parasitics, whose slow and fast
 corners scale the capacitance by 1.12 and 0.88 (section Hand-off views), so
 they run later at slow and earlier at fast than sign-off's, which extracts
@@ -81,10 +81,12 @@ the middle of the array, then to seventeen regional clock gates and twelve
 ungated taps, each padded so that all of them land in one band. The trunk plan
 (the generated document "Clock trunk plan") gives every trunk point, buffer and
 gate with its insertion delay, skew and enable slack per region, in both modes
-at the slow and fast corners. Sign-off measures a clk_core skew of 0.18 ns
-(signoff05). The SRAM clock pins run 0.15 to 0.2 ns ahead of
-the flops beside them, by design, and the replay region about 0.2 ns ahead of
-the others, which the trunk plan's all-sink spread of 0.45 ns shows.
+at the slow and fast corners. The padding is set once more on the routed
+layout from the extracted wires. Sign-off measures a clk_core skew of 0.16 ns
+(signoff07), and the trunk plan gives a spread of 0.228 ns at slow and
+0.072 ns at fast over the flops, and of 0.314 and 0.125 ns over all sinks.
+The SRAM clock pins run 0.15 to 0.2 ns ahead of the flops beside them, by
+design, which makes the difference.
 
 Resets
 ------
@@ -152,10 +154,176 @@ where the chip's TopMetal2 straps are assumed to cross the block's TopMetal1
 straps: horizontal straps at a 100 um pitch, about 13 over the block's height,
 which gives 602 VDD and 546 VSS feed points (the sign-off configuration's feed-point list
 holds them). The chip's straps must cross at that pitch or closer. The drop
-of the block alone is 0.43 mV (0.036%) in run signoff05, and the chip's own
+of the block alone is 0.51 mV (0.042%) in run signoff07, and the chip's own
 drop down to the feed points comes on top of it and must be budgeted at the
-chip level. The workload run draws 41.4 mW at the sign-off corner, 14.1 mW of
-it in the clock, with the SRAMs' own Liberty power tables.
+chip level. Sign-off's workload run draws 41.6 mW at the typical corner,
+14.2 mW of it in the clock, with the SRAMs' own Liberty power tables. That is
+the average over the whole run. The next section gives each operating state.
+
+Power by operating state
+------------------------
+
+The block's power is mostly clk_core, and how much of it depends on whether
+the array runs. We measured five operating states on the routed layout of run
+route10 (release 1.1), in the sign-off run signoff06. Search draws 52.8 mW at the typical corner and tracking
+19.6 mW, and in tracking the seventeen regional gates save 42.0 mW.
+
+Each figure comes from a window of a gate-level simulation of the routed
+netlist, scan included, with the kit's cell and SRAM models and no delays. A
+testbench of its own (signoff/power_tb.sv) drives the ports with the workload
+case of the top-level testbench, the same sample stream and configuration as
+the sustained workload run, and checks from the ports and the gate pins that
+the block is in the state it claims. A run that ends in another state fails.
+Each run dumps every net of the block over its window. The router then reads
+the window with the Liberty of one corner, the block's extracted parasitics and
+the SDC of the mode (``func``, or ``shift`` for scan), and reports power in the
+groups of its own power report. The typical corner takes the flow's nominal
+extraction. The slow corner takes the same extraction with the capacitance
+scaled by 1.12, as the hand-off views do. The dump holds every net and port of the
+netlist, and in every window the router found activity for all 194,619 of its
+pins. A window that annotates fewer than 95% of them fails.
+``make power-states`` runs it all in about ten minutes on four threads and
+writes the tables to build/power/.
+
+=========================  =================================================================  ===========
+State                      Run and checks                                                     Window
+=========================  =================================================================  ===========
+Search                     START on the workload case. The window holds the replays of        42.7 us
+                           searched blocks 10 and 11. STATUS reads search before and after
+                           it, STAT_REPLAYS rises by 20 across it, every gate passes edges,
+                           and the dwell's peak record that follows equals the case's.
+Tracking, gates closed     The same run, from one block after the hand-over (searched blocks  42.7 us
+                           16 and 17). STATUS reads tracking before and after, res_epoch
+                           pulses once for each of the case's 8 epochs in the window, every
+                           record equals the case's, every gate enable stays low and no gate
+                           passes an edge.
+Tracking, gates held open  The same run, with the GATE pin of all seventeen gate cells        42.7 us
+                           forced to 1 shortly before the window. Every gate then passes
+                           every clk_core edge, and tracking still gives the case's epochs
+                           and records.
+Idle after reset           All resets released and nothing written. Random samples stream in  42.7 us
+                           on the sample port, and the window starts at the 512th sample.
+                           STATUS reads idle, the result port stays quiet and no gate passes
+                           an edge.
+Scan shift                 test_mode and scan_en high, resets inactive, all three clocks at   80.0 us
+                           40 ns and in phase, random scan_in. After 1,100 cycles that fill
+                           every chain, the window holds 2,000 shift cycles, in which every
+                           chain must carry scan_in to scan_out at its traced length and
+                           every gate passes every edge.
+=========================  =================================================================  ===========
+
+The force on the gates' enable pins is used only for this measurement, which
+is not a functional test. No function of the block holds the gates open in
+tracking, and the force shows what the gating saves there.
+
+At the typical corner (1.20 V, 25 C, nominal RC), in mW:
+
+=========================  =============  =========  =====  =====  =====
+State                      Clock network  Registers  Logic  SRAMs  Total
+=========================  =============  =========  =====  =====  =====
+Search                             22.68      24.55   4.70   0.82  52.75
+Tracking, gates closed             10.14       9.08   0.23   0.11  19.56
+Tracking, gates held open          28.85      29.17   3.46   0.11  61.59
+Idle after reset                   10.14       8.97   0.06   0.11  19.29
+Scan shift, 25 MHz                  5.35      14.26   5.08   3.96  28.65
+=========================  =============  =========  =====  =====  =====
+
+At the slow corner (1.08 V, 125 C, capacitance scaled by 1.12), in mW:
+
+=========================  =============  =========  =====  =====  =====
+State                      Clock network  Registers  Logic  SRAMs  Total
+=========================  =============  =========  =====  =====  =====
+Search                             18.18      20.08   3.84   0.69  42.79
+Tracking, gates closed              8.15       7.25   0.20   0.10  15.71
+Tracking, gates held open          23.14      23.70   2.79   0.10  49.73
+Idle after reset                    8.15       7.17   0.07   0.10  15.49
+Scan shift, 25 MHz                  4.29      12.32   4.19   3.25  24.06
+=========================  =============  =========  =====  =====  =====
+
+The slow corner draws less than the typical one because its supply is 10%
+lower. Its totals are 0.80 to 0.84 of the typical ones, close to the square of
+the supply ratio (0.81) despite the larger capacitance, and leakage is a small part of it
+even at 125 C.
+
+The four groups are those of the router's power report. The clock network is
+the clock buffers and inverters and the regional gates. Registers are the
+flip-flops, including the internal power of their own clock pins, logic is the
+rest of the standard cells, and SRAMs are the ten macros. A net's switching
+power counts with the cell that drives it.
+
+=========================  ========  =======  ====  =====  ========  =======  ====  =====
+By clock domain (mW)       Typical                         Slow
+-------------------------  ------------------------------  ------------------------------
+State                      clk_core  clk_smp  hclk  Other  clk_core  clk_smp  hclk  Other
+=========================  ========  =======  ====  =====  ========  =======  ====  =====
+Search                        51.90     0.15  0.69   0.01     42.11     0.12  0.55   0.01
+Tracking, gates closed        18.72     0.15  0.69   0.00     15.03     0.13  0.55   0.00
+Tracking, gates held open     60.73     0.15  0.69   0.01     49.04     0.13  0.55   0.01
+Idle after reset              18.44     0.16  0.69   0.00     14.81     0.13  0.55   0.00
+Scan shift, 25 MHz            27.32     0.47  0.74   0.12     22.93     0.40  0.62   0.11
+=========================  ========  =======  ====  =====  ========  =======  ====  =====
+
+The split by clock is approximate. Each clock is walked from its pin through
+its buffers, inverters and gates. Clock cells, registers and SRAMs count under
+the clock that reaches them, and the sample buffer, which has both, counts
+under clk_core, whose port reads each word ten times for every write. A logic
+cell counts under the clock of the registers, SRAM ports and gate enables that
+it feeds, found by walking back from their data pins, and is shared equally
+where it feeds more than one clock. Other is logic that feeds none of them.
+The script checks that the split adds up to the report's groups within 0.2%.
+
+In tracking the array, the dump logic and the code generator stop. What is
+left is almost all clk_core: the trunk up to the gates, the ungated leaves and
+the clock pins of the ungated third of the clk_core flops (the design plan
+counts 65.2% of them behind the gates in its section Clock gating). Tracking
+itself adds only
+0.3 mW to the idle state. The gates' saving in tracking is the difference of
+the two tracking runs:
+
+=======  ==========  ============  ======  =====
+Corner   Gates open  Gates closed  Saving  Share
+=======  ==========  ============  ======  =====
+Typical       61.59         19.56   42.03    68%
+Slow          49.73         15.71   34.02    68%
+=======  ==========  ============  ======  =====
+
+In scan shift the SRAMs draw more than in search (3.96 against 0.82 mW at the
+typical corner), because their inputs come from scan flops and change on
+every shift cycle.
+
+Sign-off's own power check (41.6 mW, 14.2 mW of it in the clock network, run
+signoff07) uses the testbench's workload run over its whole length, about
+824 us, in the functional mode at the typical corner. That run holds the
+reset, the search of 13 blocks, the hand-over, tracking and the testbench's
+readback of every accumulator. Its figure is therefore an average over
+several states and matches none of the rows above, and it lies between the
+tracking and search figures. Its split by group differs from ours (registers
+25.5 mW, logic 1.7 mW). Sign-off takes its activity from its own simulation of
+that run, which we did not repeat here.
+
+What the figures leave out or estimate:
+
+- Glitch power. The simulation has no delays, so a net changes at most once
+  at a clock edge. The hazards that real delays cause, mostly in the array's
+  adders during search, are not counted.
+- The SRAMs' power comes from their Liberty power tables alone, so the SRAM
+  column is an estimate.
+- The parasitics rest on the flow's extraction rules, which are nominal only.
+  The slow corner's capacitance is scaled from them, as for the hand-off
+  views, and is an estimate.
+- The simulation has four states, and signals that stay unknown count as quiet.
+  Counted once on release 1.0's layout (route06), 804 of the 52,813 signals
+  in the dump stayed unknown through the search window, 32 through the
+  tracking and shift windows and 5,992 through the idle one, which follows
+  straight on power-up. Only in scan shift do signals change to or from
+  unknown inside a window: 352 of them, the outputs of SRAM words that were
+  never written, make 0.1% of the window's changes.
+- The ports are driven ideally, so the chip's drivers and its clock buffer
+  ahead of the pin are not counted.
+- The idle state streams samples. With the sample port quiet, the clk_smp
+  column would be lower.
+- Each state is one window of one case. The search window lies inside a
+  dwell, so the peak search at a dwell's end is left out.
 
 Port budgets
 ------------
@@ -175,6 +343,30 @@ res_valid, res_data, res_epoch     clk_core                    2.9
 The minimum input and output delays are 0. Every input is assumed driven by
 sg13g2_buf_4, and every output is loaded with 10 fF. In the shift mode every
 port takes up to 40% of the 40 ns period.
+
+Spare cells
+-----------
+
+The block holds 49 groups of spare cells for a fix in the metal layers alone,
+882 cells in all. Each group has two flops with reset (sg13g2_dfrbp_1), two
+NAND2, two NOR2, a mux, an AOI21, an OAI21, an XOR2, an XNOR2, two inverters,
+a buffer and four tie cells. The groups stand in every region of the block,
+in proportion to its logic and with every standard cell within 300 um of a
+group, and they are fixed in place. The generated document "Spare cells"
+(doc/spare_cells.rst, written from the routed database by ``make
+spare-inventory``) lists every spare with its cell, location, region, clock
+and the tie cell that holds its inputs. Sign-off holds that document to the
+layout.
+
+Every input of a spare has a wire of its own from one of its group's tie
+cells (sg13g2_tielo), so a fix cuts the branch of each input it uses and
+leaves the others tied. Outputs are open. The combinational spares, the tie
+cells and the tie nets are dont_touch. The spare flops have D, CLK and
+RESET_B tied low, so they are held in reset, unclocked and outside every
+clock tree and scan chain. A fix that uses one connects its clock pin to the
+nearest leaf net of the clock in the inventory's clock column and its reset
+pin to that clock's reset network, and the flop then stays out of scan. The
+plan's section Spare cells gives the reasons for the mix and the reach.
 
 Hand-off views
 --------------
@@ -219,6 +411,12 @@ What was run and what was not
   points. The chip's grid and its dynamic drop were not analysed.
 - DRC and LVS were run on the block's GDS by sign-off, with the SRAMs as the
   kit's black boxes. Nothing was run at the chip level.
+- The power of each operating state comes from zero-delay gate-level
+  activity of single windows, so glitch power is left out, and the SRAMs'
+  share rests on their Liberty tables alone.
+- The spare cells were counted and measured by the flow's own check and
+  passed sign-off's structure, equivalence, RTL, gate-level simulation, LVS
+  and crossings checks as placed. No metal fix has been made with them.
 - The abstract was read back against the DEF and GDS by the views check. Its
   use in a chip-level route was tried once on a test top outside the project,
   which routed to res_data[0], ahb_haddr[0] and clk_core without violations.

@@ -439,8 +439,8 @@ read opens the dump gate of its own bank. That enable comes from ungated logic
 in ``search_ctrl``, and the read is issued two cycles later in a free slot, so
 a read completes in every state (case S2 of the design review).
 
-In the routed layout of run route06, 65.2% of the clk_core flops sit behind
-the gates, against the 60% required (the trunk plan counts them). The earlier
+In the routed layouts of runs route06 and route10, 65.2% of the clk_core flops
+sit behind the gates, against the 60% required (the trunk plan counts them). The earlier
 estimate of 73% was made for N = 64 and before the band registers and the
 local dump registers were added, which are ungated. The array makes up most of
 the gated flops, so the share is lowest at N = 48, the value built.
@@ -454,8 +454,9 @@ the flops it drives, since it sits above the four leaf levels, and the retiming
 flop is clocked with those flops. The short path thus has about 7.14 - 1.0 -
 0.21 = 5.9 ns, less the gate's setup and the derate, for one clock-to-output
 delay and a short wire. Both legs are checked at both corners against the early
-gate clock. In run route06 the enables have at least 5.25 ns of setup slack
-at the slow corner and 0.34 ns of hold slack at the fast one.
+gate clock. In run route10 the enables have at least 4.84 ns of setup slack
+at the slow corner and 0.48 ns of hold slack at the fast one, timed with the
+wires (the figures of release 1.0, 5.25 and 0.34 ns, were timed without them).
 
 The trunk
 ~~~~~~~~~
@@ -1150,23 +1151,23 @@ SRAM input hold            Up to 0.97 ns (slow) and 0.37 ns (fast) needed       
                            delay cell a pin on about 440 pins, about 10,000 um2  worst -0.645 and -0.267 ns
                            in the channels. A falling-edge launch is the         (place02). Repair after
                            fallback.                                             the clock tree.
-Gate enables               One cycle across the block to the retiming flop,      At least +5.25 ns setup
-                           then about 5.9 ns for a short path to the enable      (slow), +0.34 ns hold (fast),
-                                                                                 route06
+Gate enables               One cycle across the block to the retiming flop,      At least +4.84 ns setup
+                           then about 5.9 ns for a short path to the enable      (slow), +0.48 ns hold (fast),
+                                                                                 route10
 Symbol-aided path          At most 10 registered stages                          6 cycles (unit testbench)
-Result outputs             res_data, res_valid and res_epoch from flops at the   Met in signoff05 (slack
+Result outputs             res_data, res_valid and res_epoch from flops at the   Met in signoff07 (slack
                            pins. 7.14 - 0.21 - 2.9 = 4.03 ns covers about 2.6    check, both modes)
                            ns of insertion, leaving about 1.4 ns for
                            clock-to-output and the wire to the pin
-res_ready                  Drives the output register's load enable and the      Met in signoff05 (slack
+res_ready                  Drives the output register's load enable and the      Met in signoff07 (slack
                            FIFO pop directly (about 70 loads) after arriving at  check, both modes)
                            2.5 ns
-Port input hold            Minimum input delay is 0 while the port flops are     Met in signoff05 (slack
+Port input hold            Minimum input delay is 0 while the port flops are     Met in signoff07 (slack
                            clocked after the insertion delay, so inputs need     check, both modes)
                            hold delay cells beside their flops
-AHB-Lite                   Address phase registered, hrdata and hreadyout from   Met in signoff05 (slack
+AHB-Lite                   Address phase registered, hrdata and hreadyout from   Met in signoff07 (slack
                            flops                                                 check, both modes)
-Crossings                  At most one destination period, hold set false        Met in signoff05 (slack
+Crossings                  At most one destination period, hold set false        Met in signoff07 (slack
                                                                                  check, both modes)
 =========================  ====================================================  ============================
 
@@ -1193,12 +1194,12 @@ phases_per_block                  476.3 at N = 48      476.3                    
 correlators                       48                   48                                            bench check
 ================================  ===================  ============================================  ===========
 
-The routed figures of the layout that was signed off (route06, run
-signoff05) are in the README: every path in the table above meets setup and
-hold in both modes at both corners (worst +1.097 ns setup at slow and
-+0.042 ns hold at fast), the clk_core insertion stays under 2.6 ns in the trunk
-plan, the enables keep at least 5.25 ns of setup slack, and the static IR drop
-is 0.036%. Figures that rest on the SRAM abstracts or a typical-only SRAM
+The routed figures of the layout that was signed off (route10, run
+signoff07) are in the README: every path in the table above meets setup and
+hold in both modes at both corners (worst +0.825 ns setup at slow and
++0.077 ns hold at fast), the clk_core insertion stays under 2.6 ns in the trunk
+plan, the enables keep at least 4.84 ns of setup slack, and the static IR drop
+is 0.042%. Figures that rest on the SRAM abstracts or a typical-only SRAM
 model are marked as estimates where they are recorded.
 
 RTL freeze

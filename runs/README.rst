@@ -34,6 +34,9 @@ route09    2026-12-25  7d0fb71       route       +0.686  0.000   +0.087  0 (GR) 
 route10    2026-12-25  7d0fb71       route       +0.686  0.000   +0.087  0 (GR)    0      1,002,703
 reset01    2026-12-25  7d0fb71       route       +0.827  0.000   +0.087  1 (GR)    \-     \-
 power01    2026-12-25  7d0fb71       power       \-      \-      \-      \-        \-     \-
+signoff06  2026-12-25  7d0fb71       sign-off    +0.825  0.000   +0.077  \-        0      1,002,703
+signoff07  2026-12-25  7d0fb71       sign-off    +0.825  0.000   +0.077  \-        0      1,002,703
+release02  2026-12-25  7d0fb71       release     +0.825  0.000   +0.077  \-        0      1,002,703
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -49,6 +52,8 @@ same layout from a clean clone at 8 threads, the layout of release 1.1.
 reset01 is the planned reset tree, tried on release 1.0's flow and not taken
 (its timing is the flow's after routing with the overflow check lifted), and
 power01 the first power measurement of each operating state, on route06.
+signoff06, signoff07 and release02 (one record) are the runs of release 1.1
+on route10; signoff06 failed its record check only.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.
 route06.png is the routed clock of route06 and route10.png that of route10
