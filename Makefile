@@ -18,7 +18,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture picture-route model-test bench-ring signoff-command release
+.PHONY: check-place check-floorplan picture picture-route model-test bench-ring signoff-command release release-command
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -132,7 +132,7 @@ early: $(PNR_DIR)/2_place.odb
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early
+test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early eco-ci-signoff eco-equiv-place
 
 ci: unit test bench-ring
 
@@ -220,19 +220,23 @@ check-route: $(PNR_DIR)/final.gds
 # The sign-off command, the project's own scripts, the hand-off views with their check and the power of each
 # operating state; all run even if one fails
 signoff: final
-	$(MAKE) -k signoff-command own-checks views power-states
+	$(MAKE) -k signoff-command own-checks views power-states eco-signoff
 
 signoff-command: final
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 # The release bars on the same layout, with nothing open
 release: final
+	$(MAKE) -k release-command eco-release
+
+release-command: final
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
 
 # Own sign-off scripts
 # What the sign-off command does not measure: scan shift, unknown outputs after reset, the clock tree,
 # the trunk plan, the symbol-aided latency and the reset networks. None of them builds its inputs, and a missing input fails.
 OWN_DIR = $(BUILD)/own
+RTL_DIR = rtl
 SCAN_NETLIST = $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/2_place.v)
 CLOCK_DB = $(firstword $(wildcard $(PNR_DIR)/final.odb) $(PNR_DIR)/3_cts.odb)
 TRUNK_PLAN = doc/trunk_plan.rst
@@ -244,7 +248,7 @@ scan-shift:
 	SIMULATE="$(SIMULATE)" sh signoff/scan_shift.sh $(SCAN_NETLIST) $(OWN_DIR)/scan_shift
 
 reset-x:
-	SIMULATE="$(SIMULATE)" sh signoff/reset_x.sh rtl $(OWN_DIR)/reset_x
+	SIMULATE="$(SIMULATE)" sh signoff/reset_x.sh $(RTL_DIR) $(OWN_DIR)/reset_x
 
 clock-tree:
 	ROUTER="$(ROUTER)" sh signoff/clock_tree.sh $(CLOCK_DB) $(OWN_DIR)/clock_tree
@@ -269,7 +273,7 @@ trunk-plan-check:
 	ROUTER="$(ROUTER)" sh signoff/trunk_plan.sh check $(PNR_DIR)/final.odb $(TRUNK_PLAN) $(OWN_DIR)/trunk_plan
 
 track-latency:
-	SIMULATE="$(SIMULATE)" sh signoff/track_latency.sh rtl/track_loop.sv $(OWN_DIR)/track_latency
+	SIMULATE="$(SIMULATE)" sh signoff/track_latency.sh $(RTL_DIR)/track_loop.sv $(OWN_DIR)/track_latency
 
 # Reset networks of the routed layout: flops, buffer depth, arrival, recovery and removal at both corners
 reset-network:
@@ -292,9 +296,13 @@ clean:
 
 # Hand-off views, from the routed layout
 include flow/views.mk
+LAYOUT_TARGET = final
+$(VIEWS_WORK)/layout.sha: $(LAYOUT_TARGET)
 
 # Power by operating state
 include signoff/power.mk
-$(VIEWS_WORK)/layout.sha: final
+
+# Metal-only change of release 1.2
+include flow/eco.mk
 
 FORCE:

@@ -1,0 +1,142 @@
+# Sign-off configuration of release 1.2: register map revision 0x02 as a metal-only change on
+# release 1.1's layout; limits come from the locked file
+include = ["signoff/rngcorr.limits.toml", "signoff/rngcorr_feed_points.toml"]
+name = "rngcorr-rev02"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/rngcorr.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
+
+# Release 1.1's layout, rebuilt from this checkout and checked to the digit before the patch
+[frozen]
+start = "build/pnr/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Cont", "Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+except = ["spare_bus_1_flop1", "spare_bus_0_flop2"]
+reason = "the two spare flops that hold IRQ_STATUS[6] and IRQ_ENABLE[6] join hclk, on clknet_leaf_17_hclk and clknet_3_4__f_hclk, the only nets of the hclk tree with a free load near their groups"
+
+# Metal only: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rngcorr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rngcorr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# Port budgets that the locked limits leave to the implementation
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, and the subordinate serves SEQ and NONSEQ alike and answers IDLE and BUSY alike"
+
+# Clock-domain crossings, as the plan lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.command_toggle", "u_ahb_regs.read_toggle", "u_ahb_regs.command_reply", "u_ahb_regs.read_reply", "u_ahb_regs.event_toggle", "u_search_ctrl.start_seq", "u_smp_capture.ready_toggle", "u_smp_capture.sample_toggle", "u_smp_capture.alive"]
+reason = "toggle handshakes between the bus, core and sample clocks (command and read requests and their replies, events, START with its Gray tag, block ready, each sample), and the sample side's out-of-reset level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_bits", "u_ahb_regs.command_settings"]
+to = ["u_ahb_regs.cmd_start", "u_ahb_regs.cmd_stop", "u_ahb_regs.cfg"]
+reason = "command bits and the configuration snapshot are held in hclk from the request toggle until its reply, and taken in clk_core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.read_index", "u_ahb_regs.read_bank_addr"]
+to = ["u_ahb_regs.rd_index", "u_ahb_regs.rd_bank_addr"]
+reason = "the core-register read address is held in hclk from the read toggle until its reply and taken in clk_core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.read_data"]
+to = ["u_ahb_regs.ahb_hrdata"]
+reason = "read data is held in clk_core from the reply toggle until the next request and taken in hclk when the synchronized reply changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_capture.ready_half", "u_smp_capture.ready_searchable", "u_smp_capture.ready_tag"]
+to = ["u_smp_capture.block_half", "u_smp_capture.block_ok"]
+reason = "the ready block's half, tag and searchable flag are held in clk_smp for a whole block after the ready toggle, and taken in clk_core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_capture.sample_data", "u_smp_capture.sample_ref", "u_smp_capture.sample_tag", "u_smp_capture.ref_count"]
+to = ["u_smp_capture.stream_i", "u_smp_capture.stream_q", "u_smp_capture.stream_ref", "u_smp_capture.stream_ref_count"]
+reason = "each sample, its reference mark and tag and the reference count are held in clk_smp for a whole sample period after the sample toggle, and taken in clk_core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_smp_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop reset synchronizer in every clock whose logic or handshake it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_core_reset.stage1", "u_bus_core_reset.stage2"]
+modes = ["func"]
+reason = "hresetn is released on an hclk edge, as AHB-Lite requires, and resets the bus side directly; into clk_core it passes the bridge's reset synchronizer"
+
+# The feed points follow the layout, so the committed copy must equal the one built from it
+[[rebuilt]]
+committed = "signoff/rngcorr_feed_points.toml"
+built = "build/eco/pnr/feed_points.toml"
+
+# The inventory of the spare cells, with those that the patch took
+[[rebuilt]]
+committed = "doc/spare_cells_rev02.rst"
+built = "build/eco/pnr/spare_cells.rst"
