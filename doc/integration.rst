@@ -11,7 +11,7 @@ sign-off run on it.
 Outline
 -------
 
-The die is 2,181.60 x 1,360.80 um (2,968,757 um2, 1.603:1), with the core
+The die is 2,181.60 x 1,360.80 um (2,968,721 um2, 1.603:1), with the core
 2,141.28 x 1,323.00 um inside a 20.16 um margin on the west and east and
 18.90 um on the south and north. The outline was fixed at RTL freeze. The
 abstract (rngcorr.lef of the hand-off views) gives the exact pin shapes.

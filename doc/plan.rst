@@ -933,10 +933,19 @@ stand on no clock tree, so the tree builder neither balances nor buffers them,
 and they draw no clock power. With RESET_B low their output stays at 0. They
 are plain flops and stand in no scan chain, since the chains are stitched
 before the spares are placed and a chain must not change when a fix takes a
-spare. A flop taken into use by a fix is therefore not scanned. The clocks'
-leaf nets run past every group, and a fix connects the flop's clock pin to the
-nearest leaf net of the clock that the group's region uses (hclk in the bus
-region, clk_smp in the sample region, clk_core elsewhere).
+spare. A flop taken into use by a fix is therefore not scanned. A fix
+connects the flop's clock pin to a net of the tree of the clock that the
+group's region uses (hclk in the bus region, clk_smp in the sample region,
+clk_core elsewhere). The nearest leaf net is not always free: the tree builder
+fills each leaf net to the Liberty's fanout limit of 8, which sign-off applies
+to clock nets too. In release 1.1 every hclk leaf net but one
+(``clknet_leaf_17_hclk``, 7 pins) drives 8 clock pins, and the six nets above
+them drive 6 or 7 buffers, so the fix of release 1.2 put its second flop on an
+upper net (section Metal-only changes). For the next base-layer release, the
+tree should leave two free loads on a leaf net beside each group, for example
+by building the leaf trees of the regions with spares at a cluster size of 6,
+or by placing a leaf buffer beside each group that drives only the group's two
+flops' clock pins once a fix wires them.
 
 Regions. The groups follow the logic, which we find from the flops. A flop on
 hclk belongs to the bus region and one on clk_smp to the sample region. Of the
@@ -1007,6 +1016,104 @@ The strip takes most of the added groups, along the four bank channels, whose
 far ends lie 400 um east of the strip. The largest distance from a standard
 cell to a group is 282.5 um after placement and after routing, against the
 300 um limit.
+
+Metal-only changes
+------------------
+
+A fix after the base layers are out changes metal and vias only. The first one
+is release 1.2, register map revision 0x02 (interface specification, section
+Revisions), made on release 1.1's layout. The same method serves the next.
+
+Sources. The RTL, testbench and flow of the released layout stay as they are,
+so that ``make`` still rebuilds that layout. The change's RTL, testbench and
+unit-bench edits are patches in a folder of their own (``eco/rev02``), which
+``make eco-src`` applies to a copy in build/eco/src. The patched RTL is
+synthesized (``make eco-synth``) only as the reference for equivalence: it is
+never laid out.
+
+The base. ``make eco-base`` checks that the rebuilt final DEF and GDS of
+release 1.1 have the committed checksums (the GDS with its stream dates
+cleared, since the stream writer stamps the time). The patch starts from that
+database and from nothing else.
+
+The netlist patch. ``eco/rev02/netlist.eco`` is written by hand, as small
+changes at the existing logic. It names ports, register pins, spare cells and
+a few nets of the synthesized netlist that already decode what the change
+needs, never a net that repair or the trees made, whose names differ between
+layouts. The applier (flow/eco_apply.tcl) binds three kinds of source by rule:
+an input port means the net after its input buffer, a clock means a net of
+that clock's tree with a free load (leaf nets before upper nets, most free
+load first, then the nearest driver), and a reset means a net of the named
+register's reset buffer tree with a free load, nearest driver first. Before
+the trees exist (the placed database) the clock is the port's own net. So the
+one file applies to the placed database, where CI proves the patched netlist
+equal to the patched RTL (``make eco-equiv-place``), and to the routed one. Sign-off's
+equivalence of the patched layout with the patched RTL is the patch's proof.
+The applier stops if a spare input it frees is not on its group's tie cell,
+if a spare it uses drives nothing, or if a net loses its driver. It writes the
+nets that the patch touched: new nets, nets that lost a pin and nets that only
+gained one.
+
+Routing. The router moves neighbouring nets and the trunk when it routes a
+change, even nets marked fixed or dont_touch. The patch is therefore routed in
+a scratch session from the patched DEF (flow/eco_route.tcl): every net that the
+patch leaves alone becomes special, its wires copied shape by shape as special
+wires, so that the router can neither rip nor move it. New nets and nets that
+lost a pin are routed again on Metal2 and Metal3. A net that only gained pins
+is routed again too if its wires stay on Metal1 to Metal3; otherwise its
+wiring stays in place and the new pins get a stub, a net of their own from
+the pins to a terminal cut into the old wire on Metal2 or Metal3. The splice
+(flow/eco_splice.py) then copies the routed nets into the patched DEF whole and
+appends each stub's wiring to its net. The final stage (flow/eco_finish.tcl)
+reads the spliced DEF, runs the router's check, the wiring check for opens and
+the antenna check, and stops on any fault. It writes the patch's paths with
+their slack at both corners in both modes. Metal4 and above, with Via3 and the
+vias above it, stay untouched, because the trunk, the upper parts of the leaf
+clock wires and the grid are there. Sign-off's [frozen] section holds them,
+with the base layers, the pins and the outline.
+
+Checks. The release 1.1 spare check counts only groups whose every input is
+still tied, so it fails on a patched layout by design. The patched layout has
+its own (flow/eco_spares.tcl): each spare that the patch names is wired as the
+patch says, its other inputs stay tied, and every other spare is where it was,
+whole and tied. It was seen to fail on the unpatched layout and on a patched
+copy with one unlisted spare input wired. Its inventory is the generated
+document "Spare cells of the patched layout", held to the layout by sign-off.
+
+Release 1.2 took 18 cells of the two bus groups, as below.
+
+======================  ========================================  ============================================
+Part of the change      Spares (groups ``spare_bus_0``, ``1``)    Built from
+======================  ========================================  ============================================
+Reserved addresses      nand1, oai, nor1 of group 0               The synthesized address decodes of word
+                                                                  bits [9:8], [7:5] and the low nibble are
+                                                                  ANDed into the error entry's no-error net,
+                                                                  whose three loads move to the new net
+ID version 0x02         mux of group 1, xnor of group 0           The existing ID-read decode clears the D of
+                                                                  ``ahb_hrdata[8]`` and sets that of ``[9]``
+IRQ_STATUS[6]           flop1, nand1, aoi, inv1 of group 1,       Set from the decode of state BUS_ERROR,
+                        nor2 of group 0                           which every ERROR response passes, and
+                                                                  cleared by the existing IRQ_STATUS write
+                                                                  decode
+IRQ_ENABLE[6]           flop2 and mux of group 0                  The existing IRQ_ENABLE write decode
+``ahb_irq``             aoi and inv1 of group 0                   Bit 6 ORed into the existing D
+Read-back of bit 6      nand2, oai, xnor of group 1,              The existing bus-register read decode,
+                        nand2 of group 0                          gated by words 8 and 9
+======================  ========================================  ============================================
+
+No logic is left dead: every old D net that a spare now takes feeds that spare.
+The tie cells keep their places; ``spare_bus_0_tie2`` now drives no input. The
+bus region has 10 spares left, none of them a complete group: group 0 keeps
+flop1, the XOR, an inverter and the buffer, group 1 keeps flop2, both NOR2,
+the XOR, an inverter and the buffer. The 47 groups of the other regions are
+untouched. A next fix in the bus region would use these, or reach the control
+groups 250 um north.
+
+Scan. The two flops are in no scan chain. Their D cones and their outputs are
+observed through scan flops where the patch feeds ``ahb_hrdata[6]`` and
+``ahb_irq``, but the flops' own pins and the set and clear terms seen only by
+them are not tested by scan: about 40 stuck-at faults, against some 400,000 of
+the block, which the bus-side functional test covers instead.
 
 Floorplan
 ---------
@@ -1219,5 +1326,5 @@ Figure                              Run route02
 Standard cells, scan included       887,673 um2 (44,065 cells before the scan swap)
 SRAM                                585,355 um2 (ten macros)
 Core at 52%                         2,141.28 x 1,323.00 um = 2,832,913 um2
-Die (1.603:1)                       2,181.60 x 1,360.80 um = 2,968,757 um2
+Die (1.603:1)                       2,181.60 x 1,360.80 um = 2,968,721 um2
 ==================================  ===========================================

@@ -62,7 +62,7 @@ same build.
 | Correlators | 48 to 80 | 48 | signoff07, bench check | closed |
 | Symbol-aided path | at most 10 cycles | 6 cycles | signoff07 build, latency script | closed |
 | Cells | planned 44,000 (sign-off allows 66,000) | 44,055 synthesized, as sign-off counts them (doc/plan.rst, Rates and sizes); 55,045 placed with trees, repairs and spares | signoff07 | closed |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,757 um2 (1.603:1), cells and macros 56.1% of the core after routing (55.1% in release 1.0) | signoff07 | closed |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 (1.603:1), cells and macros 56.1% of the core after routing (55.1% in release 1.0) | signoff07 | closed |
 | Static IR drop | 3% per rail | 0.042% (0.51 mV), static with ideal supplies at 602 VDD and 546 VSS feed points (feed points at the chip's TopMetal2 crossings) | signoff07 | closed |
 | Power, sign-off's workload run | recorded | 41.6 mW at the typical corner, of it 14.2 mW in the clock: the average of the bench's whole workload run (search, hand-over, tracking and readback), not one state | signoff07 | recorded |
 | Power by operating state (typical corner) | measured | search 52.8 mW, tracking 19.6 mW (61.6 mW with the gates held open, so the gates save 42.0 mW), idle 19.3 mW, scan shift 28.7 mW; slow corner in doc/integration.rst | signoff07 build, power-states script | recorded |
