@@ -224,20 +224,21 @@ emptied.
 AHB-Lite subordinate
 --------------------
 
-Transfers are 32-bit (ahb_hsize = 2) to word-aligned addresses. A transfer of
-another size or alignment gets an ERROR response and has no effect. IDLE and
-BUSY transfers get a zero-wait OKAY. Reads and writes of addresses not in the
-table below are accepted, read 0 and write nothing. Writes to read-only
-registers are ignored.
+Transfers are 32-bit (ahb_hsize = 2) to word-aligned addresses. IDLE and BUSY
+transfers get a zero-wait OKAY at any address. A transfer of another size or
+alignment, or to a reserved address, gets an ERROR response with no wait state
+before it and has no effect. The reserved addresses are those that are not in
+the table below, 0x02C to 0x03C and 0x06C to 0xFFC. A write to a read-only
+register gets OKAY and changes nothing.
 
 Registers marked "bus" are held in the hclk domain and answer with no wait
 state. Those marked "core" are answered by the core: the transfer waits with
 ahb_hreadyout low until the core has replied, typically 6 to 10 hclk cycles, or
 longer for BANK_DATA while a dump holds the bank. An access to a core register
 while the core is in reset, or whose reply is cut off by a core reset, ends in
-a two-cycle ERROR response and has no effect. The ERROR response has
-ahb_hreadyout low and ahb_hresp high in its first cycle, and both high in the
-second.
+an ERROR response and has no effect. Every ERROR response takes two cycles,
+with ahb_hreadyout low and ahb_hresp high in the first and both high in the
+second, and sets BUS_ERROR in IRQ_STATUS.
 
 The hclk side leaves reset with hresetn, so a transfer in the first cycle after
 hresetn rises is served.
@@ -255,7 +256,7 @@ hresetn rises is served.
      - ID
      - bus
      - RO
-     - [31:16] 0x524E, [15:8] version 0x01, [7:0] CORRELATORS
+     - [31:16] 0x524E, [15:8] version 0x02, [7:0] CORRELATORS
    * - 0x004
      - CTRL
      - bus
@@ -295,12 +296,12 @@ hresetn rises is served.
      - IRQ_STATUS
      - bus
      - RW1C
-     - [0] DWELL_DONE, [1] TRACKING, [2] OVERRUN, [3] SAMPLE_LOST, [4] RECORD_LOST, [5] CORE_RESET (0)
+     - [0] DWELL_DONE, [1] TRACKING, [2] OVERRUN, [3] SAMPLE_LOST, [4] RECORD_LOST, [5] CORE_RESET, [6] BUS_ERROR (0)
    * - 0x024
      - IRQ_ENABLE
      - bus
      - RW
-     - [5:0] (0)
+     - [6:0] (0)
    * - 0x028
      - BANK_ADDR
      - bus
@@ -380,9 +381,11 @@ IRQ_STATUS bits are set by events in any state and cleared by writing 1.
 ahb_irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. DWELL_DONE is
 set at each peak record, TRACKING when tracking starts, OVERRUN at an overrun,
 SAMPLE_LOST when rst_smp_n falls during a search or a track, RECORD_LOST when a
-record is lost, and CORE_RESET when the core is seen to leave a reset while
-the bus side is running. After power-up CORE_RESET therefore reads 1 when
-rst_core_n rises after hresetn.
+record is lost, CORE_RESET when the core is seen to leave a reset while the
+bus side is running, and BUS_ERROR at every ERROR response. After power-up
+CORE_RESET therefore reads 1 when rst_core_n rises after hresetn. BUS_ERROR is
+set by the end of the ERROR response, so a read of IRQ_STATUS in the transfer
+right after it returns the bit as 1.
 
 Requests that meet
 ------------------
@@ -403,6 +406,12 @@ search can run for any number of dwells.
 Commands and configuration. A configuration write during a search changes
 nothing until the next START. A START during a running search restarts it as
 above. A COMMAND write while the core is in reset gets an ERROR response.
+
+Interrupt status. An event wins over a write of 1 to its IRQ_STATUS bit in
+the same hclk cycle, so the bit reads 1 afterwards. For BUS_ERROR this is the
+case of a write of 1 directly followed by a transfer that gets ERROR, whose
+address phase lies in the write's data phase. A write of 1 in the transfer
+right after an ERROR response clears the bit.
 
 Sample buffer. The sample side writes block b into half b mod 2 of the buffer
 while the core replays the other half. No access order between the two sides
@@ -440,3 +449,19 @@ must clear a handshake on. The core leaves reset two clk_core edges after
 rst_core_n rises and the sample side two clk_smp edges after rst_smp_n rises.
 In scan shift (test_mode high) every reset acts at its pin with no
 synchronizer.
+
+Revisions
+---------
+
+The version field of ID gives the revision of the register map. This page
+describes revision 0x02.
+
+========  ============  ==========================================================
+Revision  Releases      Change from the revision before
+========  ============  ==========================================================
+0x01      1.0 and 1.1   First revision. Reserved addresses get OKAY, read 0 and
+                        write nothing. IRQ_STATUS and IRQ_ENABLE have six bits.
+0x02      1.2           Reserved addresses get ERROR. BUS_ERROR and its enable bit
+                        are added. Release 1.2 is a metal-only change of
+                        release 1.1.
+========  ============  ==========================================================
