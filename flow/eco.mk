@@ -17,7 +17,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SCRIPTS = flow/kit.tcl flow/reports.tcl tools/tools.mk
 
 .PHONY: eco-src eco-synth eco-base eco-final eco-equiv-place eco-ci-signoff eco-signoff eco-signoff-command
-.PHONY: eco-own-checks eco-views eco-power-states eco-release eco-spare-inventory eco-picture
+.PHONY: eco-trunk-plan eco-own-checks eco-views eco-power-states eco-release eco-spare-inventory eco-picture
 
 # Patched sources and their design description
 eco-src: $(ECO_DIR)/design.json
@@ -138,10 +138,16 @@ eco-release: eco-final $(ECO_DIR)/design.json $(ECO_SYNTH)/$(TOP).v
 	signoff run $(ECO_CONFIG) --release --out $(BUILD)/signoff/release_rev02
 
 # Own checks, views and power of the patched layout, from the same rules with its folders
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) RTL_DIR=$(ECO_SRC)/rtl LAYOUT_TARGET=
+ECO_TRUNK_PLAN = doc/trunk_plan_rev02.rst
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) RTL_DIR=$(ECO_SRC)/rtl LAYOUT_TARGET= \
+  TRUNK_PLAN=$(ECO_TRUNK_PLAN)
 
 eco-own-checks: eco-final eco-src
 	$(ECO_MAKE) own-checks
+
+# The trunk plan of the patched layout: make eco-trunk-plan PLAN_RUN=NAME
+eco-trunk-plan: eco-final
+	$(ECO_MAKE) trunk-plan PLAN_RUN=$(PLAN_RUN)
 
 eco-views: eco-final
 	$(ECO_MAKE) views

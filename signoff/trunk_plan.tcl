@@ -163,6 +163,9 @@ verdict [expr {[lsort $planned_points] eq [lsort $measured_points]}] \
   "trunk points: [llength $planned_points] in the plan, [llength $measured_points] in the layout[expr {[lsort $planned_points] eq [lsort $measured_points] ? "" : ", not the same"}]"
 set planned_cells [lsearch -all -inline -regexp $text {^clk_core_(trunk|tap)_}]
 set measured_cells [lmap row [dict get $main cells] {cell_line $row}]
+# A database read from DEF lists its cells in another order
+set planned_cells [lsort $planned_cells]
+set measured_cells [lsort $measured_cells]
 verdict [expr {$planned_cells eq $measured_cells}] \
   "trunk buffers: [llength $planned_cells] in the plan, [llength $measured_cells] in the layout[expr {$planned_cells eq $measured_cells ? "" : ", not the same"}]"
 
