@@ -122,6 +122,7 @@ $(ECO_PLACE)/2_place_eco.v: $(PNR_DIR)/2_place.odb $(ECO)/netlist.eco flow/eco_a
 	  || { grep 'ECO-ERROR\|Error' $(ECO_PLACE)/2_place_eco.log; exit 1; }
 
 $(EQ_DIR)/eco_scan_ref.v: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
 	$(SCAN_REFERENCE) $@ $(ECO_RTL_FILES) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(EQ_DIR)/eco_place/pass: $(ECO_PLACE)/2_place_eco.v $(EQ_DIR)/eco_scan_ref.v
