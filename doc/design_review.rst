@@ -270,6 +270,111 @@ measured for the first of them.
        the typical corner.
      - pass
 
+Release 1.2, register map revision 0x02
+---------------------------------------
+
+Revision 0x02 was made as a metal-only change on release 1.1's layout. The
+first three rows are the change's cases and their tests. The other five are
+cases that the release's plan did not foresee and that were met while the
+change was made, each with the run or test that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - A transfer to a reserved address read 0 and wrote nothing, so a
+       driver's wrong address went unseen.
+     - medium
+     - Reserved addresses join the error entry of the transfer state
+       machine and get the two-cycle ERROR with no effect.
+     - Top bench run registers (14 reserved addresses read and written,
+       nothing changed) and the unit bench's reserved list, which replaces
+       the revision 0x01 test that read those addresses as 0.
+     - pass
+   * - E2
+     - No bus error was recorded, so software could not tell that a
+       transfer had been refused.
+     - medium
+     - IRQ_STATUS[6] BUS_ERROR, set in state BUS_ERROR by every ERROR
+       response and cleared by writing 1, enabled by IRQ_ENABLE[6].
+     - Top bench run bus_error (nine sources, with and without the enable,
+       a clearing write right before an ERROR) and the unit bench. The
+       event and a clearing write can never fall in one cycle, since the
+       bit is set one cycle after the refused address phase, so the order
+       of the two inside the register is not seen at the ports.
+     - pass
+   * - E3
+     - Software could not tell revision 0x01 from the new one.
+     - low
+     - ID[15:8] reads 0x02.
+     - Every top bench run reads ID 0x524E_02_30.
+     - pass
+   * - E4
+     - Every hclk leaf net but one already drove 8 clock pins, the
+       Liberty's fanout limit, which sign-off applies to clock nets. The
+       plan said a fix takes the nearest leaf net.
+     - medium
+     - The applier binds a clock pin to the tree net with the most free
+       load, leaf nets first. IRQ_STATUS[6] joins
+       ``clknet_leaf_17_hclk`` and IRQ_ENABLE[6] the upper net
+       ``clknet_3_4__f_hclk``. The plan gives the tree as built and a note
+       for the next tree.
+     - Sign-off's clocks and electrical checks and the clock-tree own check
+       on the patched layout; hclk skew 0.137 ns at slow against 0.5 ns.
+     - pass
+   * - E5
+     - The router moves neighbouring nets and the trunk when it routes a
+       change, even nets marked fixed or dont_touch, so Metal4 and above
+       would change.
+     - high
+     - A scratch route with every held net made special, only the touched
+       nets routed on Metal2 and Metal3, stubs onto the old wiring of nets
+       with wires above Metal3, and the wiring spliced into the patched DEF.
+     - Sign-off's frozen check: Cont, Metal4, Metal5, TopMetal1, TopMetal2
+       and Via3 and up unchanged, with the base layers and the clock tree.
+     - pass
+   * - E6
+     - The cones of ``ahb_hrdata[6]``, ``[8]`` and ``[9]`` hold over 100
+       cells each, so copying the changed cones would need far more than
+       the bus region's 24 combinational spares.
+     - high
+     - The patch reuses the synthesized decodes that exist (the error
+       entry, the ID read, the bus-register read, the IRQ write decodes)
+       and adds 16 gates and 2 flops.
+     - Sign-off's equiv and rtl checks of the patched layout against the
+       patched RTL, and the proof of the same patch on the placed database
+       in CI.
+     - pass
+   * - E7
+     - The release 1.1 spare check counts only fully tied groups and stops
+       on a region below plan, and the inventory is held to release 1.1's
+       layout, so both fail on a patched layout by design.
+     - medium
+     - A spare check of its own for the patched layout and a second
+       generated inventory, held by a rebuilt entry of the release 1.2
+       configuration.
+     - The check (seen to fail on the unpatched layout and on an unlisted
+       input) in make eco-final, and sign-off's rebuilt check.
+     - pass
+   * - E8
+     - A patch written against the routed layout's net names would not apply
+       to the placed database that CI proves, since repair and the trees
+       name their nets differently.
+     - medium
+     - The patch names ports, register pins, spares and synthesized nets
+       only, with clock and reset bound by rule, so the same file applies
+       to both.
+     - make eco-equiv-place in CI: the patched placed netlist equals the
+       patched RTL.
+     - pass
+
 Mutants the testbench cannot reach
 ----------------------------------
 

@@ -6,7 +6,31 @@ These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
 behind the figures below are in the design plan. Every figure names the run
 it comes from. Run route10 is the layout of release 1.1, and signoff07 is the
-sign-off run on it.
+sign-off run on it. Release 1.2 is route10 with a metal-only change (run
+eco01), below; every figure that the change does not move is route10's.
+
+Release 1.2
+-----------
+
+Release 1.2 carries register map revision 0x02 (interface specification,
+section Revisions): a transfer to a reserved address gets the two-cycle ERROR
+and has no effect, IRQ_STATUS[6] BUS_ERROR records every ERROR response and
+IRQ_ENABLE[6] lets it drive ``ahb_irq``, and ID[15:8] reads 0x02. A driver
+can tell the revisions apart by ID. A driver written for 0x01 sees one
+difference: a reserved address that it read as 0 now ends in ERROR.
+
+The change is made in metal on release 1.1's base layers, so the block's
+outline, pins, abstract, power grid and cell placement are release 1.1's. The
+masks Metal1, Via1, Metal2, Via2 and Metal3 change; Cont and Metal4 up, with
+their vias, do not. Two spare flops now stand on hclk, 321 clock sinks in
+place of 319, and the hclk insertion at slow is 0.374 to 0.512 ns (skew 0.137
+ns) against 0.496 to 0.501 ns before, in the flow's clock report. The two
+flops are in no scan chain, so the chains keep their lengths. The AHB inputs
+keep their budget with about 1.1 ns less slack at the transfer state, and
+every other port is as it was. The views of release 1.2 come from the
+patched layout (``make eco-views``, build/eco/views) and are checked against
+it as release 1.1's are. The spare cells left after the change are listed in
+the generated document "Spare cells of the patched layout".
 
 Outline
 -------
@@ -416,7 +440,9 @@ What was run and what was not
   share rests on their Liberty tables alone.
 - The spare cells were counted and measured by the flow's own check and
   passed sign-off's structure, equivalence, RTL, gate-level simulation, LVS
-  and crossings checks as placed. No metal fix has been made with them.
+  and crossings checks as placed. Release 1.2's metal-only change took 18 of
+  them, and its layout was signed off in its own configuration with the
+  frozen check against release 1.1's layout.
 - The abstract was read back against the DEF and GDS by the views check. Its
   use in a chip-level route was tried once on a test top outside the project,
   which routed to res_data[0], ahb_haddr[0] and clk_core without violations.
