@@ -134,7 +134,7 @@ ci-signoff:
 
 test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early eco-ci-signoff eco-equiv-place
 
-ci: unit test bench-ring
+ci: unit eco-unit test bench-ring
 
 unit:
 	@for script in tests/run_unit.sh tests/run_track_units.sh; do \

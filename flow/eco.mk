@@ -16,7 +16,7 @@ ECO_TOP_LAYER = Metal3
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SCRIPTS = flow/kit.tcl flow/reports.tcl tools/tools.mk
 
-.PHONY: eco-src eco-synth eco-base eco-final eco-equiv-place eco-ci-signoff eco-signoff eco-signoff-command
+.PHONY: eco-unit eco-src eco-synth eco-base eco-final eco-equiv-place eco-ci-signoff eco-signoff eco-signoff-command
 .PHONY: eco-trunk-plan eco-own-checks eco-views eco-power-states eco-release eco-spare-inventory eco-picture
 
 # Patched sources and their design description
@@ -127,6 +127,11 @@ $(EQ_DIR)/eco_scan_ref.v: $(ECO_SRC)/design.json
 
 $(EQ_DIR)/eco_place/pass: $(ECO_PLACE)/2_place_eco.v $(EQ_DIR)/eco_scan_ref.v
 	$(EQUIVALENCE) $(EQ_DIR)/eco_place $(ECO_PLACE)/2_place_eco.v $(EQ_DIR)/eco_scan_ref.v $(SYNTH_DIR)/stages scan
+
+# Unit benches of the patched sources, from the copy
+eco-unit: $(ECO_DIR)/design.json
+	UNIT_OUT=$(abspath $(ECO_DIR))/unit sh $(ECO_SRC)/tests/run_unit.sh
+	sh $(ECO_SRC)/tests/run_track_units.sh
 
 # Sign-off of the patched layout
 eco-ci-signoff: $(ECO_DIR)/design.json
