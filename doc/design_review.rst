@@ -294,7 +294,7 @@ change was made, each with the run or test that closes it.
      - medium
      - Reserved addresses join the error entry of the transfer state
        machine and get the two-cycle ERROR with no effect.
-     - Top bench run registers (14 reserved addresses read and written,
+     - Top bench run registers in run signoff08 (14 reserved addresses read and written,
        nothing changed) and the unit bench's reserved list, which replaces
        the revision 0x01 test that read those addresses as 0.
      - pass
@@ -327,7 +327,8 @@ change was made, each with the run or test that closes it.
        ``clknet_3_4__f_hclk``. The plan gives the tree as built and a note
        for the next tree.
      - Sign-off's clocks and electrical checks and the clock-tree own check
-       on the patched layout; hclk skew 0.137 ns at slow against 0.5 ns.
+       on the patched layout in run signoff08; hclk skew 0.137 ns at slow
+       against 0.5 ns (run eco01).
      - pass
    * - E5
      - The router moves neighbouring nets and the trunk when it routes a
@@ -337,8 +338,9 @@ change was made, each with the run or test that closes it.
      - A scratch route with every held net made special, only the touched
        nets routed on Metal2 and Metal3, stubs onto the old wiring of nets
        with wires above Metal3, and the wiring spliced into the patched DEF.
-     - Sign-off's frozen check: Cont, Metal4, Metal5, TopMetal1, TopMetal2
-       and Via3 and up unchanged, with the base layers and the clock tree.
+     - Sign-off's frozen check in run signoff08: Cont, Metal4, Metal5,
+       TopMetal1, TopMetal2 and Via3 and up unchanged, with the base layers
+       and the clock tree.
      - pass
    * - E6
      - The cones of ``ahb_hrdata[6]``, ``[8]`` and ``[9]`` hold over 100
@@ -349,8 +351,8 @@ change was made, each with the run or test that closes it.
        entry, the ID read, the bus-register read, the IRQ write decodes)
        and adds 16 gates and 2 flops.
      - Sign-off's equiv and rtl checks of the patched layout against the
-       patched RTL, and the proof of the same patch on the placed database
-       in CI.
+       patched RTL in run signoff08, and the proof of the same patch on the
+       placed database in CI.
      - pass
    * - E7
      - The release 1.1 spare check counts only fully tied groups and stops
@@ -361,7 +363,8 @@ change was made, each with the run or test that closes it.
        generated inventory, held by a rebuilt entry of the release 1.2
        configuration.
      - The check (seen to fail on the unpatched layout and on an unlisted
-       input) in make eco-final, and sign-off's rebuilt check.
+       input) in make eco-final, and sign-off's rebuilt check, both in run
+       signoff08.
      - pass
    * - E8
      - A patch written against the routed layout's net names would not apply

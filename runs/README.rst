@@ -37,6 +37,12 @@ power01    2026-12-25  7d0fb71       power       \-      \-      \-      \-     
 signoff06  2026-12-25  7d0fb71       sign-off    +0.825  0.000   +0.077  \-        0      1,002,703
 signoff07  2026-12-25  7d0fb71       sign-off    +0.825  0.000   +0.077  \-        0      1,002,703
 release02  2026-12-25  7d0fb71       release     +0.825  0.000   +0.077  \-        0      1,002,703
+eco01      2026-12-25  7d0fb71 with  metal-only  +0.686  0.000   +0.087  \-        0      1,002,703
+                       rev02 patch   change
+signoff08  2026-12-25  7d0fb71 with  sign-off    +0.825  0.000   +0.077  \-        0      1,002,703
+                       rev02 patch
+release03  2026-12-25  7d0fb71 with  release     +0.825  0.000   +0.077  \-        0      1,002,703
+                       rev02 patch
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -53,7 +59,11 @@ reset01 is the planned reset tree, tried on release 1.0's flow and not taken
 (its timing is the flow's after routing with the overflow check lifted), and
 power01 the first power measurement of each operating state, on route06.
 signoff06, signoff07 and release02 (one record) are the runs of release 1.1
-on route10; signoff06 failed its record check only.
+on route10; signoff06 failed its record check only. eco01 is release 1.2's
+metal-only change on route10 (register map revision 0x02), and signoff08 and
+release03 (one record) are the runs of release 1.2: each signs off
+release 1.1's layout rebuilt and the patched layout, whose figures the row
+gives. eco01.png draws the patch in the bus region.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.
 route06.png is the routed clock of route06 and route10.png that of route10

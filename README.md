@@ -10,69 +10,73 @@ Software reaches it through an AHB-Lite subordinate. It holds ten SRAMs and
 seventeen regional clock gates behind a planned clock trunk, and is laid out
 flat as one level.
 
-![Routed clock of the block with the spare cells](runs/route10.png)
+![The patch of release 1.2 in the bus region](runs/eco01.png)
 
-The routed layout of run route10, drawn by `make picture-route`: the
-clk_core trunk (red) from the pin at the south-west corner to the hub in the
-middle of the array and on to the regional gates (blue) and the ungated taps,
-over the leaf clock wires (grey), and the 49 groups of spare cells (orange).
-The sample buffer and the code bank stand in the north-west, the eight
-accumulator banks in mirrored pairs on the east edge.
+Release 1.2's change in the bus region, drawn by `make eco-picture` from the
+patched layout of run eco01: the nets that the patch routed again (red) over
+the cells (grey outlines), the spare cells in use (filled orange), the four
+stubs that join old wiring (blue) and the hclk wires (grey-blue). Release
+1.1's whole layout, with the clk_core trunk and the 49 spare groups, is
+drawn in runs/route10.png.
 
-**Status: release 1.1, signed off.** Release 1.1 is the layout and views of
-commit 5e2e093 (layout route10, RTL frozen at 7d0fb71). It adds spare cells
-for metal-only fixes, the trunk balanced on the routed layout, the reset
-network measured and described, and the power of each operating state. From
-a clean checkout of that commit `make signoff` gave SIGNOFF PASS (run
-signoff07, 31 checks), every own check passed, the views check found nothing
-and the power of every state was measured, and `make release` (`signoff run
---release`) passed with nothing open (run release02). Later commits change
-documents only. runs/ has the records.
+**Status: release 1.2, signed off.** Release 1.2 is register map revision
+0x02 (reserved addresses answer ERROR, IRQ_STATUS[6] BUS_ERROR, ID version
+0x02), made as a metal-only change on release 1.1's layout: commit 4832aba,
+layout eco01. The RTL, testbench and flow of release 1.1 are unchanged, and
+the change's sources are patches in eco/rev02. From a clean checkout of that
+commit `make signoff` rebuilt release 1.1's layout, found it equal to release
+1.1's build, signed it off again, applied the patch and signed the patched
+layout off in its own configuration: SIGNOFF PASS for both (31 checks, and 32 with the
+frozen check for the patched layout; run signoff08),
+every own check, the views check and the power of every state passed for
+both, and `make release` passed with nothing open for both (run release03).
+The change needs five masks, Metal1, Via1, Metal2, Via2 and Metal3; the base
+layers, Cont, Metal4 and above and their vias are release 1.1's, which the
+frozen check holds. Later commits change documents only. runs/ has the
+records.
 
-Release 1.0 is commit 2c8c7ad (layout route06, runs signoff05 and
-release01). It was signed off against the earlier copy of the locked limits,
-which had no bound on phases per block; the current copy adds the goal
-phases_per_correlator (at least 9.8), which release 1.1 meets.
+Release 1.1 is commit 5e2e093 (layout route10, runs signoff07 and release02):
+spare cells, the trunk balanced on the routed layout, the reset network and
+the power of each operating state. Release 1.0 is commit 2c8c7ad (layout
+route06, runs signoff05 and release01), signed off against the earlier copy
+of the locked limits.
 
 ## Targets and measured results
 
-Every figure comes from the layout of run route10 (flow of commit cad8209,
-RTL frozen at 7d0fb71), rebuilt unchanged from a clean checkout of commit
-5e2e093. Sign-off figures are those of run signoff07, the sign-off command on
-that build; the trunk plan, own-check, power and spare figures are from the
-same build.
+Every figure is release 1.2's, from run signoff08 at commit 4832aba: the
+sign-off command's figures for the patched layout (configuration
+rngcorr-rev02), and the own checks, power and spare figures of the same
+build. Figures that the change cannot move (the trunk, the reset network, the
+outline) are the patched layout's too, and match release 1.1's.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, all corners, both modes, 5% derate | 0 ns | +0.825 ns worst (func, slow); 42 of 42 slack items | signoff07 | closed |
-| Hold, all corners, both modes | 0 ns | +0.077 ns worst (fast) | signoff07 | closed |
-| clk_core insertion, skew | 3.0 ns, 0.6 ns | sign-off: skew 0.162 ns, arrival at the port registers 2.328 ns mean at slow (1.040 ns at fast), clock slew 92 ps; trunk plan: insertion 1.996 to 2.309 ns at slow | signoff07, route10 | closed |
-| Planned clk_core spread (all sinks, over the flops) | 0.3 ns slow, 0.15 ns fast | flops 0.228 ns slow, 0.072 ns fast; all sinks 0.314 ns slow, 0.125 ns fast, of which the early SRAM clock pins add 0.086 ns at slow (doc/plan.rst, The trunk) | route10, trunk plan and balance stage | closed over the flops; all sinks 14 ps over 0.3 ns at slow, within 0.6 ns |
-| clk_smp insertion, skew | 2.7 ns, 0.5 ns | 0.616 ns at the port registers (sign-off, slow); 0.487 to 0.603 ns, spread 0.116 ns (trunk plan, slow) | signoff07, route10 | closed |
-| hclk insertion, skew | 2.7 ns, 0.5 ns | 0.487 ns at the port registers (sign-off, slow); 0.472 to 0.477 ns (trunk plan, slow) | signoff07, route10 | closed |
-| Planned clk_core trunk | built by script, taps balanced | 44 trunk buffers, 29 taps, 83 padding stages (one moved by the balance stage on the routed layout), checked within 20 um of plan in both modes at both corners | route10, trunk plan check | closed |
-| Regional gate enables | slack | at least +4.84 ns setup (slow), +0.48 ns hold (fast) | route10, trunk plan | closed |
-| Gated clk_core flops | at least 60% | 65.2% | route10, trunk plan | closed |
-| Spare cells | about 1.5 to 2% of the cells, every region, every cell near a group | 49 groups, 882 cells (2.0% of 44,055); every region at or over its planned count; largest distance from a cell to a group 282.5 um against 300 um | route10, spare check | closed |
-| Core reset network | recovery and removal met | 7,865 flops, 3 to 27 buffers deep; recovery +1.790 ns slow, removal +0.345 ns fast (doc/plan.rst, The reset network) | signoff07 build, reset-network script | closed, repaired network kept |
-| Global route | no overflow | 0 gcells over capacity | route10 | closed |
-| Block cycles | at most 2,987 | 2,566 | signoff07, bench check | closed |
-| Replays per block | 10 | 10 | signoff07, bench check | closed |
-| Phases per block, per correlator | 20,480 / W; at least 9.8 a correlator | 476.3; 9.923 | signoff07, bench check and goals | closed |
-| Correlators | 48 to 80 | 48 | signoff07, bench check | closed |
-| Symbol-aided path | at most 10 cycles | 6 cycles | signoff07 build, latency script | closed |
-| Cells | planned 44,000 (sign-off allows 66,000) | 44,055 synthesized, as sign-off counts them (doc/plan.rst, Rates and sizes); 55,045 placed with trees, repairs and spares | signoff07 | closed |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 (1.603:1), cells and macros 56.1% of the core after routing (55.1% in release 1.0) | signoff07 | closed |
-| Static IR drop | 3% per rail | 0.042% (0.51 mV), static with ideal supplies at 602 VDD and 546 VSS feed points (feed points at the chip's TopMetal2 crossings) | signoff07 | closed |
-| Power, sign-off's workload run | recorded | 41.6 mW at the typical corner, of it 14.2 mW in the clock: the average of the bench's whole workload run (search, hand-over, tracking and readback), not one state | signoff07 | recorded |
-| Power by operating state (typical corner) | measured | search 52.8 mW, tracking 19.6 mW (61.6 mW with the gates held open, so the gates save 42.0 mW), idle 19.3 mW, scan shift 28.7 mW; slow corner in doc/integration.rst | signoff07 build, power-states script | recorded |
-| Coverage | 90% lines and branches | 99.1%, 98.8% | signoff07 | closed |
-| Mutants | bars 26 of 30 and 14 of 20 | 28 of 30 (all), 14 of 20 (control) | signoff07 | closed, eight survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | signoff07 | closed |
-| Structure, equivalence, RTL, gate-level simulation, crossings | sign-off checks, spares in | pass | signoff07 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass; ten chains flushed | signoff07 build | closed |
-| Hand-off views | built and checked | 0 findings; models within 5 ps + 0.5% of routed timing | signoff07 build | closed |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks (DRC main rules at release size) | release02 | closed |
+| Metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, pins, outline and clock tree kept (two spare flops join hclk); 47 nets routed again | signoff08, frozen check | closed |
+| Held masks | Metal4 and above, their vias, Cont | unchanged; changed: Metal1, Via1, Metal2, Via2, Metal3 | signoff08, frozen check; eco01 | closed |
+| Release 1.1's layout rebuilt | equal to the released build | DEF and GDS checksums equal (GDS with its dates cleared) | signoff08 build, make eco-base | closed |
+| Revision 0x02 | the three changes, tested on RTL and netlists | bench 12 of 12 runs (with bus_error), gate-level runs on both netlists, unit bench 1,148 checks; equiv and rtl of the patched layout against the patched RTL | signoff08 | closed |
+| Setup, all corners, both modes, 5% derate | 0 ns | +0.825 ns worst (func, slow); the patch's worst path +4.160 ns in the flow's timing | signoff08, eco01 | closed |
+| Hold, all corners, both modes | 0 ns | +0.077 ns worst (fast); the spare flops +0.238 ns | signoff08, eco01 | closed |
+| AHB-Lite port budgets | input 9 ns, output 10 ns | met, the reserved-address decode included (about 1.1 ns less slack at the transfer state) | signoff08, slack check; eco01 | closed |
+| clk_core insertion, skew | 3.0 ns, 0.6 ns | skew 0.162 ns, arrival at the port registers 2.328 ns mean at slow, clock slew 92 ps | signoff08 | closed |
+| hclk insertion, skew | 2.7 ns, 0.5 ns | 0.489 ns at the port registers (sign-off, slow); 321 sinks at 0.374 to 0.512 ns, skew 0.137 ns (flow's report, slow) | signoff08, eco01 | closed |
+| clk_smp insertion, skew | 2.7 ns, 0.5 ns | unchanged from release 1.1: 0.616 ns at the port registers (slow) | signoff08 | closed |
+| Planned clk_core spread (all sinks, over the flops) | 0.3 ns slow, 0.15 ns fast | flops 0.228 ns slow, 0.072 ns fast; all sinks 0.314 ns slow (the early SRAM pins add 0.086 ns) | route10, unchanged by the patch | closed over the flops; all sinks 14 ps over 0.3 ns at slow, within 0.6 ns |
+| Spare cells | every other spare whole and tied | 18 used as the patch lists them, 668 whole and tied; 47 complete groups left (none in the bus region, which keeps 10 single spares) | signoff08 build, spare check of the patched layout | closed |
+| Block cycles, replays, phases, correlators | at most 2,987; 10; at least 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923 a correlator); 48 | signoff08 | closed |
+| Symbol-aided path | at most 10 cycles | 6 cycles | signoff08 build | closed |
+| Cells | planned 44,000 (sign-off allows 66,000) | 44,031 in the patched RTL's synthesis; 55,045 placed, as in release 1.1 | signoff08 | closed |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 (1.603:1) | signoff08 | closed |
+| Static IR drop | 3% per rail | 0.042% (0.51 mV), ideal supplies at 602 VDD and 546 VSS feed points | signoff08 | closed |
+| Power, sign-off's workload run | recorded | 41.6 mW at the typical corner, 14.3 mW of it in the clock | signoff08 | recorded |
+| Power by operating state (typical corner) | measured | search 52.8 mW, tracking 19.6 mW (61.6 mW with the gates held open), idle 19.3 mW, scan shift 28.7 mW, each within 0.01 mW of release 1.1 | signoff08 build | recorded |
+| Coverage | 90% lines and branches | 99.1%, 98.8% | signoff08 | closed |
+| Mutants | bars 26 of 30 and 14 of 20 | 28 of 30 (all), 14 of 20 (control), the same eight survivors as release 1.1 | signoff08 | closed, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | signoff08 | closed |
+| Structure, equivalence, RTL, gate-level simulation, crossings | sign-off checks | pass | signoff08 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass on the patched layout (its own trunk plan, doc/trunk_plan_rev02.rst) | signoff08 build | closed |
+| Hand-off views | built and checked | 0 findings on the patched layout's views | signoff08 build | closed |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS for release 1.1's layout and the patched one | release03 | closed |
 
 ## Using the repository
 
@@ -81,8 +85,11 @@ same build.
 command's lock, design, bench, coverage and mutants checks, synthesis,
 equivalence of the synthesized and placed netlists with the RTL, placement,
 the placed-design and floorplan checks, the early sign-off run on the placed
-layout and the long code-ring bench case. From a clean clone it takes about
-12 minutes.
+layout and the long code-ring bench case. For release 1.2 it also runs the
+unit benches and the sign-off command's bench, coverage and mutants checks on
+the patched sources, and applies the release 1.2 patch to the placed
+database and proves the result equal to the patched RTL. From a clean clone
+it took 27 minutes with a sign-off run beside it.
 
 | Target | Result |
 |---|---|
@@ -101,9 +108,15 @@ layout and the long code-ring bench case. From a clean clone it takes about
 | `make release` | the sign-off command with the release bars, on the same layout |
 | `make trunk-plan PLAN_RUN=NAME` | writes doc/trunk_plan.rst from the routed database |
 | `make picture-route` | the routed clock picture with the spare groups, build/pnr/final_clock.png |
+| `make eco-src`, `make eco-synth` | the patched sources of release 1.2 in build/eco/src, and their synthesis |
+| `make eco-final` | release 1.1's layout checked to the digit, patched, routed and checked, in build/eco/pnr |
+| `make eco-signoff` | the sign-off command, own checks, views and power of the patched layout (part of `make signoff`) |
+| `make eco-equiv-place` | the patch on the placed database, proved equal to the patched RTL |
+| `make eco-spare-inventory`, `make eco-trunk-plan PLAN_RUN=NAME`, `make eco-picture` | the generated documents and picture of the patched layout |
 
-From a clean checkout `make signoff` takes about 75 minutes on 8 threads, most
-of it in the DRC deck's extra rules. The project needs the `signoff` command (the
+From a clean checkout `make signoff` signs off both layouts and takes about
+three hours on 8 threads, most of it in the DRC deck's extra rules, run once
+for each layout. The project needs the `signoff` command (the
 sign-off checks), Verilator, OpenROAD, KLayout and Python 3 with pytest, and
 four team tools for synthesis, layout, simulation and equivalence, listed with
 their versions and steps in tools/README.rst. Everything builds under build/.
@@ -133,9 +146,28 @@ its corner loaded, from the SDC without set_driving_cell. The check compares
 the LEF with the DEF and the GDS, and every model arc with the routed timing
 at the same corner and mode. On route10 the largest differences were +11.1 ps
 of setup (the model is pessimistic there), +5.0 ps of clock to output and
+0.0 ps of insertion delay. Release 1.2's views come from the patched layout
+(`make eco-views`, build/eco/views) and are checked the same way; on eco01 the
+largest differences were +12.6 ps of setup, +5.0 ps of clock to output and
 0.0 ps of insertion delay.
 
 ## Open items and known weaknesses
+
+- Release 1.2's netlist patch was written by hand against the synthesized
+  netlist's existing decodes, which were found by simulating the bus logic's
+  nets; sign-off's equivalence of the patched layout with the patched RTL is
+  its proof. It names synthesized nets, so it holds only for this synthesis.
+- BUS_ERROR is set one cycle after the refused address phase, so the event
+  and a clearing write never fall in one cycle; the specification's rule that
+  the event wins cannot be seen at the ports, and its order inside the
+  register is not tested.
+- IRQ_ENABLE[6] stands on an upper hclk net, since every leaf net but one was
+  full, and is clocked about 0.12 ns early at slow; hclk skew rose from 0.005
+  to 0.137 ns, within 0.5 ns. The two new flops are in no scan chain.
+- The bus region has no complete spare group left; a next fix there uses its
+  10 single spares or the control groups 250 um north.
+- The stream writer stamps the time into the GDS, so the base check compares
+  the GDS with its dates cleared.
 
 - Eight mutants survive. The design review (section Mutants the testbench
   cannot reach) argues why no input reaches seven of them. The eighth, bit 27
@@ -170,5 +202,6 @@ of setup (the model is pessimistic there), +5.0 ps of clock to output and
 - doc/design_review.rst: review cases and their tests, and the unreached mutants
 - doc/integration.rst: notes for the chip integrator
 - doc/trunk_plan.rst: the clock trunk plan, generated from the layout
-- doc/spare_cells.rst: the spare-cell inventory, generated from the layout
+- doc/spare_cells.rst: the spare-cell inventory of release 1.1, generated from the layout
+- doc/spare_cells_rev02.rst, doc/trunk_plan_rev02.rst: the same for the patched layout of release 1.2
 - runs/: run table and records
