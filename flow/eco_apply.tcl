@@ -141,16 +141,10 @@ proc spare_output {name} {
   fail "$name has no output"
 }
 
-# Clock rule: a net of the clock's tree with a free load, leaf nets before upper nets, the most free
-# load first and then the nearest driver
-proc clock_net {clock inst} {
-  set bterm [$::block findBTerm $clock]
-  if {$bterm eq "NULL"} {
-    fail "no clock port $clock"
-  }
-  set leaves {}
-  set upper {}
-  set pending [list [$bterm getNet]]
+# Nets of a buffer tree from its root, each with the count of the given pin among its loads
+proc tree_nets {root pin} {
+  set nets {}
+  set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -163,10 +157,25 @@ proc clock_net {clock inst} {
             lappend pending [$output getNet]
           }
         }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq $pin} {
         incr sinks
       }
     }
+    lappend nets $net $sinks
+  }
+  return $nets
+}
+
+# Clock rule: a net of the clock's tree with a free load, leaf nets before upper nets, the most free
+# load first and then the nearest driver
+proc clock_net {clock inst} {
+  set bterm [$::block findBTerm $clock]
+  if {$bterm eq "NULL"} {
+    fail "no clock port $clock"
+  }
+  set leaves {}
+  set upper {}
+  foreach {net sinks} [tree_nets [$bterm getNet] CLK] {
     if {$sinks} {
       lappend leaves $net
     } else {
@@ -221,23 +230,7 @@ proc reset_net {register inst} {
     set root $input
   }
   set best ""
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set resets 0
-    foreach iterm [loads_of $net] {
-      set load [$iterm getInst]
-      if {[is_buffer $load]} {
-        foreach output [$load getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        incr resets
-      }
-    }
+  foreach {net resets} [tree_nets $root RESET_B] {
     set count [llength [loads_of $net]]
     set driver [driver_of $net]
     if {!$resets || $count >= $::max_fanout || $driver eq ""} {
