@@ -121,8 +121,6 @@ proc stub_window {shapes point} {
     }
     lassign $shape - layer x1 y1 x2 y2
     set horizontal [expr {($x2 - $x1) > ($y2 - $y1)}]
-    set width [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]
-    set length [expr {$horizontal ? $x2 - $x1 : $y2 - $y1}]
     set half [$layer getPitch]
     set space [$layer getPitch]
     set step [expr {max(10, [$layer getWidth] / 2)}]

@@ -23,6 +23,42 @@ def macro_sizes(lef_dir):
     return sizes
 
 
+def segments_of(block, dbu):
+    """Wire segments of a DEF net's routing, in um, vias and patches left out."""
+    segments = []
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+        previous = None
+        for x, y in POINT.findall(statement.split("RECT")[0]):
+            x = previous[0] if x == "*" else int(x) / dbu
+            y = previous[1] if y == "*" else int(y) / dbu
+            if previous is not None and (x, y) != previous:
+                segments.append((previous, (x, y)))
+            previous = (x, y)
+    return segments
+
+
+def save_picture(layout, layers, colors, window, png, width, height):
+    """Draws the layers in their order, each as colors gives it (frame, fill, dither pattern), and writes a PNG."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for name, layer in layers.items():
+        frame, fill, pattern = colors[name]
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(layer).layer}/0@1"
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = pattern
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(window)
+    view.save_image(png, width, height)
+
+
 def read_def(path):
     text = Path(path).read_text()
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -37,16 +73,7 @@ def read_def(path):
         if "USE CLOCK" not in block:
             continue
         trunk = "NONDEFAULTRULE clock_trunk" in block
-        segments = []
-        for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
-            previous = None
-            for x, y in POINT.findall(statement.split("RECT")[0]):
-                x = previous[0] if x == "*" else int(x) / dbu
-                y = previous[1] if y == "*" else int(y) / dbu
-                if previous is not None and (x, y) != previous:
-                    segments.append((previous, (x, y)))
-                previous = (x, y)
-        nets.append((trunk, segments))
+        nets.append((trunk, segments_of(block, dbu)))
     return die, components, nets
 
 
@@ -89,28 +116,11 @@ def main():
     if gates != 17 or trunk_length == 0.0:
         sys.exit(f"FAIL picture: {gates} regional gates and {trunk_length:.0f} um of trunk in {def_path}")
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
     colors = {"die": (0x000000, 0xffffff, 0), "macro": (0x2f6b2f, 0x9fd49f, 1), "leaf": (0x9aa7c7, 0x9aa7c7, 0),
               "trunk": (0xc0392b, 0xc0392b, 0), "trunk_cell": (0x7b241c, 0x7b241c, 0), "gate": (0x1f3fbf, 0x3f6fff, 0),
               "spare": (0xd68910, 0xf5b041, 0)}
-    for name, layer in layers.items():
-        frame, fill, pattern = colors[name]
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layer).layer}/0@1"
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(db.DBox(*die).enlarged(20, 20))
     height = int(width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40))
-    view.save_image(png, width, height)
+    save_picture(layout, layers, colors, db.DBox(*die).enlarged(20, 20), png, width, height)
     print(f"picture: {gates} gates, {trunk_length:.0f} um of trunk wire, {len(spare_groups)} spare groups, written to {png}")
 
 

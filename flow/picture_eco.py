@@ -10,22 +10,8 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
-import klayout.lay as lay
 
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-
-
-def segments_of(block, dbu):
-    segments = []
-    for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
-        previous = None
-        for x, y in POINT.findall(statement.split("RECT")[0]):
-            x = previous[0] if x == "*" else int(x) / dbu
-            y = previous[1] if y == "*" else int(y) / dbu
-            if previous is not None and (x, y) != previous:
-                segments.append((previous, (x, y)))
-            previous = (x, y)
-    return segments
+from picture_clock import save_picture, segments_of
 
 
 def main():
@@ -98,27 +84,10 @@ def main():
         centre = db.DPoint((x1 + x2) / 2 / dbu, (y1 + y2) / 2 / dbu)
         top.shapes(layers["stub"]).insert(db.DBox(centre.x - 2.5, centre.y - 2.5, centre.x + 2.5, centre.y + 2.5))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
     colors = {"cell": (0xc8c8c8, 0xffffff, 1), "spare": (0xd68910, 0xffffff, 1), "spare_used": (0xd68910, 0xf5b041, 0),
               "clock": (0x9aa7c7, 0x9aa7c7, 0), "patch": (0xc0392b, 0xc0392b, 0), "stub": (0x1f3fbf, 0x3f6fff, 0)}
-    for name in names:
-        frame, fill, pattern = colors[name]
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layers[name]).layer}/0@1"
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(window)
     height = int(width * window.height() / window.width())
-    view.save_image(png, width, height)
+    save_picture(layout, layers, colors, window, png, width, height)
     print(f"picture: {len(patch_wires)} nets routed again ({patch_length:.0f} um), {len(stubs)} stubs, "
           f"{len(used_spares)} spares in use, written to {png}")
 
