@@ -32,8 +32,11 @@ every own check, the views check and the power of every state passed for
 both, and `make release` passed with nothing open for both (run release03).
 The change needs five masks, Metal1, Via1, Metal2, Via2 and Metal3; the base
 layers, Cont, Metal4 and above and their vias are release 1.1's, which the
-frozen check holds. Later commits change documents only. runs/ has the
-records.
+frozen check holds. Later commits change documents, except two that
+restructure the patch applier, the scratch route and the picture scripts
+(6119e32, 6ce0c23); their patched netlists, DEF, scratch route and pictures
+were checked equal byte for byte to those of the release build. runs/ has
+the records.
 
 Release 1.1 is commit 5e2e093 (layout route10, runs signoff07 and release02):
 spare cells, the trunk balanced on the routed layout, the reset network and
