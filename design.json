@@ -80,7 +80,8 @@
       "+test=commands +seed=4",
       "+test=reset_alone +seed=5",
       "+test=reset_cycles +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bus_error +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

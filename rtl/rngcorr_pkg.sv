@@ -18,7 +18,7 @@ package rngcorr_pkg;
   localparam int CODE_BITS = 18;
   localparam logic [CODE_BITS-1:0] CODE_LAST_CHIP = 18'h3FFFE;
 
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
   localparam logic [15:0] ID_MAGIC = 16'h524E;
 
   // Core-side read registers, word index from 0x040
