@@ -1,7 +1,13 @@
 # rngcorr, functional mode
 
 # Clocks
-create_clock -name clk_core -period 7.14 [get_ports clk_core]
+# The layout is built for the 160 MHz grade. Each sign-off configuration sets CORE_PERIOD_NS to its own
+# grade's period, and every bound below that follows clk_core is taken from it.
+set core_period 6.25
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_smp -period 83.333 [get_ports clk_smp]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
@@ -14,7 +20,7 @@ if {$::clock_tree_built} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup 0.2142 [get_clocks clk_core]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks clk_core]
 set_clock_uncertainty -setup 2.5 [get_clocks clk_smp]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -63,11 +69,12 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {res_valid res_data[*] res_e
 # Scan ports
 # Chains 0 to 7 run on clk_core, chain 8 on clk_smp and chain 9 on hclk. Their ports carry no function in this
 # mode but keep 40% of their clock's period each way, so that no port is left untimed.
+set core_scan_budget [format %.4f [expr {0.4 * $core_period}]]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max 2.856 $core_scan_in
+set_input_delay {*}$core_clock -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0.0 $core_scan_in
-set_output_delay {*}$core_clock -max 2.856 $core_scan_out
+set_output_delay {*}$core_clock -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 set_input_delay {*}$smp_clock -max 33.333 [get_ports {scan_in[8]}]
 set_input_delay {*}$smp_clock -min 0.0 [get_ports {scan_in[8]}]
@@ -82,7 +89,7 @@ set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[9]}]
 # rst_core_n is asynchronous to every clock. It clears the core's reset synchronizer, the hclk-side one that
 # reports the core up, and, together with rst_smp_n, the reset synchronizers of the crossings between the
 # sample side and the core. Each path is bounded by its destination period and has no hold check.
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_core]
 set_max_delay 83.333 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_smp]
@@ -93,12 +100,12 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks hclk]
 # of the crossings in both domains. The one in clk_core ends a search.
 set_max_delay 83.333 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 
 # hresetn also clears a reset synchronizer in clk_core. It arrives with the bus input budget, so the bound is
 # that budget plus one clk_core period.
-set_max_delay 16.14 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+set_max_delay [expr {9.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 
 # Clock-domain crossings
@@ -109,24 +116,24 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 # Sample side to core
 # The block-ready toggle, the per-sample toggle and the sample side's alive level each enter a two-flop
 # synchronizer in clk_core.
-set_max_delay 7.14 -ignore_clock_latency -from [get_cells u_smp_capture.ready_toggle*] -to [get_cells u_smp_capture.u_ready_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_smp_capture.ready_toggle*] -to [get_cells u_smp_capture.u_ready_sync.meta*]
 set_false_path -hold -from [get_cells u_smp_capture.ready_toggle*] -to [get_cells u_smp_capture.u_ready_sync.meta*]
-set_max_delay 7.14 -ignore_clock_latency -from [get_cells u_smp_capture.sample_toggle*] -to [get_cells u_smp_capture.u_sample_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_smp_capture.sample_toggle*] -to [get_cells u_smp_capture.u_sample_sync.meta*]
 set_false_path -hold -from [get_cells u_smp_capture.sample_toggle*] -to [get_cells u_smp_capture.u_sample_sync.meta*]
-set_max_delay 7.14 -ignore_clock_latency -from [get_cells u_smp_capture.alive*] -to [get_cells u_smp_capture.u_alive_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_smp_capture.alive*] -to [get_cells u_smp_capture.u_alive_sync.meta*]
 set_false_path -hold -from [get_cells u_smp_capture.alive*] -to [get_cells u_smp_capture.u_alive_sync.meta*]
 
 # The block's half, searchable flag and start tag are held from one edge before the ready toggle flips, and
 # the core loads them only once the toggle has passed its synchronizer.
 set block_held [get_cells {u_smp_capture.ready_half* u_smp_capture.ready_searchable* u_smp_capture.ready_tag*}]
 set block_taken [get_cells {u_smp_capture.block_half* u_smp_capture.block_ok*}]
-set_max_delay 7.14 -ignore_clock_latency -from $block_held -to $block_taken
+set_max_delay $core_period -ignore_clock_latency -from $block_held -to $block_taken
 set_false_path -hold -from $block_held -to $block_taken
 
 # A sample, its reference flag and tag and the reference count are held while the sample toggle crosses.
 set sample_held [get_cells {u_smp_capture.sample_data* u_smp_capture.sample_ref* u_smp_capture.sample_tag* u_smp_capture.ref_count*}]
 set sample_taken [get_cells {u_smp_capture.stream_i* u_smp_capture.stream_q* u_smp_capture.stream_ref*}]
-set_max_delay 7.14 -ignore_clock_latency -from $sample_held -to $sample_taken
+set_max_delay $core_period -ignore_clock_latency -from $sample_held -to $sample_taken
 set_false_path -hold -from $sample_held -to $sample_taken
 
 # Core to sample side
@@ -137,14 +144,14 @@ set_false_path -hold -from [get_cells u_search_ctrl.start_seq*] -to [get_cells u
 # Bus to core
 # The command and read request toggles enter a two-flop synchronizer in clk_core.
 set request_toggles [get_cells {u_ahb_regs.command_toggle* u_ahb_regs.read_toggle*}]
-set_max_delay 7.14 -ignore_clock_latency -from $request_toggles -to [get_cells u_ahb_regs.u_request_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from $request_toggles -to [get_cells u_ahb_regs.u_request_sync.meta*]
 set_false_path -hold -from $request_toggles -to [get_cells u_ahb_regs.u_request_sync.meta*]
 
 # Command settings, command bits, read index and bank address are held from the toggle until its echo, and
 # the core loads them when the synchronized toggle changes.
 set request_held [get_cells {u_ahb_regs.command_settings* u_ahb_regs.command_bits* u_ahb_regs.read_index* u_ahb_regs.read_bank_addr*}]
 set request_taken [get_cells {u_ahb_regs.cfg* u_ahb_regs.cmd_start* u_ahb_regs.cmd_stop* u_ahb_regs.rd_index* u_ahb_regs.rd_bank_addr*}]
-set_max_delay 7.14 -ignore_clock_latency -from $request_held -to $request_taken
+set_max_delay $core_period -ignore_clock_latency -from $request_held -to $request_taken
 set_false_path -hold -from $request_held -to $request_taken
 
 # Core to bus
