@@ -1,11 +1,12 @@
 // Read-modify-write of one lane's accumulator bank. A dump runs through steps
 // 1 to 2K+5 after the capture edge: value m of the dump chain (slice K-1-m)
 // is read at step 2m+2, its |I| and |Q| are registered at step 2m+2, their
-// sum at step 2m+3 and the new total at step 2m+4, and it is written back at
-// step 2m+7, so the single port sees a read slot and a write slot for every
-// value. The port serves the dump first, then the peak search, then the bus
-// readback. Step, window base and write mode arrive one cycle early and are
-// registered here on the ungated clock, beside the bank.
+// sum at step 2m+3, the old word again at the channel mouth at step 2m+4 and
+// the new total at step 2m+5, and it is written back at step 2m+7, so the
+// single port sees a read slot and a write slot for every value. The port
+// serves the dump first, then the peak search, then the bus readback. Step,
+// window base and write mode arrive one cycle early and are registered here
+// on the ungated clock, beside the bank.
 module dump_rmw
   import rngcorr_pkg::*;
 (
@@ -34,7 +35,7 @@ module dump_rmw
 
   localparam int LAST_READ = 2 * SLICES - 1;
   localparam int LAST_MAG = 2 * SLICES + 1;
-  localparam int LAST_SUM = 2 * SLICES + 2;
+  localparam int LAST_SUM = 2 * SLICES + 3;
   localparam int LAST_OWN = 2 * SLICES + 4;
 
   // Local control copies
@@ -70,7 +71,7 @@ module dump_rmw
   assign read_step = step[0] && step <= 6'(LAST_READ);
   assign abs_step = !step[0] && step >= 6'd2 && step <= 6'(LAST_MAG - 1);
   assign mag_step = step[0] && step >= 6'd3 && step <= 6'(LAST_MAG);
-  assign sum_step = !step[0] && step >= 6'd4 && step <= 6'(LAST_SUM);
+  assign sum_step = step[0] && step >= 6'd5 && step <= 6'(LAST_SUM);
   assign write_step = !step[0] && step >= 6'd6 && step <= 6'(LAST_OWN);
   assign read_value = step[5:1];
   assign write_value = 5'(step[5:1] - 5'd3);
@@ -94,8 +95,6 @@ module dump_rmw
   logic [31:0]       old_value;
   logic [31:0]       sum;
 
-  assign old_value = first_sweep ? 32'd0 : read_data;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_men <= 1'b0;
@@ -104,12 +103,17 @@ module dump_rmw
       bank_addr <= '0;
       bank_din <= '0;
       read_data <= '0;
+      old_value <= '0;
       abs_i_held <= '0;
       abs_q_held <= '0;
       mag <= '0;
       sum <= '0;
     end else begin
       read_data <= bank_dout;
+
+      // The old word takes a cycle of its own from the bank channel to the
+      // strip, in the step that the total used to wait before its write.
+      old_value <= first_sweep ? 32'd0 : read_data;
       if (abs_step) begin
         abs_i_held <= abs_i;
         abs_q_held <= abs_q;

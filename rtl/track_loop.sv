@@ -4,10 +4,10 @@
 // An arm loads the start phase k(n_T, h) / 4 and jumps the code replica to it
 // (x^X mod p(x) by square-and-multiply, then a constant map to the register
 // state). From sample n_T on, every sample walks a short pipeline: chips and
-// events, sums and symbol closing, delay-lock term, clipped advance, NCO write.
-// The NCO register takes its new value 6 cycles after the sample's stream_valid
-// cycle, and samples come at least 11 cycles apart, so each stage sees the
-// previous sample's results.
+// events, sums and symbol closing, energies, delay-lock term, clipped advance,
+// NCO write. The NCO register takes its new value 7 cycles after the sample's
+// stream_valid cycle, and samples come at least 10 cycles apart, so each stage
+// sees the previous sample's results.
 module track_loop (
   input  logic clk,
   // The assertions sample the reset as well.
@@ -151,6 +151,7 @@ module track_loop (
   logic stage3;
   logic stage4;
   logic stage5;
+  logic stage6;
   logic begins;
   logic active;
 
@@ -181,6 +182,12 @@ module track_loop (
   logic signed [SUM_WIDTH-1:0] half_sum;
   logic signed [SUM_WIDTH-1:0] half_sum_next;
   logic restart;
+  logic [SUM_WIDTH-1:0] early_magnitude_i;
+  logic [SUM_WIDTH-1:0] early_magnitude_q;
+  logic [SUM_WIDTH-1:0] prompt_magnitude_i;
+  logic [SUM_WIDTH-1:0] prompt_magnitude_q;
+  logic [SUM_WIDTH-1:0] late_magnitude_i;
+  logic [SUM_WIDTH-1:0] late_magnitude_q;
   logic [ENERGY_WIDTH-1:0] early_energy;
   logic [ENERGY_WIDTH-1:0] late_energy;
   logic closed;
@@ -347,9 +354,12 @@ module track_loop (
       late_i <= '0;
       late_q <= '0;
       half_sum <= '0;
-      early_energy <= '0;
-      late_energy <= '0;
-      prompt_power <= '0;
+      early_magnitude_i <= '0;
+      early_magnitude_q <= '0;
+      prompt_magnitude_i <= '0;
+      prompt_magnitude_q <= '0;
+      late_magnitude_i <= '0;
+      late_magnitude_q <= '0;
       closed <= 1'b0;
       sym_term <= '0;
       previous_i <= '0;
@@ -357,9 +367,12 @@ module track_loop (
       stage3 <= stage2 && !stop && !arm;
       if (stage2) begin
         if (new_symbol) begin
-          early_energy <= ENERGY_WIDTH'(magnitude(early_i)) + ENERGY_WIDTH'(magnitude(early_q));
-          late_energy <= ENERGY_WIDTH'(magnitude(late_i)) + ENERGY_WIDTH'(magnitude(late_q));
-          prompt_power <= 32'(magnitude(prompt_i)) + 32'(magnitude(prompt_q));
+          early_magnitude_i <= magnitude(early_i);
+          early_magnitude_q <= magnitude(early_q);
+          prompt_magnitude_i <= magnitude(prompt_i);
+          prompt_magnitude_q <= magnitude(prompt_q);
+          late_magnitude_i <= magnitude(late_i);
+          late_magnitude_q <= magnitude(late_q);
         end
         closed <= new_symbol;
         early_i <= (restart ? '0 : early_i) + signed_chip(chip_early, stage_i);
@@ -380,39 +393,59 @@ module track_loop (
     end
   end
 
-  // Stage 3: delay-lock term
+  // Stage 3: energies of the closed symbol
+  // The magnitudes and their sums take a stage each, because a 28-bit
+  // magnitude and a sum do not fit one 6.25 ns cycle. closed holds until the
+  // next sample's stage 2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4 <= 1'b0;
+      early_energy <= '0;
+      late_energy <= '0;
+      prompt_power <= '0;
+    end else begin
+      stage4 <= stage3 && !stop && !arm;
+      if (stage3 && closed) begin
+        early_energy <= ENERGY_WIDTH'(early_magnitude_i) + ENERGY_WIDTH'(early_magnitude_q);
+        late_energy <= ENERGY_WIDTH'(late_magnitude_i) + ENERGY_WIDTH'(late_magnitude_q);
+        prompt_power <= 32'(prompt_magnitude_i) + 32'(prompt_magnitude_q);
+      end
+    end
+  end
+
+  // Stage 4: delay-lock term
   assign energy_difference = DLL_WIDTH'(early_energy) - DLL_WIDTH'(late_energy);
   assign dll_scaled = (energy_difference <<< 8) >>> cfg.dll_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage4 <= 1'b0;
+      stage5 <= 1'b0;
       dll_term <= '0;
     end else begin
-      stage4 <= stage3 && !stop && !arm;
-      if (stage3 && closed)
+      stage5 <= stage4 && !stop && !arm;
+      if (stage4 && closed)
         dll_term <= dll_scaled;
-      else if (stage3)
+      else if (stage4)
         dll_term <= '0;
     end
   end
 
-  // Stage 4: clipped advance
+  // Stage 5: clipped advance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage5 <= 1'b0;
+      stage6 <= 1'b0;
       advance_raw <= '0;
     end else begin
-      stage5 <= stage4 && !stop && !arm;
-      if (stage4)
+      stage6 <= stage5 && !stop && !arm;
+      if (stage5)
         advance_raw <= ADVANCE_WIDTH'(cfg.nco_rate) + ADVANCE_WIDTH'(dll_term) + ADVANCE_WIDTH'(sym_term);
     end
   end
 
   assign advance = advance_raw[ADVANCE_WIDTH-1] ? 24'd0 : ((advance_raw > ADVANCE_WIDTH'(24'hFFFFFF)) ? 24'hFFFFFF : advance_raw[23:0]);
 
-  // Stage 5: NCO and replica
-  assign nco_write = stage5 && !stop && !arm;
+  // Stage 6: NCO and replica
+  assign nco_write = stage6 && !stop && !arm;
   assign frac_sum = {1'b0, x_frac} + {1'b0, advance};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -465,10 +498,10 @@ module track_loop (
     nco_write |-> (cycles_since_sample + 4'd1 <= 4'(NCO_LATENCY_LIMIT)));
 
   every_sample_advances : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    $past(active, 4) && !$past(stop || arm, 3) && !$past(stop || arm, 2) && !$past(stop || arm, 1)
-    && !stop && !arm |-> nco_write);
+    $past(active, 5) && !$past(stop || arm, 4) && !$past(stop || arm, 3) && !$past(stop || arm, 2)
+    && !$past(stop || arm, 1) && !stop && !arm |-> nco_write);
 
   sample_spacing : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    stream_valid |-> !(stage1 || stage2 || stage3 || stage4 || stage5));
+    stream_valid |-> !(stage1 || stage2 || stage3 || stage4 || stage5 || stage6));
 
 endmodule
