@@ -225,6 +225,93 @@ module ahb_regs_tb;
     check(waits < 2000, $sformatf("transfer to %h hangs", address_second));
   endtask
 
+  // A pipelined pair with ahb_irq, HREADYOUT and HRESP sampled after each edge. Edge 1 ends the
+  // first address phase, and the second address phase is held until HREADYOUT is high.
+  localparam int TRACE_EDGES = 8;
+  logic [TRACE_EDGES-1:0] irq_after;
+  logic [TRACE_EDGES-1:0] ready_after;
+  logic [TRACE_EDGES-1:0] resp_after;
+  int second_taken;
+
+  task automatic traced_pair(input bit write_first, input logic [11:0] address_first, input logic [2:0] size_first,
+                             input logic [31:0] data_first, input bit write_second, input logic [11:0] address_second,
+                             input logic [31:0] data_second);
+    bit ready_in_cycle;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address_first;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write_first;
+    ahb_hsize = size_first;
+    irq_after = '0;
+    ready_after = '0;
+    resp_after = '0;
+    second_taken = 0;
+    for (int edge_index = 1; edge_index < TRACE_EDGES; edge_index++) begin
+      ready_in_cycle = ahb_hreadyout;
+      @(posedge hclk);
+      #1;
+      irq_after[edge_index] = ahb_irq;
+      ready_after[edge_index] = ahb_hreadyout;
+      resp_after[edge_index] = ahb_hresp;
+      if (edge_index == 1) begin
+        ahb_hwdata = data_first;
+        ahb_haddr = address_second;
+        ahb_hwrite = write_second;
+        ahb_hsize = 3'd2;
+      end else if (second_taken == 0 && ready_in_cycle) begin
+        second_taken = edge_index;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = data_second;
+      end
+    end
+  endtask
+
+  // ahb_irq low after edges first_low to rise - 1 and high from rise on, for one rise in that range
+  function automatic bit rises_once(input logic [TRACE_EDGES-1:0] irq, input int first_low, input int last_rise);
+    for (int rise = first_low + 1; rise <= last_rise; rise++) begin
+      bit match;
+      match = 1'b1;
+      for (int edge_index = first_low; edge_index < TRACE_EDGES; edge_index++)
+        if (irq[edge_index] != (edge_index >= rise)) match = 1'b0;
+      if (match) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A write of 1 to CORE_RESET whose data phase ends `offset` edges after the edge that sets the
+  // bit. irq_seen[i] is ahb_irq after the hclk edge i + 1 counted from the rise of rst_core_n.
+  int core_reset_set_edge;
+
+  task automatic core_reset_against_write(input int offset, output logic [TRACE_EDGES+3:0] irq_seen);
+    int write_address_edge;
+    rst_core_n = 1'b0;
+    #500;
+    @(posedge hclk);
+    #1;
+    rst_core_n = 1'b1;
+    write_address_edge = core_reset_set_edge + offset - 1;
+    irq_seen = '0;
+    for (int edge_index = 0; edge_index < TRACE_EDGES + 4; edge_index++) begin
+      if (edge_index == write_address_edge) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = 12'h020;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+      end else if (edge_index == write_address_edge + 1) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h20;
+      end
+      @(posedge hclk);
+      #1;
+      irq_seen[edge_index] = ahb_irq;
+    end
+  endtask
+
   task automatic write_ok(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] data;
     logic response;
@@ -463,6 +550,89 @@ module ahb_regs_tb;
     check(!ahb_irq, "irq after a clearing write right after an ERROR");
     write_ok(12'h024, 32'h0);
 
+    // BUS_ERROR and a clearing write cannot fall in one cycle. A write lands at the end of its
+    // zero-wait data phase, and BUS_ERROR is set within an ERROR response, whose two cycles
+    // belong to another transfer. The nearest cases, one or two edges apart, are followed edge
+    // by edge on ahb_irq with only IRQ_ENABLE[6] set.
+    write_ok(12'h020, 32'h7F);
+    write_ok(12'h024, 32'h40);
+
+    traced_pair(1'b0, 12'h02C, 3'd2, 32'h0, 1'b0, 12'h000, 32'h0);
+    check(ready_after[3:1] == 3'b110 && resp_after[3:1] == 3'b011 && second_taken == 3,
+          $sformatf("ERROR alone: HREADYOUT %b HRESP %b after edges 1 to 3", ready_after[3:1], resp_after[3:1]));
+    check(rises_once(irq_after, 1, 3),
+          $sformatf("ERROR alone: ahb_irq %b after edges 7 to 1, expected set within the ERROR response",
+                    irq_after[TRACE_EDGES-1:1]));
+    $display("BUS_ERROR set at the end of ERROR cycle %0d", irq_after[2] ? 1 : 2);
+    read_masked(12'h020, 32'h40, 32'h7F, "IRQ_STATUS after an ERROR with no write");
+
+    traced_pair(1'b1, 12'h020, 3'd2, 32'h40, 1'b0, 12'h000, 32'h0);
+    check(ready_after[2:1] == 2'b11 && resp_after[2:1] == 2'b00 && second_taken == 2,
+          $sformatf("clearing write alone: HREADYOUT %b HRESP %b", ready_after[2:1], resp_after[2:1]));
+    check(irq_after[TRACE_EDGES-1:1] == 7'b0000001,
+          $sformatf("clearing write alone: ahb_irq %b after edges 7 to 1, expected clear at the end of the data phase",
+                    irq_after[TRACE_EDGES-1:1]));
+    read_masked(12'h020, 32'h0, 32'h7F, "IRQ_STATUS after a clearing write with no ERROR");
+
+    for (int round = 0; round < 2; round++) begin
+      logic [11:0] address;
+      address = (round == 0) ? 12'h02C : 12'hFFC;
+      expect_error(1'b0, 12'h100, 3'd2, "reserved read before the clearing write");
+      traced_pair(1'b1, 12'h020, 3'd2, 32'h40, round == 1, address, 32'hFFFF_FFFF);
+      check(ready_after[3:1] == 3'b101 && resp_after[3:1] == 3'b110,
+            $sformatf("clearing write then ERROR at %h: HREADYOUT %b HRESP %b", address, ready_after[3:1], resp_after[3:1]));
+      check(irq_after[1] && rises_once(irq_after, 2, 4),
+            $sformatf("clearing write then ERROR at %h: ahb_irq %b after edges 7 to 1, expected clear, then set within the ERROR",
+                      address, irq_after[TRACE_EDGES-1:1]));
+      read_masked(12'h020, 32'h40, 32'h7F, $sformatf("IRQ_STATUS after a clearing write then ERROR at %h", address));
+    end
+
+    write_ok(12'h020, 32'h40);
+    traced_pair(1'b0, 12'h03C, 3'd2, 32'h0, 1'b1, 12'h020, 32'h40);
+    check(ready_after[4:1] == 4'b1110 && resp_after[4:1] == 4'b0011 && second_taken == 3,
+          $sformatf("ERROR then a clearing write: HREADYOUT %b HRESP %b", ready_after[4:1], resp_after[4:1]));
+    check(!irq_after[1] && irq_after[3] && irq_after[TRACE_EDGES-1:4] == '0,
+          $sformatf("ERROR then a clearing write: ahb_irq %b after edges 7 to 1, expected set within the ERROR, clear after the write",
+                    irq_after[TRACE_EDGES-1:1]));
+    read_masked(12'h020, 32'h0, 32'h7F, "IRQ_STATUS after ERROR then a clearing write");
+
+    // The same order where an event can meet the write: CORE_RESET, whose edge follows the rise
+    // of rst_core_n by a fixed number of hclk edges. The first release finds that edge.
+    begin
+      logic [TRACE_EDGES+3:0] irq_seen;
+      logic [TRACE_EDGES+3:0] from_set_edge;
+      logic [TRACE_EDGES+3:0] edge_before_set;
+      write_ok(12'h024, 32'h20);
+      core_reset_set_edge = -1;
+      core_reset_against_write(100, irq_seen);
+      for (int edge_index = TRACE_EDGES + 3; edge_index >= 0; edge_index--) begin
+        if (irq_seen[edge_index]) core_reset_set_edge = edge_index;
+      end
+      $display("CORE_RESET set at hclk edge %0d after rst_core_n rises", core_reset_set_edge + 1);
+      from_set_edge = '1;
+      from_set_edge = from_set_edge << core_reset_set_edge;
+      check(core_reset_set_edge >= 2 && irq_seen == from_set_edge,
+            $sformatf("core leaving reset: ahb_irq %b, expected one rise", irq_seen));
+
+      core_reset_against_write(-1, irq_seen);
+      edge_before_set = '0;
+      edge_before_set[core_reset_set_edge - 1] = 1'b1;
+      check(irq_seen == ~edge_before_set,
+            $sformatf("clearing write one edge before CORE_RESET: ahb_irq %b, expected one low edge", irq_seen));
+      read_masked(12'h020, 32'h20, 32'h7F, "CORE_RESET after a clearing write one edge before the event");
+
+      core_reset_against_write(0, irq_seen);
+      check(irq_seen == '1, $sformatf("clearing write in the edge of CORE_RESET: ahb_irq %b, expected no drop", irq_seen));
+      read_masked(12'h020, 32'h20, 32'h7F, "CORE_RESET after a clearing write in the event's edge");
+
+      core_reset_against_write(1, irq_seen);
+      check(irq_seen == ~(from_set_edge << 1),
+            $sformatf("clearing write one edge after CORE_RESET: ahb_irq %b, expected low after the write", irq_seen));
+      read_masked(12'h020, 32'h0, 32'h7F, "CORE_RESET after a clearing write one edge after the event");
+      write_ok(12'h024, 32'h0);
+      repeat (6) @(posedge hclk);
+    end
+
     // Core reads, every index
     reply_delay = 3;
     write_ok(12'h028, 32'd100);
@@ -570,6 +740,39 @@ module ahb_regs_tb;
     read_expect(12'h020, 32'h15, "events close together");
     write_ok(12'h020, 32'h15);
     write_ok(12'h024, 32'h0);
+
+    // Core reset falling in the address phase of a core read: ERROR, and nothing reaches the core
+    begin
+      int waits;
+      requests_before = read_requests;
+      @(posedge hclk);
+      #1;
+      rst_core_n = 1'b0;
+      ahb_hsel = 1'b1;
+      ahb_haddr = 12'h04C;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      @(posedge hclk);
+      #1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      waits = 0;
+      while (!ahb_hreadyout && waits < 100) begin
+        @(posedge hclk);
+        #1;
+        waits++;
+      end
+      check(ahb_hresp && waits < 100, "core read with a core reset in its address phase not refused");
+      #400;
+      @(posedge hclk);
+      #1;
+      rst_core_n = 1'b1;
+      repeat (8) @(posedge hclk);
+      check(read_requests == requests_before, "core read with a core reset in its address phase reached the core");
+      read_masked(12'h020, 32'h60, 32'h60, "IRQ_STATUS after a core read met a core reset in its address phase");
+      write_ok(12'h020, 32'h60);
+    end
 
     // Core reset in the middle of a read: ERROR, no hang, no false request after
     write_ok(12'h020, 32'h40);

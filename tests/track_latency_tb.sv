@@ -36,7 +36,8 @@ module track_latency_tb;
       passed++;
     end else begin
       failed++;
-      $display("FAIL %0t: %s", $time, what);
+      if (failed <= 10)
+        $display("FAIL %0t: %s", $time, what);
     end
   endtask
 
@@ -393,8 +394,8 @@ module track_latency_tb;
     i_amplitude = 40;
     run_track("long symbols", cfg.code_offset, 2047, 24'h20_0000, 300, 3000);
 
-    $display("latency: %0d to %0d cycles from stream_valid to the new phase, over %0d samples",
-             min_latency, max_latency, measured);
+    $display("latency: %0d to %0d cycles from stream_valid to the new phase, over %0d samples, limit %0d",
+             min_latency, max_latency, measured, LATENCY_LIMIT);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "track_latency_tb failed");
