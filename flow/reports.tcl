@@ -87,6 +87,19 @@ proc clock_sinks {} {
   return $result
 }
 
+# Parasitics of a routed database are extracted, and those of a placed one
+# estimated. Returns which.
+proc layout_parasitics {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+      return extracted
+    }
+  }
+  estimate_parasitics -placement
+  return "estimated from placement"
+}
+
 # Early and late arrival of the rising edge at a pin, in one scene
 proc rise_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]

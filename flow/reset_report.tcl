@@ -27,20 +27,7 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
 read_modes
 set_kit_parasitics
 
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set parasitics "extracted"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [layout_parasitics]
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $annotation "\n"] {

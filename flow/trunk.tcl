@@ -343,13 +343,9 @@ proc trunk_unpad {tap} {
   dict set ::trunk_pads $tap 0
 }
 
-# Trunk of a built layout
-# Taps, their inputs, leaf nets, feeds, heads and padding are found again by
-# name from the planned taps. A tap's run is walked up from its input through
-# its repeaters, run driver and padding to the node's net that feeds it.
-proc trunk_recover {} {
-  set block [ord::get_db_block]
-  set ::trunk_dbu [$block getDbUnitsPerMicron]
+# Trunk state, emptied before it is built or found again
+proc trunk_clear {} {
+  set ::trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ::trunk_cells {}
   set ::trunk_feeds {}
   set ::trunk_inputs {}
@@ -358,6 +354,15 @@ proc trunk_recover {} {
   set ::trunk_leaves {}
   set ::trunk_pad_points {}
   set ::trunk_heads {}
+}
+
+# Trunk of a built layout
+# Taps, their inputs, leaf nets, feeds, heads and padding are found again by
+# name from the planned taps. A tap's run is walked up from its input through
+# its repeaters, run driver and padding to the node's net that feeds it.
+proc trunk_recover {} {
+  set block [ord::get_db_block]
+  trunk_clear
 
   set gates {}
   foreach inst [$block getInsts] {
@@ -494,17 +499,9 @@ proc trunk_repad {tap count} {
 # Returns the leaf nets, on which the tree builder makes the leaf trees
 proc build_trunk {} {
   set block [ord::get_db_block]
-  set ::trunk_dbu [$block getDbUnitsPerMicron]
-  set ::trunk_cells {}
-  set ::trunk_feeds {}
-  set ::trunk_inputs {}
-  set ::trunk_points {}
-  set ::trunk_pads {}
-  set ::trunk_leaves {}
+  trunk_clear
   set ::trunk_depths {}
   set ::trunk_node_points {}
-  set ::trunk_pad_points {}
-  set ::trunk_heads {}
   trunk_reserve_fixed
 
   set geometry [trunk_geometry]

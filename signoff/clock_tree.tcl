@@ -4,6 +4,7 @@
 
 set signoff_dir [file dirname [file normalize [info script]]]
 source [file join $signoff_dir .. flow kit.tcl]
+source [file join $signoff_dir .. flow reports.tcl]
 set corner $::env(CORNER)
 set sdc $::env(SDC)
 set table $::env(TABLE)
@@ -31,20 +32,7 @@ set_kit_parasitics
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set parasitics "extracted"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [layout_parasitics]
 
 set failures 0
 proc verdict {ok text} {
