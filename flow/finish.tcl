@@ -22,9 +22,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Spare groups, counted and measured once more on the routed layout
+# Spare groups, counted and measured once more on the routed layout, with
+# room for their flops on the clock leaves
 source $flow_dir/spares.tcl
 set spare_findings [check_spares $report_dir/5_final_spares.rpt]
+lappend spare_findings {*}[check_spare_clocks $report_dir/5_final_spares.rpt]
 if {[llength $spare_findings]} {
   error "spares: [join $spare_findings {; }] (5_final_spares.rpt)"
 }

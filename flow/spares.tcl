@@ -1,5 +1,7 @@
 # Spare cells for metal-only fixes: groups at computed points in each region, and their check
 
+source [file join [file dirname [file normalize [info script]]] reports.tcl]
+
 # Group mix
 # A late fix in this block would most likely be in the register map or the
 # control: a flop with reset, a few gates and a mux to build a next-state or
@@ -33,6 +35,14 @@ set spare_reach 300.0
 set spare_planning_reach 250.0
 set spare_prefix spare
 
+# Room on the clock leaves
+# A spare flop joins a leaf net of its region's clock, and the kit's default
+# fanout limit of 8 binds the clock nets too. Release 1.2 found every hclk
+# leaf near its groups full, so the routed layout must keep a leaf with two
+# free loads within the reach of every group.
+set spare_clock_fanout 8
+set spare_clock_free 2
+
 proc spare_domain {region} {
   switch $region {
     bus { return hclk }
@@ -47,29 +57,15 @@ proc spare_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Clock of every flop, walked from the clock pins through the regional gates
+# Clock of every flop
 proc spare_flop_clocks {} {
   set block [ord::get_db_block]
   set clocks [dict create]
-  foreach clock {clk_core clk_smp hclk} {
-    set pending [list [[$block findBTerm $clock] getNet]]
-    while {[llength $pending]} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(s?lgcp|buf|inv)_} $master]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
-            }
-          }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          dict set clocks $inst $clock
+  dict for {clock regions} [clock_sinks] {
+    dict for {region pins} $regions {
+      foreach pin $pins {
+        if {[regexp {^(.+)/CLK$} $pin -> name]} {
+          dict set clocks [$block findInst $name] $clock
         }
       }
     }
@@ -107,7 +103,6 @@ proc spare_region {name clock y pair_ys} {
 # Flop places by region
 proc spare_region_flops {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set pairs {}
   foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_1P_256x32_* [[$inst getMaster] getName]]} {
@@ -518,6 +513,184 @@ proc check_spares {file} {
   puts $channel [format "spare cells: %d groups of %d cells and their ties" [llength $centres] [dict size $mix]]
   puts $channel [format "largest distance from a standard cell to a group: %.1f um (%s to %s), limit %.0f um, %d cells measured" \
     [lindex $far 0] [lindex $far 1] [lindex $far 2] $::spare_reach $cells]
+  foreach finding $findings {
+    puts $channel "FAIL $finding"
+  }
+  close $channel
+  return $findings
+}
+
+# Clock leaves
+# For every group, the leaf net of its region's clock with the most free
+# loads within the reach, measured from the centre of the group's cells to
+# the nearest cell on the net, where a new load would be joined. A leaf net
+# drives a register or macro clock pin. The check needs the clock trees,
+# since before them the leaves are the gates' and pins' own nets. Returns
+# the findings and appends its table to the file.
+# Leaf nets of each clock: {clock {net {loads cell_centres}}}
+proc spare_clock_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  dict for {clock regions} [clock_sinks] {
+    dict for {region pins} $regions {
+      foreach pin $pins {
+        regexp {^(.+)/([^/]+)$} $pin -> name terminal
+        set net [[[$block findInst $name] findITerm $terminal] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $leaves $clock [$net getName]]} {
+          continue
+        }
+        set loads 0
+        set cells {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+          lappend cells [spare_center [$iterm getInst]]
+        }
+        dict set leaves $clock [$net getName] [list $loads $cells]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Centre of each group's cells: {group {x y}}
+proc spare_group_centres {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${::spare_prefix}_(\[a-z0-9\]+)_(\\d+)_\[a-z0-9\]+\$" [$inst getName] -> region index]} {
+      dict lappend groups ${region}_$index [spare_center $inst]
+    }
+  }
+  set centres [dict create]
+  dict for {group places} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    dict set centres $group [list $x $y]
+  }
+  return $centres
+}
+
+# Leaf nets of the group's clock within reach, as {net loads free distance},
+# the one with most room first
+proc spare_leaves_in_reach {leaves group centre} {
+  regexp {^(.*)_\d+$} $group -> region
+  set clock [spare_domain $region]
+  set found {}
+  if {[dict exists $leaves $clock]} {
+    dict for {net leaf} [dict get $leaves $clock] {
+      lassign $leaf loads cells
+      set distance [spare_distance $centre [spare_nearest $cells $centre]]
+      if {$distance <= $::spare_reach} {
+        lappend found [list $net $loads [expr {$::spare_clock_fanout - $loads}] $distance]
+      }
+    }
+  }
+  return [lsort -command spare_leaf_order $found]
+}
+
+proc spare_leaf_order {a b} {
+  if {[lindex $a 2] != [lindex $b 2]} {
+    return [expr {[lindex $b 2] - [lindex $a 2]}]
+  }
+  return [expr {[lindex $a 3] < [lindex $b 3] ? -1 : ([lindex $a 3] > [lindex $b 3] ? 1 : 0)}]
+}
+
+# Room on the leaves, made after the tree is built
+# Where no leaf within reach of a group has two loads free, the nearest leaf
+# that its parent net can feed once more is split in two: a second buffer of
+# the same cell on the same parent net takes the half of the sinks nearest the
+# group. Both halves sit at the same depth as before, so the skew barely moves.
+proc spare_clock_room {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split {}
+  set leaves [spare_clock_leaves]
+  dict for {group centre} [spare_group_centres] {
+    set reach [spare_leaves_in_reach $leaves $group $centre]
+    if {[llength $reach] && [lindex $reach 0 2] >= $::spare_clock_free} {
+      continue
+    }
+    foreach candidate [lsort -real -index 3 $reach] {
+      set net [$block findNet [lindex $candidate 0]]
+      set driver [[$net getFirstOutput] getInst]
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set parent [$input getNet]
+      if {[llength [$parent getITerms]] > $::spare_clock_fanout} {
+        continue
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [list [spare_distance $centre [spare_center [$iterm getInst]]] $iterm]
+        }
+      }
+      set moved [lmap item [lrange [lsort -real -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]] {lindex $item 1}]
+      set name [$driver getName]_split
+      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+      set half [odb::dbNet_create $block [$net getName]_split]
+      $half setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $half
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $moved {
+        lassign [spare_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $half
+      }
+      $buffer setLocation [expr {round($sum_x / [llength $moved] * $dbu)}] [expr {round($sum_y / [llength $moved] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      lappend split [list $group [$net getName] [llength $moved]]
+      set leaves [spare_clock_leaves]
+      break
+    }
+  }
+  return $split
+}
+
+proc check_spare_clocks {file} {
+  set leaves [spare_clock_leaves]
+  set groups [spare_group_centres]
+  set findings {}
+  if {![dict size $groups]} {
+    lappend findings "no spare group to measure"
+  }
+  set channel [open $file a]
+  puts $channel ""
+  puts $channel [format "%-12s %-9s %-44s %6s %5s %9s %6s" group clock "leaf net" loads free "dist um" state]
+  set worst ""
+  dict for {group centre} $groups {
+    regexp {^(.*)_\d+$} $group -> region
+    set clock [spare_domain $region]
+    set reach [spare_leaves_in_reach $leaves $group $centre]
+    if {![llength $reach]} {
+      puts $channel [format "%-12s %-9s %-44s %6s %5s %9s %6s" $group $clock none - - - MISS]
+      lappend findings [format "group %s has no %s leaf within %.0f um" $group $clock $::spare_reach]
+      continue
+    }
+    set best [lindex $reach 0]
+    lassign $best net loads free distance
+    set state [expr {$free >= $::spare_clock_free ? "ok" : "MISS"}]
+    puts $channel [format "%-12s %-9s %-44s %6d %5d %9.1f %6s" $group $clock $net $loads $free $distance $state]
+    if {$free < $::spare_clock_free} {
+      lappend findings [format "group %s: the %s leaf with the most room within %.0f um, %s, has %d loads, %d free of %d needed" \
+        $group $clock $::spare_reach $net $loads $free $::spare_clock_free]
+    }
+    if {$worst eq "" || $free < [lindex $worst 4]} {
+      set worst [list $group $clock $net $loads $free $distance]
+    }
+  }
+  if {$worst ne ""} {
+    puts $channel [format "fewest free loads on a leaf within reach of a group: %d (%s, %s, %d loads), %d needed, fanout limit %d" \
+      [lindex $worst 4] [lindex $worst 0] [lindex $worst 2] [lindex $worst 3] $::spare_clock_free $::spare_clock_fanout]
+  }
   foreach finding $findings {
     puts $channel "FAIL $finding"
   }
