@@ -15,13 +15,15 @@ foreach lef $sram_lefs {
 read_kit_liberty
 read_verilog $::env(NETLIST)
 link_design rngcorr
-read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Scan flops
+# The swap rebuilds every flop under its own name, so the constraints are read
+# after it: read before, those that name flops would be dropped with them.
 source $flow_dir/scan_swap.tcl
+read_sdc $::env(SDC)
 
 # Outline
 # The die is 1.6 times as wide as it is tall. The core, inside a margin for the
