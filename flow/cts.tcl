@@ -41,6 +41,16 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_skew 0.3 
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
 report_cts -out_file $report_dir/3_cts_tree.rpt
 
+# Room for spare flops
+# A metal-only change clocks a spare flop from a leaf near its group, so every
+# group needs a leaf of its clock with two loads free within its reach. Where
+# none has, the nearest leaf is split in two on its parent net.
+source $flow_dir/spares.tcl
+set split_leaves [spare_clock_room]
+foreach row $split_leaves {
+  puts [format "spare room: group %s, leaf %s split, %d sinks moved" {*}$row]
+}
+
 # Trunk padding, set on the leaf trees as built
 trunk_balance
 detailed_placement
@@ -58,6 +68,16 @@ read_modes
 estimate_parasitics -placement
 report_clock_regions $report_dir/3_cts_clocks_tree.rpt
 report_corner_timing 3_cts_tree $report_dir
+
+# SRAM clock lead
+# The SRAM reads are the latest paths at 6.25 ns, so each SRAM clock pin is
+# clocked 0.25 ns ahead of the flops that take its DOUT. With the flops' own
+# spread that keeps every clk_core sink within 0.5 ns.
+source $flow_dir/sram_clock.tcl
+set sram_lead 0.25
+set sram_rows [sram_clock_lead $sram_lead]
+report_sram_clock_lead $sram_rows $sram_lead $report_dir/3_cts_sram_clock.rpt
+estimate_parasitics -placement
 
 # Setup, then hold, in both modes
 # Setup repair keeps the logic and its pins as synthesis left them, which the
@@ -79,4 +99,4 @@ report_clock_regions $report_dir/3_cts_clocks.rpt
 report_gate_enables $report_dir/3_cts_clocks.rpt
 report_corner_timing 3_cts $report_dir
 report_utilization $report_dir/3_cts_utilization.rpt
-show_reports $report_dir {3_cts_tree_timing.rpt 3_cts_timing.rpt 3_cts_clocks.rpt 3_cts_utilization.rpt}
+show_reports $report_dir {3_cts_tree_timing.rpt 3_cts_sram_clock.rpt 3_cts_timing.rpt 3_cts_clocks.rpt 3_cts_utilization.rpt}
