@@ -64,13 +64,15 @@ report_corner_timing 4_groute_repaired $report_dir
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
 # Hold after routing
-# The routed wires take up to 0.08 ns off the hold slack of the scan inputs
-# in functional mode. The router's own repair extracts, pads the few ends
-# under 0.05 ns and routes them again. Its extraction leaves the router's
-# wires as they are, which the check below confirms.
+# The routed wires take up to 0.1 ns off the hold slack of the SRAM inputs,
+# which the 0.1 ns margin above covers but for a few ends. The router's own
+# repair extracts, pads only the ends under 0.05 ns and routes them again;
+# left to itself it also pads ends that meet the margin narrowly, 464 of them
+# on the first layout at 6.25 ns. Its extraction leaves the router's wires as
+# they are, which the check below confirms.
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rcx_rules" \
-  -repair_args {-skip_pin_swap}
+  -repair_args {-skip_pin_swap} -hold_args {-hold_missed_only}
 global_connect
 set markers [router_markers $report_dir/4_route_drc.rpt]
 write_counts $report_dir/4_route_counts.rpt $markers
