@@ -7,18 +7,30 @@ include tools/tools.mk
 
 TOP = rngcorr
 BUILD = build
-SIGNOFF_CONFIG = signoff/$(TOP).toml
 FUNC_SDC = constraints/$(TOP)_func.sdc
 SHIFT_SDC = constraints/$(TOP)_shift.sdc
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Grades
+# One layout, built for the 160 MHz grade, is signed off in two configurations. Each grade's clk_core period is
+# read from its design description, which gives it to the bench as well.
+SIGNOFF_CONFIGS = rngcorr_160 rngcorr
+design_period = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1) 2>/dev/null)
+PERIOD_160 := $(call design_period,design_160.json)
+PERIOD_140 := $(call design_period,design.json)
+
+# The flow times the layout at the SDC's own period, the 160 MHz grade's. A CORE_PERIOD_NS from the caller's
+# environment would change that unseen by the stage stamps, so it is not passed on; recipes that time a grade
+# set it themselves.
+unexport CORE_PERIOD_NS
 
 SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture picture-route model-test bench-ring signoff-command release release-command
+.PHONY: check-place check-floorplan picture picture-route path-list model-test bench-ring signoff-command release release-command check-designs
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -70,7 +82,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
 
 # Placement, with the scan chains stitched
 PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
-  flow/place.tcl flow/spares.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
+  flow/place.tcl flow/spares.tcl flow/reports.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
 
 place: $(PNR_DIR)/2_place.odb
 
@@ -120,39 +132,98 @@ picture: $(PNR_DIR)/2_place.odb
 picture-route: $(PNR_DIR)/final.def
 	$(LAYOUT_PYTHON) flow/picture_clock.py $< $(KIT_REF)/sg13g2_sram/lef $(PNR_DIR)/final_clock.png 700
 
+# Setup and hold endpoints of the routed layout under 0.3 ns, by scene, for the path-class record
+path-list: $(PNR_DIR)/final.def
+	@mkdir -p $(BUILD)/path_list
+	OUT_DIR=$(BUILD)/path_list DB=$(PNR_DIR)/final.def CLOCK_TREE_BUILT=1 PARASITICS=extract \
+	  SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(BUILD)/path_list/path_list.log flow/path_list.tcl > /dev/null
+	@cat $(BUILD)/path_list/paths_timing.rpt
+
 # Reference model
 model-test:
 	python3 -m pytest -q model
 
+# The sign-off command on each configuration in turn: $(call each_config,OPTIONS,FOLDER SUFFIX)
+# Every configuration runs even if one fails, and never two at once, since a whole run takes most of the memory.
+define each_config
+@failed=""; \
+for config in $(SIGNOFF_CONFIGS); do \
+  echo "signoff run signoff/$$config.toml $(1) --out $(BUILD)/signoff/$$config$(2)"; \
+  signoff run signoff/$$config.toml $(1) --out $(BUILD)/signoff/$$config$(2) || failed="$$failed $$config"; \
+done; \
+if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi
+endef
+
 # Constraints and taps on the placed design, in both modes
 early: $(PNR_DIR)/2_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
+	$(call each_config,--early $(PNR_DIR)/2_place.def,.early)
 
 # Checks run on every landing
+# Both grades run the bench at their own period; coverage and mutants do not depend on it and run once.
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/rngcorr_160.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rngcorr_160.ci
+	signoff run signoff/rngcorr.toml --only lock,design,bench --out $(BUILD)/signoff/rngcorr.ci
 
-test: model-test ci-signoff equiv place check-place check-floorplan equiv-place early eco-ci-signoff eco-equiv-place
+ci: unit model-test check-designs ci-signoff equiv place check-place check-floorplan equiv-place early bench-ring
 
-ci: unit eco-unit test bench-ring
+test: ci
 
+# Design descriptions of the grades
+# Each gives clk_core the period of its configuration's locked limits, and the 160 MHz grade's is design.json
+# with only that period changed.
+GRADE_DESIGNS = rngcorr:design.json rngcorr_160:design_160.json
+define CHECK_DESIGNS
+import json, sys, tomllib
+designs = {}
+for pair in sys.argv[1:]:
+    name, path = pair.split(":")
+    design = designs[path] = json.load(open(path))
+    with open(f"signoff/{name}.limits.toml", "rb") as handle:
+        clocks = tomllib.load(handle)["timing"]["clock"]
+    period = next(clock["period_ns"] for clock in clocks if clock["name"] == "clk_core")
+    core = design["clocks"][0]
+    if (core["port"], core["period_ns"], core["target_ns"]) != ("clk_core", period, period):
+        sys.exit(f"{path}: clk_core is not first at {period} ns, the period of {name}.limits.toml")
+    print(f"{path}: clk_core at {period} ns")
+reference_path, reference = next(iter(designs.items()))
+for path, design in list(designs.items())[1:]:
+    design["clocks"][0] = reference["clocks"][0]
+    if design != reference:
+        sys.exit(f"{path} differs from {reference_path} in more than the clk_core period")
+endef
+export CHECK_DESIGNS
+
+check-designs:
+	@python3 -c "$$CHECK_DESIGNS" $(GRADE_DESIGNS)
+
+UNIT_DIR = $(BUILD)/unit
 unit:
 	@for script in tests/run_unit.sh tests/run_track_units.sh; do \
-	  if [ -f $$script ]; then bash $$script || exit 1; fi; \
+	  if [ -f $$script ]; then UNIT_OUT=$(UNIT_DIR) bash $$script || exit 1; fi; \
 	done
 
+BENCH_DIR = $(BUILD)/tb
 bench:
-	bash tb/run_bench.sh
+	BENCH_OUT=$(BENCH_DIR) bash tb/run_bench.sh
 
-# The code-bank ring past 240 blocks: too long for the bench's own runs, so it runs here
+# The code-bank ring past 240 blocks, at each grade's period: too long for the bench's own runs, so it runs here
 bench-ring: bench
-	build/tb/obj/rngcorr_tb +test=code_ring +case=code_ring +period_ns=7.14 > build/tb/logs/code_ring.log 2>&1 || true
-	@verdict="$$(grep -v '^- ' build/tb/logs/code_ring.log | tail -1)"; echo "code_ring: $$verdict"; \
-	  test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' build/tb/logs/code_ring.log
+	@failed=""; \
+	for period in $(PERIOD_160) $(PERIOD_140); do \
+	  log=$(BENCH_DIR)/logs/code_ring_$$period.log; \
+	  $(BENCH_DIR)/obj/rngcorr_tb +test=code_ring +case=code_ring +period_ns=$$period > $$log 2>&1; \
+	  verdict="$$(grep -v '^- ' $$log | tail -1)"; echo "code_ring at $$period ns: $$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	    failed="$$failed $$period"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
 
 # Clock trees, then setup and hold repair on them in both modes
 STAGE_SCRIPTS = flow/kit.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
-CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
+CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/trunk.tcl flow/sram_clock.tcl flow/spares.tcl \
+  $(STAGE_SCRIPTS)
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -217,20 +288,19 @@ check-route: $(PNR_DIR)/final.gds
 	@tail -2 $(PNR_DIR)/check_route.log
 
 # Full sign-off of the routed block
-# The sign-off command, the project's own scripts, the hand-off views with their check and the power of each
-# operating state; all run even if one fails
+# The sign-off command for both grades, the project's own scripts, the hand-off views with their check and the
+# power of each operating state; all run even if one fails
 signoff: final
-	$(MAKE) -k signoff-command own-checks views power-states eco-signoff
+	$(MAKE) -k signoff-command own-checks views power-states
 
 signoff-command: final
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	$(call each_config,,)
 
-# The release bars on the same layout, with nothing open
-release: final
-	$(MAKE) -k release-command eco-release
+# The release bars of both grades on the same layout, with nothing open
+release: release-command
 
 release-command: final
-	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release
+	$(call each_config,--release,.release)
 
 # Own sign-off scripts
 # What the sign-off command does not measure: scan shift, unknown outputs after reset, the clock tree,
@@ -301,8 +371,5 @@ $(VIEWS_WORK)/layout.sha: $(LAYOUT_TARGET)
 
 # Power by operating state
 include signoff/power.mk
-
-# Metal-only change of release 1.2
-include flow/eco.mk
 
 FORCE:

@@ -1,46 +1,9 @@
-# Sign-off configuration of release 1.2: register map revision 0x02 as a metal-only change on
-# release 1.1's layout; limits come from the locked file
-include = ["signoff/rngcorr.limits.toml", "signoff/rngcorr_feed_points.toml"]
-name = "rngcorr-rev02"
-design = "build/eco/design.json"
+# Sign-off settings that the 160 MHz grade and the 140 MHz part share: one layout, one netlist
 
 [files]
-synth = "build/eco/synth/rngcorr.v"
-def = "build/eco/pnr/final.def"
-gds = "build/eco/pnr/final.gds"
-
-# Release 1.1's layout, rebuilt from this checkout and checked to the digit before the patch
-[frozen]
-start = "build/pnr/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Cont", "Metal4", "Via3", "Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["spare_bus_1_flop1", "spare_bus_0_flop2"]
-reason = "the two spare flops that hold IRQ_STATUS[6] and IRQ_ENABLE[6] join hclk, on clknet_leaf_17_hclk and clknet_3_4__f_hclk, the only nets of the hclk tree with a free load near their groups"
-
-# Metal only: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rngcorr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rngcorr_shift.sdc"]
+synth = "build/synth/rngcorr.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -134,9 +97,9 @@ reason = "hresetn is released on an hclk edge, as AHB-Lite requires, and resets 
 # The feed points follow the layout, so the committed copy must equal the one built from it
 [[rebuilt]]
 committed = "signoff/rngcorr_feed_points.toml"
-built = "build/eco/pnr/feed_points.toml"
+built = "build/pnr/feed_points.toml"
 
-# The inventory of the spare cells, with those that the patch took
+# The spare-cell inventory follows the layout too
 [[rebuilt]]
-committed = "doc/spare_cells_rev02.rst"
-built = "build/eco/pnr/spare_cells.rst"
+committed = "doc/spare_cells.rst"
+built = "build/pnr/spare_cells.rst"

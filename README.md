@@ -83,46 +83,63 @@ outline) are the patched layout's too, and match release 1.1's.
 
 ## Using the repository
 
-`make test` is the test command. `.ci/run` installs what it needs and calls
-`make ci`, which runs the unit benches, the model's tests, the sign-off
-command's lock, design, bench, coverage and mutants checks, synthesis,
-equivalence of the synthesized and placed netlists with the RTL, placement,
-the placed-design and floorplan checks, the early sign-off run on the placed
-layout and the long code-ring bench case. For release 1.2 it also runs the
-unit benches and the sign-off command's bench, coverage and mutants checks on
-the patched sources, and applies the release 1.2 patch to the placed
-database and proves the result equal to the patched RTL. From a clean clone
-it took 27 minutes with a sign-off run beside it.
+One layout serves two configurations. The flow builds it for the 160 MHz
+grade, reading the functional SDC at its own clk_core period of 6.25 ns.
+signoff/rngcorr_160.toml signs it off at 6.25 ns and signoff/rngcorr.toml,
+the 140 MHz part, at 7.14 ns. Each configuration sets CORE_PERIOD_NS for its
+modes, from which the SDC takes the period and every bound derived from it,
+and names its own design description (design_160.json and design.json), whose
+first clock gives the bench its period. What the two share stands in
+signoff/rngcorr_common.toml. Both read one pending list, signoff/pending.
+
+`make ci` is the test command. `.ci/run` installs what it needs and calls it.
+It runs the unit benches and the model's tests, checks that design_160.json
+is design.json with clk_core at 6.25 ns, and runs the sign-off command's lock,
+design and bench checks in both configurations (the bench at 6.25 ns and at
+7.14 ns), with coverage and mutants once, in the 160 MHz configuration. It
+then synthesizes and places the block at 6.25 ns, proves the synthesized and
+placed netlists equal to the RTL, runs the placed-design and floorplan checks
+and the early sign-off run of both configurations on the placed layout, and
+ends with the long code-ring bench case at both periods. On four threads a
+CI run took 17 minutes, 11 of them in the mutants check, and the code-ring
+case takes about 11 seconds at each period.
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist in build/synth |
 | `make place` | floorplan and placement in build/pnr |
 | `make final` | clock trunk and trees, routing, fill and GDS in build/pnr |
-| `make bench` | the top-level testbench, every run |
+| `make bench` | the top-level testbench, every run, at 7.14 ns |
+| `make bench-ring` | the code-ring case past 240 blocks, at 6.25 ns and 7.14 ns |
 | `make unit` | unit benches |
+| `make check-designs` | design.json and design_160.json against the locked clk_core periods and against each other |
+| `make early` | the early sign-off run of both configurations on the placed layout |
 | `make balance` | the trunk's padding set again on the routed layout, build/pnr/4_balance.odb |
 | `make own-checks` | scan shift, X after reset, clock tree, trunk plan check, latency, reset networks |
 | `make reset-network` | the reset networks of the routed layout, in build/own/reset_network |
-| `make power-states` | power of each operating state from gate-level activity, in build/power |
+| `make power-states` | power of each operating state at 160 MHz in build/power, and of the search workload at 140 MHz in build/power/140, from gate-level activity |
 | `make spare-inventory` | writes doc/spare_cells.rst from the routed database |
 | `make views` | hand-off views in build/views, checked against the layout |
-| `make signoff` | rebuilds to GDS, then the sign-off command, the own checks, the views and the power of each state |
-| `make release` | the sign-off command with the release bars, on the same layout |
+| `make signoff` | rebuilds to GDS, then the sign-off command for rngcorr_160 and for rngcorr in turn (build/signoff/rngcorr_160, build/signoff/rngcorr), the own checks, the views and the power of each state |
+| `make release` | the sign-off command with the release bars for both configurations, on the same layout |
 | `make trunk-plan PLAN_RUN=NAME` | writes doc/trunk_plan.rst from the routed database |
 | `make picture-route` | the routed clock picture with the spare groups, build/pnr/final_clock.png |
-| `make eco-src`, `make eco-synth` | the patched sources of release 1.2 in build/eco/src, and their synthesis |
-| `make eco-final` | release 1.1's layout checked to the digit, patched, routed and checked, in build/eco/pnr |
-| `make eco-signoff` | the sign-off command, own checks, views and power of the patched layout (part of `make signoff`) |
-| `make eco-equiv-place` | the patch on the placed database, proved equal to the patched RTL |
-| `make eco-spare-inventory`, `make eco-trunk-plan PLAN_RUN=NAME`, `make eco-picture` | the generated documents and picture of the patched layout |
 
-From a clean checkout `make signoff` signs off both layouts and takes about
-three hours on 8 threads, most of it in the DRC deck's extra rules, run once
-for each layout. The project needs the `signoff` command (the
-sign-off checks), Verilator, OpenROAD, KLayout and Python 3 with pytest, and
-four team tools for synthesis, layout, simulation and equivalence, listed with
-their versions and steps in tools/README.rst. Everything builds under build/.
+Release 1.2 is rebuilt from its own commit: `git checkout 4832aba` and
+`make signoff` rebuild release 1.1's layout, apply the metal-only patch and
+sign both layouts off, as run signoff08 did. The patch, its sign-off
+configuration and its make rules left the tree after that release. The
+scripts of the metal-only flow (flow/eco_*.tcl, flow/eco_splice.py,
+flow/eco_design.py, flow/layout_sums.py and flow/picture_eco.py) stay here
+for the next metal-only change.
+
+Release 1.2's two sign-off runs took about three hours on 8 threads, most of
+it in the DRC deck's extra rules, and `make signoff` again runs the whole
+command twice, once for each configuration. The project needs the `signoff`
+command (the sign-off checks), Verilator, OpenROAD, KLayout and Python 3 with
+pytest, and four team tools for synthesis, layout, simulation and equivalence,
+listed with their versions and steps in tools/README.rst. Everything builds
+under build/.
 
 ## Hand-off views
 
@@ -138,8 +155,8 @@ them.
 | rngcorr.lef | Abstract: outline, the 199 signal pins, VDD and VSS as the TopMetal1 straps and ring, obstructions on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2 |
 | rngcorr.v, rngcorr_pg.v | Routed netlist with scan, without and with supply connections |
 | rngcorr_rcmax.spef, _rcnom, _rcmin | Parasitics of every routed net at three RC corners |
-| rngcorr_func.sdc, rngcorr_shift.sdc | The block's constraints of each mode, written flat |
-| rngcorr_MODE_CORNER.lib | Timing model per mode (func, shift) and corner (slow, typical, fast) |
+| rngcorr_func_160.sdc, rngcorr_func_140.sdc, rngcorr_shift.sdc | The block's constraints written flat: the functional mode with clk_core at 6.25 ns and at 7.14 ns, and scan shift |
+| rngcorr_MODE_CORNER.lib | Timing model per mode (func, shift) and corner (slow, typical, fast), written at 6.25 ns; the check holds every arc to the routed timing under both functional SDC files, except the least period, which includes the 160 MHz grade's setup uncertainty |
 
 The flow's extraction rules are nominal only, as sign-off notes too. rcnom is
 the flow's extraction, and rcmax and rcmin are the same parasitics with the
