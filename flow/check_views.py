@@ -1,7 +1,9 @@
 # Hand-off views against the routed layout and its timing
 #
-# Run as: python check_views.py VIEWS_DIR DEF GDS TIMING_DIR, where TIMING_DIR holds the
-# files of check_views_timing.tcl and views_sdc.tcl. Exits 1 on any finding.
+# Run as: python check_views.py VIEWS_DIR DEF GDS TIMING_DIR VIEW[=PERIOD].., where TIMING_DIR holds the
+# files of check_views_timing.tcl and views_sdc.tcl, and each VIEW names a constraint view, its mode
+# before the first underscore, with the clk_core period that it must give. The first view of each mode is
+# the one its models were written under. Exits 1 on any finding.
 
 import math
 import re
@@ -12,7 +14,13 @@ import klayout.db as db
 
 views, def_file, gds_file, timing_dir = (Path(argument) for argument in sys.argv[1:5])
 
-modes = ["func", "shift"]
+# Constraint views and their clk_core periods, None where the period is the mode's own
+sdc_views = {}
+for argument in sys.argv[5:]:
+    name, _, period = argument.partition("=")
+    sdc_views[name] = float(period) if period else None
+if not sdc_views:
+    sys.exit("no constraint view named")
 corners = {
     "slow": {"cells": "slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0},
     "typ": {"cells": "typ_1p20V_25C", "voltage": 1.20, "temperature": 25.0},
@@ -278,22 +286,36 @@ unextracted = {name.replace("\\", "") for name in layout["routed_nets"]} - {name
 if unextracted:
     finding(f"{len(unextracted)} routed nets have no parasitics, such as {sorted(unextracted)[:3]}")
 
-# Constraints: plain SDC, each clock, the mode's test pins
+# Constraints: plain SDC, each clock, the grade's period, the mode's test pins
 case_values = {"func": "0", "shift": "1"}
-for mode in modes:
-    text = (views / f"rngcorr_{mode}.sdc").read_text()
+
+
+def view_mode(view):
+    return view.split("_")[0]
+
+
+model_views = {}
+for view in sdc_views:
+    model_views.setdefault(view_mode(view), view)
+
+for view, period in sdc_views.items():
+    mode = view_mode(view)
+    text = (views / f"rngcorr_{view}.sdc").read_text()
     if re.search(r"^\s*(source|if|set |proc)\b|clock_tree_built|at_mean_arrival", text, re.M):
-        finding(f"rngcorr_{mode}.sdc holds flow settings or Tcl")
+        finding(f"rngcorr_{view}.sdc holds flow settings or Tcl")
     if "-library" in text:
-        finding(f"rngcorr_{mode}.sdc names a library, which ties it to one corner")
+        finding(f"rngcorr_{view}.sdc names a library, which ties it to one corner")
     for clock in sorted(clock_ports):
         if not re.search(rf"create_clock -name {clock} .*get_ports {{{clock}}}", text):
-            finding(f"rngcorr_{mode}.sdc has no clock {clock}")
+            finding(f"rngcorr_{view}.sdc has no clock {clock}")
         if f"set_propagated_clock [get_clocks {{{clock}}}]" not in text:
-            finding(f"rngcorr_{mode}.sdc does not propagate {clock}")
+            finding(f"rngcorr_{view}.sdc does not propagate {clock}")
+    written = re.search(r"create_clock -name clk_core -period ([0-9.]+) ", text)
+    if period is not None and (written is None or not math.isclose(float(written.group(1)), period, abs_tol=1e-4)):
+        finding(f"rngcorr_{view}.sdc gives clk_core {written.group(1) if written else 'no'} period, not {period} ns")
     for port in ("test_mode", "scan_en"):
         if not re.search(rf"set_case_analysis {case_values[mode]} \[get_ports {{{port}}}\]", text):
-            finding(f"rngcorr_{mode}.sdc does not hold {port} at {case_values[mode]}")
+            finding(f"rngcorr_{view}.sdc does not hold {port} at {case_values[mode]}")
 
 
 # Liberty models
@@ -385,15 +407,17 @@ table_names = {"setup": "constraint", "hold": "constraint", "late": "cell", "ear
 summary = []
 
 layout_slack = {}
-for mode in modes:
-    layout_slack[mode] = {}
-    for line in (timing_dir / f"sdc_{mode}.slack").read_text().splitlines():
+for view in sdc_views:
+    layout_slack[view] = {}
+    for line in (timing_dir / f"sdc_{view}.slack").read_text().splitlines():
         check, corner, value = line.split()
-        layout_slack[mode][(check, corner)] = float(value)
+        layout_slack[view][(check, corner)] = float(value)
 
-for mode in modes:
+# Each mode's models against the routed timing under every constraint view of that mode
+for view in sdc_views:
+    mode = view_mode(view)
     loads = {port: float(load) for load, port in re.findall(
-        r"set_load -pin_load ([0-9.]+) \[get_ports {(.*?)}\]", (views / f"rngcorr_{mode}.sdc").read_text())}
+        r"set_load -pin_load ([0-9.]+) \[get_ports {(.*?)}\]", (views / f"rngcorr_{view}.sdc").read_text())}
     for corner, settings in corners.items():
         name = f"rngcorr_{mode}_{settings['cells']}"
         path = views / f"{name}.lib"
@@ -448,17 +472,23 @@ for mode in modes:
                             model[(kind, port, related, edge)] = table_value(table, templates, conditions)
 
         reference = {}
-        timing_file = timing_dir / f"timing_{mode}_{corner}.tsv"
+        timing_file = timing_dir / f"timing_{view}_{corner}.tsv"
         for line in timing_file.read_text().splitlines():
             kind, port, clock, edge, value = line.split()
             if kind == "slack":
                 # The SDC view read back on the netlist view against the block's SDC on the database
-                expected = layout_slack[mode].get((port, corner))
+                expected = layout_slack[view].get((port, corner))
                 if expected is None or abs(float(value) - expected) > 0.001:
-                    finding(f"rngcorr_{mode}.sdc: worst {port} slack at {corner} is {value} ns, {expected} ns with the block's SDC")
+                    finding(f"rngcorr_{view}.sdc: worst {port} slack at {corner} is {value} ns, {expected} ns with the block's SDC")
                 continue
             # The figures name the clock; the model names its port, which is the clock's own name here
             reference[(kind, port, clock, edge)] = float(value)
+
+        # The least period carries the setup uncertainty, a share of the grade's period, so it is compared
+        # only under the view that the models were written with
+        if view != model_views[mode]:
+            model = {key: value for key, value in model.items() if key[0] != "period"}
+            reference = {key: value for key, value in reference.items() if key[0] != "period"}
 
         worst = {kind: (0.0, None) for kind in table_names}
         for key in sorted(set(model) | set(reference)):
@@ -474,14 +504,14 @@ for mode in modes:
                 worst[group] = (difference, key)
             if abs(difference) > tolerance_ns + tolerance_share * abs(reference[key]):
                 finding(f"{path.name}: {' '.join(key)} is {model[key]:.4f} ns in the model and {reference[key]:.4f} ns routed")
-        summary.append((mode, corner, len(reference), worst))
+        summary.append((view, corner, len(reference), worst))
 
 kinds = list(table_names)
 print(f"Liberty models against the routed timing: largest difference, model minus routed, in ps "
       f"(tolerance {tolerance_ns * 1000:.0f} ps + {tolerance_share:.1%})")
-print(f"{'mode':6}{'corner':7}{'arcs':>5}" + "".join(f"{kind:>14}" for kind in kinds))
-for mode, corner, count, worst in summary:
-    print(f"{mode:6}{corner:7}{count:5}" + "".join(f"{worst[kind][0] * 1000:+14.1f}" for kind in kinds))
+print(f"{'view':10}{'corner':7}{'arcs':>5}" + "".join(f"{kind:>14}" for kind in kinds))
+for view, corner, count, worst in summary:
+    print(f"{view:10}{corner:7}{count:5}" + "".join(f"{worst[kind][0] * 1000:+14.1f}" for kind in kinds))
 for text in findings[:60]:
     print("FAIL", text)
 if len(findings) > 60:

@@ -1,4 +1,4 @@
-# Port timing at one corner and mode from the netlist, SPEF and SDC views, for the model check
+# Port timing at one corner under one SDC view, from the netlist and SPEF views, for the model check
 
 set flow_dir [file dirname [file normalize [info script]]]
 set_thread_count $::env(THREADS)
@@ -15,7 +15,7 @@ read_spef $spef
 set table [open $::env(OUT) w]
 
 # Worst slack with the SDC view as it stands
-read_sdc $views/rngcorr_$::env(MODE).sdc
+read_sdc $::env(SDC)
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1]
   puts $table [format "slack %s all - %.5f" $check [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
@@ -39,7 +39,7 @@ read_spef $spef
 # clock uncertainty, which are the chip's to apply, so they are left out here too.
 set dropped {set_input_delay set_output_delay set_driving_cell set_max_delay set_min_delay
   set_false_path set_multicycle_path set_clock_uncertainty}
-set channel [open $views/rngcorr_$::env(MODE).sdc]
+set channel [open $::env(SDC)]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept {}

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Power by operating state on the routed layout: signoff/power_states.sh [PNR_DIR] [OUT] [STATE..]
+# Power by operating state on the routed layout: CORE_PERIOD_NS=NS signoff/power_states.sh [PNR_DIR] [OUT] [STATE..]
 set -u
 cd "$(dirname "$0")/.."
 pnr=${1:-build/pnr}
@@ -16,6 +16,14 @@ if [ -z "${SIMULATE:-}" ] || [ -z "${ROUTER:-}" ]; then
   echo "FAIL power: no simulator or router command"
   exit 1
 fi
+
+# clk_core's period, for the simulation and for the functional SDC alike
+period=${CORE_PERIOD_NS:-}
+if ! echo "$period" | grep -Eq '^[0-9]+(\.[0-9]+)?$'; then
+  echo "FAIL power: no clk_core period in CORE_PERIOD_NS"
+  exit 1
+fi
+
 for file in "$pnr/final.odb" "$pnr/final.v" "${workload}config.hex"; do
   if [ ! -f "$file" ]; then
     echo "FAIL power: no $file"
@@ -45,6 +53,7 @@ for state in $states; do
     echo signoff/power_tb.sv
     echo "+state=$state"
     echo "+case=$workload"
+    echo "+core_period_ns=$period"
     echo "+vcd=$run/window.vcd"
     if [ "$state" = shift ]; then cat "$out/lengths.f"; fi
   } > "$run/files.f"
@@ -70,9 +79,9 @@ for state in $states; do
   sdc=constraints/rngcorr_func.sdc
   if [ "$state" = shift ]; then sdc=constraints/rngcorr_shift.sdc; fi
   for corner in $corners; do
-    STATE=$state CORNER=$corner LAYOUT=$pnr/final.odb SDC=$sdc VCD=$run/window.vcd BEGIN_PS=$begin END_PS=$end \
-      OUT=$run/$corner.tsv THREADS=${THREADS:-4} $ROUTER -log "$run/$corner.log" signoff/power_state.tcl \
-      > /dev/null 2>&1
+    STATE=$state CORNER=$corner LAYOUT=$pnr/final.odb SDC=$sdc CORE_PERIOD_NS=$period VCD=$run/window.vcd \
+      BEGIN_PS=$begin END_PS=$end OUT=$run/$corner.tsv THREADS=${THREADS:-4} \
+      $ROUTER -log "$run/$corner.log" signoff/power_state.tcl > /dev/null 2>&1
     status=$?
     grep '^FAIL' "$run/$corner.log"
     if [ $status -ne 0 ] || ! grep -q "^power $state $corner: " "$run/$corner.log"; then
@@ -94,4 +103,4 @@ tclsh signoff/power_tables.tcl "$out" "$pnr" $states > "$out/tables.log" 2>&1 ||
   cat "$out/tables.log"
   exit 1
 }
-echo "power by state: tables in $out/power_states.rst"
+echo "power by state with clk_core at $period ns: tables in $out/power_states.rst"

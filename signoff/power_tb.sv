@@ -21,7 +21,6 @@ module power_tb;
   localparam int MAX_RECORDS = 256;
   localparam int GATES = 17;
   localparam int CHAINS = 10;
-  localparam real CORE_PERIOD = 7.14;
   localparam real SMP_PERIOD = 83.333;
   localparam real HCLK_PERIOD = 20.0;
   localparam real SHIFT_PERIOD = 40.0;
@@ -110,6 +109,7 @@ module power_tb;
     dut.\u_gate_lane1.u_cell .GCLK, dut.\u_gate_lane0.u_cell .GCLK
   };
 
+  real core_period = 0.0;
   string state = "";
   string case_dir = "tests/cases/workload/";
   string vcd_file = "";
@@ -149,9 +149,14 @@ module power_tb;
   endtask
 
   // Clocks
+  // clk_core's period differs between the grades, so the caller gives it
   initial begin
+    if (!$value$plusargs("core_period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("FAIL power: no +core_period_ns=NS");
+      $fatal(1);
+    end
     #1.3;
-    forever #((shift_clocks ? SHIFT_PERIOD : CORE_PERIOD) / 2.0) clk_core = ~clk_core;
+    forever #((shift_clocks ? SHIFT_PERIOD : core_period) / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -282,8 +287,8 @@ module power_tb;
     in_window = 1'b0;
     window_end = $realtime;
     $dumpflush;
-    $display("POWER window %s %0d %0d ps, %0d clk_core edges", state, longint'(window_begin * 1000.0),
-             longint'(window_end * 1000.0), core_edges);
+    $display("POWER window %s %0d %0d ps, %0d clk_core edges at %.3f ns", state, longint'(window_begin * 1000.0),
+             longint'(window_end * 1000.0), core_edges, shift_clocks ? SHIFT_PERIOD : core_period);
   endtask
 
   task automatic reset_all();
