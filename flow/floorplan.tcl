@@ -26,15 +26,18 @@ source $flow_dir/scan_swap.tcl
 read_sdc $::env(SDC)
 
 # Outline
-# The die is 1.6 times as wide as it is tall. The core, inside a margin for the
-# supply ring, is sized so that the cells after the scan swap and the macros
-# fill 52% of it.
-set utilization 0.52
-set aspect 1.6
+# The outline was fixed at RTL freeze, 1.6:1 with the cells after the scan
+# swap and the macros filling 52% of the core, and it stays for every later
+# release so that the chip's floorplan keeps the block's slot. The core lies
+# inside a margin for the supply ring.
+set die_width 2181.60
+set die_height 1360.80
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {5 * $row_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -47,17 +50,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect h - 2 mx)(h - 2 my) = core area, solved for the die height h
-set qa $aspect
-set qb [expr {-(2 * $margin_x + 2 * $aspect * $margin_y)}]
-set qc [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
