@@ -29,7 +29,7 @@ SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
-.PHONY: all synth equiv floorplan place cts route balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route route-fix balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
 .PHONY: check-place check-floorplan picture picture-route path-list model-test bench-ring signoff-command release release-command check-designs
 .DELETE_ON_ERROR:
 
@@ -246,12 +246,24 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
 	  $(ROUTER) -log $(PNR_DIR)/4_route.log flow/route.tcl
 
+# Structural repairs on the routed layout: synchronizer stages joined directly, a buffer at every data input
+ROUTE_FIX_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route_fix.tcl $(STAGE_SCRIPTS)
+
+route-fix: $(PNR_DIR)/4_route_fix.odb
+
+$(PNR_DIR)/route_fix.sha: $(PNR_DIR)/4_route.odb FORCE
+	$(call stamp,$(ROUTE_FIX_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
+
+$(PNR_DIR)/4_route_fix.odb: $(PNR_DIR)/route_fix.sha
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/4_route_fix.log flow/route_fix.tcl
+
 # Trunk padding set again from the routed and extracted layout, as an ECO on the routed database
-BALANCE_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/balance.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
+BALANCE_INPUTS = $(PNR_DIR)/4_route_fix.odb $(FUNC_SDC) $(SHIFT_SDC) flow/balance.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
 
 balance: $(PNR_DIR)/4_balance.odb
 
-$(PNR_DIR)/balance.sha: $(PNR_DIR)/4_route.odb FORCE
+$(PNR_DIR)/balance.sha: $(PNR_DIR)/4_route_fix.odb FORCE
 	$(call stamp,$(BALANCE_INPUTS),'$(ROUTER_VERSION)' '$(THREADS)')
 
 $(PNR_DIR)/4_balance.odb: $(PNR_DIR)/balance.sha

@@ -10,7 +10,7 @@ source $flow_dir/reports.tcl
 source $flow_dir/trunk.tcl
 
 read_kit_liberty
-read_db $out_dir/4_route.odb
+read_db $out_dir/4_route_fix.odb
 set ::clock_tree_built 1
 read_modes
 set_kit_parasitics
@@ -214,7 +214,7 @@ report_corner_timing 4_balance $report_dir
 
 # Report
 set channel [open $report_dir/4_balance.rpt w]
-puts $channel "Trunk balance on $out_dir/4_route.odb, extracted, without derate"
+puts $channel "Trunk balance on $out_dir/4_route_fix.odb, extracted, without derate"
 puts $channel [format "Padding stage %.3f ns slow, %.3f ns fast (measured before the edits)" \
   [dict get $before stage slow] [dict get $before stage fast]]
 puts $channel ""
