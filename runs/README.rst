@@ -43,6 +43,16 @@ signoff08  2026-12-25  7d0fb71 with  sign-off    +0.825  0.000   +0.077  \-     
                        rev02 patch
 release03  2026-12-25  7d0fb71 with  release     +0.825  0.000   +0.077  \-        0      1,002,703
                        rev02 patch
+paths01    2026-12-25  rev02 patch   timing at   -0.177  -3.543  +0.087  \-        \-     \-
+                                     6.25 ns
+route11    2026-12-26  e856659       route       +0.379  0.000   +0.066  0 (GR)    0      \-
+route12    2026-12-26  e856659       route       +0.379  0.000   +0.053  0 (GR)    0      1,024,733
+reset02    2026-12-26  e856659       global      \-      \-      \-      1 (GR)    \-     \-
+                                     route
+route13    2026-12-26  e856659       global      \-      \-      \-      6 (GR)    \-     \-
+                                     route
+route14    2026-12-26  e856659       route       +0.367  0.000   +0.052  0 (GR)    0      1,024,666
+route15    2026-12-26  e856659       route fix   +0.367  0.000   +0.052  0 (GR)    0      1,024,666
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -64,6 +74,13 @@ metal-only change on route10 (register map revision 0x02), and signoff08 and
 release03 (one record) are the runs of release 1.2: each signs off
 release 1.1's layout rebuilt and the patched layout, whose figures the row
 gives. eco01.png draws the patch in the bus region.
+paths01 is release 1.2's layout timed at 6.25 ns, its figures the routed
+layout's at 6.25 ns. route11 to route15 (one record) are the layouts of the
+160 MHz grade, their timing the flow's at 6.25 ns: route11 and route12 have
+the die that the cell count sized, outside the locked outline, route14
+keeps release 1.2's outline, and route15, route14 with the route fix, is the
+layout of release 2.0. reset02 is the planned reset tree, tried on the
+6.25 ns flow and not taken. route15.png is the routed clock of route15, the released layout.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.
 route06.png is the routed clock of route06 and route10.png that of route10
