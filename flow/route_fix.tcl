@@ -78,7 +78,9 @@ foreach port [$block getBTerms] {
   if {!$logic} {
     continue
   }
-  set name [$port getName]
+  # Bus bits lose their brackets in the new names, which the router otherwise
+  # left unwired (scan_in[8] on route15).
+  set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
   set_dont_touch [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name ${name}_port_buffer -net_name ${name}_port]
   set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
@@ -121,9 +123,16 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 puts $channel "nets routed again [llength $touched]"
 set markers [router_markers $report_dir/4_route_fix_drc.rpt]
 puts $channel "router markers $markers"
+set unwired {}
+foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    lappend unwired [$net getName]
+  }
+}
+puts $channel "touched nets left without wires [llength $unwired] $unwired"
 close $channel
-if {$markers} {
-  error "route fix: $markers router markers (4_route_fix_drc.rpt)"
+if {$markers || [llength $unwired]} {
+  error "route fix: $markers router markers, [llength $unwired] nets without wires (4_route_fix.rpt)"
 }
 
 extract_parasitics -for_timing -ext_model_file $rcx_rules
