@@ -1,0 +1,47 @@
+rec160, rec140, signoff09 and q16: sign-off of the 160 MHz layouts
+==================================================================
+
+rec160 and rec140 ran the sign-off command on route14 in both
+configurations with ``--record``, leaving out the decks (DRC, LVS), the
+mutants, the gate-level runs, equivalence, RTL, structure and crossings, to
+record the figures in runs/signoff.csv (the IR check ran in rec160 only).
+Every check that ran passed but one item in each:
+
+    FAIL  electrical   18 of 19 items passed
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_smp_n
+
+=====================  ==================  ==================
+Figure                 rngcorr_160         rngcorr
+=====================  ==================  ==================
+Period                 6.25 ns             7.14 ns
+Setup (func, slow)     +0.384 ns           +1.248 ns
+Hold (fast)            +0.027 ns           +0.027 ns
+clk_core skew          0.245 ns            \-
+Workload power         47.5 mW             43.3 mW
+Static IR drop         0.083%              not run
+=====================  ==================  ==================
+
+signoff09 is ``make signoff`` at 8 threads from a clean clone of commit
+0c0d216 with an empty build folder: it rebuilt route15 (route14 with the
+route fix) to the digit, the feed points and spare inventory equal to the
+committed ones. In the 160 MHz configuration, lock, design, bench, size,
+placement, structure, grid, antenna, equiv, coverage, crossings, macros,
+electrical, slack, corners, gatesim, rtl, constrained, clocks, sdc,
+exceptions, routing and mutants passed, and one check failed:
+
+    FAIL  parasitics   0 of 3 items passed
+        fail slow_1p08V_125C: 2 of 54535 loaded nets have no or partial parasitics
+        (unrouted or open?): scan_in[8], scan_in_8__port12758
+
+The route-fix stage had named the new port buffer's net after the bus bit,
+brackets and all, and the router left it unwired; the stage's own checks
+(router markers, wiring faults) did not see an unwired net. The stage now
+strips the brackets and fails if a net that it touched has no wires. route16
+is that stage on the same routed layout; q16 ran parasitics, electrical,
+slack and routing on it in the 160 MHz configuration, all passed (setup
++0.384 ns, hold +0.027 ns).
+
+Not run on route16: the whole sign-off command in either configuration, the
+own checks, the hand-off views and the power of each state. Of the rest of
+signoff09, LVS passed (12 of 12) on route15; DRC, IR, power, goals and the
+140 MHz configuration were still running when this record was written.

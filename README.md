@@ -1,85 +1,66 @@
 # Herneshaw-RNG ranging correlator
 
 `rngcorr` is the ranging correlator of a ground-station telemetry receiver,
-built for IHP SG13G2 at 140 MHz. It takes 8-bit I/Q samples at 12 Msps,
-searches the 2^18 - 1 chip ranging code over 2,048 half-chip hypotheses with
-48 correlators replaying each 256-sample block ten times, hands the strongest
-phase to an early-prompt-late delay-lock loop aided by Manchester II symbol
-timing, and sends peak and code-epoch records on a 64-bit valid/ready port.
-Software reaches it through an AHB-Lite subordinate. It holds ten SRAMs and
-seventeen regional clock gates behind a planned clock trunk, and is laid out
-flat as one level.
+built for IHP SG13G2 at 160 MHz and signed off on the same layout as the
+140 MHz part. It takes 8-bit I/Q samples at 12 Msps, searches the 2^18 - 1
+chip ranging code over 2,048 half-chip hypotheses with 48 correlators
+replaying each 256-sample block ten times, hands the strongest phase to an
+early-prompt-late delay-lock loop aided by Manchester II symbol timing, and
+sends peak and code-epoch records on a 64-bit valid/ready port. Software
+reaches it through an AHB-Lite subordinate (register map revision 0x02). It
+holds ten SRAMs and seventeen regional clock gates behind a planned clock
+trunk, and is laid out flat as one level.
 
-![The patch of release 1.2 in the bus region](runs/eco01.png)
+![The routed clock of the 160 MHz layout](runs/route15.png)
 
-Release 1.2's change in the bus region, drawn by `make eco-picture` from the
-patched layout of run eco01: the nets that the patch routed again (red) over
-the cells (grey outlines), the spare cells in use (filled orange), the four
-stubs that join old wiring (blue) and the hclk wires (grey-blue). Release
-1.1's whole layout, with the clk_core trunk and the 49 spare groups, is
-drawn in runs/route10.png.
+The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
+gates and the spare groups (orange) of layout route15, drawn by
+`make picture-route`; route16 differs from it in five nets.
 
-**Status: release 1.2, signed off.** Release 1.2 is register map revision
-0x02 (reserved addresses answer ERROR, IRQ_STATUS[6] BUS_ERROR, ID version
-0x02), made as a metal-only change on release 1.1's layout: commit 4832aba,
-layout eco01. The RTL, testbench and flow of release 1.1 are unchanged, and
-the change's sources are patches in eco/rev02. From a clean checkout of that
-commit `make signoff` rebuilt release 1.1's layout, found it equal to release
-1.1's build, signed it off again, applied the patch and signed the patched
-layout off in its own configuration: SIGNOFF PASS for both (31 checks, and 32 with the
-frozen check for the patched layout; run signoff08),
-every own check, the views check and the power of every state passed for
-both, and `make release` passed with nothing open for both (run release03).
-The change needs five masks, Metal1, Via1, Metal2, Via2 and Metal3; the base
-layers, Cont, Metal4 and above and their vias are release 1.1's, which the
-frozen check holds. Later commits change documents, except two that
-restructure the patch applier, the scratch route and the picture scripts
-(6119e32, 6ce0c23); their patched netlists, DEF, scratch route and pictures
-were checked equal byte for byte to those of the release build. runs/ has
-the records.
+**Status: release 2.0 in progress, not signed off.** Release 2.0 is the
+160 MHz grade on new base layers, with register map revision 0x02 in the RTL.
+The layout of the current commit is route16. The whole sign-off run of the
+layout before it (route15, run signoff09, a clean clone of commit 0c0d216)
+failed one check in the 160 MHz configuration, parasitics, on two nets of
+scan_in[8] that the route-fix stage left unwired; route16 wires them, and
+sign-off's parasitics, electrical, slack and routing checks pass on it (run
+q16). `make signoff` and `make release` have not been run on route16, so
+nothing of release 2.0 is signed off and the targets below are measured, not
+released. The planned reset trees were tried and not taken (see the open
+items).
 
-Release 1.1 is commit 5e2e093 (layout route10, runs signoff07 and release02):
-spare cells, the trunk balanced on the routed layout, the reset network and
-the power of each operating state. Release 1.0 is commit 2c8c7ad (layout
-route06, runs signoff05 and release01), signed off against the earlier copy
-of the locked limits.
+Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
+register map revision 0x02 as a metal-only change on release 1.1; it is
+rebuilt from that commit as the section below says. Release 1.1 is commit
+5e2e093 (layout route10, runs signoff07 and release02) and release 1.0 is
+commit 2c8c7ad (layout route06, runs signoff05 and release01).
 
 ## Targets and measured results
 
-Every figure is release 1.2's, from run signoff08 at commit 4832aba: the
-sign-off command's figures for the patched layout (configuration
-rngcorr-rev02), and the own checks, power and spare figures of the same
-build. Figures that the change cannot move (the trunk, the reset network, the
-outline) are the patched layout's too, and match release 1.1's.
+The 160 MHz figures are sign-off's on route14 (runs rec160 and rec140,
+``--record`` without the decks, mutants and gate-level runs) and route15
+(signoff09), whose timing, power and area equal route16's to within a few ps
+and one cell; q16 is the partial run on route16. Nothing here is released.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Metal only | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, pins, outline and clock tree kept (two spare flops join hclk); 47 nets routed again | signoff08, frozen check | closed |
-| Held masks | Metal4 and above, their vias, Cont | unchanged; changed: Metal1, Via1, Metal2, Via2, Metal3 | signoff08, frozen check; eco01 | closed |
-| Release 1.1's layout rebuilt | equal to the released build | DEF and GDS checksums equal (GDS with its dates cleared) | signoff08 build, make eco-base | closed |
-| Revision 0x02 | the three changes, tested on RTL and netlists | bench 12 of 12 runs (with bus_error), gate-level runs on both netlists, unit bench 1,148 checks; equiv and rtl of the patched layout against the patched RTL | signoff08 | closed |
-| Setup, all corners, both modes, 5% derate | 0 ns | +0.825 ns worst (func, slow); the patch's worst path +4.160 ns in the flow's timing | signoff08, eco01 | closed |
-| Hold, all corners, both modes | 0 ns | +0.077 ns worst (fast); the spare flops +0.238 ns | signoff08, eco01 | closed |
-| AHB-Lite port budgets | input 9 ns, output 10 ns | met, the reserved-address decode included (about 1.1 ns less slack at the transfer state) | signoff08, slack check; eco01 | closed |
-| clk_core insertion, skew | 3.0 ns, 0.6 ns | skew 0.162 ns, arrival at the port registers 2.328 ns mean at slow, clock slew 92 ps | signoff08 | closed |
-| hclk insertion, skew | 2.7 ns, 0.5 ns | 0.489 ns at the port registers (sign-off, slow); 321 sinks at 0.374 to 0.512 ns, skew 0.137 ns (flow's report, slow) | signoff08, eco01 | closed |
-| clk_smp insertion, skew | 2.7 ns, 0.5 ns | unchanged from release 1.1: 0.616 ns at the port registers (slow) | signoff08 | closed |
-| Planned clk_core spread (all sinks, over the flops) | 0.3 ns slow, 0.15 ns fast | flops 0.228 ns slow, 0.072 ns fast; all sinks 0.314 ns slow (the early SRAM pins add 0.086 ns) | route10, unchanged by the patch | closed over the flops; all sinks 14 ps over 0.3 ns at slow, within 0.6 ns |
-| Spare cells | every other spare whole and tied | 18 used as the patch lists them, 668 whole and tied; 47 complete groups left (none in the bus region, which keeps 10 single spares) | signoff08 build, spare check of the patched layout | closed |
-| Block cycles, replays, phases, correlators | at most 2,987; 10; at least 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923 a correlator); 48 | signoff08 | closed |
-| Symbol-aided path | at most 10 cycles | 6 cycles | signoff08 build | closed |
-| Cells | planned 44,000 (sign-off allows 66,000) | 44,031 in the patched RTL's synthesis; 55,045 placed, as in release 1.1 | signoff08 | closed |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 (1.603:1) | signoff08 | closed |
-| Static IR drop | 3% per rail | 0.042% (0.51 mV), ideal supplies at 602 VDD and 546 VSS feed points | signoff08 | closed |
-| Power, sign-off's workload run | recorded | 41.6 mW at the typical corner, 14.3 mW of it in the clock | signoff08 | recorded |
-| Power by operating state (typical corner) | measured | search 52.8 mW, tracking 19.6 mW (61.6 mW with the gates held open), idle 19.3 mW, scan shift 28.7 mW, each within 0.01 mW of release 1.1 | signoff08 build | recorded |
-| Coverage | 90% lines and branches | 99.1%, 98.8% | signoff08 | closed |
-| Mutants | bars 26 of 30 and 14 of 20 | 28 of 30 (all), 14 of 20 (control), the same eight survivors as release 1.1 | signoff08 | closed, survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | signoff08 | closed |
-| Structure, equivalence, RTL, gate-level simulation, crossings | sign-off checks | pass | signoff08 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass on the patched layout (its own trunk plan, doc/trunk_plan_rev02.rst) | signoff08 build | closed |
-| Hand-off views | built and checked | 0 findings on the patched layout's views | signoff08 build | closed |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS for release 1.1's layout and the patched one | release03 | closed |
+| Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
+|---|---|---|---|---|---|
+| Setup, all corners, both modes, 5% derate | 0 ns | +0.384 ns (func, slow) | +1.248 ns (func, slow) | rec160, rec140, q16 | met, not released |
+| Hold, all corners, both modes | 0 ns | +0.027 ns (fast) | +0.027 ns (fast) | rec160, rec140 | met, not released |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.599 ns mean at the port registers, skew 0.245 ns, clock slew 89 ps | same layout | rec160 | met |
+| clk_core spread over flops and SRAM pins | 0.5 ns planned, 0.6 ns limit | flops 0.223 / 0.075 ns, all sinks 0.409 / 0.198 ns (slow / fast) | same layout | route14 balance report | met |
+| SRAM clock lead over the DOUT flops | 0.25 ns planned | banks 0.27 to 0.31 ns, sample buffer 0.26 ns, code bank 0.22 ns | same layout | route14 tree report | code bank 0.03 ns short |
+| Placed slack before routing | +0.3 ns | +0.368 ns at the tree stage (propagated clocks, OCV, uncertainty) | \- | route14 | met |
+| Router's hold padding after detailed routing | few or none | 0 ends (262 in release 1.1) | \- | route14 | met |
+| Core reset network | planned tree | repair's network, depth 16, recovery +1.386 / +4.135 ns, removal +0.855 / +0.311 ns | \- | route15 own check | tree not taken (open) |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | rec160, rec140 | met |
+| Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | unit bench, own check | met |
+| Cells | planned 44,000 (sign-off allows 66,000) | 45,106 synthesized, 54,837 placed | same layout | rec160 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | rec160 | met |
+| Static IR drop | 3% per rail | 0.083% (0.99 mV), straps 100.8 um apart | \- | rec160 | met |
+| Power, sign-off's workload | recorded | 47.5 mW at the typical corner, 16.5 mW in the clock | 43.3 mW | rec160, rec140 | recorded |
+| Spare cells | every group within 300 um, two free loads on a leaf in reach | 53 groups; fewest free loads 2 | same | route14 final stage | met |
+| Sign-off checks | SIGNOFF PASS, both configurations | route15: every check so far passed but parasitics (two scan_in[8] nets); route16: parasitics, electrical, slack, routing pass | not yet run on route15/16 in full | signoff09, q16 | open |
+| Release bars | `signoff run --release`, nothing open | not run | not run | \- | open |
 
 ## Using the repository
 
@@ -164,52 +145,35 @@ capacitance scaled by 1.12 and 0.88, the factors that sign-off applies at the
 slow and fast corners. Each model is written in a session of its own with only
 its corner loaded, from the SDC without set_driving_cell. The check compares
 the LEF with the DEF and the GDS, and every model arc with the routed timing
-at the same corner and mode. On route10 the largest differences were +11.1 ps
-of setup (the model is pessimistic there), +5.0 ps of clock to output and
-0.0 ps of insertion delay. Release 1.2's views come from the patched layout
-(`make eco-views`, build/eco/views) and are checked the same way; on eco01 the
-largest differences were +12.6 ps of setup, +5.0 ps of clock to output and
-0.0 ps of insertion delay.
+at the same corner and mode. On route10 (release 1.1) the largest
+differences were +11.1 ps of setup (the model is pessimistic there), +5.0 ps
+of clock to output and 0.0 ps of insertion delay. The views of the 160 MHz
+layout have not been built and checked on route16 yet.
 
 ## Open items and known weaknesses
 
-- Release 1.2's netlist patch was written by hand against the synthesized
-  netlist's existing decodes, which were found by simulating the bus logic's
-  nets; sign-off's equivalence of the patched layout with the patched RTL is
-  its proof. It names synthesized nets, so it holds only for this synthesis.
+- The planned reset trees were not taken: built after placement they cut the
+  core reset's network to 1,202 buffers at depth 4 to 6, but every trial left
+  one or two gcells over capacity at the first global route
+  (runs/reset02_planned_tree.rst). The released layout keeps the network that
+  repair builds, 16 buffers deep at most, which meets recovery (+1.386 ns) and
+  removal (+0.311 ns) at both corners at 6.25 ns.
+- The first global route of this block stands within a track of its adjusted
+  capacity beside the trunk's hub and in the dump strip, and small changes
+  before routing move one or two gcells over it (runs/route11_160mhz_layouts.rst).
+  For that reason the last two structural findings were mended on the routed
+  layout by the route-fix stage (flow/route_fix.tcl) rather than in placement.
+- The code bank's clock pin leads its DOUT flops by 0.221 ns, short of the
+  0.25 ns aimed at, since its buffer chain is shared above the first stage;
+  its read is not the latest path.
 - BUS_ERROR is set one cycle after the refused address phase, so the event
-  and a clearing write never fall in one cycle; the specification's rule that
-  the event wins cannot be seen at the ports, and its order inside the
-  register is not tested.
-- IRQ_ENABLE[6] stands on an upper hclk net, since every leaf net but one was
-  full, and is clocked about 0.12 ns early at slow; hclk skew rose from 0.005
-  to 0.137 ns, within 0.5 ns. The two new flops are in no scan chain.
-- The bus region has no complete spare group left; a next fix there uses its
-  10 single spares or the control groups 250 um north.
-- The stream writer stamps the time into the GDS, so the base check compares
-  the GDS with its dates cleared.
-
-- Eight mutants survive. The design review (section Mutants the testbench
-  cannot reach) argues why no input reaches seven of them. The eighth, bit 27
-  of STAT_UPDATES, needs about 2.8 million replays; forcing the counter kills
-  it on the RTL, but the testbench must not reach inside the design, and the
-  mutant runs use a flattened netlist. The control draw sits exactly on its
-  bar of 14 of 20.
-- Over all clk_core sinks the spread is 0.314 ns at slow, 14 ps over the
-  plan's 0.3 ns; the flops meet it. The SRAM clock pins are clocked 0.15 to
-  0.2 ns ahead of their flops on purpose, for the hold of the SRAM inputs, and
-  whole padding stages (0.13 ns at slow) cannot close the last 14 ps.
-- The trunk plan and clock-tree check of release 1.0 were timed without wire
-  parasitics, so its trunk-plan figures (0.446 ns of spread) were too small;
-  with the wires route06 spreads 0.356 ns. Release 1.1's figures read the
-  wires.
-- The spare cells and the reroute cost 0.25 ns of setup in the flow's timing
-  (+0.936 to +0.686 ns) and 270 hold cells, nearly all padded by the router's
-  own hold repair after detailed routing; runs/route10_spares_and_balance.rst
-  gives the paths.
-- The core reset's network is the one that repair builds, 27 buffers deep at
-  most; a planned tree was tried and overflowed global routing, and the
-  repaired network meets recovery and removal with margin.
+  and a clearing write never fall in one cycle at the ports; the unit bench of
+  the bridge traces BUS_ERROR around ERROR responses and clearing writes, and
+  tests the event-wins rule in one cycle on CORE_RESET, whose event can be
+  placed on an exact edge.
+- The stream writer stamps the time into the GDS.
+- The power bench repeats the top testbench's AHB tasks; the top testbench is
+  locked, so no shared include was made.
 - The RC corners of the SPEF and Liberty views and the slow-corner power rest
   on the nominal extraction scaled, the IR figure on ideal supplies at assumed
   feed points, and the power by state on zero-delay activity (no glitch power)
@@ -222,6 +186,5 @@ largest differences were +12.6 ps of setup, +5.0 ps of clock to output and
 - doc/design_review.rst: review cases and their tests, and the unreached mutants
 - doc/integration.rst: notes for the chip integrator
 - doc/trunk_plan.rst: the clock trunk plan, generated from the layout
-- doc/spare_cells.rst: the spare-cell inventory of release 1.1, generated from the layout
-- doc/spare_cells_rev02.rst, doc/trunk_plan_rev02.rst: the same for the patched layout of release 1.2
+- doc/spare_cells.rst: the spare-cell inventory, generated from the layout
 - runs/: run table and records
