@@ -82,7 +82,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
 
 # Placement, with the scan chains stitched
 PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
-  flow/place.tcl flow/spares.tcl flow/reports.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
+  flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/reports.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
 
 place: $(PNR_DIR)/2_place.odb
 

@@ -351,6 +351,24 @@ foreach group $placement_groups {
   odb::dbRegion_destroy $region
 }
 
+# Reset trees
+# Built on the places of timing-driven placement, whose own repair buffers on
+# the reset networks they replace. The zones keep each leaf and branch net on
+# one side of the dump strip's edges, so that only a few branch nets cross it.
+source $flow_dir/reset_tree.tcl
+set reset_zones [list "west logic" [dict get $regions "west logic"] \
+  "sample and code logic" [dict get $regions "sample and code logic"]]
+foreach band {0 1 2 3} box [lrange $group_boxes 0 3] {
+  lassign $box x0 y0 x1 y1
+  lappend reset_zones "band $band" $box "strip $band" [list $x1 $y0 $bank_x $y1]
+}
+foreach {name box} $regions {
+  if {[string match "channel *" $name]} {
+    lappend reset_zones $name $box
+  }
+}
+build_reset_trees $reset_zones
+
 # Port buffers
 # Sign-off wants a buffer between every port and its logic. buffer_ports
 # leaves out the inputs held by case analysis (scan_en, test_mode) and the
@@ -391,6 +409,10 @@ repair_design
 detailed_placement
 check_placement
 fix_spares
+set reset_findings [report_reset_trees $report_dir/2_place_reset_trees.rpt]
+if {[llength $reset_findings]} {
+  error "reset trees: [join $reset_findings {; }] (2_place_reset_trees.rpt)"
+}
 set spare_findings [check_spares $report_dir/2_place_spares.rpt]
 if {[llength $spare_findings]} {
   error "spares: [join $spare_findings {; }] (2_place_spares.rpt)"
