@@ -1,5 +1,5 @@
-reset02: planned reset trees at 6.25 ns, tried and not taken
-============================================================
+reset02: planned reset trees at 6.25 ns
+=======================================
 
 A tree script built each reset synchronizer's network after timing-driven
 global placement: the pins grouped by eight within zones (west logic, sample
@@ -31,8 +31,20 @@ five over, and with each buffer moved towards its parent three. The tree's
 branch nets add about 33 mm of wire over the repair's chains, and the area
 beside banks 4 and 5 already stands at 102 to 108% of its adjusted capacity.
 
-The repaired network of the released layout (route14) meets recovery and
-removal at both corners at 6.25 ns, as the reset-network check reports, so
-the tree was not taken into the flow and the script was not committed. The
-plan's section on the reset network keeps the figures, and the README lists
-the planned tree as open.
+On route14's repaired network the core reset was 16 buffers deep, with
+recovery +1.386 / +4.135 ns and removal +0.855 / +0.311 ns. With Metal3 held
+back 0.35 instead of 0.4, the trees routed with no gcell over capacity
+(route17), and they were taken into the flow (flow/reset_tree.tcl, called by
+the placement stage):
+
+=================================  ===================  ===================
+Core reset at 6.25 ns, route17     Slow                 Fast
+=================================  ===================  ===================
+Buffers, depth                     1,200, 6             \-
+Latest release after the gate      1.944 ns             \-
+Recovery                           +3.306 ns            +4.865 ns
+Removal                            +1.200 ns            +0.494 ns
+=================================  ===================  ===================
+
+The other networks are 3 to 4 deep (7 to 19 buffers); hresetn, which is not
+a synchronizer's, keeps the network that repair builds (6 deep).

@@ -1,4 +1,4 @@
-route11 to route15: the layout at 6.25 ns
+route11 to route17: the layout at 6.25 ns
 =========================================
 
 Each run is ``make final`` at 8 threads on the RTL with the dump's mouth
@@ -19,6 +19,9 @@ route13  outline fixed at release 1.2's         +0.350     6           \-       
 \-       half-density keep-out at the hub       +0.137     4           \-            \-
 route14  Metal3 0.4 and Metal5 0.05, no keep-out  +0.368     0           +0.367        +0.052
 route15  route fix on route14's routed layout   \-         \-          +0.367        +0.052
+route16  route fix without brackets in names    \-         \-          +0.367        +0.052
+\-       planned reset trees                    +0.370     1           \-            \-
+route17  reset trees, Metal3 held back 0.35     +0.370     0           +0.369        +0.052
 =======  =====================================  =========  ==========  ============  ===========
 
 The SRAM reads were the latest paths at the tree stage (+0.291 ns, port B of
@@ -88,5 +91,16 @@ gcells over). route15 is route14 with that stage:
 
 The reset-network check then passes (core reset depth 16, recovery +1.386 and
 +4.135 ns, removal +0.855 and +0.311 ns at slow and fast, 6.25 ns), and the
-flow's timing is route14's to the digit. route15 is the layout of release
-2.0; its sign-off runs are in the record of signoff09.
+flow's timing is route14's to the digit. Its sign-off run (signoff09) found
+two nets of scan_in[8] unwired: the stage had named the new net after the bus
+bit, brackets and all. route16 strips them, and the stage now fails if a net
+that it touched has no wires.
+
+route17 takes the planned reset trees into placement (runs/reset02): with
+route14's holdbacks the first global route left one gcell a horizontal track
+over in the array beside band 2, where the trees' branches cross between the
+bands, and with Metal3 held back 0.35 instead of 0.4 there was none. The tree
+stage gave +0.370 ns, the router's repair after routing padded no end, and
+the core reset's network came to 1,200 buffers, 6 deep, with recovery
++3.306 / +4.865 ns and removal +1.200 / +0.494 ns at slow and fast. route17
+is the layout of release 2.0.

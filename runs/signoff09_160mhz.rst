@@ -43,5 +43,6 @@ slack and routing on it in the 160 MHz configuration, all passed (setup
 
 Not run on route16: the whole sign-off command in either configuration, the
 own checks, the hand-off views and the power of each state. Of the rest of
-signoff09, LVS passed (12 of 12) on route15; DRC, IR, power, goals and the
-140 MHz configuration were still running when this record was written.
+signoff09, LVS passed (12 of 12) on route15. The run was stopped during DRC,
+before the 140 MHz configuration, once route17 with the planned reset trees
+had replaced the layout.
