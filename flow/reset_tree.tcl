@@ -151,12 +151,14 @@ proc reset_tree_clear_of_macros {x y} {
 }
 
 # One buffer driving the given input pins from a net of its own. It stands at
-# the median of its loads, or at the place given.
+# the median of its loads, or at the place given. The net takes the buffer's
+# name with a suffix, since a netlist holds nets and instances in one name
+# space.
 proc reset_tree_buffer {name master loads {place {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_reset]
   [$buffer findITerm X] connect $net
   set xs {}
   set ys {}
