@@ -11,7 +11,7 @@ reaches it through an AHB-Lite subordinate (register map revision 0x02). It
 holds ten SRAMs and seventeen regional clock gates behind a planned clock
 trunk, and is laid out flat as one level.
 
-![The routed clock of the 160 MHz layout](runs/route17.png)
+![The routed clock of the 160 MHz layout](runs/route18.png)
 
 The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates and the spare groups (orange) of layout route15, drawn by
