@@ -254,7 +254,11 @@ foreach {label source clock raw_pins} $resets {
   set kinds {}
   foreach item $buffers {
     set inst [lindex $item 0]
-    set kind [expr {[regexp {^([a-z_]+?)_?[0-9]+$} [$inst getName] -> prefix] ? $prefix : "synthesis"}]
+    if {[string match *_tree_* [$inst getName]]} {
+      set kind "planned tree"
+    } else {
+      set kind [expr {[regexp {^([a-z_]+?)_?[0-9]+$} [$inst getName] -> prefix] ? $prefix : "synthesis"}]
+    }
     dict incr kinds $kind
   }
   puts $report "buffers by origin (instance name): [join [lmap kind [lsort [dict keys $kinds]] {string cat $kind " " [dict get $kinds $kind]}] {, }]"
