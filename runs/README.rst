@@ -59,6 +59,9 @@ signoff09  2026-12-26  e856659       sign-off    \-      \-      \-      \-     
 route16    2026-12-26  e856659       route fix   +0.367  0.000   +0.052  0 (GR)    0      1,024,666
 q16        2026-12-26  e856659       sign-off    +0.384  0.000   +0.027  \-        \-     1,024,666
 route17    2026-12-26  e856659       route       +0.369  0.000   +0.052  0 (GR)    0      1,032,784
+route18    2026-12-26  e856659       route       +0.369  0.000   +0.052  0 (GR)    0      1,032,784
+rec160c    2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-        0      1,032,784
+rec140c    2026-12-26  e856659       sign-off    +1.245  0.000   +0.036  \-        \-     1,032,784
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -81,15 +84,17 @@ release03 (one record) are the runs of release 1.2: each signs off
 release 1.1's layout rebuilt and the patched layout, whose figures the row
 gives. eco01.png draws the patch in the bus region.
 paths01 is release 1.2's layout timed at 6.25 ns, its figures the routed
-layout's at 6.25 ns. route11 to route17 (one record) are the layouts of the
+layout's at 6.25 ns. route11 to route18 (one record) are the layouts of the
 160 MHz grade, their timing the flow's at 6.25 ns: route11 and route12 have
 the die that the cell count sized, outside the locked outline, route14
 keeps release 1.2's outline, and route15, route14 with the route fix, is the
 layout that signoff09 rebuilt. rec160 and rec140 (route14) recorded the
 figures, signoff09 is the whole sign-off of route15 (unfinished when recorded)
-and q16 a partial one of route16 (one record). route17 adds the planned
-reset trees and is the layout of release 2.0; route17.png is its routed
-clock. reset02 is the planned reset tree, tried on the 6.25 ns flow and
+and q16 a partial one of route16. route17 adds the planned reset trees, and
+route18 names their nets apart from their buffers; it is the layout of
+release 2.0, and route18.png is its routed clock. rec160c and rec140c are the
+sign-off runs on route18 that recorded runs/signoff.csv (one record with
+rec160 to q16). reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.

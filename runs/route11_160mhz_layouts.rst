@@ -1,4 +1,4 @@
-route11 to route17: the layout at 6.25 ns
+route11 to route18: the layout at 6.25 ns
 =========================================
 
 Each run is ``make final`` at 8 threads on the RTL with the dump's mouth
@@ -22,6 +22,7 @@ route15  route fix on route14's routed layout   \-         \-          +0.367   
 route16  route fix without brackets in names    \-         \-          +0.367        +0.052
 \-       planned reset trees                    +0.370     1           \-            \-
 route17  reset trees, Metal3 held back 0.35     +0.370     0           +0.369        +0.052
+route18  tree nets named apart from buffers     +0.370     0           +0.369        +0.052
 =======  =====================================  =========  ==========  ============  ===========
 
 The SRAM reads were the latest paths at the tree stage (+0.291 ns, port B of
@@ -102,5 +103,10 @@ over in the array beside band 2, where the trees' branches cross between the
 bands, and with Metal3 held back 0.35 instead of 0.4 there was none. The tree
 stage gave +0.370 ns, the router's repair after routing padded no end, and
 the core reset's network came to 1,200 buffers, 6 deep, with recovery
-+3.306 / +4.865 ns and removal +1.200 / +0.494 ns at slow and fast. route17
-is the layout of release 2.0.
++3.306 / +4.865 ns and removal +1.200 / +0.494 ns at slow and fast.
+
+Sign-off's parasitics check on route17 found 1,248 nets without parasitics,
+all of them the trees': each tree net had its buffer's name, and the netlist
+holds nets and instances in one name space. route18 gives each tree net the
+suffix _reset and routes the same, with the same timing. route18 is the
+layout of release 2.0; its sign-off runs are in the record of signoff09.

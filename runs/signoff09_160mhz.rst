@@ -1,5 +1,5 @@
-rec160, rec140, signoff09 and q16: sign-off of the 160 MHz layouts
-==================================================================
+Sign-off runs of the 160 MHz layouts: rec160 to signoff10
+=========================================================
 
 rec160 and rec140 ran the sign-off command on route14 in both
 configurations with ``--record``, leaving out the decks (DRC, LVS), the
@@ -46,3 +46,29 @@ own checks, the hand-off views and the power of each state. Of the rest of
 signoff09, LVS passed (12 of 12) on route15. The run was stopped during DRC,
 before the 140 MHz configuration, once route17 with the planned reset trees
 had replaced the layout.
+
+route18
+-------
+
+rec160c is the whole sign-off command on route18 in the 160 MHz
+configuration, with ``--record``, and rec140c the 140 MHz configuration
+without the decks, the mutants and the gate-level runs, also recording.
+rec160c ended with SIGNOFF PASS (30 checks passed; frozen, levels, faults
+and the record it writes not applicable); rec140c passed all of its 20
+checks. DRC took 56 minutes of rec160c, the kit's extra rules included.
+
+=====================  ==================  ==================
+Figure (route18)       rngcorr_160         rngcorr
+=====================  ==================  ==================
+Setup (func, slow)     +0.381 ns           +1.245 ns
+Hold (fast)            +0.036 ns           +0.036 ns
+Workload power         47.5 mW             43.3 mW
+Static IR drop         0.083%              not run
+DRC, LVS               3 of 3, 12 of 12    not run
+=====================  ==================  ==================
+
+    PASS  drc          3 of 3 items passed, 3371 s
+    PASS  lvs          12 of 12 items passed, 1279 s
+    SIGNOFF PASS rngcorr_160: 30 passed; not applicable: frozen, levels, faults, record
+
+The figures recorded in runs/signoff.csv are these runs'.
