@@ -363,7 +363,7 @@ change was made, each with the run or test that closes it.
        generated inventory, held by a rebuilt entry of the release 1.2
        configuration.
      - The check (seen to fail on the unpatched layout and on an unlisted
-       input) in make eco-final, and sign-off's rebuilt check, both in run
+       input) in the patch's final stage, and sign-off's rebuilt check, both in run
        signoff08.
      - pass
    * - E8
@@ -374,8 +374,206 @@ change was made, each with the run or test that closes it.
      - The patch names ports, register pins, spares and synthesized nets
        only, with clock and reset bound by rule, so the same file applies
        to both.
-     - make eco-equiv-place in CI: the patched placed netlist equals the
+     - Equivalence of the patch on the placed database in CI, at release
+       1.2's commit: the patched placed netlist equals the
        patched RTL.
+     - pass
+
+Release 2.0, the 160 MHz grade
+------------------------------
+
+Release 2.0 puts revision 0x02 into the RTL and closes the block on new base
+layers at 6.25 ns, with the same layout signed off at 7.14 ns as the 140 MHz
+part. Its plan was reviewed against the requirements and the released design
+for faults at the budgets and at the cases that a faster clock creates. That
+review gave S1 to S4 (these rows are not the cases of the second review
+above). The plan was fixed for three of them, and the fourth was not adopted,
+for the reason given. Rows S5 to S11 are cases that the plan did not foresee
+and that came up while the release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A second broadcast register moves the capture and the tap-line load to
+       the edge that ends R0 + 6, while the hand-over at replay_timer 2 still
+       puts code position base + 2N on the feeder's active bit in R0 + 5.
+       Every later code sample is then a quarter chip early (correlator 0 is
+       wrong from sample 95, correlator 47 from sample 2). The lane-gate
+       enables, built from the reader's valid_pipe[3] and [4], still close at
+       S + 6 while the trailing capture moves to S + 7, so the tenth replay's
+       sums never reach the dump chain.
+     - high
+     - No broadcast stage was added, so the case does not arise. The
+       broadcast class is not logic-bound (+0.013 ns at placement in run
+       paths01), and the replay timing, block_cycles (2,566) and every port
+       latency are unchanged. A stage added later must derive the capture
+       flag, the hand-over, the ahead taps of the lane gates and the end of
+       STAT_MAX_CYCLES from one band-stage constant in the reader.
+     - The testbench's acquire, workload and dwell_mid_block runs (exact bank
+       compares) at 7.14 and 6.25 ns, the two lane-gate assertions, and
+       FIGURE block_cycles at 2,566.
+     - pass on the RTL
+   * - S2
+     - Moving the dump write two edges later, as first planned, loads the
+       write-data flop at 2m + 8, when the sum register already holds value
+       m + 1, so each word gets its neighbour's total.
+     - high
+     - The old bank word is registered again at the channel mouth, in the
+       step that the total used to wait before its write. The write stays at
+       2m + 7, and DUMP_STEPS, the peak-search start and the dump gates are
+       unchanged.
+     - Unit testbench of ``dump_rmw`` with a distinct value in every chain
+       stage, read at 2m + 2 and write at 2m + 7 followed edge by edge. It
+       was seen to fail on a copy of the RTL that writes at 2m + 9. The
+       acquire run's bank readback.
+     - pass
+   * - S3
+     - Taking the spare groups out of the bank channels, as first planned,
+       leaves a tie cell or DOUT flop at a channel's east end (x about
+       2,150 um) at least 430 um from any group, over the 300 um reach. The
+       spare check then stops the placement stage (place03 stopped at
+       469.5 um before groups were allowed in the channels).
+     - medium
+     - The groups stay in the channels. The dump's new stage sits at the
+       channel mouth, so the channel wire is a cycle of its own and no longer
+       costs the sum path.
+     - The spare check at placement and after routing of route18, largest
+       distance 249.2 um both times against 300 um, and the dump logic
+       positive at 6.25 ns in sign-off's slack check, +0.595 ns at slow.
+     - pass
+   * - S4
+     - The pending list's one allowed row, ``*``, also covers the
+       configuration of the 140 MHz part, so a miss of that part on the new
+       layout could end in SIGNOFF OPEN instead of failing.
+     - medium
+     - Not adopted. The row stays ``*``, because the release bars need
+       nothing open in either configuration and every listed row carries
+       its figure. A miss of either configuration is listed as a row of its
+       own with its figure.
+     - ``make release`` for both configurations with nothing open (run
+       release04). The pending list is empty, so a miss of either
+       configuration fails its sign-off run.
+     - open
+   * - S5
+     - Each TopMetal1 strap drops a via stack to the Metal1 rails in every
+       row, which takes half the vertical tracks of its gcell column. At the
+       50.4 um pitch one such column ran through the dump strip beside every
+       bank pair, and at 6.25 ns the first global route stood a track over
+       there.
+     - medium
+     - The straps stand 100.8 um apart. Static IR drop was 0.04% at the
+       closer pitch against 3%, so the wider pitch has room. The chip's feed
+       points move with the straps (integration notes, section Release 2.0
+       and the 160 MHz grade).
+     - The first global route with no gcell over capacity, where the flow
+       stops otherwise, and sign-off's power-grid and IR-drop checks. The
+       worst rail drops 0.081% (0.97 mV, VDD) at 160 MHz on route18.
+     - pass
+   * - S6
+     - Release 1.2 found every hclk leaf net but one full, at the fanout
+       limit of 8 that sign-off applies to clock nets. A tree built the same
+       way again leaves a spare flop with no leaf to join near its group.
+     - medium
+     - After the tree is built, every group needs a leaf net of its region's
+       clock with two free loads within 300 um. Where none has, the nearest
+       leaf whose parent net can drive one more load is split in two: a
+       second buffer of the same cell on the same parent net takes the half
+       of the sinks nearest the group, at the same depth.
+     - The spare check of the final stage, which stops the flow on a group
+       without such a leaf. In route18 four leaves were split (for groups
+       bus_0, sample_0, control_7 and code_5), and the fewest free loads on a
+       leaf within reach of a group is 2, at group control_6.
+     - pass
+   * - S7
+     - The floorplan stage read the constraints before the scan swap. The
+       swap rebuilds every flop under its own name, so the 22 crossing
+       constraints that name flops (max delay and hold false path pairs)
+       were dropped with the old flops. The floorplan stage timed without
+       them and wrote its constraints out without them.
+     - low
+     - The floorplan stage reads the constraints after the scan swap.
+     - The floorplan stage's log, with no constraint dropped (22 before the
+       fix), in route18.
+     - pass
+   * - S8
+     - The SRAM clock lead is made by taking stages off the head of each SRAM
+       clock pin's own buffer chain. Where a chain is shared with other sinks
+       above its first stage, only that stage can go. In route18 this holds
+       the code bank's pin at 0.197 ns ahead of its 64 DOUT flops and the pins
+       of banks 1 and 6 at 0.185 and 0.184 ns, against the planned 0.25 ns at
+       slow.
+     - low
+     - None. The single-port macros give DOUT 0.13 to 0.2 ns sooner than
+       port B of the sample buffer (5.13 to 5.16 ns against 5.29 to
+       5.33 ns at slow), which is more than the 0.053 and 0.066 ns that
+       these pins fall short. Taking the shared stage off would move the
+       chain's other sinks as well.
+     - The tree stage's SRAM clock report, and sign-off's slack check on the
+       read paths at 6.25 ns, slow: +0.442 ns for the code bank and
+       +0.484 ns for the accumulator banks, against +0.381 ns for port B of
+       the sample buffer.
+     - pass
+   * - S9
+     - At 6.25 ns the repaired core reset network loses recovery margin like
+       every other path, to about +0.93 ns from release 1.1's +1.790 ns, and
+       on the placed database its release into the peak search missed by
+       0.197 ns. Its shape changes from run to run.
+     - medium
+     - A planned tree from each reset synchronizer, built after
+       timing-driven placement in eights by zone (run reset02). Its branch
+       wire left a gcell over capacity at the first global route, which
+       Metal3 held back 0.35 instead of 0.4 cured (route17, route18). Each
+       tree net takes its buffer's name with a suffix: with the same name
+       as its buffer, sign-off read no parasitics for the 1,248 tree nets
+       of route17.
+     - The reset-network check on route18: 8,290 pins, 1,201 buffers, depth
+       4 to 6, recovery +3.306 and +4.865 ns, removal +1.200 and +0.494 ns
+       at slow and fast, at 6.25 ns. Sign-off's recovery, removal and
+       parasitics checks in both configurations.
+     - pass
+   * - S10
+     - On route14, placement's timing repair had put a buffer between the
+       two stages of the core reset synchronizer ``u_core_reset``, to split
+       off the scan input that the first stage also drives, so the second
+       stage no longer took the first stage's output directly. Repair had
+       also buffered rst_smp_n before the port buffers were placed and taken
+       the buffer out later, so the port met logic with no buffer.
+     - medium
+     - A route fix stage on the routed layout, between routing and the
+       trunk balance, takes any buffer out from between a synchronizer's
+       stages and puts a port buffer on every data input that meets logic
+       without one. On route14 it took one buffer out and added port buffers
+       on rst_smp_n and scan_in[8], and routed 5 nets again with no router
+       marker (route15). On route15 the new net of scan_in[8] kept the bus
+       bit's brackets and was left unwired, which sign-off's parasitics
+       check found. The stage now strips them and fails on a touched net
+       without wires (route16 on).
+     - The reset-network check, which failed on route14 and passes from
+       route15 on. Sign-off's electrical check, which failed on route14 and
+       passes from route15 on, and its parasitics check, which failed on
+       route15 and passes on route18.
+     - pass
+   * - S11
+     - The floorplan sized the core from the cells at 52%. With about 400
+       flops more at 6.25 ns, runs route11 and route12 grew the die to
+       2,204.64 x 1,375.92 um, outside the locked die area (2,968,000 to
+       2,969,500 um2) and the chip's slot.
+     - high
+     - The outline is fixed at release 1.2's 2,181.60 x 1,360.80 um, at
+       53.2% utilization. The routing room that this cost around the
+       trunk's hub is won back by holding back 0.35 of Metal3 and 0.05 of
+       Metal5 in global routing. A placement keep-out at the hub was tried
+       and not kept.
+     - Sign-off's die-area goal (2,968,721 um2) and the first global route
+       of route18 with no gcell over capacity.
      - pass
 
 Mutants the testbench cannot reach
@@ -436,8 +634,9 @@ far more traffic than a run can simulate. They stay listed as survivors.
        pending half and one advance of the code generator) is written again
        or reset by the next START before it is read. OVERRUN is the only
        output it could change, but at 140 MHz a block's ten replays end about
-       420 cycles before the next block is ready (2,566 of 2,987 cycles), so
-       no block is accepted while replays run. On a slowed core clock the
+       420 cycles before the next block is ready (2,566 of 2,987 cycles), and
+       about 847 cycles before it at 160 MHz, so no block is accepted while
+       replays run. On a slowed core clock the
        flag would differ only for a command in the very cycle in which the
        block becomes ready, and the specification leaves the order of the two
        open.
@@ -447,7 +646,7 @@ far more traffic than a run can simulate. They stay listed as survivors.
        sample instead of in the stage-2 cycle. ``stage_i`` changes only when a
        sample enters stage 2, and samples arrive about 11 clk_core cycles
        apart (the assertion ``sample_spacing`` holds that none enters while the
-       one before is in stages 1 to 5). ``previous_i`` therefore still holds
+       one before is in stages 1 to 6). ``previous_i`` therefore still holds
        the previous sample's I when the next sample reaches stage 2.
    * - ``search_ctrl``: ``replays_left[1]`` inverted at the flop output
      - The flop holds its value between writes, so with bit 1 inverted at its

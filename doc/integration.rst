@@ -4,10 +4,123 @@ Herneshaw-RNG integration notes
 ``rngcorr`` is delivered as one flat hard block with ten SRAM macros inside.
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
-behind the figures below are in the design plan. Every figure names the run
-it comes from. Run route10 is the layout of release 1.1, and signoff07 is the
-sign-off run on it. Release 1.2 is route10 with a metal-only change (run
-eco01), below; every figure that the change does not move is route10's.
+behind the figures below are in the design plan. Release 2.0 is a new layout
+with the same outline, pins and macros, signed off as the 160 MHz grade and as
+the 140 MHz part. What it changes for the chip is in the next section, whose
+figures come from the layout of release 2.0, run route18, and its sign-off
+runs. Every figure names the run it comes from. In the sections after the
+next, run route10 is the layout of release 1.1, and signoff07 is the sign-off
+run on it. Release 1.2 is route10 with a metal-only change (run eco01), and
+every figure that the change does not move is route10's.
+
+Release 2.0 and the 160 MHz grade
+---------------------------------
+
+Release 2.0 is one layout, built with clk_core at 6.25 ns. It is delivered in
+two grades that differ only in the clk_core period that the chip may run:
+
+============================  ==============  ======================================
+Grade                         clk_core        Sign-off configuration
+============================  ==============  ======================================
+160 MHz grade                 6.25 ns         signoff/rngcorr_160.toml
+140 MHz part                  7.14 ns         signoff/rngcorr.toml
+============================  ==============  ======================================
+
+Constraints. The functional constraints (constraints/rngcorr_func.sdc) take
+clk_core's period from the environment variable CORE_PERIOD_NS: 6.25 for the
+160 MHz grade, which is also the default, and 7.14 for the 140 MHz part. The
+bounds that follow from the period are computed from it, so the chip must
+read the file with the variable set for the grade it builds, or take the
+written views below, in which the period is already fixed.
+
+=============================================  ==============  ==============
+Bound derived from the period                  140 MHz part    160 MHz grade
+=============================================  ==============  ==============
+clk_core setup uncertainty (3%)                0.2142 ns       0.1875 ns
+Scan ports in the functional mode (40%)        2.856 ns        2.5 ns
+Crossings into clk_core, rst_core_n and        7.14 ns         6.25 ns
+rst_smp_n into clk_core (max delay)
+hresetn into clk_core (9 ns plus a period)     16.14 ns        15.25 ns
+=============================================  ==============  ==============
+
+The hand-off views carry the functional constraints once for each grade
+(rngcorr_func_160.sdc and rngcorr_func_140.sdc) and the scan shift
+constraints once (rngcorr_shift.sdc), which do not depend on the grade. The
+Liberty models are written at 6.25 ns. Their arcs do not depend on the
+period, except the least period of clk_core, which takes in the 160 MHz
+grade's setup uncertainty, and the views check holds every other arc to the
+routed timing under both functional files.
+
+What stays as it was. The outline, the pins with their sides, order and
+layers, the macros and their orientation, the port budgets in ns, the
+modes, the resets and their minimum lengths, and every latency at the ports
+in clk_core cycles are release 1.2's. The block's function is release 1.2's,
+with register map revision 0x02 now in the RTL (interface specification,
+section Revisions): a driver written for revision 0x01 sees a reserved
+address end in ERROR instead of reading 0.
+
+What changes:
+
+- The TopMetal1 supply straps stand 100.8 um apart instead of 50.4 um,
+  because their via stacks took half the vertical tracks of a column through
+  the dump strip. The supply pins of the abstract change with them, and so do
+  the feed points where the chip's TopMetal2 straps cross ours. The VDD
+  straps stand at x = 30.16 um and every 100.8 um after it, and the VSS
+  straps 50.4 um east of them. With the chip's straps assumed at y = 25 um
+  and every 100 um after it for VDD, and 50 um higher for VSS, that gives
+  308 VDD and 273 VSS feed points, which the sign-off configuration's
+  feed-point list holds.
+- The clk_core insertion delay changes with the new tree, and each SRAM clock
+  pin now leads the flops that take its data by about 0.25 ns on purpose, so
+  the spread over all sinks is wider than over the flops.
+- The scan chains are traced again on the new layout. Chains 0 to 6 hold
+  1,085 flops each and chain 7 holds 1,086 (8,681 on clk_core), chain 8
+  holds 183 and chain 9 321.
+- rst_smp_n and scan_in[8] now enter through a port buffer each, like every
+  other data input, so each pin's load is one buffer input.
+- The block holds 53 groups of spare cells (954 cells with their tie
+  cells), and each group has a leaf net of its clock with at least two free
+  loads within 300 um.
+
+clk_core insertion delay of release 2.0, from the pin to every flop and SRAM
+clock pin, as in section Clocks:
+
+==================  ======================  ==================================
+Corner              Port registers, mean    All sinks, earliest to latest
+==================  ======================  ==================================
+Slow, 1.08 V 125 C  2.59 ns                 2.19 to 2.61 ns
+Typical             1.66 ns                 not measured
+Fast, 1.32 V -40 C  1.14 ns                 0.95 to 1.14 ns
+==================  ======================  ==================================
+
+The port-register figures are sign-off's mean arrival at the registers behind
+the clk_core ports, with its 5% derate (runs rec160c and rec140c). The
+earliest and latest arrivals are the trunk plan's, from the extracted wires
+without derate. The hand-off views of route18 have not been built yet, so the
+min_clock_tree_path and max_clock_tree_path figures of its Liberty models,
+which section Clocks gives for release 1.1, are not read here.
+
+The flops spread over 0.194 ns at slow and 0.095 ns at fast, and all sinks
+over 0.417 and 0.188 ns, in the balance stage's report on the extracted
+wires without derate. The SRAM clock pins make the difference, since they
+lead their flops on purpose. Sign-off gives a clock skew of 0.252 ns, and a
+clk_core skew of 0.108 ns over the 87 registers behind the clk_core ports at
+slow, the same in both configurations, since the clock arrival does not
+depend on the period.
+
+The power of each operating state on release 2.0's layout (run signoff10,
+typical corner, gate-level activity of the routed netlist) is: search
+57.4 mW, tracking 23.5 mW with the regional gates closed and 72.8 mW with
+them held open, idle after reset 23.2 mW and scan shift 29.6 mW at 160 MHz;
+the search workload takes 54.1 mW at 140 MHz. The tables in section Power by
+operating state are release 1.1's, at 140 MHz.
+
+Sign-off's workload power at the typical corner, over the testbench's whole
+workload run: 43.3 mW at 7.14 ns, 14.9 mW of it in the clock (run rec140c),
+and 47.5 mW at 6.25 ns, 16.5 mW of it in the clock (run rec160c). Static IR
+drop of the block alone at 160 MHz, with ideal supplies at the feed points:
+0.081% (0.97 mV) on VDD and 0.072% (0.86 mV) on VSS (run rec160c). The
+140 MHz configuration's run did not measure it.
 
 Release 1.2
 -----------
@@ -28,9 +141,9 @@ ns) against 0.496 to 0.501 ns before, in the flow's clock report. The two
 flops are in no scan chain, so the chains keep their lengths. The AHB inputs
 keep their budget with about 1.1 ns less slack at the transfer state, and
 every other port is as it was. The views of release 1.2 come from the
-patched layout (``make eco-views``, build/eco/views) and are checked against
-it as release 1.1's are. The spare cells left after the change are listed in
-the generated document "Spare cells of the patched layout".
+patched layout and are checked against it as release 1.1's are. They, and the
+generated list of the spare cells left after the change, are built from
+release 1.2's own commit (4832aba), which keeps the patch and its make rules.
 
 Outline
 -------
@@ -68,7 +181,7 @@ Clocks
 ==========  =========  ==========  ================================================
 Clock pin   Period     Limits      Insertion delay to registers and SRAMs (ns)
 ==========  =========  ==========  ================================================
-clk_core    7.14 ns    3.0, 0.6    See the table below
+clk_core    7.14 ns    3.0, 0.6    See the table below, and release 2.0 above
 clk_smp     83.333 ns  2.7, 0.5    At most 0.62 slow, 0.39 typical, 0.26 fast
 hclk        20 ns      2.7, 0.5    At most 0.49 slow, 0.31 typical, 0.21 fast
 ==========  =========  ==========  ================================================
@@ -164,7 +277,8 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 3.2 um wide at
-a 50.4 um pitch, which run north to south over the whole core, and the
+a 50.4 um pitch in release 1.x and 100.8 um in release 2.0, which run north
+to south over the whole core, and the
 vertical sides of its TopMetal1 ring. Signals use Metal2 to Metal5. The grid
 uses Metal1 rails, TopMetal1 straps, Metal5 straps over the SRAMs only, and a
 ring on Metal5 and TopMetal1. Nothing of the block is drawn on TopMetal2 or
@@ -176,8 +290,8 @@ that they have to keep clear of.
 The block's static IR drop was judged with ideal supplies at the feed points
 where the chip's TopMetal2 straps are assumed to cross the block's TopMetal1
 straps: horizontal straps at a 100 um pitch, about 13 over the block's height,
-which gives 602 VDD and 546 VSS feed points (the sign-off configuration's feed-point list
-holds them). The chip's straps must cross at that pitch or closer. The drop
+which gives 602 VDD and 546 VSS feed points in release 1.x and 308 and 273 in
+release 2.0 (the sign-off configuration's feed-point list holds them). The chip's straps must cross at that pitch or closer. The drop
 of the block alone is 0.51 mV (0.042%) in run signoff07, and the chip's own
 drop down to the feed points comes on top of it and must be budgeted at the
 chip level. Sign-off's workload run draws 41.6 mW at the typical corner,
@@ -387,9 +501,11 @@ cells (sg13g2_tielo), so a fix cuts the branch of each input it uses and
 leaves the others tied. Outputs are open. The combinational spares, the tie
 cells and the tie nets are dont_touch. The spare flops have D, CLK and
 RESET_B tied low, so they are held in reset, unclocked and outside every
-clock tree and scan chain. A fix that uses one connects its clock pin to the
-nearest leaf net of the clock in the inventory's clock column and its reset
-pin to that clock's reset network, and the flop then stays out of scan. The
+clock tree and scan chain. A fix that uses one connects its clock pin to a
+leaf net of the clock in the inventory's clock column with a free load, and
+its reset pin to that clock's reset network, and the flop then stays out of
+scan. From release 2.0 on, every group has a leaf of its clock with two free
+loads within 300 um. The
 plan's section Spare cells gives the reasons for the mix and the reach.
 
 Hand-off views
@@ -409,8 +525,10 @@ rngcorr_MODE_CORNER.lib  Timing models for ``func`` and ``shift`` at the slow, t
                          and fast corners (six files)
 rngcorr.v, rngcorr_pg.v  Routed netlist with scan, without and with supply connections
 rngcorr_rc*.spef         Parasitics at three RC corners
-rngcorr_func.sdc,        The block's constraints of each mode, as the chip reads them
-rngcorr_shift.sdc
+rngcorr_func_160.sdc,    The block's constraints as the chip reads them: the
+rngcorr_func_140.sdc,    functional mode with clk_core at 6.25 ns and at 7.14 ns
+rngcorr_shift.sdc        (release 2.0), and scan shift. Release 1.x has one
+                         rngcorr_func.sdc at 7.14 ns.
 =======================  ===============================================================
 
 Each timing model is written in a session of its own, with only its corner's

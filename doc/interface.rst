@@ -14,7 +14,7 @@ Ports
 =================  =====  =========  ==================================================
 Port               Dir    Clock      Meaning
 =================  =====  =========  ==================================================
-clk_core           in                Core clock, 140 MHz
+clk_core           in                Core clock, 140 or 160 MHz by grade
 rst_core_n         in     async      Core reset, active low
 clk_smp            in                Sample clock, 12 MHz
 rst_smp_n          in     async      Sample-side reset, active low
@@ -48,6 +48,32 @@ scan_out[9:0]      out    shift      Scan chain outputs
 The three clocks are asynchronous to each other. In functional operation
 test_mode and scan_en are low. Chains 0 to 7 are clocked by clk_core, chain 8
 by clk_smp and chain 9 by hclk.
+
+Clock grades
+------------
+
+The block comes in two grades that differ only in the clk_core frequency they
+are timed for: the 140 MHz part (7.14 ns) and the 160 MHz grade (6.25 ns).
+Both are the same layout. Every latency in this page is given in clk_core
+cycles and holds at both grades, so a faster clk_core shortens it in time and
+adds no cycle at any port. A 256-sample block lasts more clk_core cycles at
+160 MHz, which leaves the search more room.
+
+=========================================  ==================  ==================
+Figure                                     140 MHz part        160 MHz grade
+=========================================  ==================  ==================
+clk_core period                            7.14 ns             6.25 ns
+A 256-sample block at 12 Msps              2,986.7 cycles      3,413.3 cycles
+Throughput bound (section Search)          2,987 cycles        3,413 cycles
+Ten replays of a block, fill included      2,566 cycles        2,566 cycles
+Samples into the core, apart               at least 10 cycles  at least 12 cycles
+Sample to NCO phase X, cycles              7 (at most 10)      7 (at most 10)
+Record made to res_valid                   at least 2 cycles   at least 2 cycles
+=========================================  ==================  ==================
+
+The sample-to-X figure is 7 cycles in release 2.0 and was 6 before. Only
+its bound of 10 cycles is specified, no port latency depends on it, and each
+update is in X before the next sample reads it at either grade.
 
 Samples and the reference sample
 --------------------------------
@@ -131,9 +157,10 @@ With CONTINUOUS 1 the next dwell has begun before the peak is known. If
 tracking then follows, the replays of that dwell made so far are counted and
 the accumulators are not defined.
 
-Throughput: ten replays of a block, pipeline fill included, take at most
-2,987 clk_core cycles from the cycle at which the block is ready to the end of
-its tenth replay, so every block is searched. If a block is complete before the
+Throughput: ten replays of a block, pipeline fill included, take at most one
+block time from the cycle at which the block is ready to the end of its tenth
+replay (2,987 clk_core cycles at 140 MHz, 3,413 at 160 MHz), so every block
+is searched. If a block is complete before the
 previous block's replays are finished, OVERRUN is set and the peak record of
 the dwell carries the overrun flag. The block is still searched. Its sums are
 not defined.
@@ -408,10 +435,29 @@ nothing until the next START. A START during a running search restarts it as
 above. A COMMAND write while the core is in reset gets an ERROR response.
 
 Interrupt status. An event wins over a write of 1 to its IRQ_STATUS bit in
-the same hclk cycle, so the bit reads 1 afterwards. For BUS_ERROR this is the
-case of a write of 1 directly followed by a transfer that gets ERROR, whose
-address phase lies in the write's data phase. A write of 1 in the transfer
-right after an ERROR response clears the bit.
+the same hclk cycle, so the bit reads 1 afterwards. This holds for every bit,
+and it is tested on CORE_RESET, whose set edge follows the rise of rst_core_n
+by a fixed number of hclk edges. With the bit set and enabled, a clearing
+write that lands in that edge leaves ahb_irq high throughout, while one that
+lands an edge earlier or later lets it drop.
+
+BUS_ERROR and a clearing write never fall in one cycle. A write takes effect
+at the end of its own zero-wait data phase, while BUS_ERROR is set in the
+end of the first cycle of the ERROR response of another transfer, one cycle
+after that transfer's address phase. The two nearest cases give these results.
+
+===============================================  ================================================
+Sequence                                         BUS_ERROR
+===============================================  ================================================
+Write of 1 to IRQ_STATUS[6], whose data phase    Cleared at the end of the write's data phase,
+is the address phase of a transfer that gets     set again at the end of the ERROR response's
+ERROR                                            first cycle, reads 1 afterwards
+Write of 1 to IRQ_STATUS[6] in the transfer      Set by the ERROR response, then cleared by the
+right after an ERROR response                    write, reads 0 afterwards
+===============================================  ================================================
+
+The unit testbench of the register bridge follows both sequences edge by
+edge on ahb_irq, with IRQ_ENABLE[6] set.
 
 Sample buffer. The sample side writes block b into half b mod 2 of the buffer
 while the core replays the other half. No access order between the two sides
@@ -454,14 +500,16 @@ Revisions
 ---------
 
 The version field of ID gives the revision of the register map. This page
-describes revision 0x02.
+describes revision 0x02, which is the register map of release 2.0's RTL at
+both grades.
 
 ========  ============  ==========================================================
 Revision  Releases      Change from the revision before
 ========  ============  ==========================================================
 0x01      1.0 and 1.1   First revision. Reserved addresses get OKAY, read 0 and
                         write nothing. IRQ_STATUS and IRQ_ENABLE have six bits.
-0x02      1.2           Reserved addresses get ERROR. BUS_ERROR and its enable bit
-                        are added. Release 1.2 is a metal-only change of
-                        release 1.1.
+0x02      1.2 and 2.0   Reserved addresses get ERROR. BUS_ERROR and its enable bit
+                        are added. Release 1.2 made it as a metal-only change
+                        of release 1.1. Release 2.0 has it in the RTL, on new
+                        base layers.
 ========  ============  ==========================================================

@@ -19,6 +19,8 @@ The demodulator delivers 12 Msps at four samples per chip, which makes the
 chip rate 3 Mcps. A block of 256 samples is 64 chips and lasts 256 / 12 MHz = 21.333 us,
 which is 21.333 us x 140 MHz = 2,986.7 clk_core cycles. A block must
 therefore be searched in at most 2,987 cycles, or the sample buffer overruns.
+At 160 MHz the same block lasts 3,413.3 cycles (section The 160 MHz grade),
+so the figures below, which are worked at 140 MHz, hold there with more room.
 
 The array holds N correlators, a multiple of 8 from 48 to 80 (``CORRELATORS``
 in the shared package). They are arranged as eight lanes and K = N / 8
@@ -231,15 +233,24 @@ through 2K + 5 steps after the capture edge, and each value of the lane's
 chain gets a read slot and a write slot. Value m comes from slice K - 1 - m,
 and its events fall on the edges below, where edge s ends step s.
 
-===================================  ========
-Event                                Edge
-===================================  ========
-Bank word read                       2m + 2
-``|I|`` and ``|Q|`` registered       2m + 2
-Their sum registered                 2m + 3
-New total registered                 2m + 4
-New total written back               2m + 7
-===================================  ========
+==============================================  ========
+Event                                           Edge
+==============================================  ========
+Bank word read                                  2m + 2
+``|I|`` and ``|Q|`` registered                  2m + 2
+Their sum registered                            2m + 3
+Old word registered again at the channel mouth  2m + 4
+New total registered                            2m + 5
+New total written back                          2m + 7
+==============================================  ========
+
+Until release 1.2 the new total was registered at 2m + 4 and waited a cycle
+for its write. At 6.25 ns the old word's wire from the bank channel to the
+strip, the first-sweep zero and the 32-bit add no longer fit one cycle, so
+release 2.0 registers the old word at the channel mouth in that idle cycle,
+with the first-sweep zero applied there. The write edge, the step count and
+the dump gates stay as they were (case S2 of the design review, section
+Release 2.0).
 
 Reads fall on even edges and writes on odd ones, so they never meet. The dump
 owns the bank port for steps 1 to 2K + 4 (16 cycles at N = 48, 24 at N = 80)
@@ -379,17 +390,22 @@ Symbol-aided path
 
 The path runs from the clk_core register that takes a sample from the stream
 handshake, which is where a sample enters the core, to the register of X. Each
-sample walks five registered stages: the chips and symbol events from X, the
-sums with the symbol closing and the mid-symbol term M, the delay-lock term D,
-the clipped advance NCO_RATE + D + M, and the write of X with its wrap at
-2^18 - 1. X takes its new value 6 cycles after the sample enters the core.
+sample walks six registered stages: the chips and symbol events from X, the
+sums with the symbol closing (the six magnitudes of the closed symbol are
+registered here) and the mid-symbol term M, the energies E and L and the
+prompt power, the delay-lock term D, the clipped advance NCO_RATE + D + M, and
+the write of X with its wrap at 2^18 - 1. X takes its new value 7 cycles after
+the sample enters the core. Release 1.2 summed the energies in the magnitude
+stage and took 6 cycles; a 28-bit magnitude and its sum do not fit one
+6.25 ns cycle.
 
 The bound is 10 clk_core cycles, fixed by the stability of the coupled loops.
 Samples enter the core 11.67 cycles apart on average and at least 10 cycles
-apart, because the synchronizer can see one toggle an edge late and the next
-on time. With a path of 6 cycles each update is in X before the next sample
-reads it. An assertion in the RTL checks the bound, and the unit testbench of
-the tracking loop measures 6 cycles.
+apart at 140 MHz (13.33 and 12 at 160 MHz), because the synchronizer can see
+one toggle an edge late and the next on time. With a path of 7 cycles each
+update is in X before the next sample reads it. An assertion in the RTL checks
+that no sample enters while the one before is in the pipeline, and the unit
+testbench of the tracking loop measures 7 cycles against the bound.
 
 Result port
 -----------
@@ -407,13 +423,15 @@ Clocks
 =========  =================  ===================================  ===============
 Clock      Period             Pin                                  Insertion, skew
 =========  =================  ===================================  ===============
-clk_core   7.14 ns, 140 MHz   West edge, at the south-west corner  3.0 ns, 0.6 ns
+clk_core   6.25 or 7.14 ns    West edge, at the south-west corner  3.0 ns, 0.6 ns
 clk_smp    83.333 ns, 12 MHz  West edge, north half                2.7 ns, 0.5 ns
 hclk       20 ns, 50 MHz      South edge, west half                2.7 ns, 0.5 ns
 =========  =================  ===================================  ===============
 
-The three clocks are asynchronous to each other. The insertion and skew limits
-hold at every flop and SRAM clock pin, gated regions included. The modes are
+The layout is built with clk_core at 6.25 ns (160 MHz grade) and also signed
+off at 7.14 ns (140 MHz part). The three clocks are asynchronous to each
+other. The insertion and skew limits hold at every flop and SRAM clock pin,
+gated regions included. The modes are
 ``func`` and ``shift``, the second being scan shift with every clock at 40 ns.
 
 Clock gating
@@ -437,7 +455,8 @@ Gate              Drives                                                Open for
 In tracking and idle all seventeen are closed, except that a pending BANK_DATA
 read opens the dump gate of its own bank. That enable comes from ungated logic
 in ``search_ctrl``, and the read is issued two cycles later in a free slot, so
-a read completes in every state (case S2 of the design review).
+a read completes in every state (case S2 of the design review, section Second
+review).
 
 In the routed layouts of runs route06 and route10, 65.2% of the clk_core flops
 sit behind the gates, against the 60% required (the trunk plan counts them). The earlier
@@ -452,8 +471,8 @@ gate passes exactly the first edge that a replay, dump or code fill needs, and
 closes after the last. The gate's CLK arrives about 1 ns before the clock of
 the flops it drives, since it sits above the four leaf levels, and the retiming
 flop is clocked with those flops. The short path thus has about 7.14 - 1.0 -
-0.21 = 5.9 ns, less the gate's setup and the derate, for one clock-to-output
-delay and a short wire. Both legs are checked at both corners against the early
+0.21 = 5.9 ns at 140 MHz (6.25 - 1.0 - 0.19 = 5.06 ns at 160 MHz), less the
+gate's setup and the derate, for one clock-to-output delay and a short wire. Both legs are checked at both corners against the early
 gate clock. In run route10 the enables have at least 4.84 ns of setup slack
 at the slow corner and 0.48 ns of hold slack at the fast one, timed with the
 wires (the figures of release 1.0, 5.25 and 0.34 ns, were timed without them).
@@ -555,15 +574,17 @@ Result tap          5
 
 The trunk has 44 buffers (nodes, repeaters, run drivers and tap buffers) and
 the padding cells that the report of the tree stage lists. The SRAM clock pins
-are not padded. The tree builder clocks each SRAM 0.15 to 0.2 ns ahead of the
-flops of its own leaf tree, which helps the hold of the SRAM inputs and the
-read paths. Padding them into the flops' band (tried on this layout) took the
-hold repair from about 600 to about 660 delay cells and tipped global routing
-over capacity in one gcell, so we kept the early SRAM clock.
+are not padded. In release 1.1 the tree builder clocked each SRAM 0.15 to
+0.2 ns ahead of the flops of its own leaf tree, which helps the hold of the
+SRAM inputs and the read paths. Padding them into the flops' band (tried on
+that layout) took the hold repair from about 600 to about 660 delay cells and
+tipped global routing over capacity in one gcell, so we kept the early SRAM
+clock. Release 2.0 sets the lead by rule instead, 0.25 ns ahead of each pin's
+DOUT flops (section The 160 MHz grade).
 
 Balance on the routed layout. The tree stage sets the padding on the
 placement's estimate, before hold repair and routing. A balance stage between
-routing and fill (flow/balance.tcl) then measures the trunk on the routed
+the route fix and fill (flow/balance.tcl) then measures the trunk on the routed
 layout and corrects the padding where the extracted wires ask for it. It is an
 ECO on the routed database, so only the trunk's padding and the nets around it
 change. The stage extracts the wires with the kit's rules and finds the trunk
@@ -717,7 +738,8 @@ hresetn     hclk, clk_core (core side of      hclk            80 ns        100 n
 ==========  ================================  ==============  ===========  ========  ======
 
 rst_smp_n ends a search or track outright, because a dwell resumed after it
-would add blocks at a different code phase (case S3 of the design review). A
+would add blocks at a different code phase (case S3 of the design review,
+section Second review). A
 new START with a fresh offset is needed afterwards.
 
 The reset network
@@ -827,8 +849,9 @@ route overflowed beside the dump logic of banks 4 and 5, by 3 gcells and then
 by 1, and the flow stops there. That spot stood at 96% in route06, and the same
 flow without the tree kept it there. Taking the tree in would reopen the
 layout's closure for margin that nobody needs. The repaired network therefore
-stays, and its shape is measured again on every layout, since the repairs can
-build it differently each time.
+stayed in release 1.1 and 1.2. Release 2.0 builds a planned tree from every
+reset synchronizer (section The 160 MHz grade, The reset tree). The shape of
+every network is measured on every layout.
 
 Clock-domain crossings
 ----------------------
@@ -892,6 +915,10 @@ Chains     Clock      Flops a chain
 9          hclk       319
 =========  =========  ===============
 
+Release 2.0 has more flops, and the scan shift check traces chains 0 to 6 at
+1,085 flops, chain 7 at 1,086, chain 8 at 183 and chain 9 at 321 on its
+routed layout.
+
 Spare cells
 -----------
 
@@ -941,11 +968,21 @@ fills each leaf net to the Liberty's fanout limit of 8, which sign-off applies
 to clock nets too. In release 1.1 every hclk leaf net but one
 (``clknet_leaf_17_hclk``, 7 pins) drives 8 clock pins, and the six nets above
 them drive 6 or 7 buffers, so the fix of release 1.2 put its second flop on an
-upper net (section Metal-only changes). For the next base-layer release, the
-tree should leave two free loads on a leaf net beside each group, for example
-by building the leaf trees of the regions with spares at a cluster size of 6,
-or by placing a leaf buffer beside each group that drives only the group's two
-flops' clock pins once a fix wires them.
+upper net (section Metal-only changes).
+
+Release 2.0 keeps room on the leaves. Right after the tree builder, the clock
+tree stage looks for each group's leaf nets of its region's clock, a leaf net
+being one that drives a register or macro clock pin, and measures from the
+centre of the group's cells to the nearest cell on the net. Every group needs
+a leaf with two free loads (six of eight used at most) within the 300 um
+reach. Where no leaf has them, the nearest leaf in reach whose parent net can
+drive one more load is split in two: a second buffer of the same cell on the
+same parent net takes the half of the leaf's sinks nearest the group, and is
+placed at their centre. Both halves stay at the depth they had, so the skew
+barely moves. The final stage measures the leaves again on the routed layout
+and stops the flow if a group has no leaf with two free loads in reach. We
+chose the split over a smaller cluster size for the regions with spares
+because it touches only the leaves that lack room.
 
 Regions. The groups follow the logic, which we find from the flops. A flop on
 hclk belongs to the bus region and one on clk_smp to the sample region. Of the
@@ -1021,66 +1058,75 @@ Metal-only changes
 ------------------
 
 A fix after the base layers are out changes metal and vias only. The first one
-is release 1.2, register map revision 0x02 (interface specification, section
-Revisions), made on release 1.1's layout. The same method serves the next.
+was release 1.2, register map revision 0x02 (interface specification, section
+Revisions), made on release 1.1's layout. Release 2.0 has revision 0x02 in its
+RTL, so the patch, its sign-off configuration and its make rules have left the
+repository. Release 1.2 is rebuilt from its own commit (4832aba), where they
+still stand. What carries over to release 2.0's layout is the method below and
+its scripts: the applier (flow/eco_apply.tcl), the scratch route
+(flow/eco_route.tcl), the splice (flow/eco_splice.py), the final checks and
+views (flow/eco_finish.tcl), the slack at the patch's ends
+(flow/eco_endpoints.tcl), the spare check of a patched layout and the patch
+lines it reads (flow/eco_spares.tcl, flow/eco_patch.tcl), the design
+description of a patched source copy (flow/eco_design.py), the layout
+checksums (flow/layout_sums.py) and the picture (flow/picture_eco.py). A next metal-only change on release 2.0 gets
+its own patch folder, configuration and make rules, written for it.
 
 Sources. The RTL, testbench and flow of the released layout stay as they are,
 so that ``make`` still rebuilds that layout. The change's RTL, testbench and
-unit-bench edits are patches in a folder of their own (``eco/rev02``), which
-``make eco-src`` applies to a copy in build/eco/src. The patched RTL is
-synthesized (``make eco-synth``) only as the reference for equivalence: it is
-never laid out.
+unit-bench edits are patches in a folder of their own, which the make rules
+apply to a copy under build/. The patched RTL is synthesized only as the
+reference for equivalence: it is never laid out.
 
-The base. ``make eco-base`` checks that the rebuilt final DEF and GDS of
-release 1.1 have the committed checksums (the GDS with its stream dates
+The base. Before the patch, the rebuilt final DEF and GDS of the released
+layout are checked against committed checksums (the GDS with its stream dates
 cleared, since the stream writer stamps the time). The patch starts from that
 database and from nothing else.
 
-The netlist patch. ``eco/rev02/netlist.eco`` is written by hand, as small
-changes at the existing logic. It names ports, register pins, spare cells and
-a few nets of the synthesized netlist that already decode what the change
-needs, never a net that repair or the trees made, whose names differ between
-layouts. The applier (flow/eco_apply.tcl) binds three kinds of source by rule:
-an input port means the net after its input buffer, a clock means a net of
-that clock's tree with a free load (leaf nets before upper nets, most free
-load first, then the nearest driver), and a reset means a net of the named
-register's reset buffer tree with a free load, nearest driver first. Before
-the trees exist (the placed database) the clock is the port's own net. So the
-one file applies to the placed database, where CI proves the patched netlist
-equal to the patched RTL (``make eco-equiv-place``), and to the routed one. Sign-off's
-equivalence of the patched layout with the patched RTL is the patch's proof.
-The applier stops if a spare input it frees is not on its group's tie cell,
-if a spare it uses drives nothing, or if a net loses its driver. It writes the
-nets that the patch touched: new nets, nets that lost a pin and nets that only
-gained one.
+The netlist patch. It is written by hand, as small changes at the existing
+logic. It names ports, register pins, spare cells and a few nets of the
+synthesized netlist that already decode what the change needs, never a net
+that repair or the trees made, whose names differ between layouts. The
+applier binds three kinds of source by rule: an input port means the net
+after its input buffer, a clock means a net of that clock's tree with a free
+load (leaf nets before upper nets, most free load first, then the nearest
+driver), and a reset means a net of the named register's reset buffer tree
+with a free load, nearest driver first. Before the trees exist (the placed
+database) the clock is the port's own net. So the one file applies to the
+placed database, where CI proves the patched netlist equal to the patched
+RTL, and to the routed one. Sign-off's equivalence of the patched layout with
+the patched RTL is the patch's proof. The applier stops if a spare input it
+frees is not on its group's tie cell, if a spare it uses drives nothing, or if
+a net loses its driver. It writes the nets that the patch touched: new nets,
+nets that lost a pin and nets that only gained one.
 
 Routing. The router moves neighbouring nets and the trunk when it routes a
 change, even nets marked fixed or dont_touch. The patch is therefore routed in
-a scratch session from the patched DEF (flow/eco_route.tcl): every net that the
-patch leaves alone becomes special, its wires copied shape by shape as special
-wires, so that the router can neither rip nor move it. New nets and nets that
-lost a pin are routed again on Metal2 and Metal3. A net that only gained pins
-is routed again too if its wires stay on Metal1 to Metal3; otherwise its
-wiring stays in place and the new pins get a stub, a net of their own from
-the pins to a terminal cut into the old wire on Metal2 or Metal3. The splice
-(flow/eco_splice.py) then copies the routed nets into the patched DEF whole and
-appends each stub's wiring to its net. The final stage (flow/eco_finish.tcl)
-reads the spliced DEF, runs the router's check, the wiring check for opens and
-the antenna check, and stops on any fault. It writes the patch's paths with
-their slack at both corners in both modes. Metal4 and above, with Via3 and the
-vias above it, stay untouched, because the trunk, the upper parts of the leaf
-clock wires and the grid are there. Sign-off's [frozen] section holds them,
-with the base layers, the pins and the outline.
+a scratch session from the patched DEF: every net that the patch leaves alone
+becomes special, its wires copied shape by shape as special wires, so that the
+router can neither rip nor move it. New nets and nets that lost a pin are
+routed again on Metal2 and Metal3. A net that only gained pins is routed again
+too if its wires stay on Metal1 to Metal3; otherwise its wiring stays in place
+and the new pins get a stub, a net of their own from the pins to a terminal
+cut into the old wire on Metal2 or Metal3. The splice then copies the routed
+nets into the patched DEF whole and appends each stub's wiring to its net. The
+final stage reads the spliced DEF, runs the router's check, the wiring check
+for opens and the antenna check, and stops on any fault. It writes the patch's
+paths with their slack at both corners in both modes. Metal4 and above, with
+Via3 and the vias above it, stay untouched, because the trunk, the upper parts
+of the leaf clock wires and the grid are there. Sign-off's [frozen] section
+holds them, with the base layers, the pins and the outline.
 
-Checks. The release 1.1 spare check counts only groups whose every input is
+Checks. The base layout's spare check counts only groups whose every input is
 still tied, so it fails on a patched layout by design. The patched layout has
-its own (flow/eco_spares.tcl): each spare that the patch names is wired as the
-patch says, its other inputs stay tied, and every other spare is where it was,
-whole and tied. It was seen to fail on the unpatched layout and on a patched
-copy with one unlisted spare input wired. Its inventory is the generated
-document "Spare cells of the patched layout", held to the layout by sign-off.
+its own: each spare that the patch names is wired as the patch says, its other
+inputs stay tied, and every other spare is where it was, whole and tied. On
+release 1.2 it was seen to fail on the unpatched layout and on a patched copy
+with one unlisted spare input wired. Its inventory is a generated document of
+the patched layout, held to the layout by sign-off.
 
-Release 1.2 took 18 cells of the two bus groups, as below.
+Release 1.2 took 18 cells of the two bus groups of release 1.1's layout, as
+below. Release 2.0's layout is new, and all of its groups are whole.
 
 ======================  ========================================  ============================================
 Part of the change      Spares (groups ``spare_bus_0``, ``1``)    Built from
@@ -1101,19 +1147,12 @@ Read-back of bit 6      nand2, oai, xnor of group 1,              The existing b
                         nand2 of group 0                          gated by words 8 and 9
 ======================  ========================================  ============================================
 
-No logic is left dead: every old D net that a spare now takes feeds that spare.
-The tie cells keep their places; ``spare_bus_0_tie2`` now drives no input. The
-bus region has 10 spares left, none of them a complete group: group 0 keeps
-flop1, the XOR, an inverter and the buffer, group 1 keeps flop2, both NOR2,
-the XOR, an inverter and the buffer. The 47 groups of the other regions are
-untouched. A next fix in the bus region would use these, or reach the control
-groups 250 um north.
-
-Scan. The two flops are in no scan chain. Their D cones and their outputs are
-observed through scan flops where the patch feeds ``ahb_hrdata[6]`` and
-``ahb_irq``, but the flops' own pins and the set and clear terms seen only by
-them are not tested by scan: about 40 stuck-at faults, against some 400,000 of
-the block, which the bus-side functional test covers instead.
+Scan. In release 1.2 the two patched flops stood in no scan chain. Their D
+cones and outputs were observed through scan flops where the patch fed
+``ahb_hrdata[6]`` and ``ahb_irq``, but about 40 stuck-at faults of the flops'
+own pins, against some 400,000 of the block, were left to the bus-side
+functional test. Release 2.0 has both registers in the RTL, so they are
+scanned like every other flop.
 
 Floorplan
 ---------
@@ -1122,17 +1161,23 @@ The outline is 1.6:1 (width to height), and the core is sized so that the
 cells after the scan swap and the macros fill 52% of it. The first estimate,
 0.70 mm2 of cells, gave a core of about 1,990 x 1,245 um. The outline was
 fixed at RTL freeze (section RTL freeze below), and the locked limits hold the
-die area to it.
+die area to it. Since release 2.0 the floorplan script sets the die to these
+figures instead of sizing the core from the cells. Release 2.0 adds about 400
+flops (the dump's mouth registers and the tracking loop's new stage), and a
+core sized at 52% from its cells grew the die to 2,204.64 x 1,375.92 um in
+runs route11 and route12, outside the locked area. In the fixed outline the
+cells and macros of release 2.0 fill 53.2% of the core.
 
-=========================  =====================================
-Figure                     Run route02 (frozen netlist)
-=========================  =====================================
-Die                        2,181.60 x 1,360.80 um (1.603:1)
-Core                       2,141.28 x 1,323.00 um
-Cells after the scan swap  887,673 um2
-SRAM                       585,355 um2
-Core utilization           52.0%
-=========================  =====================================
+=========================  ==============================  ==============================
+Figure                     Run route02 (frozen netlist)    Run route18 (release 2.0)
+=========================  ==============================  ==============================
+Die                        2,181.60 x 1,360.80 um          2,181.60 x 1,360.80 um
+                           (1.603:1)                       (1.603:1)
+Core                       2,141.28 x 1,323.00 um          2,141.28 x 1,323.00 um
+Cells after the scan swap  887,673 um2                     920,509 um2
+SRAM                       585,355 um2                     585,355 um2
+Core utilization           52.0%                           53.2%
+=========================  ==============================  ==============================
 
 Bank column. The eight accumulator banks form one column along the east edge,
 as four mirrored pairs. In pair p bank 2p is placed in R0 above bank 2p + 1 in
@@ -1216,8 +1261,8 @@ Power grid
 ----------
 
 The standard-cell rows have Metal1 followpins. TopMetal1 straps, 3.2 um wide at
-a 50.4 um pitch, run north to south over the whole core, reach the Metal1 rails
-by stacked vias, and are the block's supply pins. Each SRAM has its own grid of
+a 100.8 um pitch, run north to south over the whole core, reach the Metal1
+rails by stacked vias, and are the block's supply pins. Each SRAM has its own grid of
 Metal5 straps across the macro, which crosses its Metal4 supply pins and meets
 the TopMetal1 straps. A ring on Metal5 and TopMetal1 closes the grid. Nothing
 is drawn on TopMetal2, which belongs to the chip.
@@ -1226,17 +1271,29 @@ Metal5 straps over the logic were left out. They run parallel to the Metal1
 rails and join nothing below, and the grid generator could not place the
 rails' via stacks under them.
 
+Up to release 1.2 the straps stood 50.4 um apart. A strap's via stack to the
+rails in every row takes half the vertical tracks of its gcell column, and at
+that pitch one such column ran through the dump strip beside every bank pair.
+At 6.25 ns the strip carries more wire and the first global route stood a
+track over in that column, so release 2.0 doubles the pitch. The static drop
+was 0.04% at the closer pitch against the 3% allowed, so there is room for
+it.
+
 The chip's TopMetal2 straps are assumed horizontal at a 100 um pitch, about 13
 over the block's height. Static IR drop is judged with feed points where they
 cross our TopMetal1 straps, and must stay within 3% per rail (36 mV of the
-nominal 1.2 V). The IR drop is to be measured at the first power-grid run with
-the activity of the workload run.
+nominal 1.2 V). The IR drop is measured by sign-off with the activity of the
+workload run: 0.042% on release 1.1's grid, and 0.081% (0.97 mV, on VDD) on
+release 2.0's at 160 MHz.
 
 Timing budgets
 --------------
 
 The slow corner gives 7.14 - 0.21 = 6.93 ns for a clk_core path before the 5%
-derate. The port budgets are in the integration notes, section Port budgets.
+derate at 140 MHz. This section keeps the budgets and figures of release 1.1
+at that period. The budgets at 6.25 ns and the path classes that they change
+are in section The 160 MHz grade. The port budgets are in the integration
+notes, section Port budgets.
 Run place02 was timed with ideal clocks, and its worst clk_core setup slack of
 +0.834 ns (the energy sums of the tracking loop) bounds every path below that
 it covers.
@@ -1261,7 +1318,8 @@ SRAM input hold            Up to 0.97 ns (slow) and 0.37 ns (fast) needed       
 Gate enables               One cycle across the block to the retiming flop,      At least +4.84 ns setup
                            then about 5.9 ns for a short path to the enable      (slow), +0.48 ns hold (fast),
                                                                                  route10
-Symbol-aided path          At most 10 registered stages                          6 cycles (unit testbench)
+Symbol-aided path          At most 10 registered stages                          7 cycles in release 2.0, 6
+                                                                                 before (unit testbench)
 Result outputs             res_data, res_valid and res_epoch from flops at the   Met in signoff07 (slack
                            pins. 7.14 - 0.21 - 2.9 = 4.03 ns covers about 2.6    check, both modes)
                            ns of insertion, leaving about 1.4 ns for
@@ -1307,7 +1365,8 @@ hold in both modes at both corners (worst +0.825 ns setup at slow and
 +0.077 ns hold at fast), the clk_core insertion stays under 2.6 ns in the trunk
 plan, the enables keep at least 4.84 ns of setup slack, and the static IR drop
 is 0.042%. Figures that rest on the SRAM abstracts or a typical-only SRAM
-model are marked as estimates where they are recorded.
+model are marked as estimates where they are recorded. The figures of
+release 2.0's layout, route18, are in section The 160 MHz grade.
 
 RTL freeze
 ----------
@@ -1328,3 +1387,302 @@ SRAM                                585,355 um2 (ten macros)
 Core at 52%                         2,141.28 x 1,323.00 um = 2,832,913 um2
 Die (1.603:1)                       2,181.60 x 1,360.80 um = 2,968,721 um2
 ==================================  ===========================================
+
+Release 2.0 changes the frozen RTL for reasons from reports and review cases:
+register map revision 0x02, which release 1.2 carried as a patch, and the two
+register stages that the 160 MHz grade needs (section The 160 MHz grade).
+
+The 160 MHz grade
+-----------------
+
+Release 2.0 is a new set of base layers for the same block, closed with
+clk_core at 6.25 ns so that it can share a 160 MHz clk_core with the
+receiver's faster blocks. The same layout is signed off twice: at 6.25 ns as
+the 160 MHz grade and at 7.14 ns as the 140 MHz part. Its function is release
+1.2's, and the outline, pin sides and order, macros and their orientation are
+kept, so that the chip's floorplan keeps its slot. The released layout is run
+route18, built by ``make final`` at 8 threads.
+
+Budgets
+~~~~~~~
+
+The functional constraints take clk_core's period from the variable
+CORE_PERIOD_NS (6.25 ns when it is not set), and every bound that follows from
+the period is computed from it: the setup uncertainty of 3%, the scan port
+budgets of 40% in the functional mode, the one-period max delays of the
+crossings into clk_core and of rst_core_n and rst_smp_n, and the bound of
+hresetn into clk_core, which is the bus input budget of 9 ns plus one period.
+The flow builds the layout at 6.25 ns, and each sign-off configuration sets
+the variable to its own period.
+
+===============================================  ===================  ===================
+Quantity                                         140 MHz part         160 MHz grade
+===============================================  ===================  ===================
+clk_core period                                  7.14 ns              6.25 ns
+Setup uncertainty (3%)                           0.214 ns             0.1875 ns
+Budget before the 5% derate                      6.926 ns             6.063 ns
+A 256-sample block                               2,986.7 cycles       3,413.3 cycles
+Ten replays with fill                            2,566 cycles         2,566 cycles
+Samples into the core, apart                     at least 10 (11.67   at least 12 (13.33
+                                                 on average)          on average)
+Symbol-aided path, bound 10 cycles               7 cycles             7 cycles
+Result outputs (2.9 ns), left from the mean      4.03 ns              3.16 ns
+clock arrival
+res_ready (2.5 ns), left likewise                4.43 ns              3.56 ns
+Gate enable, short path to the gate              about 5.9 ns         about 5.06 ns
+Scan ports in the functional mode (40%)          2.856 ns             2.5 ns
+Crossings into clk_core, rst_core_n and          7.14 ns              6.25 ns
+rst_smp_n into clk_core
+hresetn into clk_core                            16.14 ns             15.25 ns
+===============================================  ===================  ===================
+
+Everything else stays as specified: clk_smp, hclk, scan shift at 40 ns, the
+port budgets in ns, the insertion and skew limits, the gated share, the
+outline, the layers and the IR-drop limit. No stage was added to the replay,
+so the block time of 2,566 cycles and every port latency are the same at both
+grades.
+
+Path classes at 6.25 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change, release 1.2's databases were timed again at 6.25 ns (run
+paths01). The routed layout missed setup by 0.177 ns at 56 endpoints, and
+release 1.1's slacks at 7.14 ns lost about 0.89 ns. Each class below was
+taken up by what the report showed.
+
+===================================  =======  =====================================================
+Class                                Worst    What was done
+===================================  =======  =====================================================
+Dump, bank word into the new total   -0.177   The old word is registered at the channel mouth in
+                                              the cycle the total waited before its write
+                                              (section Dump timing). The channel wire becomes a
+                                              cycle of its own.
+Tracking loop, E and L energies      -0.160   The six magnitudes are registered before the
+                                              energies are summed, one stage more (section
+                                              Symbol-aided path).
+Sample broadcast, band register      -0.118   Nothing in the RTL. It was +0.013 ns at placement,
+into the accumulators                         so the miss came from wire and repair, not logic,
+                                              and no broadcast stage was added (case S1 of the
+                                              design review, section Release 2.0).
+Dump, magnitudes                     -0.087   No RTL change, left to synthesis, placement and
+                                              repair
+Bank word into the peak search       -0.021   Left to placement and repair
+Peak search reduction                +0.005   Left to placement and repair
+Result port                          +0.087   None. Its budget is in ns and unchanged.
+SRAM read, DOUT into its flop        +0.252   The SRAM clock lead below
+Core reset release (placed only)     -0.197   The planned reset trees (section The reset tree
+                                              below).
+===================================  =======  =====================================================
+
+Worst setup slack in ns at the slow corner, on the routed layout of release
+1.2 unless noted. The first synthesis of the changed RTL gave -0.179 ns at
+placement with ideal clocks, on the peak search's second stage. The tree stage
+then gave +0.291 ns with the SRAM reads worst, and +0.389 ns once the SRAM
+clock lead was in.
+
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+DOUT of every SRAM goes straight into a flop beside the macro. At the slow
+corner the single-port macros give DOUT 5.13 to 5.16 ns after their clock and
+port B of the sample buffer 5.29 to 5.33 ns, about 5.4 to 5.6 ns with the
+derate, and that part of the path does not scale with the period. At 6.25 ns
+the read keeps only +0.1 to +0.4 ns, and there is no logic to remove. The
+SRAM inputs, on the other hand, need at most 0.85 ns of setup and keep about
+4 ns of room.
+
+We therefore clock every clk_core SRAM clock pin ahead of the flops that take
+its DOUT. The target is counted from those flops, not added to the lead that
+the tree builder already gives, so that the spread over all sinks stays
+bounded. The read gains the lead, the SRAM inputs lose it from their room,
+and their hold need falls by the same amount.
+
+=========================  ===========================  ==========  ===============  =================================
+Tap                        SRAM clock pin               DOUT flops  Target at slow   Lead at slow, route18
+=========================  ===========================  ==========  ===============  =================================
+Dump gates ``dump0`` to    CLK of ``u_acc_bank[l]``     32 each     0.25 ns          0.279 to 0.313 ns, but 0.185 and
+``dump7``                  (port A)                                                  0.184 ns for banks 1 and 6
+Code gate ``code``         CLK of ``u_code_bank``       64          0.25 ns          0.197 ns
+                           (port A)
+Replay tap                 CLK of ``u_sample_buf``      32          0.25 ns          0.262 ns
+                           port B
+=========================  ===========================  ==========  ===============  =================================
+
+The lead is the mean late arrival at the pin's DOUT flops less the pin's own
+arrival, at the slow corner without derate, as the tree stage reports it on
+the placement's estimate. Port A of the sample buffer, on clk_smp, only
+writes and keeps the clock that the tree builder gives it.
+
+The tree builder gives each SRAM clock pin a chain of single-load buffers of
+its own. The clock tree stage (flow/sram_clock.tcl) takes stages off the head
+of that chain, one at a time, until the pin leads its DOUT flops by the
+target, and reports each pin's lead before and after. A stage whose input net
+feeds other sinks is not taken, because that would move them too. In
+route18 one stage came off every chain. The chains of the code bank and of
+banks 1 and 6 are shared above that stage, so those pins stop at 0.197 and
+0.184 ns. Their macros are single-port, with DOUT 0.13 to 0.2 ns sooner than
+port B of the sample buffer, which more than covers the 0.053 and 0.066 ns
+that they fall short (case S8 of the design review, section Release 2.0).
+At sign-off their reads keep +0.442 ns (code bank) and +0.484 ns (banks)
+against +0.381 ns for port B of the sample buffer.
+
+The spread over every clk_core flop and SRAM pin is planned at 0.5 ns at
+most at the slow corner, inside the specification's 0.6 ns: the flops' own
+spread of about 0.23 ns and the 0.25 ns lead give 0.48 ns. Had the lead been
+added to the tree builder's own 0.15 to 0.2 ns, the spread would have reached
+about 0.56 ns. The flops keep their planned 0.3 ns at slow and 0.15 ns at
+fast.
+
+=======================================  ============  =========================================
+Figure                                   Plan          Release 2.0 (route18)
+=======================================  ============  =========================================
+Spread of the flops, slow / fast         0.3 / 0.15    0.194 / 0.095 ns
+Spread of all sinks, slow                0.5           0.417 ns
+Insertion, all sinks, slow               at most 3.0   2.193 to 2.610 ns
+Worst SRAM input hold, fast              0             +0.040 ns (A_DIN of bank 6)
+Worst SRAM read setup, slow, 6.25 ns     0             +0.381 ns (port B of the sample buffer)
+=======================================  ============  =========================================
+
+The spreads and the insertion are the balance stage's, on the extracted
+wires without derate. The slacks are sign-off's, with the derate, over all
+471 SRAM input pins and all 352 DOUT flops.
+
+The reset tree
+~~~~~~~~~~~~~~
+
+At 6.25 ns the repaired core reset network loses recovery margin like every
+other path, and on the placed database its release into the peak search
+missed by 0.197 ns before the clock tree. Its shape also changes from run to
+run, up to 27 buffers deep in release 1.1. Release 2.0 therefore builds a
+planned tree from each reset synchronizer (flow/reset_tree.tcl), after
+timing-driven global placement and in place of that placement's own repair
+buffers on the reset nets. The reset pins are grouped by eight within zones
+(the west logic, the sample and code logic, each band, each band's part of
+the strip and each bank channel), the groups are joined by eight within each
+zone, and the zone roots are joined by location up to a root buffer beside
+the synchronizer's output gate. Leaves are sg13g2_buf_4, the rest
+sg13g2_buf_8 and the root sg13g2_buf_16. Every cell of the trees is kept from
+repair, and each tree net takes its buffer's name with the suffix _reset,
+since the netlist holds nets and instances in one name space. The zones keep
+each leaf and branch net on one side of the dump strip's edges.
+
+The trees add about 33 mm of branch wire over the repair's chains, and the
+first global route then left one gcell a horizontal track over in the array
+beside band 2 (x = 1,030 um, y = 670 um), where the branches cross between the
+bands. Metal3 keeps 0.35 of its capacity back instead of 0.4
+(flow/layers.tcl), and route17 and route18 route with no gcell over
+capacity.
+
+=================================  ===================  ===================
+Core reset, 8,290 pins, routed     Repaired (route15)   Planned (route18)
+=================================  ===================  ===================
+Buffers                            1,524                1,201 (1,200 of the
+                                                        tree)
+Depth                              3-16                 4-6
+Latest release at slow, from the   6.790 ns             4.884 ns
+clock edge
+Recovery slow, fast                +1.386, +4.135 ns    +3.306, +4.865 ns
+Removal slow, fast                 +0.855, +0.311 ns    +1.200, +0.494 ns
+Wire of the network                178 mm               162 mm
+=================================  ===================  ===================
+
+The figures are the reset-network check's at 6.25 ns, with extracted wires.
+The other synchronized networks are 3 or 4 deep, with 7 to 19 buffers. hresetn
+is not a synchronizer's: it resets the bus side directly, and keeps the
+network that repair builds (6 deep, recovery +8.712 ns and removal +0.178 ns).
+
+Spare clock leaves
+~~~~~~~~~~~~~~~~~~
+
+The groups stay where release 1.1 put them by rule, the strip's along the
+bank channels included, since the 300 um reach needs them there (case S3 of
+the design review, section Release 2.0). The dump's new stage at the channel
+mouth takes the channel wire out of the sum path that the spares lengthened
+in release 1.1. The clock tree stage now leaves each group a leaf net with
+two free loads within reach, splitting a leaf where none has them, and the
+final stage checks it (section Spare cells).
+
+Floorplan and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+- The floorplan stage reads the constraints after the scan swap. The swap
+  rebuilds every flop under its own name, and when the constraints were read
+  before it, the 22 crossing constraints that name flops were dropped with
+  the old flops. The floorplan stage then timed without them and wrote its
+  constraints out without them. The later stages read the constraints afresh
+  and were not affected.
+- The outline is set to release 1.2's 2,181.60 x 1,360.80 um (section
+  Floorplan), and the cells and macros fill 53.2% of the core. Runs route11
+  and route12 sized the core from the cells and grew the die outside the
+  locked area, so they were not kept.
+- The TopMetal1 straps stand 100.8 um apart instead of 50.4 um (section Power
+  grid).
+- Global routing holds back 0.5 of Metal2, 0.35 of Metal3, 0.1 of Metal4
+  and 0.05 of Metal5 (flow/layers.tcl), and placement reads the same figures. At
+  6.25 ns the strip beside bank pairs 1 and 2 carries the peak search's bank
+  words north and south past the reset and control wires, and two gcells
+  there stood one vertical track over with Metal4 at 0.15. In the fixed
+  outline the first global route then left six gcells a track over around
+  the trunk's hub on the spine, where the trunk's branches leave east and west
+  on Metal5 at double width and spacing across the dump's magnitudes and the
+  peak search's words. Metal3 at 0.4 instead of 0.45 left two, and Metal5 at
+  0.05 instead of 0.1 none. A half-density placement keep-out beside the hub
+  was tried instead and left four over, with the tree stage's slack down to
+  +0.137 ns, so the layout has no keep-out at the hub. Metal3 went to 0.35
+  for the wire of the reset trees (section The reset tree).
+- The router's own hold repair after detailed routing pads only the ends
+  that miss its 0.05 ns margin. Hold is repaired before routing with a
+  margin of 0.1 ns, which covers the routed wires.
+- A route fix stage (flow/route_fix.tcl) runs on the routed layout between
+  routing and the trunk balance. It takes out any buffer between the two
+  stages of a reset synchronizer, and it puts a port buffer on every data
+  input that meets logic without one. On route14 the reset-network check
+  found that placement's timing repair had buffered the net between the
+  stages of ``u_core_reset``, to split off the scan input that the first
+  stage also drives, and sign-off's electrical check found rst_smp_n driving
+  logic directly, because repair had put a buffer on it before the port
+  buffers were placed and took it out later. The stage took the buffer out of
+  ``u_core_reset`` and added port buffers on rst_smp_n and scan_in[8], routed
+  5 nets again with no router marker, and left the flow's timing as it was.
+  The same mend in the tree stage moved the first global route's overflow
+  again (two gcells over), so it is made on the routed database, where only
+  the touched nets are routed again. On route15 the stage named the new net
+  of scan_in[8] after the bus bit, brackets and all, and the router left it
+  unwired, which sign-off's parasitics check found. The stage now strips the
+  brackets and fails if a net that it touched has no wires. On route18 it
+  makes the same three changes.
+
+Figures
+~~~~~~~
+
+The timing figures below come from sign-off's slack check of each
+configuration on route18, by endpoint at the slow corner for the path
+classes, and the cell, spare and hold figures from the flow's reports of
+route18. The whole sign-off command in the 160 MHz configuration (run
+rec160c) ended with SIGNOFF PASS. The 140 MHz configuration (run rec140c) was
+run without the decks, the mutants and the gate-level runs, and passed every
+check it ran, so its IR drop was not measured.
+
+======================================  ===========================  ===========================
+Figure                                  140 MHz part (7.14 ns)       160 MHz grade (6.25 ns)
+======================================  ===========================  ===========================
+Worst setup, slow, functional           +1.245 ns                    +0.381 ns
+Worst hold, fast, both modes            +0.036 ns                    +0.036 ns
+clk_core skew over the port registers   0.108 ns                     0.108 ns
+at slow (sign-off's clock skew)         (0.252 ns)                   (0.252 ns)
+Dump logic, worst setup, slow           +1.458 ns                    +0.595 ns
+Tracking loop, worst setup, slow        +1.363 ns                    +0.499 ns
+Sample broadcast, worst setup, slow     +1.529 ns                    +0.665 ns
+Cells placed, hold cells                54,564, 806                  same layout
+Largest distance from a cell to a       249.2 um (limit 300 um)      same layout
+spare group
+Static IR drop, worst rail              not run                      0.081% (0.97 mV)
+block_cycles, symbol-aided path         2,566, 7 cycles              2,566, 7 cycles
+======================================  ===========================  ===========================
+
+The worst setup path of both configurations is the read of the sample
+buffer's port B. The dump logic's worst end is the new total, from the sum of
+the magnitudes. The tracking loop's is its sample counter, fed by the valid
+flag of the sample stream. Its magnitudes and energies, which missed in run
+paths01, keep at least +0.737 ns at 6.25 ns. The broadcast's worst end is
+the band capture flag into the accumulators.
