@@ -72,3 +72,28 @@ DRC, LVS               3 of 3, 12 of 12    not run
     SIGNOFF PASS rngcorr_160: 30 passed; not applicable: frozen, levels, faults, record
 
 The figures recorded in runs/signoff.csv are these runs'.
+
+signoff10
+---------
+
+``make signoff`` at 8 threads from a clean clone of commit d8486c8 with an
+empty build folder, in 1 h 50 min: synthesis to GDS, which rebuilt route18
+(the committed feed points and spare inventory equal the built ones), then
+the sign-off command in both configurations, the own checks, the hand-off
+views and the power of each state. Each configuration's run is whole and
+compares its figures with runs/signoff.csv::
+
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults
+
+The own checks all passed (scan shift, X after reset, clock tree at slow and
+typical, trunk plan against the layout, symbol-aided latency 7 cycles, reset
+networks). The hand-off views' check found six items over its tolerance, all
+one case: the typical-corner models of both modes give ahb_haddr[8] and [9]
+14.0 ps more setup than the routed timing, against a tolerance of 5 ps plus
+0.5% of the routed figure (14.0 ps), so the model is pessimistic there::
+
+    FAIL rngcorr_func_typ_1p20V_25C.lib: setup ahb_haddr[8] hclk rise is 1.8157 ns in the model and 1.8017 ns routed
+    views checked: 6 findings
+
+It stands in signoff/pending as an own row. ``make release`` was not run.

@@ -14,20 +14,19 @@ trunk, and is laid out flat as one level.
 ![The routed clock of the 160 MHz layout](runs/route18.png)
 
 The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
-gates and the spare groups (orange) of layout route15, drawn by
-`make picture-route`; route16 differs from it in five nets.
+gates and the spare groups (orange) of layout route18, drawn by
+`make picture-route`.
 
-**Status: release 2.0 in progress, not signed off.** Release 2.0 is the
-160 MHz grade on new base layers, with register map revision 0x02 in the RTL.
-The layout of the current commit is route16. The whole sign-off run of the
-layout before it (route15, run signoff09, a clean clone of commit 0c0d216)
-failed one check in the 160 MHz configuration, parasitics, on two nets of
-scan_in[8] that the route-fix stage left unwired; route16 wires them, and
-sign-off's parasitics, electrical, slack and routing checks pass on it (run
-q16). `make signoff` and `make release` have not been run on route16, so
-nothing of release 2.0 is signed off and the targets below are measured, not
-released. The planned reset trees were tried and not taken (see the open
-items).
+**Status: release 2.0 in progress.** Release 2.0 is the 160 MHz grade on new
+base layers, with register map revision 0x02 in the RTL, and the same layout
+signed off as the 140 MHz part. The layout is route18, built by `make final`
+at 8 threads. From a clean clone of commit d8486c8 with an empty build
+folder, `make signoff` (run signoff10) rebuilt route18 and gave SIGNOFF PASS
+for rngcorr_160 and for rngcorr, 31 checks each, DRC and LVS clean, and every
+own check passed. Two things are still open: the hand-off views' check found
+the typical-corner Liberty models 14 ps pessimistic on two setup arcs, just
+over its tolerance (listed in signoff/pending), and the release bars
+(`make release`) have not been run, so release 2.0 is not yet released.
 
 Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
 register map revision 0x02 as a metal-only change on release 1.1; it is
@@ -37,29 +36,35 @@ commit 2c8c7ad (layout route06, runs signoff05 and release01).
 
 ## Targets and measured results
 
-The 160 MHz figures are sign-off's on route14 (runs rec160 and rec140,
-``--record`` without the decks, mutants and gate-level runs) and route15
-(signoff09), whose timing, power and area equal route16's to within a few ps
-and one cell; q16 is the partial run on route16. Nothing here is released.
+Every figure is route18's: sign-off's from run signoff10 (both
+configurations, from a clean checkout of d8486c8), which equal those of the
+recording runs rec160c and rec140c, and the own checks' and the flow's
+reports of the same layout.
 
 | Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
 |---|---|---|---|---|---|
-| Setup, all corners, both modes, 5% derate | 0 ns | +0.384 ns (func, slow) | +1.248 ns (func, slow) | rec160, rec140, q16 | met, not released |
-| Hold, all corners, both modes | 0 ns | +0.027 ns (fast) | +0.027 ns (fast) | rec160, rec140 | met, not released |
-| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.599 ns mean at the port registers, skew 0.245 ns, clock slew 89 ps | same layout | rec160 | met |
-| clk_core spread over flops and SRAM pins | 0.5 ns planned, 0.6 ns limit | flops 0.223 / 0.075 ns, all sinks 0.409 / 0.198 ns (slow / fast) | same layout | route14 balance report | met |
-| SRAM clock lead over the DOUT flops | 0.25 ns planned | banks 0.27 to 0.31 ns, sample buffer 0.26 ns, code bank 0.22 ns | same layout | route14 tree report | code bank 0.03 ns short |
-| Placed slack before routing | +0.3 ns | +0.368 ns at the tree stage (propagated clocks, OCV, uncertainty) | \- | route14 | met |
-| Router's hold padding after detailed routing | few or none | 0 ends (262 in release 1.1) | \- | route14 | met |
-| Core reset network | planned tree | repair's network, depth 16, recovery +1.386 / +4.135 ns, removal +0.855 / +0.311 ns | \- | route15 own check | tree not taken (open) |
-| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | rec160, rec140 | met |
+| Setup, all corners, both modes, 5% derate | 0 ns | +0.381 ns (func, slow; port B of the sample buffer) | +1.245 ns (func, slow) | signoff10 | met |
+| Hold, all corners, both modes | 0 ns | +0.036 ns (fast) | +0.036 ns (fast) | signoff10 | met |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.590 ns mean at the port registers, skew 0.252 ns, clock slew 90 ps | same layout | signoff10 | met |
+| clk_core spread over flops and SRAM pins (flow, no derate) | 0.5 ns planned | flops 0.194 / 0.095 ns, all sinks 0.417 / 0.188 ns (slow / fast) | same layout | route18 balance report | met |
+| SRAM clock lead over the DOUT flops | 0.25 ns planned | banks 0.279 to 0.313 ns (banks 1 and 6: 0.185, 0.184), sample buffer 0.262, code bank 0.197 ns | same layout | route18 tree report | three pins short, reads met |
+| Slack before routing | +0.3 ns | +0.370 ns at the tree stage (propagated clocks, OCV, uncertainty) | \- | route18 | met |
+| Router's hold padding after detailed routing | few or none | 0 ends (262 in release 1.1) | \- | route18 | met |
+| Core reset network | planned tree | 1,200 buffers, depth 4 to 6, recovery +3.306 / +4.865 ns, removal +1.200 / +0.494 ns | same layout | route18 reset-network check | met |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff10 | met |
 | Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | unit bench, own check | met |
-| Cells | planned 44,000 (sign-off allows 66,000) | 45,106 synthesized, 54,837 placed | same layout | rec160 | met |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | rec160 | met |
-| Static IR drop | 3% per rail | 0.083% (0.99 mV), straps 100.8 um apart | \- | rec160 | met |
-| Power, sign-off's workload | recorded | 47.5 mW at the typical corner, 16.5 mW in the clock | 43.3 mW | rec160, rec140 | recorded |
-| Spare cells | every group within 300 um, two free loads on a leaf in reach | 53 groups; fewest free loads 2 | same | route14 final stage | met |
-| Sign-off checks | SIGNOFF PASS, both configurations | route15: every check so far passed but parasitics (two scan_in[8] nets); route16: parasitics, electrical, slack, routing pass | not yet run on route15/16 in full | signoff09, q16 | open |
+| Cells | planned 44,000 (sign-off allows 66,000) | 45,106 synthesized, 54,564 placed | same layout | signoff10 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff10 | met |
+| Static IR drop | 3% per rail | 0.081% (0.97 mV), straps 100.8 um apart | 0.071% (0.85 mV) | signoff10 | met |
+| Power, sign-off's workload (typical corner) | recorded | 47.5 mW, 16.5 mW of it in the clock | 43.3 mW, 14.9 mW in the clock | signoff10 | recorded |
+| Coverage | 90% lines and branches | 99.2%, 98.8% | same RTL | signoff10 | met |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 14 of 20 | same RTL | signoff10 | met, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff10 | met |
+| Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 53 groups, 249.2 um, fewest free loads 2 | same | route18 final stage | met |
+| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff10 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff10 | closed |
+| Hand-off views | built and checked | built; 6 findings: ahb_haddr[8] and [9] setup 14.0 ps over the routed figure in the typical models (tolerance 14.0 ps), pessimistic | same views | signoff10 | open |
+| Power by operating state (typical corner, gate-level activity) | measured | search 57.4 mW, tracking 23.5 mW (72.8 mW with the gates held open), idle 23.2 mW, scan shift 29.6 mW | search 54.1 mW | signoff10 | recorded |
 | Release bars | `signoff run --release`, nothing open | not run | not run | \- | open |
 
 ## Using the repository
@@ -152,20 +157,26 @@ layout have not been built and checked on route16 yet.
 
 ## Open items and known weaknesses
 
-- The planned reset trees were not taken: built after placement they cut the
-  core reset's network to 1,202 buffers at depth 4 to 6, but every trial left
-  one or two gcells over capacity at the first global route
-  (runs/reset02_planned_tree.rst). The released layout keeps the network that
-  repair builds, 16 buffers deep at most, which meets recovery (+1.386 ns) and
-  removal (+0.311 ns) at both corners at 6.25 ns.
+- Release 2.0's release bars (`make release`) have not been run.
 - The first global route of this block stands within a track of its adjusted
-  capacity beside the trunk's hub and in the dump strip, and small changes
-  before routing move one or two gcells over it (runs/route11_160mhz_layouts.rst).
-  For that reason the last two structural findings were mended on the routed
-  layout by the route-fix stage (flow/route_fix.tcl) rather than in placement.
-- The code bank's clock pin leads its DOUT flops by 0.221 ns, short of the
-  0.25 ns aimed at, since its buffer chain is shared above the first stage;
-  its read is not the latest path.
+  capacity beside the trunk's hub, in the dump strip and between the bands,
+  and small changes before routing move a gcell or two over it
+  (runs/route11_160mhz_layouts.rst). The last structural findings were
+  therefore mended on the routed layout by the route-fix stage
+  (flow/route_fix.tcl) rather than in placement.
+- The clock pins of the code bank and of banks 1 and 6 lead their DOUT flops
+  by 0.184 to 0.197 ns, short of the 0.25 ns aimed at, since their buffer
+  chains are shared above the first stage; their reads keep +0.44 and
+  +0.48 ns at 6.25 ns, more than the sample buffer's +0.38 ns.
+- Hold at the fast corner is +0.036 ns at sign-off, on an SRAM data input of
+  bank 6; the flow's own timing gives +0.052 ns there.
+- Nine mutants survive (27 of 30 and 14 of 20 caught, the bars 26 and 14).
+  The draw moved with the RTL: besides the unreached ones of release 1.1,
+  it now holds the dump gate's clock inverted at its cell (the dump logic and
+  its bank then run half a cycle early, which no port sees in a simulation
+  without delays) and two in the tracking loop's arm sequence and stage 2.
+  The top testbench is locked, and the unit benches do not count in the
+  draw; the design review lists them.
 - BUS_ERROR is set one cycle after the refused address phase, so the event
   and a clearing write never fall in one cycle at the ports; the unit bench of
   the bridge traces BUS_ERROR around ERROR responses and clearing writes, and
