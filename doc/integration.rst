@@ -85,20 +85,24 @@ What changes:
 clk_core insertion delay of release 2.0, from the pin to every flop and SRAM
 clock pin, as in section Clocks:
 
-==================  ======================  ==================================
-Corner              Port registers, mean    All sinks, earliest to latest
-==================  ======================  ==================================
-Slow, 1.08 V 125 C  2.59 ns                 2.19 to 2.61 ns
-Typical             1.66 ns                 not measured
-Fast, 1.32 V -40 C  1.14 ns                 0.95 to 1.14 ns
-==================  ======================  ==================================
+==================  ======================  ===================  =====================
+Corner              Port registers, mean    Models, earliest     Models, latest
+==================  ======================  ===================  =====================
+Slow, 1.08 V 125 C  2.59 ns                 2.13 ns              2.63 ns
+Typical             1.66 ns                 1.33 ns              1.62 ns
+Fast, 1.32 V -40 C  1.14 ns                 0.89 ns              1.09 ns
+==================  ======================  ===================  =====================
 
 The port-register figures are sign-off's mean arrival at the registers behind
-the clk_core ports, with its 5% derate (runs rec160c and rec140c). The
-earliest and latest arrivals are the trunk plan's, from the extracted wires
-without derate. The hand-off views of route18 have not been built yet, so the
-min_clock_tree_path and max_clock_tree_path figures of its Liberty models,
-which section Clocks gives for release 1.1, are not read here.
+the clk_core ports, with its 5% derate, the same in both configurations (run
+signoff10). The model figures are min_clock_tree_path and
+max_clock_tree_path of the clk_core pin in the functional models that
+signoff10 wrote, read at the smallest input slew as in section Clocks. On
+the extracted wires without derate, the trunk plan gives 2.19 to 2.61 ns at
+slow and 0.95 to 1.14 ns at fast. The views check of signoff10 found the
+typical-corner models 14 ps pessimistic in the setup of ahb_haddr[8] and
+ahb_haddr[9] (1.816 ns against 1.802 ns routed), just over its tolerance of
+5 ps plus 0.5%. Every other arc of the six models is within it.
 
 The flops spread over 0.194 ns at slow and 0.095 ns at fast, and all sinks
 over 0.417 and 0.188 ns, in the balance stage's report on the extracted
@@ -111,16 +115,16 @@ depend on the period.
 The power of each operating state on release 2.0's layout (run signoff10,
 typical corner, gate-level activity of the routed netlist) is: search
 57.4 mW, tracking 23.5 mW with the regional gates closed and 72.8 mW with
-them held open, idle after reset 23.2 mW and scan shift 29.6 mW at 160 MHz;
-the search workload takes 54.1 mW at 140 MHz. The tables in section Power by
+them held open, idle after reset 23.2 mW and scan shift 29.6 mW at 160 MHz.
+The search workload takes 54.1 mW at 140 MHz. The tables in section Power by
 operating state are release 1.1's, at 140 MHz.
 
 Sign-off's workload power at the typical corner, over the testbench's whole
-workload run: 43.3 mW at 7.14 ns, 14.9 mW of it in the clock (run rec140c),
-and 47.5 mW at 6.25 ns, 16.5 mW of it in the clock (run rec160c). Static IR
-drop of the block alone at 160 MHz, with ideal supplies at the feed points:
-0.081% (0.97 mV) on VDD and 0.072% (0.86 mV) on VSS (run rec160c). The
-140 MHz configuration's run did not measure it.
+workload run, is 47.5 mW at 6.25 ns, 16.5 mW of it in the clock, and 43.3 mW
+at 7.14 ns, 14.9 mW of it in the clock (run signoff10). The static IR drop of
+the block alone, with ideal supplies at the feed points, is 0.081% (0.97 mV)
+on VDD and 0.072% (0.86 mV) on VSS with the 160 MHz workload, and 0.071%
+(0.85 mV) and 0.063% (0.76 mV) with the 140 MHz one.
 
 Release 1.2
 -----------

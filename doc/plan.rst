@@ -1658,10 +1658,9 @@ Figures
 The timing figures below come from sign-off's slack check of each
 configuration on route18, by endpoint at the slow corner for the path
 classes, and the cell, spare and hold figures from the flow's reports of
-route18. The whole sign-off command in the 160 MHz configuration (run
-rec160c) ended with SIGNOFF PASS. The 140 MHz configuration (run rec140c) was
-run without the decks, the mutants and the gate-level runs, and passed every
-check it ran, so its IR drop was not measured.
+route18. ``make signoff`` from a clean checkout (run signoff10) rebuilt
+route18 and ended with SIGNOFF PASS in both configurations, 31 checks each,
+and every own check passed.
 
 ======================================  ===========================  ===========================
 Figure                                  140 MHz part (7.14 ns)       160 MHz grade (6.25 ns)
@@ -1676,7 +1675,7 @@ Sample broadcast, worst setup, slow     +1.529 ns                    +0.665 ns
 Cells placed, hold cells                54,564, 806                  same layout
 Largest distance from a cell to a       249.2 um (limit 300 um)      same layout
 spare group
-Static IR drop, worst rail              not run                      0.081% (0.97 mV)
+Static IR drop, worst rail              0.071% (0.85 mV)             0.081% (0.97 mV)
 block_cycles, symbol-aided path         2,566, 7 cycles              2,566, 7 cycles
 ======================================  ===========================  ===========================
 
