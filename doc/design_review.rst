@@ -459,9 +459,9 @@ and that came up while the release was built.
        its figure. A miss of either configuration is listed as a row of its
        own with its figure.
      - ``make release`` for both configurations with nothing open (run
-       release04). The pending list is empty, so a miss of either
-       configuration fails its sign-off run.
-     - open
+       release04, SIGNOFF PASS for both). The pending list holds no row of
+       either configuration, so a miss of either fails its sign-off run.
+     - pass
    * - S5
      - Each TopMetal1 strap drops a via stack to the Metal1 rails in every
        row, which takes half the vertical tracks of its gcell column. At the

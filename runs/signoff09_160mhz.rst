@@ -96,4 +96,11 @@ one case: the typical-corner models of both modes give ahb_haddr[8] and [9]
     FAIL rngcorr_func_typ_1p20V_25C.lib: setup ahb_haddr[8] hclk rise is 1.8157 ns in the model and 1.8017 ns routed
     views checked: 6 findings
 
-It stands in signoff/pending as an own row. ``make release`` was not run.
+It stands in signoff/pending as an own row.
+
+release04 is ``make release`` in the same clone right after signoff10, in 33
+minutes: the sign-off command with the release bars in both configurations,
+on the same layout, nothing pending::
+
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults

@@ -17,16 +17,17 @@ The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates and the spare groups (orange) of layout route18, drawn by
 `make picture-route`.
 
-**Status: release 2.0 in progress.** Release 2.0 is the 160 MHz grade on new
+**Status: release 2.0, signed off at commit d8486c8.** Release 2.0 is the 160 MHz grade on new
 base layers, with register map revision 0x02 in the RTL, and the same layout
 signed off as the 140 MHz part. The layout is route18, built by `make final`
 at 8 threads. From a clean clone of commit d8486c8 with an empty build
 folder, `make signoff` (run signoff10) rebuilt route18 and gave SIGNOFF PASS
 for rngcorr_160 and for rngcorr, 31 checks each, DRC and LVS clean, and every
-own check passed. Two things are still open: the hand-off views' check found
-the typical-corner Liberty models 14 ps pessimistic on two setup arcs, just
-over its tolerance (listed in signoff/pending), and the release bars
-(`make release`) have not been run, so release 2.0 is not yet released.
+own check passed; `make release` in the same clone (run release04) then gave
+SIGNOFF PASS with the release bars for both configurations, nothing open.
+One own check is open: the hand-off views' check found the typical-corner
+Liberty models 14 ps pessimistic on two setup arcs, just over its tolerance
+(listed in signoff/pending). Later commits change documents and records only.
 
 Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
 register map revision 0x02 as a metal-only change on release 1.1; it is
@@ -65,7 +66,7 @@ reports of the same layout.
 | Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff10 | closed |
 | Hand-off views | built and checked | built; 6 findings: ahb_haddr[8] and [9] setup 14.0 ps over the routed figure in the typical models (tolerance 14.0 ps), pessimistic | same views | signoff10 | open |
 | Power by operating state (typical corner, gate-level activity) | measured | search 57.4 mW, tracking 23.5 mW (72.8 mW with the gates held open), idle 23.2 mW, scan shift 29.6 mW | search 54.1 mW | signoff10 | recorded |
-| Release bars | `signoff run --release`, nothing open | not run | not run | \- | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | release04 | closed |
 
 ## Using the repository
 
@@ -157,7 +158,8 @@ layout have not been built and checked on route16 yet.
 
 ## Open items and known weaknesses
 
-- Release 2.0's release bars (`make release`) have not been run.
+- The hand-off views' check fails on the typical-corner models of ahb_haddr[8]
+  and [9], 14.0 ps pessimistic against a 14.0 ps tolerance (own pending row).
 - The first global route of this block stands within a track of its adjusted
   capacity beside the trunk's hub, in the dump strip and between the bands,
   and small changes before routing move a gcell or two over it
