@@ -331,43 +331,6 @@ proc build_reset_trees {zones} {
   return [lmap item $synchronizers {lindex $item 0}]
 }
 
-# Cells and nets of the trees, found by their names, and the gates' nets
-proc reset_tree_objects {} {
-  set block [ord::get_db_block]
-  set prefixes {}
-  set objects {}
-  foreach item [reset_synchronizers] {
-    lassign $item name gate
-    lappend prefixes [reset_tree_prefix $name]
-    lappend objects [[reset_tree_output $gate] getNet]
-  }
-  foreach inst [$block getInsts] {
-    foreach prefix $prefixes {
-      if {[string first $prefix [$inst getName]] == 0} {
-        lappend objects $inst
-        set net [[$inst findITerm X] getNet]
-        if {$net ne "NULL"} {
-          lappend objects $net
-        }
-      }
-    }
-  }
-  return $objects
-}
-
-# Lets repair work on the trees again, or keeps it off them
-proc release_reset_trees {} {
-  foreach object [reset_tree_objects] {
-    $object setDoNotTouch 0
-  }
-}
-
-proc keep_reset_trees {} {
-  foreach object [reset_tree_objects] {
-    $object setDoNotTouch 1
-  }
-}
-
 # report_reset_trees FILE
 # Reset pins, buffers, depth and wire of every synchronizer's network, counted
 # from its gate. The wire is the routed length, or the half perimeter of each

@@ -27,7 +27,9 @@ own check passed; `make release` in the same clone (run release04) then gave
 SIGNOFF PASS with the release bars for both configurations, nothing open.
 One own check is open: the hand-off views' check found the typical-corner
 Liberty models 14 ps pessimistic on two setup arcs, just over its tolerance
-(listed in signoff/pending). Later commits change documents and records only.
+(listed in signoff/pending). Later commits change documents and records,
+but for one that drops three procedures of flow/reset_tree.tcl that nothing
+called; the placed DEF and netlist it gives equal release 2.0's byte for byte.
 
 Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
 register map revision 0x02 as a metal-only change on release 1.1; it is
