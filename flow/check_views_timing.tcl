@@ -81,16 +81,38 @@ proc end_arrivals {paths} {
   return [lmap path $paths {get_property [lindex [get_property $path points] end] arrival}]
 }
 
+# The cells' slew limit at this corner
+# The model characterizes each input's setup with every other data input held
+# at this slew, the worst that the chip may drive, and its hold with them at
+# zero. Where inputs meet in a gate, the slew at its output is the worst of its
+# inputs' slews, so a sharp input's path is slower beside slow neighbours. The
+# reference is timed the same way: the limit as the others' late slew, zero as
+# their early slew.
+proc cell_slew_limit {corner} {
+  global kit view_corners
+  set channel [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view_corners $corner cells].lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+    error "no default_max_transition in the cells' Liberty at $corner"
+  }
+  return $limit
+}
+set slew_limit [cell_slew_limit $corner]
+set_input_transition -max $slew_limit $inputs
+
 # Setup and hold at the inputs, derated as the block is
-# Each port is timed against each clock in turn, with a delay of 0, no driver
-# and the SDC's load, which gives what a model arc gives at zero slew. Rows are
-# kind, port, clock, edge and time in ns. The chip cannot derate a check inside
-# the block, so the model's checks carry the block's own derates.
+# Each port is timed against each clock in turn, with a delay of 0, a slew of 0
+# while the other data inputs stand as above, no driver and the SDC's
+# load, which gives what a model arc gives at zero slew. Rows are kind, port,
+# clock, edge and time in ns. The chip cannot derate a check inside the block,
+# so the model's checks carry the block's own derates.
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set period [get_property $clock period]
   set_input_delay 0 -clock $clock $inputs
   foreach port $inputs {
+    set_input_transition -max 0 $port
     foreach edge {rise fall} {
       set setup [worst_slack [find_timing_paths -${edge}_from $port -to $clock -path_delay max]]
       if {[llength $setup]} {
@@ -101,6 +123,7 @@ foreach clock [get_clocks *] {
         puts $table [format "hold %s %s %s %.5f" [get_name $port] $name $edge [expr {-$hold}]]
       }
     }
+    set_input_transition -max $slew_limit $port
   }
   unset_input_delay -clock $clock $inputs
 }
