@@ -268,12 +268,16 @@ puts $channel "Hold misses after the edits, ends summed over the scenes, $hold_m
 puts $channel "Router markers $markers, antenna violations $antennas"
 puts $channel "Power from report_power at the slow corner, Clock group, with the default activity (the SDC sets none)"
 puts $channel "The SRAM clock pins are clocked ahead of their flops on purpose, for the hold of the SRAM inputs"
+proc spread_verdict {spread limit} {
+  return [expr {$spread <= $limit ? "met" : [format "over by %.3f ns" [expr {$spread - $limit}]]}]
+}
 foreach scene {slow fast} {
-  set spread [lindex [dict get $after spread $scene all] 2]
-  set limit [dict get $flop_spread_limit $scene]
-  set share [expr {$spread - [lindex [dict get $after spread $scene flops] 2]}]
-  puts $channel [format "All-sink spread at %s %.3f ns, target %.2f ns, %s; the SRAM pins widen the flops' spread by %.3f ns" \
-    $scene $spread $limit [expr {$spread <= $limit ? "met" : [format "over by %.3f ns" [expr {$spread - $limit}]]}] $share]
+  set flops [lindex [dict get $after spread $scene flops] 2]
+  set all [lindex [dict get $after spread $scene all] 2]
+  set flop_limit [dict get $flop_spread_limit $scene]
+  puts $channel [format "Flop spread at %s %.3f ns, limit %.2f ns, %s" $scene $flops $flop_limit [spread_verdict $flops $flop_limit]]
+  puts $channel [format "All-sink spread at %s %.3f ns, limit %.2f ns, %s; the SRAM pins widen the flops' spread by %.3f ns" \
+    $scene $all $all_spread_limit [spread_verdict $all $all_spread_limit] [expr {$all - $flops}]]
 }
 
 # Targets
