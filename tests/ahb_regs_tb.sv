@@ -111,6 +111,38 @@ module ahb_regs_tb;
   bit last_error_shape;
   int max_core_waits = 0;
 
+  // An address phase; the caller holds it up to the edge that takes it
+  task automatic address_phase(input bit write, input logic [11:0] address, input logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  // The bus goes idle while the last data phase takes its write data
+  task automatic last_data_phase(input logic [31:0] data);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+  endtask
+
+  // Waits out a data phase, at most 2000 edges. previous_error is HRESP in the cycle before the
+  // last one, and error_seen tells whether HRESP was high in any wait cycle.
+  task automatic wait_ready(output int waits, output bit previous_error, output bit error_seen);
+    waits = 0;
+    previous_error = 1'b0;
+    error_seen = 1'b0;
+    while (!ahb_hreadyout && waits < 2000) begin
+      previous_error = ahb_hresp;
+      if (ahb_hresp)
+        error_seen = 1'b1;
+      @(posedge hclk);
+      #1;
+      waits++;
+    end
+  endtask
+
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           input logic [2:0] size, output logic [31:0] read_data, output logic response);
     int waits;
@@ -118,31 +150,15 @@ module ahb_regs_tb;
     bit previous_error;
     @(posedge hclk);
     #1;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize = size;
+    address_phase(write, address, size);
     while (!ahb_hreadyout) begin
       @(posedge hclk);
       #1;
     end
     @(posedge hclk);
     #1;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = data;
-    waits = 0;
-    first_error_cycle = 1'b0;
-    previous_error = 1'b0;
-    while (!ahb_hreadyout && waits < 2000) begin
-      previous_error = ahb_hresp;
-      if (ahb_hresp)
-        first_error_cycle = 1'b1;
-      @(posedge hclk);
-      #1;
-      waits++;
-    end
+    last_data_phase(data);
+    wait_ready(waits, previous_error, first_error_cycle);
     read_data = ahb_hrdata;
     response = ahb_hresp;
     last_waits = waits;
@@ -177,13 +193,10 @@ module ahb_regs_tb;
                               output logic [31:0] read_data, output logic response);
     int waits;
     bit previous_error;
+    bit error_seen;
     @(posedge hclk);
     #1;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address_first;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write_first;
-    ahb_hsize = 3'd2;
+    address_phase(write_first, address_first, 3'd2);
     while (!ahb_hreadyout) begin
       @(posedge hclk);
       #1;
@@ -191,33 +204,15 @@ module ahb_regs_tb;
     @(posedge hclk);
     #1;
     ahb_hwdata = data_first;
-    ahb_haddr = address_second;
-    ahb_hwrite = write_second;
-    ahb_hsize = size_second;
-    waits = 0;
-    previous_error = 1'b0;
-    while (!ahb_hreadyout && waits < 2000) begin
-      previous_error = ahb_hresp;
-      @(posedge hclk);
-      #1;
-      waits++;
-    end
+    address_phase(write_second, address_second, size_second);
+    wait_ready(waits, previous_error, error_seen);
     first_response = ahb_hresp;
     first_error_shape = previous_error && ahb_hresp && waits == 1;
     @(posedge hclk);
     #1;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    last_data_phase(data_second);
     ahb_hsize = 3'd2;
-    ahb_hwdata = data_second;
-    waits = 0;
-    previous_error = 1'b0;
-    while (!ahb_hreadyout && waits < 2000) begin
-      previous_error = ahb_hresp;
-      @(posedge hclk);
-      #1;
-      waits++;
-    end
+    wait_ready(waits, previous_error, error_seen);
     read_data = ahb_hrdata;
     response = ahb_hresp;
     last_waits = waits;
@@ -239,11 +234,7 @@ module ahb_regs_tb;
     bit ready_in_cycle;
     @(posedge hclk);
     #1;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address_first;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = write_first;
-    ahb_hsize = size_first;
+    address_phase(write_first, address_first, size_first);
     irq_after = '0;
     ready_after = '0;
     resp_after = '0;
@@ -257,14 +248,10 @@ module ahb_regs_tb;
       resp_after[edge_index] = ahb_hresp;
       if (edge_index == 1) begin
         ahb_hwdata = data_first;
-        ahb_haddr = address_second;
-        ahb_hwrite = write_second;
-        ahb_hsize = 3'd2;
+        address_phase(write_second, address_second, 3'd2);
       end else if (second_taken == 0 && ready_in_cycle) begin
         second_taken = edge_index;
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_hwdata = data_second;
+        last_data_phase(data_second);
       end
     end
   endtask
@@ -295,17 +282,10 @@ module ahb_regs_tb;
     write_address_edge = core_reset_set_edge + offset - 1;
     irq_seen = '0;
     for (int edge_index = 0; edge_index < TRACE_EDGES + 4; edge_index++) begin
-      if (edge_index == write_address_edge) begin
-        ahb_hsel = 1'b1;
-        ahb_haddr = 12'h020;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b1;
-        ahb_hsize = 3'd2;
-      end else if (edge_index == write_address_edge + 1) begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_hwdata = 32'h20;
-      end
+      if (edge_index == write_address_edge)
+        address_phase(1'b1, 12'h020, 3'd2);
+      else if (edge_index == write_address_edge + 1)
+        last_data_phase(32'h20);
       @(posedge hclk);
       #1;
       irq_seen[edge_index] = ahb_irq;
