@@ -179,14 +179,7 @@ if {[dict size $changes]} {
   }
   global_connect
   protect_trunk clock_trunk
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  reroute_nets $touched
   extract_parasitics -for_timing -ext_model_file $rcx_rules
 }
 check_placement

@@ -225,6 +225,20 @@ proc report_utilization {file} {
   close $channel
 }
 
+# Routes the given nets again inside an incremental global route that the
+# caller has started: their wires go, the global route ends, and the detailed
+# router wires them
+proc reroute_nets {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+}
+
 # Router check afresh, returning the marker count
 proc router_markers {file} {
   detailed_route -check_only -output_drc $file

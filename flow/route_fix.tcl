@@ -112,14 +112,7 @@ foreach inst [$block getInsts] {
 set touched [lsort -unique $touched]
 check_placement
 global_connect
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+reroute_nets $touched
 puts $channel "nets routed again [llength $touched]"
 set markers [router_markers $report_dir/4_route_fix_drc.rpt]
 puts $channel "router markers $markers"
