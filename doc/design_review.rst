@@ -458,8 +458,8 @@ and that came up while the release was built.
        nothing open in either configuration and every listed row carries
        its figure. A miss of either configuration is listed as a row of its
        own with its figure.
-     - ``make release`` for both configurations with nothing open (run
-       release04, SIGNOFF PASS for both). The pending list holds no row of
+     - ``make release`` for both configurations with nothing open (runs
+       release04 and release05, SIGNOFF PASS for both). The pending list holds no row of
        either configuration, so a miss of either fails its sign-off run.
      - pass
    * - S5
@@ -666,3 +666,17 @@ far more traffic than a run can simulate. They stay listed as survivors.
        the design, and the mutant and netlist runs build it against a
        flattened netlist in which the counter has no name, so the testbench
        no longer elaborates there.
+
+A mutant that the testbench reaches at one period only
+------------------------------------------------------
+
+In the draw of release 2.0's RTL, ``clock_gate`` of bank 0's dump with
+clk_core inverted at its cell's CLK pin makes the bank's dump logic run on
+the falling edge, half a cycle before the rest of the block. The top
+testbench catches it at 7.14 ns (test acquire_busy, case acquire, seed 2, in
+run signoff11 of the 140 MHz configuration) and lets it survive at 6.25 ns;
+why the shorter period hides it was not traced. The unit bench
+``gate_enable_tb``, which watches bank 0's dump clock against the dump's last
+write, fails on it: with the mutant applied by hand to a copy of the RTL it
+reported 158 failed checks. The sign-off draw counts only the top testbench,
+so the mutant stays a survivor of the 160 MHz configuration.

@@ -95,14 +95,19 @@ Fast, 1.32 V -40 C  1.14 ns                 0.89 ns              1.09 ns
 
 The port-register figures are sign-off's mean arrival at the registers behind
 the clk_core ports, with its 5% derate, the same in both configurations (run
-signoff10). The model figures are min_clock_tree_path and
+signoff11). The model figures are min_clock_tree_path and
 max_clock_tree_path of the clk_core pin in the functional models that
-signoff10 wrote, read at the smallest input slew as in section Clocks. On
+signoff11 wrote, read at the smallest input slew as in section Clocks. On
 the extracted wires without derate, the trunk plan gives 2.19 to 2.61 ns at
-slow and 0.95 to 1.14 ns at fast. The views check of signoff10 found the
-typical-corner models 14 ps pessimistic in the setup of ahb_haddr[8] and
-ahb_haddr[9] (1.816 ns against 1.802 ns routed), just over its tolerance of
-5 ps plus 0.5%. Every other arc of the six models is within it.
+slow and 0.95 to 1.14 ns at fast. The models characterize an
+input's setup with every other data input at the cells' slew limit
+(2.507 ns), the worst slew that the chip may drive, and its hold with them
+at zero. Where inputs meet in a gate the slower slew carries on, so the
+models' setup on the address decode (ahb_haddr[7] to [9]) stands up to
+17.6 ps above flat timing with every input sharp at slow, 14.1 ps at
+typical and 9.0 ps at fast: margin on the chip's side. The views check
+times its reference in the same way; in run signoff11 every setup and hold
+arc of the six models agrees with it within 0.1 ps.
 
 The flops spread over 0.194 ns at slow and 0.095 ns at fast, and all sinks
 over 0.417 and 0.188 ns, in the balance stage's report on the extracted
@@ -112,7 +117,7 @@ clk_core skew of 0.108 ns over the 87 registers behind the clk_core ports at
 slow, the same in both configurations, since the clock arrival does not
 depend on the period.
 
-The power of each operating state on release 2.0's layout (run signoff10,
+The power of each operating state on release 2.0's layout (run signoff11,
 typical corner, gate-level activity of the routed netlist) is: search
 57.4 mW, tracking 23.5 mW with the regional gates closed and 72.8 mW with
 them held open, idle after reset 23.2 mW and scan shift 29.6 mW at 160 MHz.
@@ -121,7 +126,7 @@ operating state are release 1.1's, at 140 MHz.
 
 Sign-off's workload power at the typical corner, over the testbench's whole
 workload run, is 47.5 mW at 6.25 ns, 16.5 mW of it in the clock, and 43.3 mW
-at 7.14 ns, 14.9 mW of it in the clock (run signoff10). The static IR drop of
+at 7.14 ns, 14.9 mW of it in the clock (run signoff11). The static IR drop of
 the block alone, with ideal supplies at the feed points, is 0.081% (0.97 mV)
 on VDD and 0.072% (0.86 mV) on VSS with the 160 MHz workload, and 0.071%
 (0.85 mV) and 0.063% (0.76 mV) with the 140 MHz one.
@@ -540,7 +545,9 @@ libraries loaded, from the block's SDC without set_driving_cell, so that no
 arc takes in a driver's delay. Setup and hold at the inputs include the
 block's 5% derate. Clock uncertainty and path exceptions are the chip's to
 apply. The views check compares each model's arcs with the routed timing at
-the same corner and mode within 5 ps plus 0.5%.
+the same corner and mode within 5 ps plus 0.5%, an input's setup and hold
+timed with the other data inputs' late slew at the cells' slew limit and
+their early slew at zero, as the models are characterized.
 
 What was run and what was not
 -----------------------------

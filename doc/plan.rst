@@ -1658,9 +1658,10 @@ Figures
 The timing figures below come from sign-off's slack check of each
 configuration on route18, by endpoint at the slow corner for the path
 classes, and the cell, spare and hold figures from the flow's reports of
-route18. ``make signoff`` from a clean checkout (run signoff10) rebuilt
-route18 and ended with SIGNOFF PASS in both configurations, 31 checks each,
-and every own check passed.
+route18. ``make signoff`` from a clean checkout (runs signoff10 and
+signoff11) rebuilt route18 and ended with SIGNOFF PASS in both
+configurations, 31 checks each, and every own check passed; in signoff11
+the hand-off views' check passed too.
 
 ======================================  ===========================  ===========================
 Figure                                  140 MHz part (7.14 ns)       160 MHz grade (6.25 ns)

@@ -64,6 +64,8 @@ rec160c    2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-     
 rec140c    2026-12-26  e856659       sign-off    +1.245  0.000   +0.036  \-        \-     1,032,784
 signoff10  2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-        0      1,032,784
 release04  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-        0      1,032,784
+signoff11  2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-        0      1,032,784
+release05  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-        0      1,032,784
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -97,7 +99,10 @@ route18 names their nets apart from their buffers; it is the layout of
 release 2.0, and route18.png is its routed clock. rec160c and rec140c are the
 sign-off runs on route18 that recorded runs/signoff.csv, and signoff10 is
 ``make signoff`` from a clean clone of d8486c8, which rebuilt route18, and
-release04 ``make release`` in the same clone (one record with rec160 to q16). reset02 is the planned reset tree, tried on the 6.25 ns flow and
+release04 ``make release`` in the same clone (one record with rec160 to q16).
+signoff11 is ``make signoff`` from a clean clone of 75cbf18, in which the
+views check passed, and release05 ``make release`` in that clone; they are
+release 2.0's runs (same record). reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.

@@ -1,4 +1,4 @@
-Sign-off runs of the 160 MHz layouts: rec160 to signoff10
+Sign-off runs of the 160 MHz layouts: rec160 to signoff11
 =========================================================
 
 rec160 and rec140 ran the sign-off command on route14 in both
@@ -101,6 +101,55 @@ It stands in signoff/pending as an own row.
 release04 is ``make release`` in the same clone right after signoff10, in 33
 minutes: the sign-off command with the release bars in both configurations,
 on the same layout, nothing pending::
+
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults
+
+signoff11
+---------
+
+``make signoff`` at 8 threads from a clean clone of commit 75cbf18 with an
+empty build folder, in 1 h 49 min (05:01 to 06:50). Between d8486c8 and
+75cbf18 the views check times an input's setup and hold reference with the
+other data inputs' late slew at the cells' slew limit (2.507 ns) and their
+early slew at zero, as the Liberty models are characterized, and the route-fix
+and balance stages share one procedure for their incremental routing. The run
+rebuilt route18: the DEFs and netlist of every stage are byte for byte those
+of signoff10's clean clone, and the GDS is equal shape for shape (its header
+holds the time). Both configurations passed every check::
+
+    PASS  drc          3 of 3 items passed, 2850 s
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals signoff10's: setup +0.381 ns (6.25 ns) and +1.245 ns
+(7.14 ns), hold +0.036 ns, clock skew 0.252 ns, IR drop 0.081% and 0.071%,
+workload power 47.5 and 43.3 mW, coverage 99.2% and 98.8%. The mutants check
+caught 27 of 30 and 14 of 20 at 6.25 ns and 28 of 30 and 14 of 20 at
+7.14 ns, where the bench catches the dump gate's inverted clock (test
+acquire_busy); signoff10's 140 MHz run had caught it too.
+
+The own checks passed, and the hand-off views' check found nothing::
+
+    view      corner  arcs         setup          hold          late         early insertion_max insertion_min        period
+    func_160  slow     792          -0.0          -0.0          +5.1          -3.4          +0.0          +0.0          +6.6
+    func_160  typ      792          -0.0          +0.0          +1.3          -2.0          +0.0          +0.0          -2.6
+    func_160  fast     792          -0.0          +0.0          +1.0          -1.0          +0.0          +0.0          -4.9
+    views checked: 0 findings
+
+The models themselves are signoff10's, equal line for line but for their
+dates. Read against a reference with every input sharp, as signoff10's check
+read them, their setup on ahb_haddr[7] to [9] stood up to 17.6 ps (slow),
+14.1 ps (typical) and 9.0 ps (fast) above it; with the other inputs at the
+slew limit, the reference gave 1.8157 ns for ahb_haddr[8] at typical, the
+model's figure. A copy of the typical model with that arc set to 1.7900 ns
+failed the check (model 26 ps below the routed figure). Power by state at
+160 MHz: search 57.4, tracking 23.5 (72.8 with the gates held open), idle
+23.2 and scan shift 29.6 mW; search at 140 MHz 54.1 mW.
+
+release05 is ``make release`` in the same clone right after signoff11, in 31
+minutes (06:58 to 07:29): the sign-off command with the release bars in both
+configurations, on the same layout, with an empty pending list::
 
     SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults

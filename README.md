@@ -17,19 +17,24 @@ The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates and the spare groups (orange) of layout route18, drawn by
 `make picture-route`.
 
-**Status: release 2.0, signed off at commit d8486c8.** Release 2.0 is the 160 MHz grade on new
+**Status: release 2.0, signed off at commit 75cbf18.** Release 2.0 is the 160 MHz grade on new
 base layers, with register map revision 0x02 in the RTL, and the same layout
 signed off as the 140 MHz part. The layout is route18, built by `make final`
-at 8 threads. From a clean clone of commit d8486c8 with an empty build
-folder, `make signoff` (run signoff10) rebuilt route18 and gave SIGNOFF PASS
-for rngcorr_160 and for rngcorr, 31 checks each, DRC and LVS clean, and every
-own check passed; `make release` in the same clone (run release04) then gave
-SIGNOFF PASS with the release bars for both configurations, nothing open.
-One own check is open: the hand-off views' check found the typical-corner
-Liberty models 14 ps pessimistic on two setup arcs, just over its tolerance
-(listed in signoff/pending). Later commits change documents and records,
-but for one that drops three procedures of flow/reset_tree.tcl that nothing
-called; the placed DEF and netlist it gives equal release 2.0's byte for byte.
+at 8 threads. From a clean clone of commit 75cbf18 with an empty build
+folder, `make signoff` (run signoff11) rebuilt route18 and gave SIGNOFF PASS
+for rngcorr_160 and for rngcorr, 31 checks each, DRC and LVS clean; every
+own check passed and the hand-off views' check found nothing, so the command
+exited 0. `make release` in the same clone (run release05) then gave SIGNOFF
+PASS with the release bars for both configurations, nothing open. The
+pending list is empty.
+
+The layout is the one that the first sign-off of release 2.0 (commit
+d8486c8, runs signoff10 and release04) built and passed; there the views
+check still failed on two setup arcs of the typical models. Commit 75cbf18
+times the check's reference as the models are characterized (section
+Hand-off views) and makes shared procedures of two repeated pieces of the
+flow; its route-fix, balance and final stages give route18's DEFs and
+netlist byte for byte and its GDS shape for shape.
 
 Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
 register map revision 0x02 as a metal-only change on release 1.1; it is
@@ -39,36 +44,36 @@ commit 2c8c7ad (layout route06, runs signoff05 and release01).
 
 ## Targets and measured results
 
-Every figure is route18's: sign-off's from run signoff10 (both
-configurations, from a clean checkout of d8486c8), which equal those of the
-recording runs rec160c and rec140c, and the own checks' and the flow's
-reports of the same layout.
+Every figure is route18's: sign-off's from run signoff11 (both
+configurations, from a clean checkout of 75cbf18), which equal those of
+signoff10 and of the recording runs rec160c and rec140c, and the own checks'
+and the flow's reports of the same layout.
 
 | Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
 |---|---|---|---|---|---|
-| Setup, all corners, both modes, 5% derate | 0 ns | +0.381 ns (func, slow; port B of the sample buffer) | +1.245 ns (func, slow) | signoff10 | met |
-| Hold, all corners, both modes | 0 ns | +0.036 ns (fast) | +0.036 ns (fast) | signoff10 | met |
-| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.590 ns mean at the port registers, skew 0.252 ns, clock slew 90 ps | same layout | signoff10 | met |
+| Setup, all corners, both modes, 5% derate | 0 ns | +0.381 ns (func, slow; port B of the sample buffer) | +1.245 ns (func, slow) | signoff11 | met |
+| Hold, all corners, both modes | 0 ns | +0.036 ns (fast) | +0.036 ns (fast) | signoff11 | met |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.590 ns mean at the port registers, skew 0.252 ns, clock slew 90 ps | same layout | signoff11 | met |
 | clk_core spread over flops and SRAM pins (flow, no derate) | 0.5 ns planned | flops 0.194 / 0.095 ns, all sinks 0.417 / 0.188 ns (slow / fast) | same layout | route18 balance report | met |
 | SRAM clock lead over the DOUT flops | 0.25 ns planned | banks 0.279 to 0.313 ns (banks 1 and 6: 0.185, 0.184), sample buffer 0.262, code bank 0.197 ns | same layout | route18 tree report | three pins short, reads met |
 | Slack before routing | +0.3 ns | +0.370 ns at the tree stage (propagated clocks, OCV, uncertainty) | \- | route18 | met |
 | Router's hold padding after detailed routing | few or none | 0 ends (262 in release 1.1) | \- | route18 | met |
 | Core reset network | planned tree | 1,200 buffers, depth 4 to 6, recovery +3.306 / +4.865 ns, removal +1.200 / +0.494 ns | same layout | route18 reset-network check | met |
-| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff10 | met |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff11 | met |
 | Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | unit bench, own check | met |
-| Cells | planned 44,000 (sign-off allows 66,000) | 45,106 synthesized, 54,564 placed | same layout | signoff10 | met |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff10 | met |
-| Static IR drop | 3% per rail | 0.081% (0.97 mV), straps 100.8 um apart | 0.071% (0.85 mV) | signoff10 | met |
-| Power, sign-off's workload (typical corner) | recorded | 47.5 mW, 16.5 mW of it in the clock | 43.3 mW, 14.9 mW in the clock | signoff10 | recorded |
-| Coverage | 90% lines and branches | 99.2%, 98.8% | same RTL | signoff10 | met |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 14 of 20 | same RTL | signoff10 | met, survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff10 | met |
+| Cells | planned 44,000 (sign-off allows 66,000) | 45,106 synthesized, 54,564 placed | same layout | signoff11 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff11 | met |
+| Static IR drop | 3% per rail | 0.081% (0.97 mV), straps 100.8 um apart | 0.071% (0.85 mV) | signoff11 | met |
+| Power, sign-off's workload (typical corner) | recorded | 47.5 mW, 16.5 mW of it in the clock | 43.3 mW, 14.9 mW in the clock | signoff11 | recorded |
+| Coverage | 90% lines and branches | 99.2%, 98.8% | same RTL | signoff11 | met |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 14 of 20 | 28 of 30, 14 of 20 (the bench at 7.14 ns also catches the dump gate's inverted clock) | signoff11 | met, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff11 | met |
 | Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 53 groups, 249.2 um, fewest free loads 2 | same | route18 final stage | met |
-| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff10 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff10 | closed |
-| Hand-off views | built and checked | built; 6 findings: ahb_haddr[8] and [9] setup 14.0 ps over the routed figure in the typical models (tolerance 14.0 ps), pessimistic | same views | signoff10 | open |
-| Power by operating state (typical corner, gate-level activity) | measured | search 57.4 mW, tracking 23.5 mW (72.8 mW with the gates held open), idle 23.2 mW, scan shift 29.6 mW | search 54.1 mW | signoff10 | recorded |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | release04 | closed |
+| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff11 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff11 | closed |
+| Hand-off views | built and checked | built; every setup and hold arc of the six models within 0.1 ps of the routed timing, clock to output within 5.1 ps, no finding | same views | signoff11 | closed |
+| Power by operating state (typical corner, gate-level activity) | measured | search 57.4 mW, tracking 23.5 mW (72.8 mW with the gates held open), idle 23.2 mW, scan shift 29.6 mW | search 54.1 mW | signoff11 | recorded |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | release05 | closed |
 
 ## Using the repository
 
@@ -90,7 +95,7 @@ then synthesizes and places the block at 6.25 ns, proves the synthesized and
 placed netlists equal to the RTL, runs the placed-design and floorplan checks
 and the early sign-off run of both configurations on the placed layout, and
 ends with the long code-ring bench case at both periods. On four threads a
-CI run took 17 minutes, 11 of them in the mutants check, and the code-ring
+CI run took 13 to 17 minutes, 6 to 11 of them in the mutants check, and the code-ring
 case takes about 11 seconds at each period.
 
 | Target | Result |
@@ -153,15 +158,20 @@ capacitance scaled by 1.12 and 0.88, the factors that sign-off applies at the
 slow and fast corners. Each model is written in a session of its own with only
 its corner loaded, from the SDC without set_driving_cell. The check compares
 the LEF with the DEF and the GDS, and every model arc with the routed timing
-at the same corner and mode. On route10 (release 1.1) the largest
-differences were +11.1 ps of setup (the model is pessimistic there), +5.0 ps
-of clock to output and 0.0 ps of insertion delay. The views of the 160 MHz
-layout have not been built and checked on route16 yet.
+at the same corner and mode. The models characterize an input's setup with
+every other data input at the cells' slew limit (2.507 ns), the worst slew
+that the chip may drive, and its hold with them at zero; where inputs meet in
+a gate the slower slew carries on. The check times its reference the same
+way. On route18 (run signoff11) every setup and hold arc of the six models
+then agrees with the routed timing within 0.1 ps, clock to output within
++5.1 / -3.4 ps (pessimistic both ways), insertion delay exactly, and the least
+period within 6.7 ps. Against flat timing with every input sharp, the models'
+setup on the address decode (ahb_haddr[7] to [9]) is up to 17.6 ps higher at
+slow, 14.1 ps at typical and 9.0 ps at fast, which is margin on the chip's
+side; signoff10 read that difference as a finding.
 
 ## Open items and known weaknesses
 
-- The hand-off views' check fails on the typical-corner models of ahb_haddr[8]
-  and [9], 14.0 ps pessimistic against a 14.0 ps tolerance (own pending row).
 - The first global route of this block stands within a track of its adjusted
   capacity beside the trunk's hub, in the dump strip and between the bands,
   and small changes before routing move a gcell or two over it
@@ -174,19 +184,23 @@ layout have not been built and checked on route16 yet.
   +0.48 ns at 6.25 ns, more than the sample buffer's +0.38 ns.
 - Hold at the fast corner is +0.036 ns at sign-off, on an SRAM data input of
   bank 6; the flow's own timing gives +0.052 ns there.
-- Nine mutants survive (27 of 30 and 14 of 20 caught, the bars 26 and 14).
-  The draw moved with the RTL: besides the unreached ones of release 1.1,
-  it now holds the dump gate's clock inverted at its cell (the dump logic and
-  its bank then run half a cycle early, which no port sees in a simulation
-  without delays) and two in the tracking loop's arm sequence and stage 2.
-  The top testbench is locked, and the unit benches do not count in the
-  draw; the design review lists them.
+- Nine mutants survive in the 160 MHz configuration (27 of 30 and 14 of 20
+  caught, the bars 26 and 14) and eight in the 140 MHz one (28 of 30). The
+  draw moved with the RTL: besides the unreached ones of release 1.1, it now
+  holds the dump gate's clock inverted at its cell (the dump logic and its
+  bank then run half a cycle early; the bench catches it at 7.14 ns, and at
+  6.25 ns it reaches no port in a simulation without delays) and two in the
+  tracking loop's arm sequence and stage 2. The top testbench is locked, and
+  the unit benches do not count in the draw; the design review lists them.
 - BUS_ERROR is set one cycle after the refused address phase, so the event
   and a clearing write never fall in one cycle at the ports; the unit bench of
   the bridge traces BUS_ERROR around ERROR responses and clearing writes, and
   tests the event-wins rule in one cycle on CORE_RESET, whose event can be
   placed on an exact edge.
 - The stream writer stamps the time into the GDS.
+- The report of the planned reset trees at placement (flow/reset_tree.tcl)
+  walks each reset network as the reset-network check (flow/reset_report.tcl)
+  does on the routed layout; they count different things and stay two walks.
 - The power bench repeats the top testbench's AHB tasks; the top testbench is
   locked, so no shared include was made.
 - The RC corners of the SPEF and Liberty views and the slow-corner power rest
