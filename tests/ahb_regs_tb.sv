@@ -143,11 +143,9 @@ module ahb_regs_tb;
     end
   endtask
 
-  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          input logic [2:0] size, output logic [31:0] read_data, output logic response);
-    int waits;
-    bit first_error_cycle;
-    bit previous_error;
+  // A transfer's address phase after the next edge, held until HREADYOUT lets it be taken;
+  // returns just after the edge that takes it, when the data phase begins
+  task automatic first_address_phase(input bit write, input logic [11:0] address, input logic [2:0] size);
     @(posedge hclk);
     #1;
     address_phase(write, address, size);
@@ -157,12 +155,26 @@ module ahb_regs_tb;
     end
     @(posedge hclk);
     #1;
-    last_data_phase(data);
-    wait_ready(waits, previous_error, first_error_cycle);
+  endtask
+
+  // The last data phase's read data and response, its wait count and its ERROR shape
+  task automatic end_transfer(input int waits, input bit previous_error, output logic [31:0] read_data,
+                              output logic response);
     read_data = ahb_hrdata;
     response = ahb_hresp;
     last_waits = waits;
     last_error_shape = previous_error && ahb_hresp;
+  endtask
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          input logic [2:0] size, output logic [31:0] read_data, output logic response);
+    int waits;
+    bit first_error_cycle;
+    bit previous_error;
+    first_address_phase(write, address, size);
+    last_data_phase(data);
+    wait_ready(waits, previous_error, first_error_cycle);
+    end_transfer(waits, previous_error, read_data, response);
     check(!first_error_cycle || previous_error, "ERROR first cycle is not the last wait cycle");
     check(waits < 2000, $sformatf("transfer to %h hangs", address));
   endtask
@@ -194,15 +206,7 @@ module ahb_regs_tb;
     int waits;
     bit previous_error;
     bit error_seen;
-    @(posedge hclk);
-    #1;
-    address_phase(write_first, address_first, 3'd2);
-    while (!ahb_hreadyout) begin
-      @(posedge hclk);
-      #1;
-    end
-    @(posedge hclk);
-    #1;
+    first_address_phase(write_first, address_first, 3'd2);
     ahb_hwdata = data_first;
     address_phase(write_second, address_second, size_second);
     wait_ready(waits, previous_error, error_seen);
@@ -213,10 +217,7 @@ module ahb_regs_tb;
     last_data_phase(data_second);
     ahb_hsize = 3'd2;
     wait_ready(waits, previous_error, error_seen);
-    read_data = ahb_hrdata;
-    response = ahb_hresp;
-    last_waits = waits;
-    last_error_shape = previous_error && ahb_hresp;
+    end_transfer(waits, previous_error, read_data, response);
     check(waits < 2000, $sformatf("transfer to %h hangs", address_second));
   endtask
 
