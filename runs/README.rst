@@ -66,6 +66,7 @@ signoff10  2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-     
 release04  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-        0      1,032,784
 signoff11  2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-        0      1,032,784
 release05  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-        0      1,032,784
+power02    2026-12-26  e856659       power       \-      \-      \-      \-        \-     \-
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -102,7 +103,9 @@ sign-off runs on route18 that recorded runs/signoff.csv, and signoff10 is
 release04 ``make release`` in the same clone (one record with rec160 to q16).
 signoff11 is ``make signoff`` from a clean clone of 75cbf18, in which the
 views check passed, and release05 ``make release`` in that clone; they are
-release 2.0's runs (same record). reset02 is the planned reset tree, tried on the 6.25 ns flow and
+release 2.0's runs (same record). power02 splits the power of tracking and
+idle on route18 by cell class, tap and unit, before the work of release 2.1.
+reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
 and spares included; route layouts' timing is the flow's own extraction.

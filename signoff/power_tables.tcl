@@ -15,6 +15,22 @@ set state_titles {
 set classes {Clock Sequential Combinational Macro}
 set domains {clk_core clk_smp hclk none}
 
+# Targets at the typical corner, judged at the 160 MHz grade's clk_core period only
+set targets {track 12.0 idle 10.0 search 57.4}
+set target_corner typ
+set channel [open design_160.json]
+set found [regexp {"clocks":\s*\[\s*\{[^\}]*"period_ns":\s*([0-9.]+)} [read $channel] -> target_period]
+close $channel
+if {!$found} {
+  puts "FAIL power tables: no clk_core period in design_160.json"
+  exit 1
+}
+if {![info exists ::env(CORE_PERIOD_NS)] || ![string is double -strict $::env(CORE_PERIOD_NS)]} {
+  puts "FAIL power tables: no clk_core period in CORE_PERIOD_NS"
+  exit 1
+}
+set period $::env(CORE_PERIOD_NS)
+
 # Every run's results, or a plain failure
 foreach state $states {
   foreach corner $corners {
@@ -127,6 +143,28 @@ if {"track" in $states && "track_open" in $states} {
   lappend text [table {"Tracking (mW)" "Gates open" "Gates closed" "Saving" "Share"} $rows] ""
 }
 
+# Targets
+set verdicts {}
+if {abs($period - $target_period) < 1e-6} {
+  set rows {}
+  foreach {state limit} $targets {
+    if {$state ni $states} {
+      lappend verdicts "FAIL [dict get $state_titles $state]: not measured, target at most $limit mW"
+      continue
+    }
+    set figure [dict get $group $state $target_corner Total]
+    set verdict [expr {$figure <= $limit ? "met" : "missed"}]
+    lappend rows [list [dict get $state_titles $state] [format %.2f $figure] [format %.1f $limit] $verdict]
+    lappend verdicts [format "%s %s: %.2f mW at %s, target at most %.1f mW" \
+      [expr {$figure <= $limit ? "ok" : "FAIL"}] [dict get $state_titles $state] $figure $target_corner $limit]
+  }
+  lappend text "Release 2.1 targets, [dict get $corner_titles $target_corner]" ""
+  lappend text [table {"State (mW)" "Figure" "Target, at most" "Verdict"} $rows] ""
+} else {
+  lappend verdicts "not judged: the targets hold at clk_core $target_period ns, this run is at $period ns"
+  lappend text "The release 2.1 targets hold at clk_core $target_period ns and are not judged at $period ns." ""
+}
+
 # Activity annotated from each window
 set rows {}
 foreach state $states {
@@ -141,3 +179,11 @@ set channel [open $out/power_states.rst w]
 puts $channel [join $text \n]
 close $channel
 puts [join $text \n]
+puts ""
+foreach verdict $verdicts {
+  puts "power target $verdict"
+}
+if {[llength [lsearch -all $verdicts "FAIL *"]]} {
+  puts "FAIL power targets: [join [lmap verdict [lsearch -all -inline $verdicts "FAIL *"] {string range $verdict 5 end}] {; }]"
+  exit 1
+}
