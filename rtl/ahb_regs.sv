@@ -8,6 +8,9 @@
 //
 // Register map revision 0x02: reserved addresses answer ERROR, and
 // IRQ_STATUS[6] BUS_ERROR records every ERROR response.
+//
+// On the core side the configuration and the read registers load only on a
+// command or a read, and sit behind clock gates opened by their load enables.
 module ahb_regs (
   input  logic hclk,
   // The assertions sample the resets as well.
@@ -30,6 +33,7 @@ module ahb_regs (
   output logic ahb_irq,
   input  logic rst_core_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic clk_core,
   /* verilator lint_off SYNCASYNCNET */
   input  logic core_rst_n,
@@ -160,6 +164,16 @@ module ahb_regs (
   logic [EVENTS-1:0] event_fire;
   logic [EVENTS-1:0] event_toggle;
   logic [2:0] event_hold [EVENTS];
+  logic start_command;
+  logic read_taken;
+  logic read_load;
+  logic core_in_reset;
+  logic clk_config;
+  logic clk_read;
+  rngcorr_pkg::cfg_t cfg_next;
+  logic [4:0] rd_index_next;
+  logic [10:0] rd_bank_addr_next;
+  logic [31:0] read_data_next;
 
   // Address phase decode
   logic accept;
@@ -403,6 +417,8 @@ module ahb_regs (
 
   assign command_new = command_sync != command_seen;
   assign read_new = (read_sync != read_seen) && !read_outstanding;
+  assign start_command = command_new && command_bits[0] && !command_bits[1];
+  assign read_taken = rd_ack && read_wanted;
 
   always_ff @(posedge clk_core or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
@@ -417,11 +433,29 @@ module ahb_regs (
       if (read_new) begin
         read_seen <= read_sync;
         read_wanted <= 1'b1;
-      end else if (rd_ack && read_wanted) begin
+      end else if (read_taken) begin
         read_reply <= read_seen;
         read_wanted <= 1'b0;
       end
     end
+  end
+
+  // Configuration and read registers
+  // The configuration gate opens on every command, because the command bits
+  // are bus-side data and must not reach a clock gate's enable. The gates also
+  // pass edges during the core reset, so that a simulation that starts in
+  // reset, with no reset edge, still loads CFG_RESET.
+  assign read_load = read_new || read_taken;
+  assign core_in_reset = !core_rst_n;
+
+  clock_gate u_gate_config (.clk(clk_core), .enable(command_new || core_in_reset), .scan_en(scan_en), .gclk(clk_config));
+  clock_gate u_gate_read (.clk(clk_core), .enable(read_load || core_in_reset), .scan_en(scan_en), .gclk(clk_read));
+
+  always_comb begin
+    cfg_next = start_command ? command_settings : cfg;
+    rd_index_next = read_new ? read_index : rd_index;
+    rd_bank_addr_next = read_new ? read_bank_addr : rd_bank_addr;
+    read_data_next = read_taken ? rd_data : read_data;
   end
 
   // What reaches the core is reset by the core reset alone. A bus reset can
@@ -431,30 +465,38 @@ module ahb_regs (
     if (!core_rst_n) begin
       read_outstanding <= 1'b0;
       rd_req <= 1'b0;
-      rd_index <= '0;
-      rd_bank_addr <= '0;
       cmd_start <= 1'b0;
       cmd_stop <= 1'b0;
-      cfg <= CFG_RESET;
     end else begin
       rd_req <= read_new;
-      cmd_start <= command_new && command_bits[0] && !command_bits[1];
+      cmd_start <= start_command;
       cmd_stop <= command_new && command_bits[1];
-      if (read_new) begin
+      if (read_new)
         read_outstanding <= 1'b1;
-        rd_index <= read_index;
-        rd_bank_addr <= read_bank_addr;
-      end else if (rd_ack) begin
+      else if (rd_ack)
         read_outstanding <= 1'b0;
-      end
-      if (command_new && command_bits[0] && !command_bits[1])
-        cfg <= command_settings;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (rd_ack && read_wanted)
-      read_data <= rd_data;
+  always_ff @(posedge clk_config or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cfg <= CFG_RESET;
+    else
+      cfg <= cfg_next;
+  end
+
+  always_ff @(posedge clk_read or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd_index <= '0;
+      rd_bank_addr <= '0;
+    end else begin
+      rd_index <= rd_index_next;
+      rd_bank_addr <= rd_bank_addr_next;
+    end
+  end
+
+  always_ff @(posedge clk_read) begin
+    read_data <= read_data_next;
   end
 
   // Events into toggles, each level held for EVENT_HOLD + 1 core cycles
@@ -500,5 +542,19 @@ module ahb_regs (
 
   no_request_while_outstanding : assert property (@(posedge clk_core) disable iff (!core_rst_n)
     rd_req |-> !$past(read_outstanding));
+
+`ifndef SYNTHESIS
+  // Closed gates
+  // Each register is compared with the value that it would take on a free
+  // clock whenever its gate's enable pin is low, so an enable that misses a
+  // load fails here.
+  config_gate_closed : assert property (@(posedge clk_core) disable iff (!core_rst_n || scan_en)
+    !u_gate_config.enable |-> cfg_next === cfg)
+    else $error("configuration changes behind its closed gate");
+
+  read_gate_closed : assert property (@(posedge clk_core) disable iff (!core_rst_n || scan_en)
+    !u_gate_read.enable |-> {rd_index_next, rd_bank_addr_next, read_data_next} === {rd_index, rd_bank_addr, read_data})
+    else $error("read registers change behind their closed gate");
+`endif
 
 endmodule

@@ -1,4 +1,4 @@
-// Regional clock gate
+// Clock gate cell, used by the regional, unit and group gates alike
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -5,8 +5,9 @@
 // the new total at step 2m+5, and it is written back at step 2m+7, so the
 // single port sees a read slot and a write slot for every value. The port
 // serves the dump first, then the peak search, then the bus readback. Step,
-// window base and write mode arrive one cycle early and are registered here
-// on the ungated clock, beside the bank.
+// window base and write mode arrive one cycle early and are registered here,
+// beside the bank, on clk_core through the lane's own gate, which opens
+// before the dump gate and closes after it.
 module dump_rmw
   import rngcorr_pkg::*;
 (

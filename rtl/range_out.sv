@@ -76,14 +76,17 @@ module range_out (
   end
 
   // A simulation from a random state runs before the first reset has acted,
-  // so the check waits for one.
+  // so the check waits for one. The unit's clock is gated off during a reset,
+  // so the reset itself marks it.
   bit reset_seen;
 
   initial reset_seen = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= reset_seen;
     end
   end
 

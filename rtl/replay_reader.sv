@@ -4,11 +4,13 @@
 // last sample travel with the data, so the band stage knows when the
 // correlators capture and restart. The stage two cycles before the band
 // stage is exported for the clock-gate enables. Each band has its own sample
-// register, and each band of each slice its own capture flop.
+// register, and each band of each slice its own capture flop. The band
+// registers run on their band's gate, the rest of the reader on the replay gate.
 module replay_reader
   import rngcorr_pkg::*;
 (
   input  logic clk,
+  input  logic [BANDS-1:0] clk_band,
   input  logic rst_n,
   input  logic start,
   input  logic half,
@@ -22,6 +24,7 @@ module replay_reader
 
   output logic busy,
   output logic busy_half,
+  output logic pipe_busy,
 
   // Band stage two cycles ahead
   output logic ahead_valid,
@@ -95,7 +98,7 @@ module replay_reader
     end
   end
 
-  // Read data, sample select and band registers
+  // Read data and sample select
   logic [31:0] read_word;
   logic [15:0] sample;
 
@@ -103,11 +106,9 @@ module replay_reader
     if (!rst_n) begin
       read_word <= '0;
       sample <= '0;
-      band_sample <= '0;
     end else begin
       read_word <= buf_dout;
       sample <= odd_pipe[3] ? read_word[31:16] : read_word[15:0];
-      band_sample <= {BANDS{sample}};
     end
   end
 
@@ -118,11 +119,20 @@ module replay_reader
 
   assign capture_next = (valid_pipe[4] && first_pipe[4]) || (valid_pipe[5] && last_pipe[5]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      band_capture <= '0;
-    end else begin
-      band_capture <= {(SLICES * BANDS){capture_next}};
+  // Band registers
+  for (genvar b = 0; b < BANDS; b++) begin : g_band
+    always_ff @(posedge clk_band[b] or negedge rst_n) begin
+      if (!rst_n) begin
+        band_sample[b] <= '0;
+        for (int s = 0; s < SLICES; s++) begin
+          band_capture[s][b] <= 1'b0;
+        end
+      end else begin
+        band_sample[b] <= sample;
+        for (int s = 0; s < SLICES; s++) begin
+          band_capture[s][b] <= capture_next;
+        end
+      end
     end
   end
 
@@ -130,5 +140,9 @@ module replay_reader
   assign ahead_valid = valid_pipe[3];
   assign ahead_capture = (valid_pipe[3] && first_pipe[3]) || (valid_pipe[4] && last_pipe[4]);
   assign ahead_complete = valid_pipe[4] && last_pipe[4];
+
+  // Every flag stage is set only together with its valid stage, so the valid stages alone tell
+  // whether a sample is still on its way to the bands
+  assign pipe_busy = active || valid_pipe != '0;
 
 endmodule

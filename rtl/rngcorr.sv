@@ -90,6 +90,21 @@ module rngcorr
     .rst_n_out(bus_rst_core_n)
   );
 
+  // Unit gate clocks
+  logic                replay_enable;
+  logic [1:0]          replay_settle;
+  logic                band_capture_any;
+  logic                clk_replay;
+  logic [BANDS-1:0]    clk_band;
+  logic [LANES-1:0]    rmw_enable;
+  logic [LANES-1:0]    clk_rmw;
+  logic                result_enable;
+  logic                result_arrived;
+  logic                clk_result;
+  logic                peak_enable;
+  logic [2:0]          peak_settle;
+  logic                clk_peak;
+
   // Sample side and sample buffer
   logic        smp_buf_men;
   logic        smp_buf_wen;
@@ -149,7 +164,7 @@ module rngcorr
     .a_wen(smp_buf_wen),
     .a_addr(smp_buf_addr),
     .a_din(smp_buf_din),
-    .b_clk(clk_core),
+    .b_clk(clk_replay),
     .b_men(replay_buf_men),
     .b_ren(replay_buf_ren),
     .b_addr(replay_buf_addr),
@@ -162,15 +177,20 @@ module rngcorr
   logic                    replay_abort;
   logic                    reader_busy;
   logic                    reader_half;
+  logic                    reader_pipe_busy;
   logic                    ahead_valid;
   logic                    ahead_capture;
   logic                    ahead_complete;
   logic                    band_valid;
+  // Each band's part is written on that band's own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [SLICES-1:0][BANDS-1:0] band_capture;
   logic [BANDS-1:0][15:0]  band_sample;
+  /* verilator lint_on MULTIDRIVEN */
 
   replay_reader u_replay_reader (
-    .clk(clk_core),
+    .clk(clk_replay),
+    .clk_band(clk_band),
     .rst_n(core_rst_n),
     .start(replay_start),
     .half(replay_half),
@@ -181,6 +201,7 @@ module rngcorr
     .buf_dout(replay_buf_dout),
     .busy(reader_busy),
     .busy_half(reader_half),
+    .pipe_busy(reader_pipe_busy),
     .ahead_valid(ahead_valid),
     .ahead_capture(ahead_capture),
     .ahead_complete(ahead_complete),
@@ -368,7 +389,7 @@ module rngcorr
 
     dump_rmw u_dump (
       .clk(clk_dump[l]),
-      .clk_core(clk_core),
+      .clk_core(clk_rmw[l]),
       .rst_n(core_rst_n),
       .step_next(dump_step_next),
       .base_word(dump_base),
@@ -399,7 +420,7 @@ module rngcorr
   end
 
   peak_search u_peak_search (
-    .clk(clk_core),
+    .clk(clk_peak),
     .rst_n(core_rst_n),
     .start(peak_start),
     .abort(peak_abort),
@@ -446,6 +467,7 @@ module rngcorr
     .clk(clk_core),
     .rst_n(core_rst_n),
     .xing_rst_n(core_xing_rst_n),
+    .scan_en(scan_en),
     .cmd_start(cmd_start),
     .cmd_stop(cmd_stop),
     .cfg(cfg),
@@ -488,6 +510,7 @@ module rngcorr
     .lane_enable(lane_enable),
     .dump_enable(dump_enable),
     .code_enable(code_enable),
+    .rmw_enable(rmw_enable),
     .track_arm(track_arm),
     .track_stop(track_stop),
     .track_start_n(track_start_n),
@@ -512,6 +535,7 @@ module rngcorr
   track_loop u_track_loop (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg(cfg),
     .stop(track_stop),
     .arm(track_arm),
@@ -530,7 +554,7 @@ module rngcorr
   );
 
   range_out u_range_out (
-    .clk(clk_core),
+    .clk(clk_result),
     .rst_n(core_rst_n),
     .peak_valid(peak_valid),
     .peak_record(peak_record),
@@ -559,6 +583,7 @@ module rngcorr
     .ahb_irq(ahb_irq),
     .rst_core_n(rst_core_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .bus_rst_core_n(bus_rst_core_n),
@@ -576,6 +601,62 @@ module rngcorr
     .ev_sample_lost(ev_sample_lost),
     .ev_record_lost(record_lost)
   );
+
+  // Unit gates
+  // Each drives whole units. The enables come straight from the units' own flops and from the
+  // control flops ahead of them, with no retiming flop, and every gate stays open until the last
+  // flop behind it has taken its last change, clears included.
+
+  // The replay and band gates stay open while the pipeline or a band capture flag is busy, and
+  // one edge more. After a core reset they stay open for three edges, in which the read word, the
+  // sample and the band registers take up the sample buffer's output, which the reset does not
+  // clear.
+  assign band_capture_any = band_capture != '0;
+  assign replay_enable = replay_start || reader_pipe_busy || band_capture_any || replay_settle != 2'd0;
+
+  // The peak search's reduction follows the bank read data, which changes only at dump gate
+  // edges, and the word pipeline trails the last read by six edges
+  assign peak_enable = peak_start || peak_clock_request || peak_settle != 3'd0;
+
+  // A record pushed into an empty FIFO waits a cycle there with res_valid low
+  assign result_enable = peak_valid || epoch_valid || result_arrived || res_valid || res_epoch || record_lost;
+
+  // Edges left after the last activity
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      replay_settle <= 2'd3;
+      peak_settle <= '0;
+      result_arrived <= 1'b0;
+    end else begin
+      if (reader_pipe_busy || band_capture_any) begin
+        replay_settle <= 2'd1;
+      end else if (replay_settle != 2'd0) begin
+        replay_settle <= replay_settle - 2'd1;
+      end
+      if (peak_start || peak_clock_request || dump_enable_retimed != '0) begin
+        peak_settle <= 3'd7;
+      end else if (peak_settle != 3'd0) begin
+        peak_settle <= peak_settle - 3'd1;
+      end
+      result_arrived <= peak_valid || epoch_valid;
+    end
+  end
+
+  clock_gate u_gate_replay (.clk(clk_core), .enable(replay_enable), .scan_en(scan_en), .gclk(clk_replay));
+  clock_gate u_gate_band0 (.clk(clk_core), .enable(replay_enable), .scan_en(scan_en), .gclk(clk_band[0]));
+  clock_gate u_gate_band1 (.clk(clk_core), .enable(replay_enable), .scan_en(scan_en), .gclk(clk_band[1]));
+  clock_gate u_gate_band2 (.clk(clk_core), .enable(replay_enable), .scan_en(scan_en), .gclk(clk_band[2]));
+  clock_gate u_gate_band3 (.clk(clk_core), .enable(replay_enable), .scan_en(scan_en), .gclk(clk_band[3]));
+  clock_gate u_gate_rmw0 (.clk(clk_core), .enable(rmw_enable[0]), .scan_en(scan_en), .gclk(clk_rmw[0]));
+  clock_gate u_gate_rmw1 (.clk(clk_core), .enable(rmw_enable[1]), .scan_en(scan_en), .gclk(clk_rmw[1]));
+  clock_gate u_gate_rmw2 (.clk(clk_core), .enable(rmw_enable[2]), .scan_en(scan_en), .gclk(clk_rmw[2]));
+  clock_gate u_gate_rmw3 (.clk(clk_core), .enable(rmw_enable[3]), .scan_en(scan_en), .gclk(clk_rmw[3]));
+  clock_gate u_gate_rmw4 (.clk(clk_core), .enable(rmw_enable[4]), .scan_en(scan_en), .gclk(clk_rmw[4]));
+  clock_gate u_gate_rmw5 (.clk(clk_core), .enable(rmw_enable[5]), .scan_en(scan_en), .gclk(clk_rmw[5]));
+  clock_gate u_gate_rmw6 (.clk(clk_core), .enable(rmw_enable[6]), .scan_en(scan_en), .gclk(clk_rmw[6]));
+  clock_gate u_gate_rmw7 (.clk(clk_core), .enable(rmw_enable[7]), .scan_en(scan_en), .gclk(clk_rmw[7]));
+  clock_gate u_gate_peak (.clk(clk_core), .enable(peak_enable), .scan_en(scan_en), .gclk(clk_peak));
+  clock_gate u_gate_result (.clk(clk_core), .enable(result_enable), .scan_en(scan_en), .gclk(clk_result));
 
 `ifndef SYNTHESIS
   // A simulation from a random state can run before the first core reset, and
@@ -623,6 +704,130 @@ module rngcorr
         |-> dump_enable_retimed[l] && !dump_enable[l])
       else $error("last gated dump edge is not the dump's last write");
   end
+
+  // Unit and group gates: whenever a gate is closed, no flop behind it would have changed at
+  // that edge. Each steady term is the next state of the flops behind a gate, compared with
+  // their present state.
+  logic             reader_steady;
+  logic [BANDS-1:0] band_steady;
+  logic [LANES-1:0] rmw_steady;
+  logic             result_steady;
+  logic             peak_steady;
+  logic [5:0]       groups_steady;
+
+  always_comb begin
+    automatic logic       issue = u_replay_reader.issue;
+    automatic logic [7:0] index = u_replay_reader.index;
+    automatic logic [5:1] valid_pipe = u_replay_reader.valid_pipe;
+    automatic logic [4:1] first_pipe = u_replay_reader.first_pipe;
+    automatic logic [5:1] last_pipe = u_replay_reader.last_pipe;
+    automatic logic [3:1] odd_pipe = u_replay_reader.odd_pipe;
+    automatic logic [31:0] read_word = u_replay_reader.read_word;
+    automatic logic [15:0] sample = u_replay_reader.sample;
+
+    reader_steady = !replay_start && !u_replay_reader.active && !replay_buf_men && !replay_buf_ren
+                 && valid_pipe == {valid_pipe[4:1], issue}
+                 && first_pipe == {first_pipe[3:1], issue && index == 8'd0}
+                 && last_pipe == {last_pipe[4:1], issue && index == 8'hFF}
+                 && odd_pipe == {odd_pipe[2:1], index[0]}
+                 && read_word == replay_buf_dout
+                 && sample == (odd_pipe[3] ? read_word[31:16] : read_word[15:0]);
+    for (int b = 0; b < BANDS; b++) begin
+      band_steady[b] = band_sample[b] == sample;
+      for (int s = 0; s < SLICES; s++) begin
+        band_steady[b] &= band_capture[s][b] == u_replay_reader.capture_next;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_rmw_steady
+    assign rmw_steady[l] = u_acc_bank[l].u_dump.step == dump_step_next && u_acc_bank[l].u_dump.base == dump_base
+                        && u_acc_bank[l].u_dump.first_sweep == dump_write_mode;
+  end
+
+  always_comb begin
+    automatic logic push_peak = u_range_out.push_peak;
+    automatic logic push_epoch = u_range_out.push_epoch;
+
+    result_steady = !push_peak && !push_epoch && !u_range_out.pop
+                 && (!u_range_out.load || res_valid == (u_range_out.fill != 3'd0))
+                 && res_epoch == epoch_valid
+                 && record_lost == ((peak_valid && !push_peak) || (epoch_valid && !push_epoch));
+  end
+
+  // The peak search is idle and its reduction stages hold what their inputs give
+  always_comb begin
+    automatic logic [2:0][7:0]  word_pipe = u_peak_search.word_pipe;
+    automatic logic [3:0][31:0] stage1_value = u_peak_search.stage1_value;
+    automatic logic [3:0]       stage1_lane = u_peak_search.stage1_lane;
+    automatic logic [1:0][31:0] stage2_value = u_peak_search.stage2_value;
+    automatic logic [1:0][1:0]  stage2_lane = u_peak_search.stage2_lane;
+
+    peak_steady = !peak_start && !u_peak_search.issuing && !peak_clock_request && u_peak_search.warm == 2'd0
+               && !peak_done && u_peak_search.data_pipe == 3'd0 && !u_peak_search.stage1_valid
+               && !u_peak_search.stage2_valid && !u_peak_search.stage3_valid
+               && word_pipe == {word_pipe[1:0], peak_word} && u_peak_search.stage1_word == word_pipe[2]
+               && u_peak_search.stage2_word == u_peak_search.stage1_word
+               && u_peak_search.stage3_word == u_peak_search.stage2_word;
+    for (int p = 0; p < 4; p++) begin
+      if (bank_data[2*p] >= bank_data[2*p+1]) begin
+        peak_steady &= stage1_value[p] == bank_data[2*p] && !stage1_lane[p];
+      end else begin
+        peak_steady &= stage1_value[p] == bank_data[2*p+1] && stage1_lane[p];
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (stage1_value[2*p] >= stage1_value[2*p+1]) begin
+        peak_steady &= stage2_value[p] == stage1_value[2*p] && stage2_lane[p] == {1'b0, stage1_lane[2*p]};
+      end else begin
+        peak_steady &= stage2_value[p] == stage1_value[2*p+1] && stage2_lane[p] == {1'b1, stage1_lane[2*p+1]};
+      end
+    end
+    if (stage2_value[0] >= stage2_value[1]) begin
+      peak_steady &= u_peak_search.stage3_value == stage2_value[0] && u_peak_search.stage3_lane == {1'b0, stage2_lane[0]};
+    end else begin
+      peak_steady &= u_peak_search.stage3_value == stage2_value[1] && u_peak_search.stage3_lane == {1'b1, stage2_lane[1]};
+    end
+  end
+
+  // A group's registers load only under the conditions of their own always block. The
+  // reference, set-up and report groups load at every edge that their gate passes, so their
+  // enables must equal their conditions.
+  always_comb begin
+    groups_steady[0] = u_search_ctrl.reference_enable == u_search_ctrl.stream_ref;
+    groups_steady[1] = u_search_ctrl.plan_enable
+                    || !(u_search_ctrl.complete_now || u_search_ctrl.prefill_go || u_search_ctrl.accept_block
+                         || u_search_ctrl.issue || u_search_ctrl.abort_replay || u_search_ctrl.end_now
+                         || u_search_ctrl.start_now);
+    groups_steady[2] = u_search_ctrl.dump_setup_enable == u_search_ctrl.dump_start;
+    groups_steady[3] = u_search_ctrl.read_enable || !(rd_req || u_search_ctrl.back_pipe[2]);
+    groups_steady[4] = u_search_ctrl.report_enable == u_search_ctrl.peak_report;
+    groups_steady[5] = u_search_ctrl.statistics_enable
+                    || !(u_search_ctrl.first_issue || u_search_ctrl.replay_counted || u_search_ctrl.max_greater
+                         || u_search_ctrl.start_now);
+  end
+
+  replay_holds: assert property (@(posedge clk_core) disable iff (!checks_on)
+    (!replay_enable && !scan_en) |-> (reader_steady && band_steady == '1))
+    else $error("replay or band gate closed over a change");
+
+  for (genvar l = 0; l < LANES; l++) begin : g_rmw_check
+    rmw_holds: assert property (@(posedge clk_core) disable iff (!checks_on)
+      (!rmw_enable[l] && !scan_en) |-> rmw_steady[l])
+      else $error("dump_rmw gate closed over a change of the control copies");
+  end
+
+  peak_holds: assert property (@(posedge clk_core) disable iff (!checks_on)
+    (!peak_enable && !scan_en) |-> peak_steady)
+    else $error("peak search gate closed over a change");
+
+  result_holds: assert property (@(posedge clk_core) disable iff (!checks_on)
+    (!result_enable && !scan_en) |-> result_steady)
+    else $error("result gate closed over a change");
+
+  group_holds: assert property (@(posedge clk_core) disable iff (!checks_on)
+    !scan_en |-> groups_steady == '1)
+    else $error("search_ctrl group gate closed over a load");
 
   // One access a cycle on each bank port
   bank_port_single: assert property (@(posedge clk_core) disable iff (!checks_on)

@@ -3,14 +3,17 @@
 // replayed ten times back to back, replay r testing window r mod W. The
 // dump of a replay, the peak search after a dwell and the hand-over to
 // tracking are scheduled from here, as are the regional clock-gate enables,
-// which leave two cycles before the edge they open. The core side of the
-// register reads is answered here too.
+// which leave two cycles before the edge they open, and the enables of the
+// dump_rmw gates. The core side of the register reads is answered here too.
+// Register groups that load only on an event sit behind a gate of their own,
+// enabled by the group's load conditions.
 module search_ctrl
   import rngcorr_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        xing_rst_n,
+  input  logic        scan_en,
 
   // Commands and configuration
   input  logic        cmd_start,
@@ -68,6 +71,9 @@ module search_ctrl
   output logic                   lane_enable,
   output logic [LANES-1:0]       dump_enable,
   output logic                   code_enable,
+
+  // Gate enables of the dump_rmw control copies, for the coming edge
+  output logic [LANES-1:0]       rmw_enable,
 
   // Tracking
   output logic        track_arm,
@@ -175,6 +181,9 @@ module search_ctrl
   logic                timer_wrap;
 
   // Peak and dump
+  logic        dump_start;
+  logic [LANES-1:0] dump_enable_last;
+  logic [LANES-1:0] dump_enable_after;
   logic [5:0]  step_early;
   logic [5:0]  step_late;
   logic        peak_pending;
@@ -215,7 +224,8 @@ module search_ctrl
   logic       back_go;
 
   // A replay's dump counts it
-  assign replay_counted = ahead_complete && info_done.valid && !end_now;
+  assign dump_start = ahead_complete && info_done.valid && !end_now;
+  assign replay_counted = dump_start;
   assign updates_step = 7'({window_words(info_done.window), 3'd0});
 
   logic [8:0] dwell_length;
@@ -284,45 +294,23 @@ module search_ctrl
       state <= ST_IDLE;
       boot <= '0;
       ref_ok <= 1'b0;
-      first_offset <= '0;
-      ref_sample <= '0;
       prep_ok <= 1'b0;
       prep_busy <= 1'b0;
       prep_timer <= '0;
       halt <= 1'b0;
       block_pending <= 1'b0;
-      pending_half <= 1'b0;
       replaying <= 1'b0;
       replay_timer <= '0;
-      replays_left <= '0;
-      current_half <= 1'b0;
-      blocks_seen <= '0;
-      plan_block <= '0;
-      window <= '0;
-      sweep <= '0;
-      dwell <= '0;
-      overrun_run <= 1'b0;
-      saved_window <= '0;
-      saved_sweep <= '0;
-      saved_dwell <= '0;
-      saved_halt <= 1'b0;
-      next_planned <= 1'b0;
-      info_now <= '0;
-      info_done <= '0;
       timer_low <= '0;
       timer_high <= '0;
       timer_wrap <= 1'b0;
       replay_start <= 1'b0;
-      replay_half <= 1'b0;
       gen_start <= 1'b0;
       gen_advance <= 1'b0;
       shadow_load <= 1'b0;
-      shadow_base <= '0;
       handover <= 1'b0;
       track_arm <= 1'b0;
       track_stop <= 1'b0;
-      track_start_n <= '0;
-      track_start_hyp <= '0;
       ev_overrun <= 1'b0;
       ev_sample_lost <= 1'b0;
     end else begin
@@ -350,12 +338,8 @@ module search_ctrl
       end
 
       // Reference sample
-      if (stream_ref) begin
-        ref_sample <= stream_ref_count;
-        if (state == ST_SEARCH && !ref_ok) begin
-          ref_ok <= 1'b1;
-          first_offset <= 8'(-stream_ref_count[7:0]);
-        end
+      if (stream_ref && state == ST_SEARCH && !ref_ok) begin
+        ref_ok <= 1'b1;
       end
 
       // Replay timing
@@ -366,9 +350,6 @@ module search_ctrl
         if (replay_timer == 8'hFF && replays_left == 4'd0) begin
           replaying <= 1'b0;
         end
-      end
-      if (complete_now) begin
-        info_done <= info_now;
       end
 
       // Shadow pre-fill
@@ -381,17 +362,14 @@ module search_ctrl
       end
       if (prefill_go) begin
         shadow_load <= 1'b1;
-        shadow_base <= replay_base(plan_block[7:0], window, cfg.code_offset[1:0], first_offset);
         prep_busy <= 1'b1;
         prep_timer <= '0;
       end
 
       // Block ready
       if (accept_block) begin
-        blocks_seen <= blocks_seen + 24'd1;
         gen_advance <= blocks_seen != 24'd0;
         block_pending <= 1'b1;
-        pending_half <= block_half;
         // Counts from 2, so that it holds the cycles to the end of a replay at its dump
         timer_low <= 16'd2;
         timer_high <= '0;
@@ -399,10 +377,8 @@ module search_ctrl
         if (plan_block != blocks_seen) begin
           prep_ok <= 1'b0;
         end
-        plan_block <= blocks_seen;
         if (overrun_now) begin
           ev_overrun <= 1'b1;
-          overrun_run <= 1'b1;
           prep_ok <= 1'b0;
         end
       end
@@ -410,36 +386,16 @@ module search_ctrl
       // Issue a replay
       if (issue) begin
         replay_start <= 1'b1;
-        replay_half <= first_issue ? pending_half : current_half;
-        current_half <= first_issue ? pending_half : current_half;
         replaying <= 1'b1;
         replay_timer <= '0;
-        replays_left <= left_after;
         if (first_issue) begin
           block_pending <= 1'b0;
         end
-        info_now <= '{valid: 1'b1, window: window, write_mode: sweep == 8'd0, dwell_last: dwell_last_now,
-                      block: block_now, dwell: dwell, overrun: overrun_run,
-                      index: 4'(REPLAYS_PER_BLOCK - 1) - left_after};
-        saved_window <= window;
-        saved_sweep <= sweep;
-        saved_dwell <= dwell;
-        saved_halt <= halt;
-        window <= window_after;
-        sweep <= sweep_after;
-        dwell <= dwell_after;
-        if (dwell_last_now) begin
-          overrun_run <= 1'b0;
-        end
-        plan_block <= block_after;
         if (dwell_last_now && !cfg.continuous) begin
           halt <= 1'b1;
-          next_planned <= 1'b0;
           prep_ok <= 1'b0;
         end else begin
-          next_planned <= 1'b1;
           prep_ok <= 1'b1;
-          shadow_base <= replay_base(block_after[7:0], window_after, cfg.code_offset[1:0], first_offset);
         end
       end
 
@@ -448,14 +404,8 @@ module search_ctrl
         replaying <= 1'b0;
         handover <= 1'b0;
         shadow_load <= 1'b0;
-        window <= saved_window;
-        sweep <= saved_sweep;
-        dwell <= saved_dwell;
         halt <= saved_halt;
         prep_ok <= 1'b0;
-        if (overrun_now) begin
-          overrun_run <= 1'b1;
-        end
       end
 
       // Hand-over to tracking at searched block B_end + 3
@@ -464,15 +414,12 @@ module search_ctrl
         halt <= 1'b1;
         block_pending <= 1'b0;
         track_arm <= 1'b1;
-        track_start_n <= 32'(peak_block + 24'd3) * 32'(BLOCK_SAMPLES) + {24'd0, first_offset};
-        track_start_hyp <= peak_hyp;
       end else if (peak_done && peak_running && state == ST_SEARCH && !end_now && !cfg.continuous) begin
         state <= ST_IDLE;
       end
 
       // Commands and the loss of the sample side
       if (end_now) begin
-        info_done.valid <= 1'b0;
         block_pending <= 1'b0;
         prep_busy <= 1'b0;
         prep_ok <= 1'b0;
@@ -489,17 +436,126 @@ module search_ctrl
         boot <= 3'd6;
         ref_ok <= 1'b0;
         halt <= 1'b0;
+        if (smp_up) begin
+          state <= ST_SEARCH;
+        end else begin
+          ev_sample_lost <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Reference sample copies
+  logic reference_enable;
+  logic clk_reference;
+
+  assign reference_enable = stream_ref;
+
+  clock_gate u_gate_reference (.clk(clk), .enable(reference_enable), .scan_en(scan_en), .gclk(clk_reference));
+
+  // The gate opens exactly on stream_ref, so ref_sample needs no hold of its own
+  always_ff @(posedge clk_reference or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_sample <= '0;
+      first_offset <= '0;
+    end else begin
+      ref_sample <= stream_ref_count;
+      if (state == ST_SEARCH && !ref_ok) begin
+        first_offset <= 8'(-stream_ref_count[7:0]);
+      end
+    end
+  end
+
+  // Replay plan: blocks, windows, the issued and completed replays and the next shadow base
+  logic plan_enable;
+  logic clk_plan;
+
+  assign plan_enable = complete_now || prefill_go || accept_block || issue || abort_replay || end_now;
+
+  clock_gate u_gate_plan (.clk(clk), .enable(plan_enable), .scan_en(scan_en), .gclk(clk_plan));
+
+  always_ff @(posedge clk_plan or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_half <= 1'b0;
+      replays_left <= '0;
+      current_half <= 1'b0;
+      replay_half <= 1'b0;
+      blocks_seen <= '0;
+      plan_block <= '0;
+      window <= '0;
+      sweep <= '0;
+      dwell <= '0;
+      overrun_run <= 1'b0;
+      saved_window <= '0;
+      saved_sweep <= '0;
+      saved_dwell <= '0;
+      saved_halt <= 1'b0;
+      next_planned <= 1'b0;
+      info_now <= '0;
+      info_done <= '0;
+      shadow_base <= '0;
+    end else begin
+      if (complete_now) begin
+        info_done <= info_now;
+      end
+      if (prefill_go) begin
+        shadow_base <= replay_base(plan_block[7:0], window, cfg.code_offset[1:0], first_offset);
+      end
+
+      if (accept_block) begin
+        blocks_seen <= blocks_seen + 24'd1;
+        pending_half <= block_half;
+        plan_block <= blocks_seen;
+        if (overrun_now) begin
+          overrun_run <= 1'b1;
+        end
+      end
+
+      if (issue) begin
+        replay_half <= first_issue ? pending_half : current_half;
+        current_half <= first_issue ? pending_half : current_half;
+        replays_left <= left_after;
+        info_now <= '{valid: 1'b1, window: window, write_mode: sweep == 8'd0, dwell_last: dwell_last_now,
+                      block: block_now, dwell: dwell, overrun: overrun_run,
+                      index: 4'(REPLAYS_PER_BLOCK - 1) - left_after};
+        saved_window <= window;
+        saved_sweep <= sweep;
+        saved_dwell <= dwell;
+        saved_halt <= halt;
+        window <= window_after;
+        sweep <= sweep_after;
+        dwell <= dwell_after;
+        if (dwell_last_now) begin
+          overrun_run <= 1'b0;
+        end
+        plan_block <= block_after;
+        if (dwell_last_now && !cfg.continuous) begin
+          next_planned <= 1'b0;
+        end else begin
+          next_planned <= 1'b1;
+          shadow_base <= replay_base(block_after[7:0], window_after, cfg.code_offset[1:0], first_offset);
+        end
+      end
+
+      if (abort_replay) begin
+        window <= saved_window;
+        sweep <= saved_sweep;
+        dwell <= saved_dwell;
+        if (overrun_now) begin
+          overrun_run <= 1'b1;
+        end
+      end
+
+      if (end_now) begin
+        info_done.valid <= 1'b0;
+      end
+      if (start_now) begin
         blocks_seen <= '0;
         plan_block <= '0;
         window <= '0;
         sweep <= '0;
         dwell <= '0;
         overrun_run <= 1'b0;
-        if (smp_up) begin
-          state <= ST_SEARCH;
-        end else begin
-          ev_sample_lost <= 1'b1;
-        end
       end
     end
   end
@@ -510,33 +566,25 @@ module search_ctrl
       step_early <= '0;
       step_late <= '0;
       dump_step <= '0;
-      dump_base <= '0;
-      dump_write_mode <= 1'b0;
       chain_shift <= 1'b0;
       peak_pending <= 1'b0;
       peak_running <= 1'b0;
       peak_start <= 1'b0;
       peak_abort <= 1'b0;
-      peak_block <= '0;
-      peak_dwell <= '0;
-      peak_overrun <= 1'b0;
       shadow_timer <= '0;
       lane_enable <= 1'b0;
       dump_enable <= '0;
+      dump_enable_last <= '0;
+      dump_enable_after <= '0;
       code_enable <= 1'b0;
     end else begin
       peak_start <= 1'b0;
       peak_abort <= 1'b0;
 
-      if (ahead_complete && info_done.valid && !end_now) begin
+      if (dump_start) begin
         step_early <= 6'd1;
-        dump_base <= 9'(SLICES * 32'(info_done.window));
-        dump_write_mode <= info_done.write_mode;
         if (info_done.dwell_last) begin
           peak_pending <= 1'b1;
-          peak_block <= info_done.block;
-          peak_dwell <= info_done.dwell;
-          peak_overrun <= info_done.overrun;
         end
       end else if (step_early == 6'(DUMP_STEPS)) begin
         step_early <= '0;
@@ -582,6 +630,8 @@ module search_ctrl
       for (int l = 0; l < LANES; l++) begin
         dump_enable[l] <= step_early != 6'd0 || peak_clock_request || back_hold[l];
       end
+      dump_enable_last <= dump_enable;
+      dump_enable_after <= dump_enable_last;
       // A shadow load in flight keeps the code clock until its shift flag is low again
       code_enable <= state == ST_SEARCH || shadow_timer != 8'd0;
     end
@@ -589,6 +639,41 @@ module search_ctrl
 
   assign dump_busy = dump_step != 6'd0 && dump_step <= 6'(DUMP_OWN_LAST);
   assign dump_step_next = step_late;
+
+  // dump_rmw gates
+  // Gate l opens one edge before dump gate l and closes one edge after it. A dump's window base
+  // and write mode reach the copies at the edge after its start, two edges before the dump gate,
+  // so step_early opens the gate for them.
+  for (genvar l = 0; l < LANES; l++) begin : g_rmw
+    assign rmw_enable[l] = step_early != 6'd0 || dump_enable[l] || dump_enable_last[l] || dump_enable_after[l];
+  end
+
+  // Dump set-up and the dwell of its peak record
+  logic dump_setup_enable;
+  logic clk_dump_setup;
+
+  assign dump_setup_enable = dump_start;
+
+  clock_gate u_gate_dump_setup (.clk(clk), .enable(dump_setup_enable), .scan_en(scan_en), .gclk(clk_dump_setup));
+
+  // The gate opens exactly on dump_start, so the base and write mode need no hold of their own
+  always_ff @(posedge clk_dump_setup or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_base <= '0;
+      dump_write_mode <= 1'b0;
+      peak_block <= '0;
+      peak_dwell <= '0;
+      peak_overrun <= 1'b0;
+    end else begin
+      dump_base <= 9'(SLICES * 32'(info_done.window));
+      dump_write_mode <= info_done.write_mode;
+      if (info_done.dwell_last) begin
+        peak_block <= info_done.block;
+        peak_dwell <= info_done.dwell;
+        peak_overrun <= info_done.overrun;
+      end
+    end
+  end
 
   // Bank readback: the request opens the bank's dump gate, then waits for a free slot
   assign back_go = back_pending && !back_issued && back_warm == 2'd0 && !dump_busy && !peak_read;
@@ -599,35 +684,24 @@ module search_ctrl
   end
 
   // Register reads, records and statistics
+  logic peak_report;
+
+  assign peak_report = peak_done && peak_running && !end_now;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       back_pending <= 1'b0;
       back_issued <= 1'b0;
-      back_bank <= '0;
-      back_word <= '0;
       back_warm <= '0;
       back_pipe <= '0;
       rd_ack <= 1'b0;
-      rd_data <= '0;
       found <= 1'b0;
-      peak_value_q <= '0;
-      peak_hyp_q <= '0;
-      peak_dwell_q <= '0;
-      blocks_low <= '0;
-      blocks_high <= '0;
       blocks_wrap <= 1'b0;
-      replays_low <= '0;
-      replays_high <= '0;
       replays_wrap <= 1'b0;
-      updates_low <= '0;
-      updates_high <= '0;
       updates_wrap <= 1'b0;
-      max_candidate <= '0;
       max_check <= 1'b0;
       max_greater <= 1'b0;
-      stat_max_cycles <= '0;
       peak_valid <= 1'b0;
-      peak_record <= '0;
       ev_dwell_done <= 1'b0;
       ev_tracking <= 1'b0;
       tracking_seen <= 1'b0;
@@ -648,17 +722,68 @@ module search_ctrl
         back_pending <= 1'b0;
         back_issued <= 1'b0;
         rd_ack <= 1'b1;
-        rd_data <= bank_data[back_bank];
       end
       if (rd_req) begin
         if (rd_index == RD_BANK_DATA) begin
           back_pending <= 1'b1;
           back_issued <= 1'b0;
-          back_bank <= rd_bank_addr[2:0];
-          back_word <= rd_bank_addr[10:3];
           back_warm <= 2'd2;
         end else begin
           rd_ack <= 1'b1;
+        end
+      end
+
+      // Statistics
+      // Each counter is split in two halves. Counted events are at least 256 cycles apart,
+      // so the carry into the upper half is decided from the registered lower half.
+      blocks_wrap <= blocks_low == 16'hFFFF;
+      replays_wrap <= replays_low == 16'hFFFF;
+      updates_wrap <= 17'(updates_low) + 17'(updates_step) > 17'hFFFF;
+
+      // Longest block: the candidate is taken at the tenth dump and compared a cycle later
+      max_check <= replay_counted && info_done.index == 4'(REPLAYS_PER_BLOCK - 1);
+      max_greater <= max_check && max_candidate > stat_max_cycles;
+
+      // Peak record
+      if (peak_report) begin
+        peak_valid <= 1'b1;
+        found <= 1'b1;
+        ev_dwell_done <= 1'b1;
+      end
+
+      tracking_seen <= tracking;
+      ev_tracking <= tracking && !tracking_seen;
+
+      if (start_now) begin
+        found <= 1'b0;
+        max_check <= 1'b0;
+        max_greater <= 1'b0;
+      end
+    end
+  end
+
+  // Read data and the bank word asked for
+  logic read_enable;
+  logic clk_read;
+
+  assign read_enable = rd_req || back_pipe[2];
+
+  clock_gate u_gate_read (.clk(clk), .enable(read_enable), .scan_en(scan_en), .gclk(clk_read));
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      back_bank <= '0;
+      back_word <= '0;
+      rd_data <= '0;
+    end else begin
+      if (back_pipe[2]) begin
+        rd_data <= bank_data[back_bank];
+      end
+      if (rd_req) begin
+        if (rd_index == RD_BANK_DATA) begin
+          back_bank <= rd_bank_addr[2:0];
+          back_word <= rd_bank_addr[10:3];
+        end else begin
           case (rd_index)
             RD_STATUS: rd_data <= {28'd0, found, gen_busy && state == ST_SEARCH, state};
             RD_PEAK_VALUE: rd_data <= peak_value_q;
@@ -674,13 +799,57 @@ module search_ctrl
           endcase
         end
       end
+    end
+  end
 
-      // Statistics
-      // Each counter is split in two halves. Counted events are at least 256 cycles apart,
-      // so the carry into the upper half is decided from the registered lower half.
-      blocks_wrap <= blocks_low == 16'hFFFF;
-      replays_wrap <= replays_low == 16'hFFFF;
-      updates_wrap <= 17'(updates_low) + 17'(updates_step) > 17'hFFFF;
+  // Peak report and the hand-over point
+  logic report_enable;
+  logic clk_report;
+
+  assign report_enable = peak_report;
+
+  clock_gate u_gate_report (.clk(clk), .enable(report_enable), .scan_en(scan_en), .gclk(clk_report));
+
+  // The gate opens exactly on peak_report, so the record and its copies need no hold of their own
+  always_ff @(posedge clk_report or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_value_q <= '0;
+      peak_hyp_q <= '0;
+      peak_dwell_q <= '0;
+      peak_record <= '0;
+      track_start_n <= '0;
+      track_start_hyp <= '0;
+    end else begin
+      if (track_go) begin
+        track_start_n <= 32'(peak_block + 24'd3) * 32'(BLOCK_SAMPLES) + {24'd0, first_offset};
+        track_start_hyp <= peak_hyp;
+      end
+      peak_record <= {REC_PEAK, peak_overrun, track_go, peak_dwell, 1'b0, peak_hyp, peak_value};
+      peak_value_q <= peak_value;
+      peak_hyp_q <= peak_hyp;
+      peak_dwell_q <= peak_dwell;
+    end
+  end
+
+  // Statistics counters
+  logic statistics_enable;
+  logic clk_statistics;
+
+  assign statistics_enable = first_issue || replay_counted || max_greater || start_now;
+
+  clock_gate u_gate_statistics (.clk(clk), .enable(statistics_enable), .scan_en(scan_en), .gclk(clk_statistics));
+
+  always_ff @(posedge clk_statistics or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_low <= '0;
+      blocks_high <= '0;
+      replays_low <= '0;
+      replays_high <= '0;
+      updates_low <= '0;
+      updates_high <= '0;
+      max_candidate <= '0;
+      stat_max_cycles <= '0;
+    end else begin
       if (first_issue) begin
         blocks_low <= blocks_low + 16'd1;
         if (blocks_wrap) begin
@@ -697,41 +866,19 @@ module search_ctrl
           updates_high <= updates_high + 16'd1;
         end
       end
-
-      // Longest block: the candidate is taken at the tenth dump and compared a cycle later
-      max_check <= replay_counted && info_done.index == 4'(REPLAYS_PER_BLOCK - 1);
       if (replay_counted && info_done.index == 4'(REPLAYS_PER_BLOCK - 1)) begin
         max_candidate <= {timer_high, timer_low};
       end
-      max_greater <= max_check && max_candidate > stat_max_cycles;
       if (max_greater) begin
         stat_max_cycles <= max_candidate;
       end
-
-      // Peak record
-      if (peak_done && peak_running && !end_now) begin
-        peak_valid <= 1'b1;
-        peak_record <= {REC_PEAK, peak_overrun, track_go, peak_dwell, 1'b0, peak_hyp, peak_value};
-        peak_value_q <= peak_value;
-        peak_hyp_q <= peak_hyp;
-        peak_dwell_q <= peak_dwell;
-        found <= 1'b1;
-        ev_dwell_done <= 1'b1;
-      end
-
-      tracking_seen <= tracking;
-      ev_tracking <= tracking && !tracking_seen;
-
       if (start_now) begin
-        found <= 1'b0;
         blocks_low <= '0;
         blocks_high <= '0;
         replays_low <= '0;
         replays_high <= '0;
         updates_low <= '0;
         updates_high <= '0;
-        max_check <= 1'b0;
-        max_greater <= 1'b0;
         stat_max_cycles <= '0;
       end
     end

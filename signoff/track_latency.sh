@@ -11,7 +11,7 @@ if [ -z "${SIMULATE:-}" ] || [ ! -f "$track_loop" ]; then
   exit 1
 fi
 mkdir -p "$out"
-printf '%s\n' rtl/rngcorr_pkg.sv "$track_loop" tests/track_latency_tb.sv > "$out/files.f"
+{ sh signoff/kit_models.sh; printf '%s\n' rtl/rngcorr_pkg.sv rtl/clock_gate.sv "$track_loop" tests/track_latency_tb.sv; } > "$out/files.f"
 $SIMULATE track_latency_tb "$out/files.f" > "$out/run.log" 2>&1
 status=$?
 

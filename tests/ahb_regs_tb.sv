@@ -8,6 +8,7 @@ module ahb_regs_tb;
   logic hresetn = 1'b0;
   logic rst_core_n = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0] ahb_htrans = 2'b00;

@@ -17,6 +17,10 @@ for name in sync_2ff reset_sync; do
   fi
 done
 
+# The clock gates' cell, without its specify block
+sh tests/kit_cells.sh "$out/kit"
+gate="rtl/clock_gate.sv $out/kit/sg13g2_slgcp_1.v $out/kit/sg13g2_udp_latch.v"
+
 status=0
 
 run_bench() {
@@ -37,9 +41,9 @@ run_bench() {
   grep -q " 0 failed" "$out/$bench.log" || status=1
 }
 
-run_bench track_latency_tb rtl/rngcorr_pkg.sv rtl/track_loop.sv
+run_bench track_latency_tb rtl/rngcorr_pkg.sv $gate rtl/track_loop.sv
 run_bench range_out_tb rtl/range_out.sv
-run_bench ahb_regs_tb rtl/rngcorr_pkg.sv $wrappers rtl/ahb_regs.sv
+run_bench ahb_regs_tb rtl/rngcorr_pkg.sv $wrappers $gate rtl/ahb_regs.sv
 
 if [ "$status" -ne 0 ]; then
   echo "unit benches FAILED"

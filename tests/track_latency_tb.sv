@@ -8,6 +8,7 @@ module track_latency_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   rngcorr_pkg::cfg_t cfg;
   logic stop = 1'b0;
   logic arm = 1'b0;
