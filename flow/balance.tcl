@@ -156,10 +156,11 @@ set before_power [clock_power]
 # The band spans every clk_core sink, SRAM clock pins included. A tap's SRAM
 # pins keep their lead on its own flops, which the hold of the SRAM inputs
 # relies on, so a tap whose SRAM pins set the bottom of the band is padded as a
-# whole. Counts start from the padding in place, and a stage is moved only
-# where it narrows the band by 5 ps or more, so that few of the trunk's nets
-# change.
-set counts [trunk_decide [dict get $before windows] [dict get $before stage] $::trunk_pads 0.005]
+# whole. The flops' own band counts against its limit as well. Counts start
+# from the padding in place, and a stage is moved only where it narrows the
+# band by 5 ps or more, so that few of the trunk's nets change.
+set counts [trunk_decide [dict get $before windows] [dict get $before stage] $::trunk_pads 0.005 \
+  [dict create all $all_spread_limit flops $flop_spread_limit]]
 set changes {}
 dict for {tap count} $counts {
   if {$count != [dict get $::trunk_pads $tap]} {
@@ -169,8 +170,8 @@ dict for {tap count} $counts {
 puts "balance: [dict size $changes] taps change their padding: $changes"
 
 # Edits and routing
-# New padding cells take free sites beside the node that feeds the tap, and
-# nothing else moves. Only the nets whose pins changed lose their wires.
+# New padding cells take free sites beside their tap, and nothing else
+# moves. Only the nets whose pins changed lose their wires.
 set touched {}
 if {[dict size $changes]} {
   global_route -start_incremental

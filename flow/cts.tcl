@@ -16,16 +16,16 @@ source $flow_dir/layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Trunk
-# The clk_core trunk is placed and wired by script from the pin to the
-# seventeen regional gates and the ungated taps, and the cells it lands on are
-# legalized around it.
+# The clk_core trunk is placed and wired by script from the pin to the gates
+# at its taps and the ungated taps, with the padding below each tap, and the
+# cells it lands on are legalized around it.
 source $flow_dir/trunk.tcl
 set leaf_nets [build_trunk]
 detailed_placement
 check_placement
 
 # Leaf trees
-# The tree builder makes only the trees under the gates and the ungated taps,
+# The tree builder makes only the trees below the taps' padding,
 # and those of clk_smp and hclk, so the trunk stays as placed. IHP's fanout
 # limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks.
 # The skew bound keeps the tool from trading skew for slack, and the slew aim
@@ -87,6 +87,12 @@ estimate_parasitics -placement
 # room for the extracted wires.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+
+# Setup repair takes out port buffers that gain no time (rst_smp_n and
+# scan_in[8] on route18), and sign-off wants one on every data input.
+foreach pair [restore_port_buffers] {
+  puts "port buffer on [lindex $pair 0] put back"
+}
 global_connect
 detailed_placement
 check_placement

@@ -213,27 +213,42 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$die_width / 2}]
   -pin_names [get_ports {test_mode scan_*}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 
-# Regional clock gates
-# Each gate sits at the trunk's tap in its region: lane gates on the spine
-# through the array, in their half of the band of their bank pair; dump gates
-# at the mouth of their pair's channel in the strip west of the banks; the code
-# gate under the code bank.
+# Clock gates at the trunk's taps
+# The regional gates sit where the trunk meets their region: lane gates on the
+# spine through the array, in their half of the band of their bank pair; dump
+# gates at the mouth of their pair's channel in the strip west of the banks;
+# the code gate under the code bank. The unit gates stand beside them: each
+# band's gate at its pair on the spine, each dump_rmw gate next to its dump
+# gate, the replay gate between the sample buffer and the code bank, and the
+# result gate among the control logic below the code bank, where the result
+# port's registers lie beside the records' sources. The gates of register
+# groups are left to the placer and joined to their tap by the tree stage.
 set strip_x1 [expr {$bank_x - $halo}]
 set strip_x0 [expr {$strip_x1 - 100.0}]
 set array_x0 [expr {$core_x0 + $west_corridor + $code_width + $halo}]
 set spine_x [expr {($array_x0 + $strip_x0) / 2}]
 
 set gate_targets [dict create]
+set middles {}
 for {set pair 0} {$pair < 4} {incr pair} {
   lassign [lindex $channels $pair] x0 y0 x1 y1
   set middle [expr {($y0 + $y1) / 2}]
+  lappend middles $middle
   set band_quarter [expr {($bank_height + $channel / 2) / 2}]
   dict set gate_targets lane[expr {2 * $pair}] [list $spine_x [expr {$middle + $band_quarter}]]
   dict set gate_targets lane[expr {2 * $pair + 1}] [list $spine_x [expr {$middle - $band_quarter}]]
   dict set gate_targets dump[expr {2 * $pair}] [list [expr {$strip_x1 - 20}] [expr {$middle + 8}]]
   dict set gate_targets dump[expr {2 * $pair + 1}] [list [expr {$strip_x1 - 20}] [expr {$middle - 8}]]
+  dict set gate_targets rmw[expr {2 * $pair}] [list [expr {$strip_x1 - 40}] [expr {$middle + 8}]]
+  dict set gate_targets rmw[expr {2 * $pair + 1}] [list [expr {$strip_x1 - 40}] [expr {$middle - 8}]]
+  dict set gate_targets band$pair [list [expr {$spine_x - 40}] $middle]
 }
 dict set gate_targets code [list [expr {$core_x0 + $west_corridor + $code_width / 2}] [expr {$code_y - $halo - 20}]]
+dict set gate_targets result [list [expr {$core_x0 + $west_corridor + 2 * $code_width / 3}] \
+  [expr {$core_y0 + ($code_y - $core_y0) / 2}]]
+set sample_width [expr {double([[$sample_buffer getMaster] getWidth]) / $dbu}]
+dict set gate_targets replay [list [expr {$core_x0 + $west_corridor + $sample_width / 2}] \
+  [expr {($code_y + $code_height + $sample_y) / 2}]]
 
 set placed_gates {}
 foreach inst [$block getInsts] {
@@ -241,14 +256,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp {dump[^0-9]*([0-7])} $name -> index]} {
-    set region dump$index
-  } elseif {[regexp {lane[^0-9]*([0-7])} $name -> index]} {
-    set region lane$index
-  } elseif {[regexp {(^|[._])code([._\\]|$)} $name]} {
-    set region code
-  } else {
-    puts "clock gate $name has no region in its name and is left to the placer"
+  if {![regexp {^u_gate_([a-z]+[0-9]*)\.u_cell$} $name -> region]} {
+    continue
+  }
+  if {![dict exists $gate_targets $region]} {
+    puts "clock gate $name gates a register group and is left to the placer"
     continue
   }
   if {$region in $placed_gates} {
@@ -273,8 +285,8 @@ foreach inst [$block getInsts] {
   lappend placed_gates $region
 }
 puts "clock gates placed: [llength $placed_gates] ([lsort $placed_gates])"
-if {[llength $placed_gates] != 17} {
-  error "floorplan: expected 17 regional clock gates, found [llength $placed_gates]"
+if {[llength $placed_gates] != [dict size $gate_targets]} {
+  error "floorplan: expected [dict size $gate_targets] clock gates at the trunk, found [llength $placed_gates]"
 }
 
 # Power grid

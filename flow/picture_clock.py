@@ -89,17 +89,25 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("rngcorr")
     layers = {name: layout.layer(index, 0) for index, name in
-              enumerate(["die", "macro", "leaf", "trunk", "trunk_cell", "gate", "spare"], start=1)}
+              enumerate(["die", "macro", "leaf", "trunk", "trunk_cell", "gate", "unit_gate", "group_gate", "spare"],
+                        start=1)}
 
     top.shapes(layers["die"]).insert(db.DBox(*die))
-    gates = 0
+    gates = {"gate": 0, "unit_gate": 0, "group_gate": 0}
     spare_groups = set()
     for name, master, x, y in components:
         if master in sizes:
             top.shapes(layers["macro"]).insert(db.DBox(x, y, x + sizes[master][0], y + sizes[master][1]))
         elif master.startswith("sg13g2_") and "lgcp" in master:
-            top.shapes(layers["gate"]).insert(db.DBox(x - 12, y - 12, x + 12, y + 12))
-            gates += 1
+            region = re.match(r"u_gate_([a-z]+)[0-9]*\.u_cell$", name)
+            if region is None:
+                kind = "group_gate"
+            elif region.group(1) in ("lane", "dump", "code"):
+                kind = "gate"
+            else:
+                kind = "unit_gate"
+            top.shapes(layers[kind]).insert(db.DBox(x - 12, y - 12, x + 12, y + 12))
+            gates[kind] += 1
         elif name.startswith(("clk_core_trunk", "clk_core_tap", "clk_core_pad")):
             top.shapes(layers["trunk_cell"]).insert(db.DBox(x - 5, y - 5, x + 5, y + 5))
         elif name.startswith("spare_"):
@@ -113,15 +121,17 @@ def main():
             top.shapes(layer).insert(path)
             if trunk:
                 trunk_length += abs(end[0] - start[0]) + abs(end[1] - start[1])
-    if gates != 17 or trunk_length == 0.0:
-        sys.exit(f"FAIL picture: {gates} regional gates and {trunk_length:.0f} um of trunk in {def_path}")
+    if gates["gate"] != 17 or gates["unit_gate"] != 14 or trunk_length == 0.0:
+        sys.exit(f"FAIL picture: {gates['gate']} regional gates, {gates['unit_gate']} unit gates and "
+                 f"{trunk_length:.0f} um of trunk in {def_path}")
 
     colors = {"die": (0x000000, 0xffffff, 0), "macro": (0x2f6b2f, 0x9fd49f, 1), "leaf": (0x9aa7c7, 0x9aa7c7, 0),
               "trunk": (0xc0392b, 0xc0392b, 0), "trunk_cell": (0x7b241c, 0x7b241c, 0), "gate": (0x1f3fbf, 0x3f6fff, 0),
+              "unit_gate": (0x6c3483, 0xbb8fce, 0), "group_gate": (0x117864, 0x48c9b0, 0),
               "spare": (0xd68910, 0xf5b041, 0)}
     height = int(width * (die[3] - die[1] + 40) / (die[2] - die[0] + 40))
     save_picture(layout, layers, colors, db.DBox(*die).enlarged(20, 20), png, width, height)
-    print(f"picture: {gates} gates, {trunk_length:.0f} um of trunk wire, {len(spare_groups)} spare groups, written to {png}")
+    print(f"picture: {gates['gate']} regional gates, {gates['unit_gate']} unit gates, {gates['group_gate']} group gates, {trunk_length:.0f} um of trunk wire, {len(spare_groups)} spare groups, written to {png}")
 
 
 if __name__ == "__main__":

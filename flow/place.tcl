@@ -6,6 +6,7 @@ set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$o
 file mkdir $report_dir
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source $flow_dir/kit.tcl
+source $flow_dir/reports.tcl
 
 read_kit_liberty
 read_db $out_dir/1_floorplan.odb
@@ -335,6 +336,15 @@ puts "seed flops $seeds, cells in groups [dict size $group_of]"
 # overflowed the margin beside it.
 global_placement -skip_io -density 0.60
 source $flow_dir/scan_chains.tcl
+
+# Reset synchronizers
+# A first stage drives its second stage directly, so that the whole cycle is
+# left for settling. Once the chains are stitched the nets are kept from every
+# repair, which would otherwise buffer them to split off a scan input
+# (route18).
+foreach net [synchronizer_nets] {
+  $net setDoNotTouch 1
+}
 
 # The netlist edits above leave the timer with stale exceptions, so the
 # constraints are read again before timing-driven placement and the reports.

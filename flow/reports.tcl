@@ -24,10 +24,10 @@ proc read_modes {} {
 }
 
 # Clock sinks by region
-# Walks each clock net from its port through buffers and inverters. A regional
+# Walks each clock net from its port through buffers and inverters. A clock
 # gate ends the walk of its clock and starts a region of its own, named after
-# the gate (lane0, dump3, code), and a trunk tap buffer names the region of
-# the ungated sinks behind it (control_sw, strip2). Register and macro clock
+# the gate (lane0, rmw3, u_search_ctrl.u_gate_config), and a trunk tap buffer
+# names the region of the ungated sinks behind it (control_sw, strip2). Register and macro clock
 # pins are the sinks.
 proc clock_sink_walk {net region sinks_name gates_name} {
   upvar 1 $sinks_name sinks $gates_name gates
@@ -62,13 +62,10 @@ proc clock_sink_walk {net region sinks_name gates_name} {
 }
 
 proc gate_region {name} {
-  if {[regexp {(lane|dump)[^0-9]*([0-7])} $name -> kind index]} {
-    return $kind$index
+  if {[regexp {^u_gate_([a-z]+[0-9]*)[./]u_cell$} $name -> region]} {
+    return $region
   }
-  if {[string match *code* $name]} {
-    return code
-  }
-  return [string map {/ .} $name]
+  return [regsub {[./]u_cell$} [string map {/ .} $name] ""]
 }
 
 # Returns {clock {region {pin ...}}}; the regions of clk_core are its gates and trunk taps
@@ -145,12 +142,13 @@ proc report_clock_regions {file} {
   close $channel
 }
 
-# Enable setup slack at each regional gate, against its early clock
+# Enable setup and hold slack at each clock gate, against its early clock
 proc report_gate_enables {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set channel [open $file a]
-  puts $channel [format "\n%-6s %-24s %8s %8s %10s %10s" region gate "x um" "y um" "slow ns" "fast ns"]
+  puts $channel [format "\n%-32s %-44s %8s %8s %10s %10s %10s %10s" region gate "x um" "y um" \
+    "setup slow" "setup fast" "hold slow" "hold fast"]
   set rows {}
   foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -159,14 +157,16 @@ proc report_gate_enables {file} {
     set name [$inst getName]
     lassign [$inst getLocation] x y
     set slacks {}
-    foreach scene {slow fast} {
-      set paths [find_timing_paths -path_delay max -scene $scene -to [get_pins $name/GATE]]
-      lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    foreach delay {max min} {
+      foreach scene {slow fast} {
+        set paths [find_timing_paths -path_delay $delay -scene $scene -to [get_pins $name/GATE]]
+        lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      }
     }
     lappend rows [list [gate_region $name] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] {*}$slacks]
   }
   foreach row [lsort -index 0 $rows] {
-    puts $channel [format "%-6s %-24s %8.1f %8.1f %10.3f %10.3f" {*}$row]
+    puts $channel [format "%-32s %-44s %8.1f %8.1f %10s %10s %10s %10s" {*}$row]
   }
   close $channel
 }
@@ -271,4 +271,97 @@ proc show_reports {report_dir files} {
     puts "== $file\n[string trim [read $channel]]"
     close $channel
   }
+}
+
+# First stages of the reset synchronizers, whose nets must run to the second
+# stage with no buffer, so that the whole cycle is left for settling
+proc synchronizer_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {(_reset|\.u_core_release)\.stage1$} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Port buffers
+# Every data input that reaches logic must do so through a buffer of its own,
+# and timing repair can take out the one that placement left. Each port whose
+# net reaches other cells gets a kept buffer again. Returns {port buffer} pairs.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set data_inputs [lmap port [all_inputs -no_clocks] {get_name $port}]
+  set added {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getName] ni $data_inputs} {
+      continue
+    }
+    set logic 0
+    foreach load [$net getITerms] {
+      if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    # Bus bits lose their brackets in the new names, which the router otherwise
+    # left unwired (scan_in[8] on route15).
+    set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port]
+    lappend added [list [$port getName] [[lindex [[$port getNet] getITerms] 0] getInst]]
+  }
+  return $added
+}
+
+# Routing margin after global route
+# For each named box {name {x0 y0 x1 y1}} in um, the gcells whose middle lies
+# in it, and on each routing layer the least margin (capacity less usage, in
+# tracks) and the gcells left with none. Gcells under macros have no capacity
+# and are not counted. Returns {name {layer {least bare}}}.
+proc route_margins {boxes layers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set result {}
+  foreach {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach layer_name $layers {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set least ""
+      set bare 0
+      for {set i 0} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i] + $step_x / 2.0) / $dbu}]
+        if {$x < $x0 || $x > $x1} {
+          continue
+        }
+        for {set j 0} {$j < [llength $ys]} {incr j} {
+          set y [expr {([lindex $ys $j] + $step_y / 2.0) / $dbu}]
+          if {$y < $y0 || $y > $y1} {
+            continue
+          }
+          set capacity [$grid getCapacity $layer $i $j]
+          if {$capacity <= 0} {
+            continue
+          }
+          set margin [expr {int($capacity - [$grid getUsage $layer $i $j])}]
+          if {$least eq "" || $margin < $least} {
+            set least $margin
+          }
+          if {$margin < 1} {
+            incr bare
+          }
+        }
+      }
+      dict set result $name $layer_name [list $least $bare]
+    }
+  }
+  return $result
 }

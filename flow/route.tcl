@@ -42,6 +42,9 @@ show_reports $report_dir {4_groute_timing.rpt}
 # Repair on the global routes, in both modes
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+foreach pair [restore_port_buffers] {
+  puts "port buffer on [lindex $pair 0] put back"
+}
 global_connect
 detailed_placement
 check_placement

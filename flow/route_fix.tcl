@@ -1,9 +1,9 @@
-# Structural repairs on the routed layout, as an ECO before the trunk balance
+# Structural checks and ECO repairs on the routed layout, before the trunk balance
 #
-# Two things that timing repair can leave behind are put right here, on the
-# routed database, so that the placement and the first global route stay as
-# they were: a buffer between the stages of a synchronizer, and a port that
-# meets logic with no buffer. Only the nets whose pins change are routed again.
+# The stages that run timing repair keep the synchronizer nets whole and put
+# port buffers back themselves, so on a clean run nothing is found here. The
+# stage stays as the last check of both, and as the place for ECOs on the
+# routed database: only the nets whose pins change are routed again.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
@@ -29,12 +29,7 @@ global_route -start_incremental
 # A first stage must drive its second stage directly, so that the whole cycle
 # is left for settling. The placer's timing repair may buffer the net to
 # split off a scan input; such a buffer is taken out.
-set sync_nets {}
-foreach net [$block getNets] {
-  if {[regexp {(_reset|\.u_core_release)\.stage1$} [$net getName]]} {
-    lappend sync_nets $net
-  }
-}
+set sync_nets [synchronizer_nets]
 foreach net $sync_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -61,32 +56,12 @@ foreach net $sync_nets {
 # Port buffers
 # Every data input that reaches logic must do so through a buffer of its own.
 # Repair may have taken out the buffer that placement left on a port.
-set data_inputs [lmap port [all_inputs -no_clocks] {get_name $port}]
 set added {}
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getName] ni $data_inputs} {
-    continue
-  }
-  set loads [$net getITerms]
-  set logic 0
-  foreach load $loads {
-    if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} {
-      incr logic
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  # Bus bits lose their brackets in the new names, which the router otherwise
-  # left unwired (scan_in[8] on route15).
-  set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
-  set_dont_touch [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-    -buffer_name ${name}_port_buffer -net_name ${name}_port]
-  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+foreach pair [restore_port_buffers] {
+  lassign $pair port buffer
   lappend added $buffer
-  puts $channel "port $name: buffer [$buffer getName] added before [llength $loads] loads"
-  lappend touched [$port getNet] [[$buffer findITerm X] getNet]
+  puts $channel "port $port: buffer [$buffer getName] added"
+  lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
 }
 
 # Legalize and route the touched nets again

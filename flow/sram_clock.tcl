@@ -3,10 +3,12 @@
 # DOUT of every SRAM goes straight into a flop beside the macro, and the read
 # takes 5.13 to 5.33 ns of the 6.25 ns cycle at the slow corner. The tree
 # builder gives each SRAM clock pin a chain of single-load buffers of its own.
-# Stages are taken off the head of that chain until the pin is clocked at
-# least the lead ahead of the mean arrival at its DOUT flops, at the slow
-# corner, so the read gains the lead and the SRAM inputs, which have about
-# 4 ns of setup room, lose it. The lead is counted from the DOUT flops, not
+# Stages are taken off the head of that chain until the pin is clocked
+# within half a stage (0.05 ns) of the lead ahead of the mean arrival at its
+# DOUT flops, at the slow corner, so the read gains the lead and the SRAM
+# inputs, which have about 4 ns of setup room, lose it. A stage of about
+# 0.1 ns taken off a pin already within that tolerance leads it by a tenth of
+# a nanosecond more than asked, which the all-sink spread pays for. The lead is counted from the DOUT flops, not
 # added to what the tree builder already gives.
 
 # Flops whose D is driven by one of the macro's DOUT pins of the given port,
@@ -96,7 +98,7 @@ proc sram_clock_lead {lead} {
       set target [expr {[tcl::mathop::+ {*}$flop_late] / [llength $flop_late] - $lead}]
       set before [lindex [rise_arrival $pin_name slow] 1]
       set removed 0
-      while {[lindex [rise_arrival $pin_name slow] 1] > $target} {
+      while {[lindex [rise_arrival $pin_name slow] 1] > $target + 0.05} {
         set head [sram_chain_head $iterm]
         if {$head eq ""} {
           break

@@ -2,22 +2,31 @@
 
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_16
-set pad_cell sg13g2_buf_4
+set pad_cell sg13g2_buf_2
 set trunk_step 500.0
 set trunk_short_run 100.0
 set trunk_prefix clk_core_trunk
 set tap_prefix clk_core_tap
 set pad_prefix clk_core_pad
+set trunk_regions [concat code replay result [lmap i {0 1 2 3} {string cat band $i}] \
+  {*}[lmap kind {lane dump rmw} {lmap i {0 1 2 3 4 5 6 7} {string cat $kind $i}}]]
+set regional_gates [concat code {*}[lmap kind {lane dump} {lmap i {0 1 2 3 4 5 6 7} {string cat $kind $i}}]]
 
-# Geometry
+# Gates
+# A gate of the plan (u_gate_NAME at the top) is a tap of the trunk and names
+# its region. Any other gate gates a register group, and hangs below the
+# ungated tap nearest to it.
 proc trunk_region {name} {
-  if {[regexp {(lane|dump)[^0-9]*([0-7])} $name -> kind index]} {
-    return $kind$index
-  }
-  if {[regexp {(^|[._])code([._\\]|$)} $name]} {
-    return code
+  if {[regexp {^u_gate_([a-z]+[0-9]*)\.u_cell$} $name -> region] && $region in $::trunk_regions} {
+    return $region
   }
   return ""
+}
+
+proc group_gate_tap {name} {
+  set name [regsub {\.u_cell$} $name ""]
+  set name [regsub -all {(^|\.)u_(gate_)?} $name {\1}]
+  return [string map {. _ [ _ ] ""} $name]
 }
 
 proc trunk_um {value} {
@@ -43,11 +52,19 @@ proc trunk_geometry {} {
       RM_IHPSG13_1P_256x32_* { lappend banks $inst }
       RM_IHPSG13_1P_256x64_* { set code_bank $inst }
       RM_IHPSG13_2P_256x32_* { set sample_buffer $inst }
-      sg13g2_*lgcp_* { dict set gates [trunk_region [$inst getName]] $inst }
+      sg13g2_*lgcp_* {
+        set region [trunk_region [$inst getName]]
+        if {$region ne ""} {
+          dict set gates $region $inst
+        }
+      }
     }
   }
-  if {[llength $banks] != 8 || $code_bank eq "" || $sample_buffer eq "" || [dict size $gates] != 17} {
-    error "trunk: expected eight banks, the code bank, the sample buffer and 17 regional gates"
+  set missing [lmap region $::trunk_regions {expr {[dict exists $gates $region] ? [continue] : $region}}]
+  if {[llength $banks] != 8 || $code_bank eq "" || $sample_buffer eq "" || [llength $missing]
+      || [dict size $gates] != [llength $::trunk_regions]} {
+    error "trunk: expected eight banks, the code bank, the sample buffer and the gates $::trunk_regions\
+      (missing: $missing)"
   }
   set core [trunk_box_um [$block getCoreArea]]
   lassign $core core_x0 core_y0 core_x1 core_y1
@@ -94,16 +111,17 @@ proc trunk_geometry {} {
     west [list $west_x $hub_y] \
     control_sw [list $west_x [expr {$core_y0 + $control_height / 3}]] \
     control_centre [list $code_x1 [expr {$core_y0 + 2 * $control_height / 3}]] \
-    replay [list [expr {($sample_x0 + $sample_x1) / 2}] [expr {($code_y1 + $sample_y0) / 2}]] \
-    result [list [expr {$strip_x - 40}] $hub_y]]
+    crossing [list [expr {($sample_x0 + $sample_x1) / 2}] [expr {($code_y1 + $sample_y0) / 2}]]]
 }
 
 # Nodes as {name parent x y}, parents first, and taps as {name parent x y kind}
 # with kind gate or buffer. The trunk runs from the pin to a hub on the spine,
 # splits north and south to one branch node a bank pair, and each branch feeds
-# the pair's lane gates, dump gates, band registers and strip. The west branch
-# to the code gate and the control and replay taps also leaves from the hub, so
-# that every tap sees about the same length of trunk. Wire delay is what the
+# the pair's lane, band, dump and dump_rmw gates. The south branch also feeds
+# one small ungated tap for the few free flops of the strip. The west branch to
+# the code, replay and result gates and to the control and crossing taps also
+# leaves from the hub, so that every tap sees about the
+# same length of trunk. Wire delay is what the
 # placement's estimate gets least right, and an error common to all taps
 # costs no skew.
 proc trunk_layout {geometry} {
@@ -125,13 +143,15 @@ proc trunk_layout {geometry} {
     foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
       lappend taps [list lane$lane lanes$pair {*}[dict get $geometry gates lane$lane] gate]
       lappend taps [list dump$lane dumps$pair {*}[dict get $geometry gates dump$lane] gate]
+      lappend taps [list rmw$lane dumps$pair {*}[dict get $geometry gates rmw$lane] gate]
     }
-    lappend taps [list band_registers$pair lanes$pair [expr {$spine_x - 40}] $y buffer]
-    lappend taps [list strip$pair band$pair [expr {$strip_x - 60}] $y buffer]
+    lappend taps [list band$pair lanes$pair {*}[dict get $geometry gates band$pair] gate]
   }
-  lappend taps [list result south {*}[dict get $geometry result] buffer]
+  lappend taps [list strip south [expr {$strip_x - 60}] [lindex [dict get $geometry hub] 1] buffer]
+  lappend taps [list result west {*}[dict get $geometry gates result] gate]
   lappend taps [list code west {*}[dict get $geometry gates code] gate]
-  foreach tap {control_sw control_centre replay} {
+  lappend taps [list replay west {*}[dict get $geometry gates replay] gate]
+  foreach tap {control_sw control_centre crossing} {
     lappend taps [list $tap west {*}[dict get $geometry $tap] buffer]
   }
   return [list $nodes $taps]
@@ -312,138 +332,76 @@ proc trunk_run {name net from to} {
   return [list $net [expr {max($count, 0)}]]
 }
 
-# Padding chain of a tap: count stages of the padding cell at the head of the
-# tap's run, beside the node that feeds it, where the array has room
-proc trunk_pad {tap count} {
-  set head [dict get $::trunk_heads $tap]
-  lassign [dict get $::trunk_pad_points $tap] x y
-  $head disconnect
-  set net [dict get $::trunk_feeds $tap]
-  for {set index 1} {$index <= $count} {incr index} {
-    set net [trunk_stage ${::pad_prefix}_${tap}_$index $::pad_cell $net $x [expr {$y - 4 * $index}]]
+# Padding
+# A tap's padding stands below it, between the gate or tap buffer and the leaf
+# tree, so that it stops with the gate. Each tap has at least one stage, the
+# delay that stands for a gate at an ungated tap, and stages are added or taken
+# off at the leaf's end. The cell is a small buffer, chosen for its delay.
+proc trunk_pad_name {tap index} {
+  return ${::pad_prefix}_${tap}_$index
+}
+
+# Stages placed near the tap, each a few rows below the last
+proc trunk_pad_stage {tap index net} {
+  lassign [dict get $::trunk_points $tap] x y
+  set inst [trunk_buffer [trunk_pad_name $tap $index] $::pad_cell $x [expr {$y - 4 * $index}]]
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+# First padding of a tap: its output's loads, other than the clock pins of the
+# gates that hang below it, move to a new leaf net behind count stages
+proc trunk_pad_first {tap count} {
+  set block [ord::get_db_block]
+  set output [dict get $::trunk_outputs $tap]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    lappend loads $iterm
   }
-  $head connect $net
+  set leaf [trunk_net [trunk_pad_name $tap leaf]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  set net $output
+  for {set index 1} {$index <= $count} {incr index} {
+    set inst [trunk_pad_stage $tap $index $net]
+    if {$index == $count} {
+      [$inst findITerm X] connect $leaf
+    } else {
+      set net [trunk_net [trunk_pad_name $tap $index]]
+      [$inst findITerm X] connect $net
+    }
+  }
+  dict set ::trunk_leaves $tap $leaf
   dict set ::trunk_pads $tap $count
 }
 
-proc trunk_unpad {tap} {
-  set block [ord::get_db_block]
-  set head [dict get $::trunk_heads $tap]
-  $head disconnect
-  for {set index 1} {$index <= [dict get $::trunk_pads $tap]} {incr index} {
-    set inst [$block findInst ${::pad_prefix}_${tap}_$index]
-    set net [[$inst findITerm X] getNet]
-    set box [$inst getBBox]
-    trunk_release [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  $head connect [dict get $::trunk_feeds $tap]
-  dict set ::trunk_pads $tap 0
-}
-
-# Trunk state, emptied before it is built or found again
-proc trunk_clear {} {
-  set ::trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set ::trunk_cells {}
-  set ::trunk_feeds {}
-  set ::trunk_inputs {}
-  set ::trunk_points {}
-  set ::trunk_pads {}
-  set ::trunk_leaves {}
-  set ::trunk_pad_points {}
-  set ::trunk_heads {}
-}
-
-# Trunk of a built layout
-# Taps, their inputs, leaf nets, feeds, heads and padding are found again by
-# name from the planned taps. A tap's run is walked up from its input through
-# its repeaters, run driver and padding to the node's net that feeds it.
-proc trunk_recover {} {
-  set block [ord::get_db_block]
-  trunk_clear
-
-  set gates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp "^(${::trunk_prefix}|${::tap_prefix}|${::pad_prefix})_" $name]} {
-      lappend ::trunk_cells $inst
-    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-      dict set gates [trunk_region $name] $inst
-    }
-  }
-  lassign [trunk_layout [trunk_geometry]] nodes taps
-  set node_points {}
-  foreach node $nodes {
-    lassign $node name parent x y
-    dict set node_points $name [list $x $y]
-  }
-
-  foreach tap $taps {
-    lassign $tap name parent x y kind
-    if {$kind eq "gate"} {
-      set inst [dict get $gates $name]
-      set input [$inst findITerm CLK]
-      set leaf [[$inst findITerm GCLK] getNet]
-    } else {
-      set inst [$block findInst ${::tap_prefix}_$name]
-      if {$inst eq "NULL"} {
-        error "trunk: no tap buffer ${::tap_prefix}_$name"
-      }
-      set input [$inst findITerm A]
-      set leaf [[$inst findITerm X] getNet]
-    }
-    set head $input
-    set pads 0
-    set net [$input getNet]
-    while 1 {
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        error "trunk: the run of tap $name is not driven"
-      }
-      set driver [[$net getFirstOutput] getInst]
-      set driver_name [$driver getName]
-      if {[regexp "^${::pad_prefix}_${name}_\[0-9\]+\$" $driver_name]} {
-        incr pads
-      } elseif {[regexp "^${::tap_prefix}_${name}_(driver|repeater\[0-9\]+)\$" $driver_name]} {
-        if {$pads} {
-          error "trunk: $driver_name stands above the padding of tap $name"
-        }
-        set head [$driver findITerm A]
-      } else {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
-    for {set index 1} {$index <= $pads} {incr index} {
-      if {[$block findInst ${::pad_prefix}_${name}_$index] eq "NULL"} {
-        error "trunk: tap $name has $pads padding stages but no ${::pad_prefix}_${name}_$index"
-      }
-    }
-    dict set ::trunk_inputs $name $input
-    dict set ::trunk_leaves $name $leaf
-    dict set ::trunk_heads $name $head
-    dict set ::trunk_feeds $name $net
-    dict set ::trunk_pads $name $pads
-    dict set ::trunk_points $name [list $x $y]
-    dict set ::trunk_pad_points $name [dict get $node_points $parent]
-  }
-}
-
-# Padding of a tap changed in place on a placed layout. Stages are added or
-# taken off at the head's end, and the others stay as they are. Returns the
-# nets whose pins changed, of which the new ones have no wire yet.
+# Padding changed in place, with the leaf net kept. Returns the nets whose pins
+# changed, of which the new ones have no wire yet.
 proc trunk_repad {tap count} {
   set block [ord::get_db_block]
-  set head [dict get $::trunk_heads $tap]
   set current [dict get $::trunk_pads $tap]
-  set touched [list [$head getNet]]
+  set leaf [dict get $::trunk_leaves $tap]
+  if {$count < 1} {
+    error "trunk: tap $tap needs at least one padding stage"
+  }
+  if {$count == $current} {
+    return {}
+  }
 
-  # Marks are taken off the cells and nets edited here and set again after,
+  # Marks are taken off the stages and nets edited here and set again after,
   # since the database refuses to connect to a kept net
-  set edited [list [$head getInst]]
-  for {set index [expr {max(min($count, $current), 1)}]} {$index <= $current} {incr index} {
-    lappend edited [$block findInst ${::pad_prefix}_${tap}_$index]
+  set edited {}
+  for {set index [expr {min($count, $current)}]} {$index <= $current} {incr index} {
+    lappend edited [$block findInst [trunk_pad_name $tap $index]]
   }
   set marks {}
   foreach inst $edited {
@@ -458,33 +416,41 @@ proc trunk_repad {tap count} {
     }
   }
 
-  $head disconnect
+  set touched [list $leaf]
+  set last [$block findInst [trunk_pad_name $tap $current]]
   if {$count > $current} {
-    lassign [dict get $::trunk_pad_points $tap] x y
-    set net [lindex $touched 0]
+    [$last findITerm X] disconnect
+    set net [trunk_net [trunk_pad_name $tap $current]]
+    [$last findITerm X] connect $net
+    lappend touched $net
     for {set index [expr {$current + 1}]} {$index <= $count} {incr index} {
-      set net [trunk_stage ${::pad_prefix}_${tap}_$index $::pad_cell $net $x [expr {$y - 4 * $index}]]
-      lappend touched $net
+      set inst [trunk_pad_stage $tap $index $net]
+      if {$index == $count} {
+        [$inst findITerm X] connect $leaf
+      } else {
+        set net [trunk_net [trunk_pad_name $tap $index]]
+        [$inst findITerm X] connect $net
+        lappend touched $net
+      }
     }
   } else {
+    set keep [$block findInst [trunk_pad_name $tap $count]]
+    set dropped [[$keep findITerm X] getNet]
+    [$keep findITerm X] disconnect
     for {set index $current} {$index > $count} {incr index -1} {
-      set inst [$block findInst ${::pad_prefix}_${tap}_$index]
+      set inst [$block findInst [trunk_pad_name $tap $index]]
       set output [[$inst findITerm X] getNet]
       set box [$inst getBBox]
       trunk_release [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
-      set touched [lsearch -all -inline -not -exact $touched $output]
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      if {$output ne $leaf} {
+        odb::dbNet_destroy $output
+      }
     }
-    if {$count} {
-      set net [[[$block findInst ${::pad_prefix}_${tap}_$count] findITerm X] getNet]
-    } else {
-      set net [dict get $::trunk_feeds $tap]
-    }
-    lappend touched $net
+    odb::dbNet_destroy $dropped
+    [$keep findITerm X] connect $leaf
   }
-  $head connect $net
   dict set ::trunk_pads $tap $count
   foreach {kind name mark} $marks {
     set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
@@ -493,6 +459,98 @@ proc trunk_repad {tap count} {
     }
   }
   return [lsort -unique $touched]
+}
+
+# Trunk state, emptied before it is built or found again
+proc trunk_clear {} {
+  set ::trunk_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set ::trunk_cells {}
+  set ::trunk_inputs {}
+  set ::trunk_outputs {}
+  set ::trunk_points {}
+  set ::trunk_pads {}
+  set ::trunk_leaves {}
+  set ::trunk_parents {}
+}
+
+# Gate tap or tap buffer of a tap: {instance input output}
+proc trunk_tap_cell {name kind gates} {
+  if {$kind eq "gate"} {
+    set inst [dict get $gates $name]
+    return [list $inst [$inst findITerm CLK] [$inst findITerm GCLK]]
+  }
+  set inst [[ord::get_db_block] findInst ${::tap_prefix}_$name]
+  if {$inst eq "NULL"} {
+    error "trunk: no tap buffer ${::tap_prefix}_$name"
+  }
+  return [list $inst [$inst findITerm A] [$inst findITerm X]]
+}
+
+# Padding below a tap, walked from its output to the leaf net
+proc trunk_find_pads {tap output} {
+  set block [ord::get_db_block]
+  set net [$output getNet]
+  set pads 0
+  while 1 {
+    set next [$block findInst [trunk_pad_name $tap [expr {$pads + 1}]]]
+    if {$next eq "NULL"} {
+      break
+    }
+    if {[[$next findITerm A] getNet] ne $net} {
+      error "trunk: [$next getName] is not driven from the stage above it"
+    }
+    set net [[$next findITerm X] getNet]
+    incr pads
+  }
+  if {!$pads} {
+    error "trunk: tap $tap has no padding"
+  }
+  dict set ::trunk_leaves $tap $net
+  dict set ::trunk_pads $tap $pads
+}
+
+# Trunk of a built layout
+# Taps, their outputs, padding and leaf nets are found again by name from the
+# planned taps, and the group gates from the outputs of the ungated taps.
+proc trunk_recover {} {
+  set block [ord::get_db_block]
+  trunk_clear
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^(${::trunk_prefix}|${::tap_prefix}|${::pad_prefix})_" $name]} {
+      lappend ::trunk_cells $inst
+    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      set region [trunk_region $name]
+      if {$region ne ""} {
+        dict set gates $region $inst
+      }
+    }
+  }
+  lassign [trunk_layout [trunk_geometry]] nodes taps
+  foreach tap $taps {
+    lassign $tap name parent x y kind
+    lassign [trunk_tap_cell $name $kind $gates] inst input output
+    dict set ::trunk_inputs $name $input
+    dict set ::trunk_outputs $name [$output getNet]
+    dict set ::trunk_points $name [list $x $y]
+    trunk_find_pads $name $output
+    if {$kind eq "buffer"} {
+      foreach iterm [[$output getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {[string match sg13g2_*lgcp_* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set group [group_gate_tap [$gate getName]]
+          dict set ::trunk_inputs $group $iterm
+          dict set ::trunk_outputs $group [[$gate findITerm GCLK] getNet]
+          lassign [trunk_box_um [$gate getBBox]] x0 y0 x1 y1
+          dict set ::trunk_points $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+          dict set ::trunk_parents $group $name
+          trunk_find_pads $group [$gate findITerm GCLK]
+        }
+      }
+    }
+  }
 }
 
 # Build
@@ -511,11 +569,17 @@ proc build_trunk {} {
   set pin_net [[$block findBTerm clk_core] getNet]
   set sinks {}
   set gates {}
+  set groups {}
   foreach iterm [$pin_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      dict set gates [trunk_region [$inst getName]] $iterm
+      set region [trunk_region [$inst getName]]
+      if {$region ne ""} {
+        dict set gates $region $inst
+      } else {
+        lappend groups $iterm
+      }
     } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
       error "trunk: clk_core already has a tree ([$inst getName])"
     } else {
@@ -550,51 +614,35 @@ proc build_trunk {} {
     set feed [dict get $node_nets $parent]
     lassign $parent_point px py
     set run [expr {abs($x - $px) + abs($y - $py)}]
-    set head ""
     set driven 0
     if {$run > $::trunk_short_run} {
-      set driver [trunk_buffer ${::tap_prefix}_${name}_driver $::trunk_cell $px $py]
-      set head [$driver findITerm A]
-      $head connect $feed
-      set net [trunk_net ${::tap_prefix}_${name}_driver]
-      [$driver findITerm X] connect $net
+      set feed [trunk_stage ${::tap_prefix}_${name}_driver $::trunk_cell $feed $px $py]
       set driven 1
-    } else {
-      set net $feed
     }
-    lassign [trunk_run ${::tap_prefix}_$name $net $parent_point [list $x $y]] net repeaters
+    lassign [trunk_run ${::tap_prefix}_$name $feed $parent_point [list $x $y]] net repeaters
     incr repeaters $driven
-    dict set ::trunk_feeds $name $feed
     dict set ::trunk_points $name [list $x $y]
-    dict set ::trunk_pad_points $name $parent_point
-    dict set ::trunk_pads $name 0
-    dict set ::trunk_depths $name [expr {[dict get $depths $parent] + $repeaters}]
+    dict set ::trunk_depths $name [expr {[dict get $depths $parent] + $repeaters + 1}]
     if {$kind eq "gate"} {
-      set input [dict get $gates $name]
+      set inst [dict get $gates $name]
+      set input [$inst findITerm CLK]
       $input connect $net
-      dict set ::trunk_leaves $name [[[$input getInst] findITerm GCLK] getNet]
+      dict set ::trunk_outputs $name [[$inst findITerm GCLK] getNet]
     } else {
       set inst [trunk_buffer ${::tap_prefix}_$name $::tap_cell $x $y]
       set input [$inst findITerm A]
       $input connect $net
-      set leaf [trunk_net ${::tap_prefix}_$name]
-      [$inst findITerm X] connect $leaf
-      dict set ::trunk_leaves $name $leaf
+      set output [trunk_net ${::tap_prefix}_$name]
+      [$inst findITerm X] connect $output
+      dict set ::trunk_outputs $name $output
       lappend buffer_taps $name
     }
     dict set ::trunk_inputs $name $input
-    if {$head ne ""} {
-      dict set ::trunk_heads $name $head
-    } elseif {$repeaters} {
-      dict set ::trunk_heads $name [[$block findInst ${::tap_prefix}_${name}_repeater1] findITerm A]
-    } else {
-      dict set ::trunk_heads $name $input
-    }
   }
 
   # Each ungated sink goes to the nearest ungated tap
-  foreach iterm $sinks {
-    lassign [trunk_box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
+  proc nearest_buffer_tap {inst buffer_taps} {
+    lassign [trunk_box_um [$inst getBBox]] x0 y0 x1 y1
     set best ""
     foreach tap $buffer_taps {
       lassign [dict get $::trunk_points $tap] tx ty
@@ -603,25 +651,64 @@ proc build_trunk {} {
         set best [list $distance $tap]
       }
     }
-    $iterm connect [dict get $::trunk_leaves [lindex $best 1]]
+    return [lindex $best 1]
+  }
+  set tap_sinks {}
+  foreach iterm $sinks {
+    set tap [nearest_buffer_tap [$iterm getInst] $buffer_taps]
+    $iterm connect [dict get $::trunk_outputs $tap]
+    dict incr tap_sinks $tap
+  }
+  foreach tap $buffer_taps {
+    if {![dict exists $tap_sinks $tap]} {
+      error "trunk: no ungated sink is nearest to tap $tap"
+    }
+    puts "trunk: tap $tap takes [dict get $tap_sinks $tap] ungated sinks"
   }
 
-  # Padding by design: every tap the same number of stages below the pin
+  # Group gates hang from the nearest ungated tap. Each stays where the placer
+  # put it, amid its registers, so that its leaf tree stays local and only one
+  # wire a gate runs from the tap. Moved beside the tap buffer, the gates'
+  # trees all spread from the control taps, and their wires overflowed global
+  # routing east of the centre tap.
+  foreach iterm $groups {
+    set inst [$iterm getInst]
+    set tap [nearest_buffer_tap $inst $buffer_taps]
+    set group [group_gate_tap [$inst getName]]
+    if {[dict exists $::trunk_inputs $group]} {
+      error "trunk: two group gates named $group"
+    }
+    lassign [trunk_box_um [$inst getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    trunk_reserve [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $iterm connect [dict get $::trunk_outputs $tap]
+    dict set ::trunk_inputs $group $iterm
+    dict set ::trunk_outputs $group [[$inst findITerm GCLK] getNet]
+    dict set ::trunk_points $group [list $x $y]
+    dict set ::trunk_parents $group $tap
+    dict set ::trunk_depths $group [expr {[dict get $::trunk_depths $tap] + 1}]
+  }
+
+  # Padding by design: every tap's sinks the same number of stages below the
+  # pin, with at least one stage below each tap
   set deepest [tcl::mathfunc::max {*}[dict values $::trunk_depths]]
   dict for {tap depth} $::trunk_depths {
-    if {$depth < $deepest} {
-      trunk_pad $tap [expr {$deepest - $depth}]
-    }
+    trunk_pad_first $tap [expr {$deepest - $depth + 1}]
   }
   set padding [tcl::mathop::+ {*}[dict values $::trunk_pads]]
   puts "trunk: [expr {[llength $::trunk_cells] - $padding}] buffers and $padding padding stages,\
-    [llength $taps] taps at $deepest stages below the pin"
+    [llength $taps] taps and [llength $groups] group gates at $deepest stages below the pin"
   return [dict values $::trunk_leaves]
 }
 
 # Balance
 # Each tap is measured by the earliest and latest late arrival at its sinks, at
-# both corners. Less its padding, that gives the tap's own window. The padding
+# both corners. Less its padding, counted in stages of the mean stage delay,
+# that gives the tap's own window. The mean is taken over every tap's padding,
+# from the first stage's input to the last stage's output. The padding
 # then brings the taps into one band in whole stages, where the stage delay at
 # each corner is that measured on the padding already placed. The tree stage
 # takes the windows of the flops from the placement's estimate and leaves out
@@ -667,33 +754,22 @@ proc iterm_name {iterm} {
 # Returns {tap {scene {low high}}}, the windows without padding, and the stage
 # delay by scene. The windows span the flops, or with sinks "all" the SRAM
 # clock pins too. The arrivals, padding included, are kept in trunk_arrivals
-# as {tap {scene {flops srams}}}.
+# as {tap {scene {flops srams}}}, and the flops' own windows in
+# trunk_flop_windows.
 proc trunk_measure {{sinks flops}} {
-  set windows {}
+  set block [ord::get_db_block]
   set ::trunk_arrivals {}
   set pad_delay {slow {0.0 0} fast {0.0 0}}
   dict for {tap input} $::trunk_inputs {
+    set count [dict get $::trunk_pads $tap]
+    set first [$block findInst [trunk_pad_name $tap 1]]
+    set last [$block findInst [trunk_pad_name $tap $count]]
     foreach scene {slow fast} {
-      set arrivals [tap_arrivals $tap $scene]
-      dict set ::trunk_arrivals $tap $scene $arrivals
-      set late [lindex $arrivals 0]
-      if {$sinks eq "all"} {
-        lappend late {*}[lindex $arrivals 1]
-      }
-      if {![llength $late]} {
-        error "trunk: no arrival measured below tap $tap at $scene"
-      }
-      set padding 0.0
-      set count [dict get $::trunk_pads $tap]
-      if {$count} {
-        set first [[ord::get_db_block] findInst ${::pad_prefix}_${tap}_1]
-        set padding [expr {[lindex [rise_arrival [iterm_name [dict get $::trunk_heads $tap]] $scene] 1] \
-          - [lindex [rise_arrival [iterm_name [$first findITerm A]] $scene] 1]}]
-        lassign [dict get $pad_delay $scene] total stages
-        dict set pad_delay $scene [list [expr {$total + $padding}] [expr {$stages + $count}]]
-      }
-      dict set windows $tap $scene [list [expr {[tcl::mathfunc::min {*}$late] - $padding}] \
-        [expr {[tcl::mathfunc::max {*}$late] - $padding}]]
+      dict set ::trunk_arrivals $tap $scene [tap_arrivals $tap $scene]
+      set padding [expr {[lindex [rise_arrival [iterm_name [$last findITerm X]] $scene] 1] \
+        - [lindex [rise_arrival [iterm_name [$first findITerm A]] $scene] 1]}]
+      lassign [dict get $pad_delay $scene] total stages
+      dict set pad_delay $scene [list [expr {$total + $padding}] [expr {$stages + $count}]]
     }
   }
   set stage {}
@@ -703,6 +779,30 @@ proc trunk_measure {{sinks flops}} {
       error "trunk: no padding stage to measure at $scene"
     }
     dict set stage $scene [expr {$total / $stages}]
+  }
+
+  # A tap's own window is its arrivals less its stages at the mean stage
+  # delay, so that the band for the padding in place is the one measured
+  set windows {}
+  set ::trunk_flop_windows {}
+  dict for {tap scenes} $::trunk_arrivals {
+    dict for {scene arrivals} $scenes {
+      set shift [expr {[dict get $::trunk_pads $tap] * [dict get $stage $scene]}]
+      lassign $arrivals flops srams
+      set late $flops
+      if {$sinks eq "all"} {
+        lappend late {*}$srams
+      }
+      if {![llength $late]} {
+        error "trunk: no arrival measured below tap $tap at $scene"
+      }
+      dict set windows $tap $scene [list [expr {[tcl::mathfunc::min {*}$late] - $shift}] \
+        [expr {[tcl::mathfunc::max {*}$late] - $shift}]]
+      if {[llength $flops]} {
+        dict set ::trunk_flop_windows $tap $scene [list [expr {[tcl::mathfunc::min {*}$flops] - $shift}] \
+          [expr {[tcl::mathfunc::max {*}$flops] - $shift}]]
+      }
+    }
   }
   return [list $windows $stage]
 }
@@ -720,11 +820,19 @@ proc trunk_band {windows stage counts scene} {
   return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
 }
 
-proc trunk_cost {windows stage counts weight} {
+# The band's width, the fast corner's weighed. With spread limits given as
+# {all LIMIT flops {slow LIMIT fast LIMIT}}, the flops' own band counts too,
+# scaled by the ratio of the limits, so that both limits bind alike.
+proc trunk_cost {windows stage counts weight {limits {}}} {
   set cost 0.0
   foreach scene {slow fast} {
     lassign [trunk_band $windows $stage $counts $scene] low high
     set cost [expr {max($cost, ($high - $low) * ($scene eq "fast" ? $weight : 1.0))}]
+    if {[llength $limits]} {
+      lassign [trunk_band $::trunk_flop_windows $stage $counts $scene] low high
+      set scale [expr {[dict get $limits all] / [dict get $limits flops $scene]}]
+      set cost [expr {max($cost, ($high - $low) * $scale)}]
+    }
   }
   return $cost
 }
@@ -734,7 +842,7 @@ proc trunk_cost {windows stage counts weight} {
 # single stages are moved while that narrows the band by more than the gain.
 # The fast corner weighs by the ratio of the corners' insertion, so that both
 # count alike.
-proc trunk_decide {windows stage {counts {}} {gain 1e-4}} {
+proc trunk_decide {windows stage {counts {}} {gain 1e-4} {limits {}}} {
   set middle {}
   foreach scene {slow fast} {
     dict set middle $scene [tcl::mathfunc::max {*}[lmap tap [dict keys $windows] {
@@ -748,7 +856,7 @@ proc trunk_decide {windows stage {counts {}} {gain 1e-4}} {
   if {![llength $counts]} {
     dict for {tap window} $windows {
       set best ""
-      for {set count 0} {$count <= 24} {incr count} {
+      for {set count 1} {$count <= 24} {incr count} {
         set cost 0.0
         foreach scene {slow fast} {
           lassign [dict get $window $scene] low high
@@ -764,16 +872,16 @@ proc trunk_decide {windows stage {counts {}} {gain 1e-4}} {
   }
 
   # Single stages moved while the band narrows
-  set cost [trunk_cost $windows $stage $counts $weight]
+  set cost [trunk_cost $windows $stage $counts $weight $limits]
   for {set move 0} {$move < 100} {incr move} {
     set best ""
     dict for {tap count} $counts {
       foreach step {1 -1} {
-        if {$count + $step < 0} {
+        if {$count + $step < 1} {
           continue
         }
         set trial [dict replace $counts $tap [expr {$count + $step}]]
-        set trial_cost [trunk_cost $windows $stage $trial $weight]
+        set trial_cost [trunk_cost $windows $stage $trial $weight $limits]
         if {$trial_cost < $cost - $gain && ($best eq "" || $trial_cost < [lindex $best 0])} {
           set best [list $trial_cost $trial]
         }
@@ -799,12 +907,7 @@ proc trunk_balance {{rounds 2}} {
     dict for {tap count} $counts {
       puts [format "  %-14s own %.3f to %.3f ns slow, %.3f to %.3f ns fast, padding %d -> %d" $tap \
         {*}[dict get $windows $tap slow] {*}[dict get $windows $tap fast] [dict get $::trunk_pads $tap] $count]
-      if {$count != [dict get $::trunk_pads $tap]} {
-        trunk_unpad $tap
-        if {$count} {
-          trunk_pad $tap $count
-        }
-      }
+      trunk_repad $tap $count
     }
   }
   estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # Clock tree of a built database at one corner: insertion delay and skew per clock and
-# region, gated share of clk_core, enable slack at the regional gates, clock-tree slew, and
+# region, gated share of clk_core, enable slack at every clock gate, clock-tree slew, and
 # the clk_core trunk against its planned points
 
 set signoff_dir [file dirname [file normalize [info script]]]
@@ -47,17 +47,16 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
-# Region of a regional clock gate, from its instance name
+# Region of a clock gate: a gate at the top names its region, and a group gate
+# inside a unit is its own region
+source [file join $signoff_dir .. flow trunk.tcl]
 proc gate_region {inst} {
   set name [$inst getName]
-  if {[regexp {dump[^0-9]*([0-7])} $name -> index]} {
-    return dump$index
-  } elseif {[regexp {lane[^0-9]*([0-7])} $name -> index]} {
-    return lane$index
-  } elseif {[regexp {(^|[._])code([._\\]|$)} $name]} {
-    return code
+  set region [trunk_region $name]
+  if {$region ne ""} {
+    return $region
   }
-  return ""
+  return [group_gate_tap $name]
 }
 
 # Tree walk
@@ -122,29 +121,38 @@ foreach clock {clk_core clk_smp hclk} {
   }
 }
 verdict [expr {[llength $unknown] == 0}] "clock loads that are neither tree cells nor sinks: [llength $unknown] [lrange $unknown 0 4]"
-set expected_regions [list code {*}[lmap i {0 1 2 3 4 5 6 7} {string cat lane $i}] {*}[lmap i {0 1 2 3 4 5 6 7} {string cat dump $i}]]
+set expected_regions $::trunk_regions
 set missing [lmap region $expected_regions {expr {[dict exists $gates $region] ? [continue] : $region}}]
-verdict [expr {[llength $missing] == 0}] "regional gates found: [dict size $gates] of 17[expr {[llength $missing] ? ", missing $missing" : ""}]"
+verdict [expr {[llength $missing] == 0}] "gates at the trunk found: [llength [lmap region $expected_regions {\
+  expr {[dict exists $gates $region] ? $region : [continue]}}]] of [llength $expected_regions][expr {[llength $missing] ? ", missing $missing" : ""}]"
+set group_regions [lsort [lmap region [dict keys $gates] {expr {$region in $expected_regions ? [continue] : $region}}]]
 
-# Gated share of the clk_core flops
+# Gated share of the clk_core flops, behind the seventeen regional gates and
+# behind any gate
 set core_flops 0
+set regional_flops 0
 set gated_flops 0
 foreach sink $sinks {
   lassign $sink pin clock region macro
   if {$clock eq "clk_core" && !$macro} {
     incr core_flops
+    if {$region in $::regional_gates} {
+      incr regional_flops
+    }
     if {$region ne "ungated"} {
       incr gated_flops
     }
   }
 }
-set share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
-verdict [expr {$share >= $gated_share_min}] [format "clk_core flops behind regional gates: %d of %d, %.1f%% (at least %.0f%%)" \
-  $gated_flops $core_flops $share $gated_share_min]
+set share [expr {$core_flops ? 100.0 * $regional_flops / $core_flops : 0.0}]
+set any_share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
+verdict [expr {$share >= $gated_share_min}] [format "clk_core flops behind the regional gates: %d of %d, %.1f%% (at least %.0f%%)" \
+  $regional_flops $core_flops $share $gated_share_min]
+puts [format "clk_core flops behind any gate: %d of %d, %.1f%%" $gated_flops $core_flops $any_share]
 
 # Enable slack at each gate, with the constraints' derates
 set gate_rows {}
-foreach region $expected_regions {
+foreach region [concat $expected_regions $group_regions] {
   if {![dict exists $gates $region]} {
     continue
   }
@@ -183,7 +191,7 @@ foreach clock {clk_core clk_smp hclk} {
   lassign [dict get $limits $clock] insertion_limit skew_limit
   set groups [list $clock]
   if {$clock eq "clk_core"} {
-    lappend groups {*}[lmap region [concat ungated [lsort $taps] $expected_regions] {string cat "$clock " $region}]
+    lappend groups {*}[lmap region [concat ungated [lsort $taps] $expected_regions $group_regions] {string cat "$clock " $region}]
   }
   foreach group $groups {
     if {![dict exists $arrivals $group]} {
@@ -244,7 +252,6 @@ if {$slew_limit eq ""} {
 # within the tolerance of its point, each tap must be fed by the trunk, and the
 # pin must drive the root alone.
 set tolerance 20.0
-source [file join $signoff_dir .. flow trunk.tcl]
 set ::trunk_dbu $dbu
 set trunk_rows {}
 set cell_rows {}
@@ -311,7 +318,7 @@ foreach item [concat [lmap node $planned_nodes {list {*}$node node}] $planned_ta
 
 # Figures for the trunk plan
 set channel [open $table w]
-puts $channel [list corner $corner parasitics $parasitics share $share]
+puts $channel [list corner $corner parasitics $parasitics share $share any_share $any_share]
 foreach row $gate_rows {
   puts $channel [list gate {*}$row]
 }
