@@ -576,6 +576,212 @@ and that came up while the release was built.
        of route18 with no gcell over capacity.
      - pass
 
+Release 2.1, power recovery in tracking and idle
+------------------------------------------------
+
+Release 2.1 keeps release 2.0's function, ports and grades on new base
+layers, and gates whole units and register groups so that far fewer flops
+see clk_core in tracking and idle. Its plan was reviewed against the
+requirements and the released design for faults between the parts once the
+gates are in, in ordinary operation, at resets and mode changes and against
+the budgets. That review gave P1 to P5, and the plan was fixed for each
+before the work began. Rows P6 to P13 came up while the release was built.
+The unit benches are those of the document Unit benches, and the power
+bench is the testbench of the power-by-state runs (integration notes,
+section Power by operating state).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - A BANK_DATA read in tracking sets back_pending at edge t and
+       dump_enable[l] at t + 1, and the retiming flop must load at t + 2 so
+       that dump gate l passes t + 3. A gate over the strip opened like a
+       regional gate first passes t + 3, so the retiming flop and
+       ``dump_rmw``'s step, base and first-sweep copies miss their edge. The
+       bank is never read and the read returns stale data, a search dump
+       skips its first read slot, and a strip gate that closes before the
+       retiming flop clears leaves dump gate l running through tracking.
+     - high
+     - The retiming flops stay on an ungated leaf. The rmw gate of lane l
+       drives only ``dump_rmw`` l's clk_core flops, takes its enable from
+       ``search_ctrl``'s own flops with no retiming flop, opens one edge
+       before dump gate l (two before a dump, case P6) and closes one edge
+       after it.
+     - ``gates_window_tb``: BANK_DATA reads in idle, in tracking and after
+       STOP return the bank word, only lane l's rmw and dump gates pass
+       edges for them, and the rmw window is checked edge by edge. The
+       locked testbench's acquire_busy and track runs. The power bench's
+       edge counts per gate in tracking.
+     - pass on the RTL, @@power_bench_track
+   * - P2
+     - The replay tap's 381 sinks are about 85 ``replay_reader`` flops and
+       port B of the sample buffer, plus the flops that lie nearest it, the
+       sample crossing's synchronizers and stream register and the code
+       gate's retiming flop. With that tap gated for replays, no sample would
+       enter the core in tracking (no NCO update, no epoch), after rst_smp_n
+       alone smp_up would stay 0 and every START end at once, and from idle a
+       START would never fill the code bank.
+     - high
+     - Each new gate drives named units, wired by instance.
+       ``u_gate_replay`` drives ``replay_reader`` without its band registers,
+       and port B. The sample crossing's flops hang from an ungated tap of
+       their own (``crossing``), and the retiming flops stay ungated.
+     - The locked testbench's track, workload, reset_alone and reset_cycles
+       runs. ``gates_window_tb`` (idle with samples streaming, tracking with
+       epochs) and ``gates_abort_tb`` (rst_smp_n alone in a replay and in
+       tracking, then an exact search). The trunk plan's gate and tap rows.
+       The power bench in tracking, with its epochs counted.
+     - pass on the RTL, @@power_bench_track
+   * - P3
+     - The result tap holds 50 sinks, while ``range_out``'s output register
+       alone has 67 flops, so most of the unit hangs from other taps (in
+       route18 all 330 of its flops hung from the control taps). With those
+       taps gated in tracking, an epoch record or a pop under back-pressure
+       would leave their bits at the previous record.
+     - high
+     - ``range_out`` is gated as one unit by ``u_gate_result``, which is open
+       while a record arrives, waits in the FIFO or sits in the output
+       register.
+     - ``gates_result_tb``: res_ready held low across eight epochs or more
+       keeps the first five records, pulses res_epoch for every epoch and
+       sets RECORD_LOST. Every later record is then taken once and in order
+       with res_ready random, and the gate closes once the port drains. The
+       locked testbench's stalls and track runs.
+     - pass on the RTL
+   * - P4
+     - band_capture is cleared on the edge after the last band sample, when
+       band_valid is already 0. A band gate open only for replays leaves the
+       flag at 1, and every later chain shift restarts the sums and loads
+       the stage from the accumulator, so each block's last dump is
+       corrupted. After an aborted replay (hand-over, STOP, START,
+       rst_smp_n) valid_pipe needs up to five edges to drain, and a replay
+       gate closed at once leaves ahead_valid and the lane gates on through
+       tracking.
+     - high
+     - A gate stays open until every flop behind it has taken its last
+       change, clears included. The replay and band gates stay open while
+       the reader's pipeline or any band capture bit is busy, and one edge
+       more.
+     - The locked testbench's acquire_busy, workload and dwell_mid_block runs
+       (exact bank compares). ``gates_abort_tb``: replays aborted by the
+       hand-over, by STOP and START at two points and by rst_smp_n at three,
+       each followed by a search that is exact in every bank word. The power
+       bench's edge counts in tracking.
+     - pass on the RTL, @@power_bench_track
+   * - P5
+     - A gate in series with the replay tap's buffer adds about 0.35 ns at
+       slow against one padding stage of 0.134 ns to give back. Its sinks
+       move to about 2.79 ns while the SRAM pin of ``dump2`` stays at
+       2.194 ns, a spread of 0.59 ns, over the 0.5 ns planned and 10 ps
+       inside the specification's limit.
+     - medium
+     - Every tap has the same structure, a gate or a tap buffer with at
+       least one padding stage below it, which at an ungated tap stands for
+       the gate. The insertion at slow is planned at about 2.85 ns of
+       3.0 ns, with the all-sink spread at 0.5 ns.
+     - The own clock-tree check at both corners (insertion and all-sink
+       spread), the trunk plan and the balance stage's report.
+     - @@insertion_slow, @@spread_slow
+   * - P6
+     - The first plan opened each ``dump_rmw`` gate one edge before its dump
+       gate for a dump too. ``dump_rmw``'s window base and write-mode copies
+       take the new dump's values at the edge after the dump's start, two
+       edges before the dump gate's first, so that gate held the change back
+       for a cycle and the copies differed from release 2.0's.
+     - medium
+     - The gate also opens while step_early is nonzero, two edges before a
+       dump's first dump-gate edge. A bank read still opens it one edge
+       before.
+     - ``gates_window_tb``'s rmw window, edge by edge, and the assertion
+       that no copy changes behind the closed gate. The acquire_busy run's
+       bank readback.
+     - pass on the RTL
+   * - P7
+     - After an aborted replay the replay and band gates passed one edge
+       past their window, with the reader idle (seven edges after the abort,
+       where six are needed). ``gates_abort_tb`` found it.
+     - low
+     - The enable now holds for one edge after the pipeline and the band
+       capture bits are clear, as planned.
+     - ``gates_abort_tb``'s window check at every abort, six edges after
+       each.
+     - pass on the RTL
+   * - P8
+     - After a search that ends by itself (CONTINUOUS 0, the dwell ending
+       inside a block), ``search_ctrl`` leaves its replaying flag set and the
+       replay timer runs on. The plan group's enable is then true once in 256
+       cycles, and ``u_gate_plan`` passes that edge in idle.
+     - low
+     - None. Release 2.0 does the same on the ungated clock, and the gate
+       only makes it visible. Clearing the flag would change a
+       register's behaviour, which this release keeps cycle for cycle, and
+       the edge costs about 6 uW (242 flops at about 6.4 uW a flop, one
+       edge in 256).
+     - ``gates_window_tb`` and ``gates_abort_tb`` allow a group gate one edge
+       in 256 cycles in idle after such a search, and none otherwise with
+       the sample port and the bus quiet.
+     - left, pass on the RTL
+   * - P9
+     - The result gate was first placed in the strip, at release 2.0's
+       result tap, while ``range_out``'s flops lie among the control logic
+       below the code bank, beside the sources of the records. Its leaf tree
+       crossed the array.
+     - medium
+     - The floorplan places ``u_gate_result`` among the control logic below
+       the code bank, fed from the west node.
+     - The trunk plan's result row and the own clock-tree check.
+     - @@result_gate_tree
+   * - P10
+     - With ``dump_rmw`` and the peak search behind gates, the four strip
+       taps of release 2.0 held 0 to 17 free flops each. A tap without sinks
+       has no window to balance, and each tap's driver and padding run every
+       cycle.
+     - low
+     - One strip tap from the south node, level with the hub, takes the
+       strip's free flops.
+     - The trunk plan and the tree stage's log.
+     - @@strip_tap
+   * - P11
+     - Group gates moved beside their tap buffer spread all their leaf trees
+       from the control taps, and their wires overflowed global routing east
+       of the centre tap.
+     - medium
+     - The group gates stay where the placer put them, amid their
+       registers, with one wire each from the tap.
+     - The first global route with no gcell over capacity, where the flow
+       stops otherwise.
+     - @@groute_overflow
+   * - P12
+     - The SRAM clock stage took a stage off a pin's chain whenever the pin
+       was short of its 0.25 ns lead. A pin 0.04 ns short lost a whole stage
+       and ended 0.1 ns long, which the all-sink spread pays for.
+     - low
+     - A stage comes off only where the pin is more than 0.05 ns, half a
+       stage, short of its lead.
+     - The tree stage's SRAM clock report and the balance stage's all-sink
+       spread.
+     - @@sram_lead
+   * - P13
+     - A simulation that starts with the core reset already low sees no
+       reset edge, and the simulator applies an asynchronous reset only at
+       the next clock edge. Flops behind a closed gate of ``track_loop`` or
+       the bridge's core side then kept their start values through the
+       reset.
+     - low
+     - The enables of those gates also pass edges while the core is in
+       reset. In silicon the reset needs no clock, so nothing else changes.
+     - ``track_latency_tb`` and ``ahb_regs_tb``, which start in reset, and
+       the locked testbench's reset_min run from random start values.
+     - pass on the RTL
+
 Mutants the testbench cannot reach
 ----------------------------------
 
@@ -667,16 +873,63 @@ far more traffic than a run can simulate. They stay listed as survivors.
        flattened netlist in which the counter has no name, so the testbench
        no longer elaborates there.
 
-A mutant that the testbench reaches at one period only
-------------------------------------------------------
+The dump gate mutant and where the bus reads fall
+-------------------------------------------------
 
-In the draw of release 2.0's RTL, ``clock_gate`` of bank 0's dump with
-clk_core inverted at its cell's CLK pin makes the bank's dump logic run on
-the falling edge, half a cycle before the rest of the block. The top
-testbench catches it at 7.14 ns (test acquire_busy, case acquire, seed 2, in
-run signoff11 of the 140 MHz configuration) and lets it survive at 6.25 ns;
-why the shorter period hides it was not traced. The unit bench
-``gate_enable_tb``, which watches bank 0's dump clock against the dump's last
-write, fails on it: with the mutant applied by hand to a copy of the RTL it
-reported 158 failed checks. The sign-off draw counts only the top testbench,
-so the mutant stays a survivor of the 160 MHz configuration.
+The mutants check draws ``u_gate_dump0`` with clk_core inverted at the cell's
+CLK pin. On the current RTL it is mutant 15 in both configurations, a
+survivor at 6.25 ns (run mut160) and caught by run acquire_busy at 7.14 ns
+(run mut140, as in signoff11). The cell's latch is then open while clk_core
+is high and the gate passes the falling edge, so an enable that would pass
+the rising edge at t passes the falling edge at t - T/2. Bank 0's dump logic
+and its bank get the same edges as before, each half a period early. We
+applied the mutant by hand to a copy of the RTL and traced run acquire_busy
+(case acquire, seed 2) of the locked testbench at both periods. All 1,665
+bank 0 accesses at 6.25 ns (1,663 at 7.14 ns) keep their order, address,
+enables and write data, and come 3.125 ns (3.570 ns) early. The bank's 512
+writes are unchanged, and so is the final bank compare.
+
+The contents cannot change because everything the dump logic samples comes
+from rising-edge flops and holds for the whole cycle: the step, base and
+first-sweep copies on the ungated clock, the dump chain, which holds each
+value for two steps, and the peak and readback requests. A falling edge in
+mid-cycle sees what the next rising edge would, and the read-modify-write
+pipeline moves together with the bank. Only the read register leaves the
+shifted domain. The readback and the peak search load it three edges after
+the edge that takes their request, and with the mutant they see the word
+that the bank read for a request of the following cycle, if there was one.
+The peak search reads back to back, so lane 0 offers the total of word a + 1
+at word a (255 of 256 words, at either period). That can only move a peak
+that lies in bank 0, and the acquire case's peak is h 1234 in bank 2.
+
+A BANK_DATA read of bank 0 therefore goes wrong only when its slot is granted
+in the cycle just before step 1 of a dump that reads, which is any dump but
+those of a dwell's first sweep. There is one such cycle in each 256-cycle
+replay of a reading sweep. At 7.14 ns the read of h 320 (word 40) was granted
+in the cycle ending at 471,673.911 ns (clk_core cycle 66,060 of the run), and
+step 1 of the dump with base 18 followed. The bank read word 40 at
+471,677.481 ns and word 23 at 471,684.621 ns, and the readback at
+471,695.331 ns returned 449, the total of word 23, instead of 2,259. The read
+of h 1672 at cycle 75,023 returned 4,146 from word 203 in the same way. At
+6.25 ns the same seed grants its 103 bank 0 reads during the search
+elsewhere, the nearest two cycles before a step 1, where the read register
+still holds the right word when the readback loads it.
+
+The period therefore decides only which cycle of its replay each read falls
+in. The bus reads are paced by hclk and the handshake into clk_core, the
+replays by block arrival and fixed cycle counts, and a different core period
+moves every read. Neither the sample clock nor the simulator's event order
+plays a part, since the shifted edges lie half a period from every clk_core
+edge. Over seeds 1 to 16 of the same run the mutant was caught at 6.25 ns
+with seeds 1, 10 and 14 and at 7.14 ns with seeds 2, 10 and 11, and in each
+of the 32 runs the number of failed reads equals the number of bank 0 reads
+granted just before a reading step 1. With about 110 bank 0 reads in a
+search and half the replays reading, about 0.2 such reads are expected per
+run, so the locked run catches the mutant about one time in five at either
+period. The sign-off's own mutated build gives the same results for seed 2
+at both periods and for seeds 1, 10 and 14 at 6.25 ns.
+
+The unit bench ``gate_enable_tb``, which watches bank 0's dump clock against
+the dump's first step and last write, fails on the mutant with 158 of 386
+checks and passes without it. The sign-off draw counts only the top
+testbench, so the mutant stays a survivor of the 160 MHz configuration.
