@@ -121,7 +121,7 @@ def main():
             top.shapes(layer).insert(path)
             if trunk:
                 trunk_length += abs(end[0] - start[0]) + abs(end[1] - start[1])
-    if gates["gate"] != 17 or gates["unit_gate"] != 14 or trunk_length == 0.0:
+    if gates["gate"] != 17 or gates["unit_gate"] != 15 or trunk_length == 0.0:
         sys.exit(f"FAIL picture: {gates['gate']} regional gates, {gates['unit_gate']} unit gates and "
                  f"{trunk_length:.0f} um of trunk in {def_path}")
 
