@@ -80,10 +80,10 @@ if {$action eq "write"} {
   set lines [list $header "" "Clock trunk plan" "================" "" \
     "The clk_core trunk runs from the south-west pin to a hub on the spine through the array," \
     "then north and south to one branch node for each bank pair. Each branch feeds the pair's" \
-    "two lane gates, its band gate, its two dump gates, the two dump_rmw gates beside them and" \
-    "a small ungated tap in the strip. The south branch also feeds the result gate, and a west" \
-    "branch from the hub feeds the code and replay gates and the ungated control and crossing" \
-    "taps, below which hang the group gates of the control units. Every tap, a gate or an" \
+    "two lane gates, its band gate, its two dump gates and the two dump_rmw gates beside them." \
+    "The south branch also feeds one small ungated tap for the strip's free flops, and a west" \
+    "branch from the hub feeds the code, replay and result gates and the ungated control and" \
+    "crossing taps, below which hang the group gates of the units. Every tap, a gate or an" \
     "ungated tap buffer, sits about the same number of stages and the same length of trunk" \
     "below the pin. Its padding stands below it, between the gate or tap buffer and the leaf" \
     "tree, so that it stops with the gate, and every tap has at least one stage. The tree" \
