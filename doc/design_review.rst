@@ -689,7 +689,8 @@ section Power by operating state).
        3.0 ns, with the all-sink spread at 0.5 ns.
      - The own clock-tree check at both corners (insertion and all-sink
        spread), the trunk plan and the balance stage's report.
-     - @@insertion_slow, @@spread_slow
+     - pass on route19: at most 2.373 ns at slow and an all-sink spread of
+       0.379 ns (0.166 ns at fast), in the own clock-tree check
    * - P6
      - The first plan opened each ``dump_rmw`` gate one edge before its dump
        gate for a dump too. ``dump_rmw``'s window base and write-mode copies
@@ -738,7 +739,8 @@ section Power by operating state).
      - The floorplan places ``u_gate_result`` among the control logic below
        the code bank, fed from the west node.
      - The trunk plan's result row and the own clock-tree check.
-     - @@result_gate_tree
+     - pass on route19: the result region's 330 flops within 0.011 ns
+       (2.300 to 2.311 ns at slow)
    * - P10
      - With ``dump_rmw`` and the peak search behind gates, the four strip
        taps of release 2.0 held 0 to 17 free flops each. A tap without sinks
@@ -748,7 +750,7 @@ section Power by operating state).
      - One strip tap from the south node, level with the hub, takes the
        strip's free flops.
      - The trunk plan and the tree stage's log.
-     - @@strip_tap
+     - pass on route19: 32 flops on the strip tap, 0.005 ns apart at slow
    * - P11
      - Group gates moved beside their tap buffer spread all their leaf trees
        from the control taps, and their wires overflowed global routing east
@@ -758,7 +760,9 @@ section Power by operating state).
        registers, with one wire each from the tap.
      - The first global route with no gcell over capacity, where the flow
        stops otherwise.
-     - @@groute_overflow
+     - pass on route19 (no gcell over capacity). The margin of a track at
+       the hub, in the strip and between the bands is not kept (the open
+       items of the release's record)
    * - P12
      - The SRAM clock stage took a stage off a pin's chain whenever the pin
        was short of its 0.25 ns lead. A pin 0.04 ns short lost a whole stage
@@ -768,7 +772,7 @@ section Power by operating state).
        stage, short of its lead.
      - The tree stage's SRAM clock report and the balance stage's all-sink
        spread.
-     - @@sram_lead
+     - pass on route19: leads of 0.202 to 0.228 ns, no stage taken off
    * - P13
      - A simulation that starts with the core reset already low sees no
        reset edge, and the simulator applies an asynchronous reset only at

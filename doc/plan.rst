@@ -437,6 +437,9 @@ gated regions included. The modes are
 Clock gating
 ~~~~~~~~~~~~
 
+Release 2.1 adds gates for whole units and for register groups beside the
+seventeen below (section Release 2.1: power in tracking and idle).
+
 Seventeen regional gates (``clock_gate`` on sg13g2_slgcp_1, with SCE driven by
 scan_en) sit at the trunk's taps inside their regions.
 
@@ -479,6 +482,10 @@ wires (the figures of release 1.0, 5.25 and 0.34 ns, were timed without them).
 
 The trunk
 ~~~~~~~~~
+
+Release 2.1 gives the trunk a tap for each new unit gate and moves the
+padding below the taps, and this subsection describes the trunk of releases
+1.0 to 2.0 (section Release 2.1: power in tracking and idle).
 
 The clk_core trunk is placed and wired by the layout flow's trunk script
 (flow/trunk.tcl) before the tree builder runs. The tree builder then makes only
@@ -1655,6 +1662,10 @@ Floorplan and routing
 Figures
 ~~~~~~~
 
+The layout of this release is run route19, whose power by state was measured
+by ``make power-states`` on it (typical corner, 160 MHz). Timing and spreads
+are the flow's own, after the balance stage.
+
 The timing figures below come from sign-off's slack check of each
 configuration on route18, by endpoint at the slow corner for the path
 classes, and the cell, spare and hold figures from the flow's reports of
@@ -1686,3 +1697,248 @@ the magnitudes. The tracking loop's is its sample counter, fed by the valid
 flag of the sample stream. Its magnitudes and energies, which missed in run
 paths01, keep at least +0.737 ns at 6.25 ns. The broadcast's worst end is
 the band capture flag into the accumulators.
+
+Release 2.1: power in tracking and idle
+---------------------------------------
+
+Release 2.1 is a new set of base layers for release 2.0's block, with the
+same function, ports, register map, outline, macros and grades. It lowers the
+power that the block draws while it tracks or waits. At 160 MHz and the
+typical corner release 2.0 drew 23.5 mW in tracking and 23.2 mW in idle, and
+the release's targets are at most 12.0 and 10.0 mW, with search no higher
+than its 57.4 mW. ``make power-states`` judges them. The new gates must not
+change what any port or register does, cycle for cycle, so the locked
+testbench is the check at both periods.
+
+Where the power went
+~~~~~~~~~~~~~~~~~~~~
+
+Run power02 split the power of route18 by cell class before any gate went in
+(mW, 160 MHz, typical corner):
+
+============================================  ======  ======
+Part                                          track   idle
+============================================  ======  ======
+Flops of the ungated taps (3,039)             10.441  10.323
+Leaf buffers of the ungated taps (527)         9.082   9.082
+Padding stages (150, above the taps)           1.142   1.142
+Tap drivers and tap buffers                    0.817   0.817
+Trunk nodes and repeaters                      0.785   0.785
+clk_smp and hclk, networks and flops           0.833   0.835
+Logic                                          0.210   0.059
+SRAMs and all that the regional gates hold     0.157   0.158
+Total                                         23.468  23.201
+============================================  ======  ======
+
+Almost all of it is clk_core running into flops that have nothing to do:
+19.4 mW of tracking's 23.5 mW goes to the ungated flops and their leaf
+buffers, about 6.4 uW a flop, while everything behind the seventeen regional
+gates draws 0.05 mW. Most of those flops belonged to ``track_loop`` (959)
+and ``search_ctrl`` (832), which is why the work went in this order: enable
+gating in those two units, gates by unit for the rest, and the padding moved
+below the gates.
+
+Gates by unit
+~~~~~~~~~~~~~
+
+A tap clocks whatever flops lie nearest it. In route18 the replay tap also
+clocked the sample crossing's synchronizers and stream register, and none of
+``range_out``'s 330 flops hung from the result tap (cases P2 and P3 of the
+design review, section Release 2.1, power recovery in tracking and idle). So
+each new gate drives named units, wired by instance in ``rngcorr``, and
+stands at a tap of the trunk like a regional gate.
+
+====================================  ======================================  =====  ========================================
+Gate                                  Drives                                  Flops  Open
+====================================  ======================================  =====  ========================================
+``u_gate_replay``                     ``replay_reader`` except its band       85     From a replay's start, while the
+                                      registers, and port B of the sample            reader's pipeline or any band capture
+                                      buffer                                         bit is busy, and one edge more
+``u_gate_band0`` to ``u_gate_band3``  Band b's sample register and capture    22     As the replay gate
+                                      flops (clock input clk_band of          each
+                                      ``replay_reader``)
+``u_gate_rmw0`` to ``u_gate_rmw7``    ``dump_rmw`` l's clk_core flops (the    16     From two edges before dump gate l's
+                                      step, base and write-mode copies)       each   first edge for a dump, or one edge
+                                                                                     before it for a bank read or the peak
+                                                                                     search, to one edge after its last
+``u_gate_result``                     ``range_out``                           330    While a record arrives, waits in the
+                                                                                     FIFO or sits in the output register
+``u_gate_peak``                       ``peak_search``                         345    While the peak search runs or a dump
+                                                                                     gate passes edges, and seven edges more
+====================================  ======================================  =====  ========================================
+
+Each ``dump_rmw`` gate was first planned to carry its lane's share of the
+peak search. The peak search's reduction joins all eight lanes, so the unit
+got one gate of its own instead. Its reduction stages follow the bank
+read data, which changes at dump-gate edges, and its word pipeline trails the
+last read by six edges, hence the seven edges after. In the trunk it counts
+as a group gate (below) and has no planned tap.
+
+Group gates in the control units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register groups of ``search_ctrl``, ``track_loop`` and the core side of
+``ahb_regs`` that load only on an event sit behind a ``clock_gate`` of their
+own, enabled by the group's own load condition. A gated register therefore
+takes the values it took before, at the same edges.
+
+======================  ======================  =====  ==============================================
+Unit                    Gate                    Flops  Enable
+======================  ======================  =====  ==============================================
+``search_ctrl``         ``u_gate_plan``         242    A replay issued, completed or aborted, a block
+                                                       accepted, the prefill, the end of a search
+``search_ctrl``         ``u_gate_report``       166    The peak report
+``search_ctrl``         ``u_gate_statistics``   160    A first issue, a counted replay, a longer
+                                                       block, a START
+``search_ctrl``         ``u_gate_dump_setup``   51     A dump's start
+``search_ctrl``         ``u_gate_read``         43     A core read request, and the bank word's
+                                                       return
+``search_ctrl``         ``u_gate_reference``    40     The reference sample
+``track_loop``          ``u_gate_arm``          179    The arm sequence's steps
+``track_loop``          ``u_gate_capture``      48     A sample into the core (stream_valid)
+``track_loop``          ``u_gate_chips``        94     Stage 1 of a tracked sample
+``track_loop``          ``u_gate_sums``         231    Stage 2
+``track_loop``          ``u_gate_symbol``       258    A new symbol in stage 2, a closed symbol in
+                                                       stage 3
+``track_loop``          ``u_gate_advance``      77     Stages 4 and 5
+``track_loop``          ``u_gate_nco``          61     An NCO write, the replica load after an arm
+``ahb_regs``            ``u_gate_config``       102    Any command
+``ahb_regs``            ``u_gate_read``         48     A read taken in or answered
+======================  ======================  =====  ==============================================
+
+The configuration gate opens on any command, not only on START, because the
+command bits are hclk-side data and must not reach a gate's enable. What must
+see every edge stays on an ungated leaf: 146 flops of ``search_ctrl`` (among
+them the state, the timers and the gate enables), 11 of ``track_loop`` and 38
+of the bridge's core side (among them the synchronizers and handshake
+flops). The enables in
+``track_loop`` and the bridge also pass edges while the core is in reset. In
+silicon the asynchronous reset needs no clock, but a simulation that starts
+with the reset already low sees no reset edge, and flops behind a closed gate
+would keep their start values through it.
+
+Every unit and group gate has a simulation-only assertion that no flop
+behind it would have changed at an edge that the gate held back (in
+``rngcorr``, ``track_loop`` and ``ahb_regs``). scan_en drives SCE of every
+gate, so scan shift opens all 47 of them.
+
+Windows
+~~~~~~~
+
+A gate stays open until every flop behind it has taken its last change,
+clears included (case P4). The replay and band gates follow the reader's
+pipeline and the band capture bits, because band_capture is cleared on the
+edge after the last band sample and an aborted replay takes up to five edges
+to drain. After a core reset they pass three edges more, in which the read
+word, the sample and the band registers take up the sample buffer's output,
+which the reset does not clear.
+
+The ``dump_rmw`` gates take their enables from ``search_ctrl``'s own flops,
+with no retiming flop (case P1). Gate l opens one edge before dump gate l
+for a BANK_DATA read or the peak search, and closes one edge after it. For a
+dump it opens two edges before the dump gate's first edge, on step_early,
+because ``dump_rmw``'s window base and write-mode copies take the new dump's
+values at the edge after the dump's start. The first plan said one edge before
+in both cases, and such a gate would hold that change back for a cycle
+(case P6).
+
+The result gate also opens in the cycle after a record arrives, because a
+record pushed into an empty FIFO waits there for a cycle with res_valid low.
+
+Padding and the trunk's taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.0 the padding stood between the trunk's node and each tap, and
+ran every cycle (1.14 mW in tracking). It now stands below each tap: the gate
+or tap buffer, then padding stages of sg13g2_buf_2, then the leaf tree. The
+padding stops with its gate. The stages are chosen for delay, not drive.
+Every tap takes at least one stage, which at an ungated tap stands for the
+delay of a gate, so every tap has the same structure (case P5). Group gates
+hang from the output of the nearest ungated tap, stay where the placer put
+them amid their registers, and take padding below them too.
+
+Every tap of the trunk is now a gate or an ungated tap buffer:
+
+======================  ======  ==============================================  ========================================
+Tap                     Kind    Place                                           Drives
+======================  ======  ==============================================  ========================================
+Regional gates          Gate    As in release 2.0                               The regions of section Clock gating
+``band0`` to ``band3``  Gate    Spine, level with channel b                     Band registers of band b
+``rmw0`` to ``rmw7``    Gate    Strip, beside dump gate l                       ``dump_rmw`` l's clk_core flops
+``replay``              Gate    Between the sample buffer and the code bank     ``replay_reader`` and port B of the
+                                                                                sample buffer
+``result``              Gate    Among the control logic below the code bank     ``range_out``
+``control_sw``          Buffer  As in release 2.0                               Free control flops, and the group gates
+                                                                                near them
+``control_centre``      Buffer  As in release 2.0                               The same
+``crossing``            Buffer  Between the code bank and the sample buffer     The sample crossing's flops
+``strip``               Buffer  Strip, level with the hub, from the south node  The strip's few free flops
+======================  ======  ==============================================  ========================================
+
+The floorplan places the 31 gates at their taps, and the tree stage joins the
+16 group gates to theirs. The balance stage on the routed layout now weighs
+the flops' own band against its limit as well as the band over all sinks,
+and it takes each tap's window less its padding at the mean stage delay of
+all the padding in place. The SRAM clock stage takes a stage off a pin's
+chain only where the pin is more than 0.05 ns, half a stage, short of its
+0.25 ns lead (case P12).
+
+Insertion and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate in series with a tap adds about 0.35 ns at the slow corner, and a tap
+whose padding is moved below it can give back only what it had. With a gate
+or a padding stage at every tap, the insertion at slow was planned to rise
+from release 2.0's 2.61 ns to about 2.85 ns of the 3.0 ns allowed, with the
+all-sink spread still planned at 0.5 ns against the specification's 0.6 ns.
+In run route19 the insertion at slow is at most 2.37 ns and the all-sink
+spread 0.379 ns, without the derate. Moving the padding below the gates cost
+less than planned, because the trunk's own stages are fewer (35 buffers
+against 45) and the padding stage is a smaller, quicker buffer.
+
+A regional gate's enable setup falls by the delay moved below it, from
+about 4.0 ns at slow, and its hold rises by the same. The unit and group
+gates have no retiming flop. Their enables leave flops at the full insertion
+delay and meet a gate clock that is early by the padding and leaf tree below
+the gate. Each is timed at setup and hold, in both modes and at both
+corners, against its own gate's clock. In route19 the worst enable setup
+slack is 0.771 ns at slow (the band gates) and the worst hold slack 0.497 ns
+at fast (the ``search_ctrl`` reference gate), with the derate.
+
+Gated share
+~~~~~~~~~~~
+
+The specification's share counts the flops behind the seventeen regional
+gates, and the trunk plan reports it beside the share behind any gate. Of the
+8,703 clk_core flops of the synthesized netlist, 5,642 (64.8%) sit behind the
+regional gates, against the 60% required, and 8,418 (96.7%) behind a gate of
+any kind. The 285 left on ungated leaves are the sample crossing (61), the
+reset synchronizers (6), the regional gates' retiming flops and the unit
+gates' settle flops at the top (23), and the free flops of ``search_ctrl``,
+``track_loop`` and the bridge above.
+
+Flow
+~~~~
+
+Two structural findings of route18 are now avoided where they arose, so the
+route fix stage only checks and is left for ECOs. The reset synchronizers'
+first-stage nets are marked dont_touch in the placement stage once the scan
+chains are stitched, so no repair can buffer them. The tree and route stages
+put back any port buffer that their timing repair took out.
+
+Figures
+~~~~~~~
+
+=========================================  =======================  =====================
+Figure                                     Plan                     Release 2.1
+=========================================  =======================  =====================
+Tracking, gates closed (160 MHz, typical)  at most 12.0 mW          5.86 mW
+Idle after reset                           at most 10.0 mW          5.30 mW
+Search                                     at most 57.4 mW          37.80 mW
+clk_core insertion, all sinks, slow        about 2.85 ns, max 3.0   2.37 ns
+Spread of all sinks, slow / fast           0.5 ns planned           0.379 / 0.166 ns
+Spread of the flops, slow / fast           0.3 / 0.15 ns            0.213 / 0.095 ns
+Worst gate enable setup, slow              above 0                  +0.771 ns
+Worst setup, slow, 6.25 ns                 above 0                  +0.361 ns
+Placed cells                               at most 54,564           54,513
+=========================================  =======================  =====================

@@ -67,6 +67,8 @@ release04  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-     
 signoff11  2026-12-26  e856659       sign-off    +0.381  0.000   +0.036  \-        0      1,032,784
 release05  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-        0      1,032,784
 power02    2026-12-26  e856659       power       \-      \-      \-      \-        \-     \-
+route19    2026-12-26  2546456       route       +0.361  0.000   +0.068  0 (GR)    0      1,035,520
+power03    2026-12-26  2546456       power       \-      \-      \-      \-        \-     \-
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -105,6 +107,9 @@ signoff11 is ``make signoff`` from a clean clone of 75cbf18, in which the
 views check passed, and release05 ``make release`` in that clone; they are
 release 2.0's runs (same record). power02 splits the power of tracking and
 idle on route18 by cell class, tap and unit, before the work of release 2.1.
+route19 is the layout of release 2.1, with the unit and group clock gates and
+the padding below the gates, and power03 its power by state (one record,
+which also gives the tries before route19); route19.png is its routed clock.
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
