@@ -620,7 +620,8 @@ section Power by operating state).
        edges for them, and the rmw window is checked edge by edge. The
        locked testbench's acquire_busy and track runs. The power bench's
        edge counts per gate in tracking.
-     - pass on the RTL, @@power_bench_track
+     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+       in tracking but the result gate and the per-sample groups)
    * - P2
      - The replay tap's 381 sinks are about 85 ``replay_reader`` flops and
        port B of the sample buffer, plus the flops that lie nearest it, the
@@ -639,7 +640,8 @@ section Power by operating state).
        epochs) and ``gates_abort_tb`` (rst_smp_n alone in a replay and in
        tracking, then an exact search). The trunk plan's gate and tap rows.
        The power bench in tracking, with its epochs counted.
-     - pass on the RTL, @@power_bench_track
+     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+       in tracking but the result gate and the per-sample groups)
    * - P3
      - The result tap holds 50 sinks, while ``range_out``'s output register
        alone has 67 flops, so most of the unit hangs from other taps (in
@@ -675,7 +677,8 @@ section Power by operating state).
        hand-over, by STOP and START at two points and by rst_smp_n at three,
        each followed by a search that is exact in every bank word. The power
        bench's edge counts in tracking.
-     - pass on the RTL, @@power_bench_track
+     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+       in tracking but the result gate and the per-sample groups)
    * - P5
      - A gate in series with the replay tap's buffer adds about 0.35 ns at
        slow against one padding stage of 0.134 ns to give back. Its sinks
