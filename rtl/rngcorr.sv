@@ -707,7 +707,9 @@ module rngcorr
 
   // Unit and group gates: whenever a gate is closed, no flop behind it would have changed at
   // that edge. Each steady term is the next state of the flops behind a gate, compared with
-  // their present state.
+  // their present state. The reader's terms compare with === because the sample buffer's read
+  // port is unknown after reset until its first read, and an unknown word that stays unknown
+  // is no change.
   logic             reader_steady;
   logic [BANDS-1:0] band_steady;
   logic [LANES-1:0] rmw_steady;
@@ -726,16 +728,16 @@ module rngcorr
     automatic logic [15:0] sample = u_replay_reader.sample;
 
     reader_steady = !replay_start && !u_replay_reader.active && !replay_buf_men && !replay_buf_ren
-                 && valid_pipe == {valid_pipe[4:1], issue}
-                 && first_pipe == {first_pipe[3:1], issue && index == 8'd0}
-                 && last_pipe == {last_pipe[4:1], issue && index == 8'hFF}
-                 && odd_pipe == {odd_pipe[2:1], index[0]}
-                 && read_word == replay_buf_dout
-                 && sample == (odd_pipe[3] ? read_word[31:16] : read_word[15:0]);
+                 && valid_pipe === {valid_pipe[4:1], issue}
+                 && first_pipe === {first_pipe[3:1], issue && index == 8'd0}
+                 && last_pipe === {last_pipe[4:1], issue && index == 8'hFF}
+                 && odd_pipe === {odd_pipe[2:1], index[0]}
+                 && read_word === replay_buf_dout
+                 && sample === (odd_pipe[3] ? read_word[31:16] : read_word[15:0]);
     for (int b = 0; b < BANDS; b++) begin
-      band_steady[b] = band_sample[b] == sample;
+      band_steady[b] = band_sample[b] === sample;
       for (int s = 0; s < SLICES; s++) begin
-        band_steady[b] &= band_capture[s][b] == u_replay_reader.capture_next;
+        band_steady[b] &= band_capture[s][b] === u_replay_reader.capture_next;
       end
     end
   end
