@@ -69,6 +69,8 @@ release05  2026-12-26  e856659       release     +0.381  0.000   +0.036  \-     
 power02    2026-12-26  e856659       power       \-      \-      \-      \-        \-     \-
 route19    2026-12-26  2546456       route       +0.361  0.000   +0.068  0 (GR)    0      1,035,520
 power03    2026-12-26  2546456       power       \-      \-      \-      \-        \-     \-
+rec160d    2026-12-26  97a3a10       sign-off    +0.142  0.000   +0.060  \-        \-     1,035,520
+rec140d    2026-12-26  97a3a10       sign-off    +1.005  0.000   +0.060  \-        \-     1,035,520
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -110,6 +112,9 @@ idle on route18 by cell class, tap and unit, before the work of release 2.1.
 route19 is the layout of release 2.1, with the unit and group clock gates and
 the padding below the gates, and power03 its power by state (one record,
 which also gives the tries before route19); route19.png is its routed clock.
+rec160d and rec140d are the partial sign-off runs on route19 (bench, size,
+placement, routing, power, slack, sdc, exceptions, constrained and goals)
+that recorded runs/signoff.csv for release 2.1.
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
