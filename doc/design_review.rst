@@ -792,19 +792,28 @@ section Power by operating state).
 Mutants the testbench cannot reach
 ----------------------------------
 
-The sign-off command's mutants check leaves the survivors below. Each one
-changes logic whose effect never reaches an output for any input that the
+The sign-off command's mutants check leaves the survivors below. Most of them
+change logic whose effect never reaches an output for any input that the
 interface specification allows, or, for the statistics counter, only after
 far more traffic than a run can simulate. They stay listed as survivors.
+
+On the release 2.1 RTL the check of the 160 MHz configuration caught 28 of 30
+mutants of the whole draw and 17 of 20 of the control draw, and five survived.
+Mutants 10, 11, 91 and 94 make the same change to the same code as survivors of
+release 2.0, and the clock gates leave their reasons as they were. Mutant 102 is
+new and can be seen at the registers. The locked testbench misses it, and a
+unit bench catches it. The number, draw and line of each row are those of the
+release 2.1 draw. The last four rows are release 2.0 survivors that this
+draw did not pick.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Why no run can catch it
-   * - ``rngcorr``: the retiming flop of the ``code`` gate enable is never
-       reset
+     - Why the testbench misses it
+   * - 10 (all), ``rngcorr.sv`` line 224: the retiming flop of the ``code``
+       gate enable is never reset
      - The flop drives only the ``code`` gate. Without its reset, a core reset
        that starts during a search leaves the gate open, so the generator,
        the feeder and the code bank are clocked while they are held in reset,
@@ -815,8 +824,8 @@ far more traffic than a run can simulate. They stay listed as survivors.
        The read register is loaded again at every edge before a shadow load
        uses it, and the index is set by the next hand-over. The code bank sees
        no enable. A random start before the first reset gives the same case.
-   * - ``range_out``: ``fill[0]`` stuck at 0 in the room check of the epoch
-       record
+   * - 11 (all), ``range_out.sv`` line 31: ``fill[0]`` stuck at 0 in the
+       room check of the epoch record
      - The check then differs only when a peak record and an epoch record
        are made in the same cycle with three records in the FIFO. Peak
        records are made in search and epoch records in tracking. Tracking
@@ -824,23 +833,17 @@ far more traffic than a run can simulate. They stay listed as survivors.
        and a START, STOP or sample reset ends it with no epoch after the cycle
        of the stop, while the next peak record needs a whole dwell of the new
        search. The two records never meet.
-   * - ``search_ctrl``: the constant of ``handover`` in the branch that drops
-       a replay inverted, so a hand-over follows every dropped replay
+   * - 91 (control), ``search_ctrl.sv`` line 403: the constant of
+       ``handover`` in the branch that drops a replay inverted, so a hand-over
+       follows every dropped replay
      - The hand-over reaches only the feeder's active engine. A replay is
        never issued in the cycle of a drop, and every replay makes its own
        hand-over in its third cycle. That rewrites the active window and
        index before the replay's first sample reaches the array, where every
        lane reloads its tap line from the shadow line and the active chip, so
        the extra hand-over is always overwritten unused.
-   * - ``track_loop``: the case match for ``ARM_REDUCE`` inverted in the
-       logic of ``start_int``
-     - ``start_int`` then follows the reduced start phase in every arm state
-       but ``ARM_REDUCE`` instead of in that state alone. The reduced phase
-       comes from ``start_folded``, which changes only in ``ARM_FOLD``, and
-       the only reader of ``start_int`` is ``ARM_MAP``, which follows the 18
-       cycles of ``ARM_JUMP``. Both therefore hold the same value at
-       ``ARM_MAP``, and a stop or a new arm starts again from ``ARM_SUM``.
-   * - ``search_ctrl``: ``end_now`` stuck at 0 in ``accept_block``
+   * - 94 (control), ``search_ctrl.sv`` line 253: ``end_now`` stuck at 0 in
+       ``accept_block``
      - A block that becomes ready in the cycle of a START, a STOP or the loss
        of the sample side is then accepted, and the command clears it in the
        same cycle. What is left (the block counters, the block timer, the
@@ -853,6 +856,34 @@ far more traffic than a run can simulate. They stay listed as survivors.
        flag would differ only for a command in the very cycle in which the
        block becomes ready, and the specification leaves the order of the two
        open.
+   * - 102 (control), ``search_ctrl.sv`` line 227: ``end_now`` stuck at 0
+       in ``dump_start``
+     - A replay's dump is triggered at the edge that ends the cycle in which
+       its last sample stands two stages ahead of the band registers
+       (``ahead_complete``). A START, a STOP or the loss of the sample side
+       taken at that same edge cancels the dump, and with the mutant the dump
+       runs anyway. After a STOP or the loss of the sample side the replay's
+       window is then written and STAT_REPLAYS and STAT_UPDATES count it.
+       After a START the statistics are cleared in the same edge, and only
+       the bank words differ until the new search's first sweep writes them.
+       The trigger comes once in a replay of 256 cycles, and no command of the
+       locked testbench lands on it. The unit bench ``mutant_stop_dump_tb``
+       holds hclk once, so that a STOP reaches the core in each of the seven
+       cycles from three before to three after the trigger of replay 3's
+       dump. We applied the mutant by hand to a copy of the RTL. The bench
+       then fails in the trigger's own cycle alone, with STAT_REPLAYS 4
+       instead of 3, STAT_UPDATES 192 instead of 144 and the 48 words of
+       window 3 written, at 6.25 ns and at 7.14 ns. It passes on the RTL.
+       The sign-off draw counts only the top testbench, so the mutant stays a
+       survivor.
+   * - ``track_loop``: the case match for ``ARM_REDUCE`` inverted in the
+       logic of ``start_int``
+     - ``start_int`` then follows the reduced start phase in every arm state
+       but ``ARM_REDUCE`` instead of in that state alone. The reduced phase
+       comes from ``start_folded``, which changes only in ``ARM_FOLD``, and
+       the only reader of ``start_int`` is ``ARM_MAP``, which follows the 18
+       cycles of ``ARM_JUMP``. Both therefore hold the same value at
+       ``ARM_MAP``, and a stop or a new arm starts again from ``ARM_SUM``.
    * - ``track_loop``: ``stage2`` inverted as the condition that loads
        ``previous_i``
      - ``previous_i`` then takes ``stage_i`` in every cycle without a stage-2

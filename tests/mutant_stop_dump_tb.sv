@@ -1,0 +1,454 @@
+// STOP around the edge that triggers a replay's dump: the command wins that edge
+`timescale 1ns/1ps
+
+module mutant_stop_dump_tb;
+  import rngcorr_pkg::*;
+
+  localparam int CODE_LENGTH = 262143;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_COMMAND = 12'h008;
+  localparam logic [11:0] A_CODE_OFFSET = 12'h00C;
+  localparam logic [11:0] A_DWELL = 12'h010;
+  localparam logic [11:0] A_THRESHOLD = 12'h014;
+  localparam logic [11:0] A_BANK_ADDR = 12'h028;
+  localparam logic [11:0] A_STATUS = 12'h040;
+  localparam logic [11:0] A_REF_SAMPLE = 12'h04C;
+  localparam logic [11:0] A_BANK_DATA = 12'h058;
+  localparam logic [11:0] A_STAT_REPLAYS = 12'h060;
+  localparam logic [11:0] A_STAT_UPDATES = 12'h064;
+
+  // Clocks
+  logic clk_core = 1'b0;
+  logic clk_smp = 1'b0;
+  logic hclk = 1'b0;
+  real  core_half = 3.125;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_half = period / 2.0;
+  end
+
+  always #(core_half) clk_core = !clk_core;
+  always #41.6665 clk_smp = !clk_smp;
+
+  // hclk can be held low once, to place its next rising edge against clk_core
+  real hclk_stretch = 0.0;
+
+  always begin
+    #10 hclk = 1'b1;
+    #10 hclk = 1'b0;
+    if (hclk_stretch > 0.0) begin
+      #(hclk_stretch);
+      hclk_stretch = 0.0;
+    end
+  end
+
+  logic        rst_core_n;
+  logic        rst_smp_n;
+  logic        hresetn;
+  logic [7:0]  smp_i;
+  logic [7:0]  smp_q;
+  logic        smp_valid;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic        res_ready;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        res_epoch;
+  logic        scan_en;
+  logic [9:0]  scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  rngcorr dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_smp(clk_smp),
+    .rst_smp_n(rst_smp_n),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_valid(smp_valid),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .res_ready(res_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_epoch(res_epoch),
+    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .scan_in(10'd0),
+    .scan_out(scan_out)
+  );
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t %s", $time, what);
+    end
+  endtask
+
+  // Bus manager
+  task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output bit error);
+    int waited;
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'd2;
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= wdata;
+    waited = 0;
+    error = 1'b0;
+    do begin
+      @(posedge hclk);
+      waited++;
+      if (ahb_hresp)
+        error = 1'b1;
+    end while (!ahb_hreadyout && waited < 4000);
+    check(waited < 4000, $sformatf("transfer to %h completes", address));
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    bus(1'b1, address, value, unused, error);
+    check(!error, $sformatf("write to %h gets OKAY", address));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bus(1'b0, address, 32'd0, value, error);
+    check(!error, $sformatf("read of %h gets OKAY", address));
+  endtask
+
+  // Code: a(i + 18) = a(i + 7) xor a(i), chips 0 to 17 all ones
+  bit code_chip[CODE_LENGTH];
+
+  initial begin
+    for (int i = 0; i < 18; i++)
+      code_chip[i] = 1'b1;
+    for (int i = 18; i < CODE_LENGTH; i++)
+      code_chip[i] = code_chip[i - 11] ^ code_chip[i - 18];
+  end
+
+  function automatic int code_level(longint position);
+    return code_chip[int'((position >> 2) % longint'(CODE_LENGTH))] ? -1 : 1;
+  endfunction
+
+  // Samples: Q carries the code at signal_position + sample count, I carries noise
+  localparam longint SIGNAL_POSITION = 40000;
+  localparam int AMPLITUDE = 60;
+
+  int smp_edges_out = 0;
+  int taken_i[$];
+  int taken_q[$];
+
+  always @(negedge clk_smp) begin
+    int position;
+    position = taken_q.size();
+    smp_i <= 8'($signed(8'($urandom_range(40))) - 8'sd20);
+    smp_q <= 8'(AMPLITUDE * code_level(SIGNAL_POSITION + longint'(position)) + int'($urandom_range(30)) - 15);
+    smp_valid <= 1'b1;
+  end
+
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      smp_edges_out = 0;
+      taken_i.delete();
+      taken_q.delete();
+    end else begin
+      if (smp_edges_out >= 2 && smp_valid) begin
+        taken_i.push_back(int'($signed(smp_i)));
+        taken_q.push_back(int'($signed(smp_q)));
+      end
+      if (smp_edges_out < 2)
+        smp_edges_out++;
+    end
+  end
+
+  // First-sweep words of one window, replayed on searched block window / 10
+  logic [31:0] model_words[CORRELATORS];
+
+  function automatic bit model_window(int ref_count, int offset, int window);
+    int first;
+    int block_first;
+    first = (BLOCK_SAMPLES - (ref_count % BLOCK_SAMPLES)) % BLOCK_SAMPLES;
+    block_first = ref_count + first + BLOCK_SAMPLES * (window / REPLAYS_PER_BLOCK);
+    if (block_first + BLOCK_SAMPLES > taken_q.size())
+      return 1'b0;
+    for (int j = 0; j < CORRELATORS; j++) begin
+      longint sum_i;
+      longint sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int n = 0; n < BLOCK_SAMPLES; n++) begin
+        int level;
+        level = code_level(longint'(offset + first + BLOCK_SAMPLES * (window / REPLAYS_PER_BLOCK) + n
+                                    + 2 * (window * CORRELATORS + j)));
+        sum_i += level * taken_i[block_first + n];
+        sum_q += level * taken_q[block_first + n];
+      end
+      model_words[j] = 32'((sum_i < 0 ? -sum_i : sum_i) + (sum_q < 0 ? -sum_q : sum_q));
+    end
+    return 1'b1;
+  endfunction
+
+  // Bank contents, read from the macros' models
+  logic [31:0] bank_copy[LANES][BANK_WORDS];
+  event        copy_banks;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_peek
+    always @(copy_banks) begin
+      for (int w = 0; w < BANK_WORDS; w++)
+        bank_copy[l][w] = dut.u_acc_bank[l].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[w];
+    end
+  end
+
+  task automatic read_banks();
+    -> copy_banks;
+    #1;
+  endtask
+
+  // Core cycles, and for each search the cycles in which a replay's last sample stands two stages
+  // ahead of the band registers (the dump is triggered at the edge that ends that cycle) and the
+  // first cycle with STOP at search_ctrl
+  longint  core_cycle = 0;
+  realtime core_edge_time;
+  longint  last_cycles[$];
+  longint  stop_cycle;
+  longint  replay_cycles[$];
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    core_edge_time = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if (dut.core_rst_n) begin
+      if (dut.u_replay_reader.ahead_complete)
+        last_cycles.push_back(core_cycle);
+      if (dut.cmd_stop && stop_cycle < 0)
+        stop_cycle = core_cycle;
+      if (dut.replay_start)
+        replay_cycles.push_back(core_cycle);
+    end
+  end
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    #500ns;
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    @(posedge hclk);
+    hresetn <= 1'b1;
+    #2us;
+  endtask
+
+  // Continuous dwells of one sweep, so a STOP is the only end
+  int offset;
+
+  task automatic start_search(input int target);
+    write_reg(A_CTRL, 32'h1);
+    write_reg(A_DWELL, 32'd1);
+    write_reg(A_THRESHOLD, 32'hFFFFFFFF);
+    offset = int'(SIGNAL_POSITION) + taken_q.size() + 8 - 2 * target;
+    write_reg(A_CODE_OFFSET, 32'(offset));
+    last_cycles.delete();
+    replay_cycles.delete();
+    stop_cycle = -1;
+    write_reg(A_COMMAND, 32'd1);
+  endtask
+
+  // Holds hclk so that its next rising edge comes a quarter period into core cycle start_cycle. A
+  // write started then reaches search_ctrl a fixed number of cycles later.
+  task automatic hclk_into(input longint start_cycle);
+    realtime rise;
+    @(posedge hclk);
+    rise = core_edge_time + real'(start_cycle - core_cycle) * 2.0 * core_half + core_half / 2.0;
+    hclk_stretch = rise - ($realtime + 20.0);
+  endtask
+
+  // Offsets of the STOP cycle from the last-sample cycle of the searched replay, and how often each
+  // was reached
+  int landed[int];
+  int stop_lead;
+  int discriminating = 0;
+
+  // One search, stopped so that STOP reaches search_ctrl SHIFT cycles after the cycle in which
+  // replay TARGET's last sample stands ahead of the band registers
+  localparam int TARGET = 3;
+
+  task automatic stopped_search(input int trial, input int shift);
+    logic [31:0] value;
+    logic [31:0] old_words[LANES][BANK_WORDS];
+    logic [31:0] ref_sample;
+    int counted;
+    int landing;
+    int wrong_new;
+    int wrong_old;
+    int differ;
+    longint last_expected;
+
+    read_banks();
+    old_words = bank_copy;
+    start_search(100 + 140 * trial);
+
+    // Replay TARGET's last sample is ahead of the bands 259 cycles after its start
+    while (replay_cycles.size() <= TARGET)
+      @(posedge clk_core);
+    last_expected = replay_cycles[TARGET] + 259;
+    while (core_cycle < last_expected - stop_lead - 12)
+      @(posedge clk_core);
+    hclk_into(last_expected + shift - stop_lead);
+    write_reg(A_COMMAND, 32'd2);
+    #2us;
+
+    check(stop_cycle >= 0, $sformatf("trial %0d: STOP reaches the core", trial));
+    landing = int'(stop_cycle - last_expected);
+    check(landing == shift, $sformatf("trial %0d: STOP reaches the core %0d cycles after the last sample", trial,
+                                      landing));
+    if (last_cycles.size() > TARGET)
+      check(last_cycles[TARGET] == last_expected,
+            $sformatf("trial %0d: replay %0d's last sample ahead of the bands in cycle %0d", trial, TARGET,
+                      last_expected));
+    if (!landed.exists(landing))
+      landed[landing] = 0;
+    landed[landing]++;
+
+    // The dump of every replay whose trigger edge came before the STOP's edge runs; later ones don't
+    counted = 0;
+    foreach (last_cycles[k])
+      if (last_cycles[k] < stop_cycle)
+        counted++;
+    $display("trial %0d: STOP %0d cycles after the last sample of replay %0d, %0d replays dumped", trial,
+             landing, TARGET, counted);
+
+    read_reg(A_STATUS, value);
+    check(value[1:0] == 2'd0, $sformatf("trial %0d: idle after STOP", trial));
+    read_reg(A_STAT_REPLAYS, value);
+    check(value == 32'(counted), $sformatf("trial %0d: STAT_REPLAYS %0d, expected %0d", trial, value, counted));
+    read_reg(A_STAT_UPDATES, value);
+    check(value == 32'(counted * CORRELATORS),
+          $sformatf("trial %0d: STAT_UPDATES %0d, expected %0d", trial, value, counted * CORRELATORS));
+
+    // Windows up to the last dumped one hold their first-sweep words, later ones what they held
+    read_reg(A_REF_SAMPLE, ref_sample);
+    read_banks();
+    wrong_new = 0;
+    wrong_old = 0;
+    differ = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      if (window < counted || window == TARGET)
+        check(model_window(int'(ref_sample), offset, window),
+              $sformatf("trial %0d: samples of window %0d taken", trial, window));
+      for (int j = 0; j < CORRELATORS; j++) begin
+        int h;
+        logic [31:0] word;
+        h = window * CORRELATORS + j;
+        if (h >= HYPOTHESES)
+          break;
+        word = bank_copy[h % LANES][h / LANES];
+        if (window < counted && word != model_words[j])
+          wrong_new++;
+        if (window >= counted && word != old_words[h % LANES][h / LANES])
+          wrong_old++;
+        if (window == TARGET && model_words[j] != old_words[h % LANES][h / LANES])
+          differ++;
+      end
+    end
+    check(wrong_new == 0, $sformatf("trial %0d: %0d words of dumped windows differ from the model", trial, wrong_new));
+    check(wrong_old == 0, $sformatf("trial %0d: %0d words of windows not dumped were written", trial, wrong_old));
+    if (differ == CORRELATORS)
+      discriminating++;
+
+    // The first word of window TARGET through BANK_DATA
+    write_reg(A_BANK_ADDR, 32'(TARGET * CORRELATORS));
+    read_reg(A_BANK_DATA, value);
+    check(value == bank_copy[(TARGET * CORRELATORS) % LANES][(TARGET * CORRELATORS) / LANES],
+          $sformatf("trial %0d: BANK_DATA of hypothesis %0d", trial, TARGET * CORRELATORS));
+  endtask
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    hresetn = 1'b0;
+    smp_valid = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    res_ready = 1'b1;
+    scan_en = 1'b0;
+    reset_all();
+
+    // Bus-to-core latency of a STOP in idle
+    begin
+      longint issued;
+      stop_cycle = -1;
+      issued = core_cycle + 20;
+      hclk_into(issued);
+      write_reg(A_COMMAND, 32'd2);
+      #1us;
+      check(stop_cycle > issued, "STOP reaches the core in idle");
+      stop_lead = int'(stop_cycle - issued);
+      $display("STOP reaches the core %0d cycles after its write starts", stop_lead);
+    end
+
+    // Three cycles either side of the trigger edge
+    for (int trial = 0; trial < 7; trial++)
+      stopped_search(trial, trial - 3);
+
+    foreach (landed[k])
+      $display("STOP %0d cycles after the last sample: %0d trials", k, landed[k]);
+    check(landed.exists(-1) && landed.exists(0) && landed.exists(1),
+          "STOP reached the cycle before, the cycle of and the cycle after a last sample");
+    check(discriminating == 7, $sformatf("window %0d's new words differ from its old ones in %0d trials",
+                                          TARGET, discriminating));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "mutant_stop_dump_tb failed");
+    $finish;
+  end
+
+  initial begin
+    #3ms;
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "mutant_stop_dump_tb timed out");
+  end
+
+endmodule
