@@ -247,7 +247,7 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 	  $(ROUTER) -log $(PNR_DIR)/4_route.log flow/route.tcl
 
 # Structural repairs on the routed layout: synchronizer stages joined directly, a buffer at every data input
-ROUTE_FIX_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route_fix.tcl $(STAGE_SCRIPTS)
+ROUTE_FIX_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route_fix.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
 
 route-fix: $(PNR_DIR)/4_route_fix.odb
 
