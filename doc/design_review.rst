@@ -620,7 +620,7 @@ section Power by operating state).
        edges for them, and the rmw window is checked edge by edge. The
        locked testbench's acquire_busy and track runs. The power bench's
        edge counts per gate in tracking.
-     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+     - pass on the RTL and on route20 (the power bench, every gate 0 edges
        in tracking but the result gate and the per-sample groups)
    * - P2
      - The replay tap's 381 sinks are about 85 ``replay_reader`` flops and
@@ -640,7 +640,7 @@ section Power by operating state).
        epochs) and ``gates_abort_tb`` (rst_smp_n alone in a replay and in
        tracking, then an exact search). The trunk plan's gate and tap rows.
        The power bench in tracking, with its epochs counted.
-     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+     - pass on the RTL and on route20 (the power bench, every gate 0 edges
        in tracking but the result gate and the per-sample groups)
    * - P3
      - The result tap holds 50 sinks, while ``range_out``'s output register
@@ -677,7 +677,7 @@ section Power by operating state).
        hand-over, by STOP and START at two points and by rst_smp_n at three,
        each followed by a search that is exact in every bank word. The power
        bench's edge counts in tracking.
-     - pass on the RTL and on route19 (the power bench, every gate 0 edges
+     - pass on the RTL and on route20 (the power bench, every gate 0 edges
        in tracking but the result gate and the per-sample groups)
    * - P5
      - A gate in series with the replay tap's buffer adds about 0.35 ns at
@@ -692,8 +692,8 @@ section Power by operating state).
        3.0 ns, with the all-sink spread at 0.5 ns.
      - The own clock-tree check at both corners (insertion and all-sink
        spread), the trunk plan and the balance stage's report.
-     - pass on route19: at most 2.373 ns at slow and an all-sink spread of
-       0.379 ns (0.166 ns at fast), in the own clock-tree check
+     - pass on route20: at most 2.397 ns at slow and an all-sink spread of
+       0.402 ns (0.173 ns at fast), in the own clock-tree check
    * - P6
      - The first plan opened each ``dump_rmw`` gate one edge before its dump
        gate for a dump too. ``dump_rmw``'s window base and write-mode copies
@@ -742,7 +742,7 @@ section Power by operating state).
      - The floorplan places ``u_gate_result`` among the control logic below
        the code bank, fed from the west node.
      - The trunk plan's result row and the own clock-tree check.
-     - pass on route19: the result region's 330 flops within 0.011 ns
+     - pass on route20: the result region's 330 flops within 0.011 ns
        (2.300 to 2.311 ns at slow)
    * - P10
      - With ``dump_rmw`` and the peak search behind gates, the four strip
@@ -753,7 +753,7 @@ section Power by operating state).
      - One strip tap from the south node, level with the hub, takes the
        strip's free flops.
      - The trunk plan and the tree stage's log.
-     - pass on route19: 32 flops on the strip tap, 0.005 ns apart at slow
+     - pass on route20: 32 flops on the strip tap, 0.005 ns apart at slow
    * - P11
      - Group gates moved beside their tap buffer spread all their leaf trees
        from the control taps, and their wires overflowed global routing east
@@ -763,7 +763,7 @@ section Power by operating state).
        registers, with one wire each from the tap.
      - The first global route with no gcell over capacity, where the flow
        stops otherwise.
-     - pass on route19 (no gcell over capacity). The margin of a track at
+     - pass on route20 (no gcell over capacity). The margin of a track at
        the hub, in the strip and between the bands is not kept (the open
        items of the release's record)
    * - P12
@@ -775,7 +775,7 @@ section Power by operating state).
        stage, short of its lead.
      - The tree stage's SRAM clock report and the balance stage's all-sink
        spread.
-     - pass on route19: leads of 0.202 to 0.228 ns, no stage taken off
+     - pass on route20: leads of 0.202 to 0.222 ns, no stage taken off
    * - P13
      - A simulation that starts with the core reset already low sees no
        reset edge, and the simulator applies an asynchronous reset only at

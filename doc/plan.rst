@@ -1662,10 +1662,6 @@ Floorplan and routing
 Figures
 ~~~~~~~
 
-The layout of this release is run route19, whose power by state was measured
-by ``make power-states`` on it (typical corner, 160 MHz). Timing and spreads
-are the flow's own, after the balance stage.
-
 The timing figures below come from sign-off's slack check of each
 configuration on route18, by endpoint at the slow corner for the path
 classes, and the cell, spare and hold figures from the flow's reports of
@@ -1891,8 +1887,8 @@ whose padding is moved below it can give back only what it had. With a gate
 or a padding stage at every tap, the insertion at slow was planned to rise
 from release 2.0's 2.61 ns to about 2.85 ns of the 3.0 ns allowed, with the
 all-sink spread still planned at 0.5 ns against the specification's 0.6 ns.
-In run route19 the insertion at slow is at most 2.37 ns and the all-sink
-spread 0.379 ns, without the derate. Moving the padding below the gates cost
+In run route20 the insertion at slow is at most 2.40 ns and the all-sink
+spread 0.402 ns, without the derate. Moving the padding below the gates cost
 less than planned, because the trunk's own stages are fewer (35 buffers
 against 45) and the padding stage is a smaller, quicker buffer.
 
@@ -1901,7 +1897,7 @@ about 4.0 ns at slow, and its hold rises by the same. The unit and group
 gates have no retiming flop. Their enables leave flops at the full insertion
 delay and meet a gate clock that is early by the padding and leaf tree below
 the gate. Each is timed at setup and hold, in both modes and at both
-corners, against its own gate's clock. In route19 the worst enable setup
+corners, against its own gate's clock. In route20 the worst enable setup
 slack is 0.771 ns at slow (the band gates) and the worst hold slack 0.497 ns
 at fast (the ``search_ctrl`` reference gate), with the derate.
 
@@ -1929,16 +1925,20 @@ put back any port buffer that their timing repair took out.
 Figures
 ~~~~~~~
 
+The layout of this release is run route20, signed off in run signoff13, whose
+``make power-states`` gives the power (typical corner, 160 MHz). Timing and
+spreads are the flow's own, after the balance stage.
+
 =========================================  =======================  =====================
 Figure                                     Plan                     Release 2.1
 =========================================  =======================  =====================
 Tracking, gates closed (160 MHz, typical)  at most 12.0 mW          5.86 mW
 Idle after reset                           at most 10.0 mW          5.30 mW
 Search                                     at most 57.4 mW          37.80 mW
-clk_core insertion, all sinks, slow        about 2.85 ns, max 3.0   2.37 ns
-Spread of all sinks, slow / fast           0.5 ns planned           0.379 / 0.166 ns
-Spread of the flops, slow / fast           0.3 / 0.15 ns            0.213 / 0.095 ns
+clk_core insertion, all sinks, slow        about 2.85 ns, max 3.0   2.40 ns
+Spread of all sinks, slow / fast           0.5 ns planned           0.402 / 0.173 ns
+Spread of the flops, slow / fast           0.3 / 0.15 ns            0.236 / 0.102 ns
 Worst gate enable setup, slow              above 0                  +0.771 ns
 Worst setup, slow, 6.25 ns                 above 0                  +0.361 ns
-Placed cells                               at most 54,564           54,513
+Placed cells                               at most 54,564           54,514
 =========================================  =======================  =====================

@@ -1,5 +1,5 @@
-route19 and power03: the layout of release 2.1
-==============================================
+route19, power03 and route20: the layout of release 2.1
+=======================================================
 
 route19 is ``make final`` at 8 threads on the RTL of commit 2546456 (the unit
 and group clock gates) with the trunk of commit 1959591, synthesized at
@@ -134,3 +134,36 @@ figures are those of the sign-off run.
 
 Not run here: the sign-off command (see the release's sign-off record), and
 the split of route19's power by class and place.
+
+route20
+-------
+
+The first sign-off run of route19 (signoff12, from a clean clone of commit
+3d00cf6, stopped by hand in the 160 MHz configuration's DRC) failed
+one check, electrical, on the Liberty's fanout limit at every mode and
+corner::
+
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst _036227_/X 10 (at most 8), clk_core_tap_control_sw/X 10 (at most 8)
+
+The south-west control tap's buffer drove its first padding stage and nine
+group gates, and the core reset's root (the reset synchronizer's test-mode
+gate) fed the planned tree's top buffer and nine data loads of the gates
+that stay open through a reset, which the new RTL added. The placement's
+repair reported the second one and left it, since the net is kept from
+repair once the tree is built. A try that mended both where they arise, in
+the tree stage's assignment and in the reset tree, moved the placement, and
+its first global route stood one gcell a track over beside band 1. route20
+therefore keeps route19's placement, trees and routes, and the route-fix
+stage mends both as an ECO (commit 60b9bd9)::
+
+    fanout: u_track_loop.u_gate_arm.u_cell moved from clk_core_tap_control_sw to clk_core_tap_control_centre
+    fanout: u_track_loop.u_gate_capture.u_cell moved from clk_core_tap_control_sw to clk_core_tap_control_centre
+    fanout: _000520_ had 10 loads, 3 moved behind _000520__fanout12399
+    nets routed again 4
+    router markers 0
+
+The balance stage then padded the taps again and passed: flop spread
+0.236 / 0.102 ns and all-sink spread 0.402 / 0.173 ns at slow / fast,
+setup +0.361 ns at slow and hold +0.068 ns at fast, 54,514 placed cells. The
+own clock-tree check gives 1.995 to 2.397 ns at slow (skew 0.402 ns) and
+0.877 to 1.050 ns at fast, and the worst enable slacks are unchanged.
