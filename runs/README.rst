@@ -119,7 +119,7 @@ placement, routing, power, slack, sdc, exceptions, constrained and goals)
 that recorded runs/signoff.csv for release 2.1. signoff12, ``make signoff``
 from a clean clone of 3d00cf6, failed the electrical check on two nets over
 the fanout limit and was stopped; route20 is route19 with the route-fix
-stage's ECO for them (same record as route19).
+stage's ECO for them (same record as route19), and route20.png its routed clock.
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
