@@ -167,3 +167,34 @@ The balance stage then padded the taps again and passed: flop spread
 setup +0.361 ns at slow and hold +0.068 ns at fast, 54,514 placed cells. The
 own clock-tree check gives 1.995 to 2.397 ns at slow (skew 0.402 ns) and
 0.877 to 1.050 ns at fast, and the worst enable slacks are unchanged.
+
+power04: route20's tracking power by class
+-------------------------------------------
+
+``signoff/power_parts.sh`` on windows of route20 that ``signoff/power_states.sh``
+kept for tracking and idle (the power bench of commit d82127d, 160 MHz,
+typical corner), as power02 split route18's. The rows add up to the timer's
+total in both states::
+
+    power parts track: rows add up to 4.032 1.815 0.014 5.862 mW, the report gives 4.032 1.815 0.014 5.862 mW (internal, switching, leakage, total), the state's own run 5.862 mW
+    power parts idle: rows add up to 3.685 1.607 0.014 5.305 mW, the report gives 3.685 1.607 0.014 5.305 mW (internal, switching, leakage, total), the state's own run 5.306 mW
+
+==========================================  ==================  ==================
+Tracking (mW)                               route18 (power02)   route20 (power04)
+==========================================  ==================  ==================
+Trunk nodes and repeaters                   0.785               0.850
+Tap drivers and tap buffers                 0.817               0.620
+Padding stages                              1.142               0.104
+Leaf buffers of the ungated taps            9.082               1.597
+Flops on the ungated taps                   10.441              1.016
+Leaf buffers and flops behind group gates   \-                  0.417
+Gates                                       0.041               0.117
+clk_smp and hclk networks and flops         0.833               0.799
+Logic, SRAMs, the rest                      0.327               0.342
+Total                                       23.468              5.862
+==========================================  ==================  ==================
+
+The ungated taps now hold 285 flops (3,039 in route18), at about 3.6 uW a flop
+with their leaf buffers, and what runs every cycle is mostly the trunk, the
+four ungated taps' trees and the other two clocks. In idle the split is the
+same but for the tracking loop's per-sample groups (5.305 mW).
