@@ -4,14 +4,85 @@ Herneshaw-RNG integration notes
 ``rngcorr`` is delivered as one flat hard block with ten SRAM macros inside.
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
-behind the figures below are in the design plan. Release 2.0 is a new layout
-with the same outline, pins and macros, signed off as the 160 MHz grade and as
-the 140 MHz part. What it changes for the chip is in the next section, whose
-figures come from the layout of release 2.0, run route18, and its sign-off
-runs. Every figure names the run it comes from. In the sections after the
-next, run route10 is the layout of release 1.1, and signoff07 is the sign-off
-run on it. Release 1.2 is route10 with a metal-only change (run eco01), and
-every figure that the change does not move is route10's.
+behind the figures below are in the design plan. Release 2.1 is a new layout
+that lowers the power of tracking and idle, and the first section gives what
+it changes. Release 2.0 is the layout before it, with the same outline, pins
+and macros, signed off as the 160 MHz grade and as the 140 MHz part. What
+release 2.0 changed for the chip is in the second section, whose figures
+come from its layout, run route18, and its sign-off runs. Every figure names
+the run it comes from. In the sections after those two, run route10 is the
+layout of release 1.1, and signoff07 is the sign-off run on it. Release 1.2
+is route10 with a metal-only change (run eco01), and every figure that the
+change does not move is route10's.
+
+Release 2.1, power in tracking and idle
+---------------------------------------
+
+Release 2.1 is a new layout of release 2.0's block (run route20, signed off in runs signoff13 and release07),
+signed off again as the 160 MHz grade and as the 140 MHz part in the same
+two configurations. Clock gates inside the block now stop whole units and
+register groups while they have nothing to do, so that far fewer flops see
+clk_core in tracking and idle. Nothing changes at the ports. Every port and
+register behaves as in release 2.0, cycle for cycle, and the register map
+stays revision 0x02 (interface specification, section Revisions). The
+outline, the pins, the macros, the power grid and its feed points, the
+constraints, the port budgets, the modes and the resets are release 2.0's.
+
+The power of each operating state, measured as in section Power by operating
+state, at 160 MHz and the typical corner unless noted, in mW:
+
+===================================  =====================  ====================  ============
+State                                Release 2.0 (route18)  Release 2.1           Target
+===================================  =====================  ====================  ============
+Search                               57.4                   37.8                  at most 57.4
+Tracking, regional gates closed      23.5                   5.9                   at most 12.0
+Tracking, regional gates held open   72.8                   52.9
+Idle after reset                     23.2                   5.3                   at most 10.0
+Scan shift, 25 MHz                   29.6                   29.8
+Search at 140 MHz                    54.1                   36.9
+Sign-off's workload power            47.5                   21.9                  no higher
+===================================  =====================  ====================  ============
+
+The power bench now also counts the edges that each gate passes in every
+state and fails a state in which a gate passes an edge that the state's
+events do not call for. With the regional gates held open, the peak search's
+gate opens too, because its enable follows the dump gates' retiming flops,
+whose nets the force sets.
+
+What changes for the chip:
+
+- The clk_core insertion delay changes with the gates and the padding below
+  them, as the table below gives. The chip balances clk_core against it as
+  before (section Clocks).
+- scan_en holds all 47 clock gates of the block open in scan shift, the
+  seventeen regional gates and the 30 new ones. The scan chains are traced
+  again on the new layout (chain 0 holds 1,087 flops and chains 1 to 7 hold 1,088 each, 8,703 on
+  clk_core, chain 8 holds 183 and chain 9 321, and each shifts without a
+  wrong bit in the scan-shift check).
+- Every hand-off view is built again from the new layout and checked
+  against it (section Hand-off views). The abstract keeps release 2.0's
+  outline, pins and straps, and the constraints are unchanged.
+
+clk_core insertion delay of release 2.1, from the pin to every flop and SRAM
+clock pin, read as for release 2.0 in the next section:
+
+==================  ======================  ===========================  ===========================
+Corner              Port registers, mean    Models, earliest             Models, latest
+==================  ======================  ===========================  ===========================
+Slow, 1.08 V 125 C  2.37 ns                 1.94 ns                      2.41 ns
+Typical             1.52 ns                 1.21 ns                      1.50 ns
+Fast, 1.32 V -40 C  1.05 ns                 0.81 ns                      1.00 ns
+==================  ======================  ===========================  ===========================
+
+The port-register figures are sign-off's mean arrival at the registers
+behind the clk_core ports, with its 5% derate (run signoff13). The model
+figures are min_clock_tree_path and max_clock_tree_path of the clk_core pin
+in the functional models of route20, at the smallest input slew, and the
+views check found nothing on them.
+
+On the extracted wires without derate, the flops spread over 0.236 ns at
+slow and 0.102 ns at fast, and all sinks over 0.402 and 0.173 ns, in the
+balance stage's report on the extracted wires of route20.
 
 Release 2.0 and the 160 MHz grade
 ---------------------------------

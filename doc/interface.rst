@@ -508,8 +508,16 @@ Revision  Releases      Change from the revision before
 ========  ============  ==========================================================
 0x01      1.0 and 1.1   First revision. Reserved addresses get OKAY, read 0 and
                         write nothing. IRQ_STATUS and IRQ_ENABLE have six bits.
-0x02      1.2 and 2.0   Reserved addresses get ERROR. BUS_ERROR and its enable bit
+0x02      1.2 to 2.1    Reserved addresses get ERROR. BUS_ERROR and its enable bit
                         are added. Release 1.2 made it as a metal-only change
                         of release 1.1. Release 2.0 has it in the RTL, on new
                         base layers.
 ========  ============  ==========================================================
+
+Release 2.1 keeps revision 0x02. It gates clk_core inside the block and
+changes nothing at the ports or in the behaviour of any register, so every
+port and register does what it did in release 2.0, cycle for cycle, at both
+grades. Only the block's clk_core insertion delay changes (2.37 ns
+at the port registers at the slow corner, against 2.59 ns in release 2.0),
+and the integration notes give it by corner in section Release 2.1, power in
+tracking and idle.
