@@ -74,6 +74,7 @@ rec140d    2026-12-26  97a3a10       sign-off    +1.005  0.000   +0.060  \-     
 signoff12  2026-12-26  97a3a10       sign-off    +0.142  0.000   +0.060  \-        \-     1,035,520
 route20    2026-12-26  60b9bd9       route fix   +0.361  0.000   +0.068  0 (GR)    0      1,035,534
 power04    2026-12-26  60b9bd9       power       \-      \-      \-      \-        \-     \-
+signoff13  2026-12-26  cf64f5a       sign-off    +0.142  0.000   +0.060  \-        0      1,035,534
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -123,6 +124,10 @@ the fanout limit and was stopped; route20 is route19 with the route-fix
 stage's ECO for them (same record as route19), and route20.png its routed clock.
 power04 splits route20's tracking and idle power by class as power02 did
 route18's (same record).
+signoff13 is ``make signoff`` from a clean clone of cf64f5a, which rebuilt
+route20 and signed it off in both configurations, and release07 ``make
+release`` in that clone (runs/signoff13_release21.rst, which also records
+signoff12).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
