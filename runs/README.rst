@@ -75,6 +75,7 @@ signoff12  2026-12-26  97a3a10       sign-off    +0.142  0.000   +0.060  \-     
 route20    2026-12-26  60b9bd9       route fix   +0.361  0.000   +0.068  0 (GR)    0      1,035,534
 power04    2026-12-26  60b9bd9       power       \-      \-      \-      \-        \-     \-
 signoff13  2026-12-26  cf64f5a       sign-off    +0.142  0.000   +0.060  \-        0      1,035,534
+release07  2026-12-26  cf64f5a       release     +0.142  0.000   +0.060  \-        0      1,035,534
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03

@@ -74,5 +74,7 @@ reset 8,312 flops behind 1,204 buffers, depth 4 to 6, recovery +2.758 /
 release07
 ---------
 
-``make release`` in the same clone right after signoff13. Not finished when
-this record was written.
+``make release`` in the same clone right after signoff13, in about 35
+minutes: SIGNOFF PASS with the release bars for rngcorr_160 and for rngcorr,
+31 checks each, nothing open, DRC clean again (979 s for the first
+configuration).

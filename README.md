@@ -27,9 +27,9 @@ build folder, `make signoff` (run signoff13) rebuilt route20 and gave
 SIGNOFF PASS for rngcorr_160 and for rngcorr, 31 checks each; every own
 check passed, the hand-off views' check found nothing, and `make
 power-states` met every power target. `make release` in the same clone (run
-release07), the release bars for both configurations, is the last step of the
-release and had not finished when this was written. The pending list is
-empty. The commits after cf64f5a change documents and records only.
+release07) then gave SIGNOFF PASS with the release bars for both
+configurations, nothing open. The pending list is empty. The commits after
+cf64f5a change documents and records only.
 
 In tracking the block now draws 5.9 mW at 160 MHz and the typical corner
 (23.5 mW in release 2.0), and 5.3 mW in idle (23.2 mW). The power record of
@@ -90,7 +90,7 @@ and the flow's reports of the same layout. Power is at the typical corner.
 | Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff13 | closed |
 | Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff13 | closed |
 | Hand-off views | built and checked | built; no finding in the views check | same views | signoff13 | closed |
-| Release bars | `signoff run --release`, nothing open | not finished when written | not finished | release07 | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | release07 | closed |
 
 ## Using the repository
 
