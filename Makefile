@@ -30,7 +30,7 @@ EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
 .PHONY: all synth equiv floorplan place cts route route-fix balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
-.PHONY: check-place check-floorplan picture picture-route path-list model-test bench-ring signoff-command release release-command check-designs
+.PHONY: check-place check-floorplan picture picture-route path-list correlate model-test bench-ring signoff-command release release-command check-designs
 .DELETE_ON_ERROR:
 
 all: synth equiv
@@ -139,6 +139,23 @@ path-list: $(PNR_DIR)/final.def
 	  SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
 	  $(ROUTER) -log $(BUILD)/path_list/path_list.log flow/path_list.tcl > /dev/null
 	@cat $(BUILD)/path_list/paths_timing.rpt
+
+# Flow's routed timing beside sign-off's on the same layout, both configurations. CORRELATE_DB and
+# CORRELATE_SIGNOFF may name a released layout and its sign-off output instead of this build's.
+CORRELATE_DB ?= $(PNR_DIR)/final.odb
+CORRELATE_SIGNOFF ?= $(BUILD)/signoff
+CORRELATE_DIR ?= $(BUILD)/correlate
+CORRELATE_PERIODS = rngcorr_160:$(PERIOD_160) rngcorr:$(PERIOD_140)
+correlate: $(CORRELATE_DB)
+	@for pair in $(CORRELATE_PERIODS); do \
+	  config=$${pair%%:*}; mkdir -p $(CORRELATE_DIR)/$$config; \
+	  echo "flow timing of $$config at $${pair#*:} ns: $(CORRELATE_DIR)/$$config"; \
+	  OUT_DIR=$(CORRELATE_DIR)/$$config DB=$(CORRELATE_DB) CORE_PERIOD_NS=$${pair#*:} \
+	    SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	    $(ROUTER) -log $(CORRELATE_DIR)/$$config/correlate.log flow/correlate.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/correlate.py --flow $(CORRELATE_DIR) --signoff $(CORRELATE_SIGNOFF) --out $(CORRELATE_DIR) \
+	  $(SIGNOFF_CONFIGS)
 
 # Reference model
 model-test:
