@@ -50,6 +50,7 @@ for state in $states; do
   {
     sh signoff/kit_models.sh
     echo "$pnr/final.v"
+    echo +incdir+tests
     echo signoff/power_tb.sv
     echo "+state=$state"
     echo "+case=$workload"

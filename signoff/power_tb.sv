@@ -28,63 +28,7 @@ module power_tb;
   localparam int SHIFT_FILL = 1100;
   localparam int SHIFT_WINDOW = 2000;
 
-  logic clk_core = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic clk_smp = 1'b0;
-  logic rst_smp_n = 1'b0;
-  logic [7:0] smp_i = '0;
-  logic [7:0] smp_q = '0;
-  logic smp_valid = 1'b0;
-  logic hclk = 1'b0;
-  logic hresetn = 1'b0;
-  logic ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0] ahb_htrans = '0;
-  logic ahb_hwrite = 1'b0;
-  logic [31:0] ahb_hwdata = '0;
-  wire [31:0] ahb_hrdata;
-  wire ahb_hreadyout;
-  wire ahb_hresp;
-  wire ahb_irq;
-  logic res_ready = 1'b1;
-  wire res_valid;
-  wire [63:0] res_data;
-  wire res_epoch;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [9:0] scan_in = '0;
-  wire [9:0] scan_out;
-
-  rngcorr dut (
-    .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
-    .clk_smp(clk_smp),
-    .rst_smp_n(rst_smp_n),
-    .smp_i(smp_i),
-    .smp_q(smp_q),
-    .smp_valid(smp_valid),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(3'd2),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
-    .ahb_hrdata(ahb_hrdata),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .ahb_irq(ahb_irq),
-    .res_ready(res_ready),
-    .res_valid(res_valid),
-    .res_data(res_data),
-    .res_epoch(res_epoch),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "rngcorr_dut.svh"
 
   // Regional gate enables and gated clocks
   wire [GATES-1:0] gate_enable = {

@@ -85,129 +85,8 @@ module gates_result_tb;
   localparam logic [11:0] A_BANK_DATA = 12'h058;
   localparam logic [11:0] A_STAT_REPLAYS = 12'h060;
 
-  // Clocks
-  logic clk_core = 1'b0;
-  logic clk_smp = 1'b0;
-  logic hclk = 1'b0;
-  real  core_half = 3.125;
-
-  initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_half = period / 2.0;
-  end
-
-  always #(core_half) clk_core = !clk_core;
-  always #41.6665 clk_smp = !clk_smp;
-  always #10 hclk = !hclk;
-
-  logic        rst_core_n;
-  logic        rst_smp_n;
-  logic        hresetn;
-  logic [7:0]  smp_i;
-  logic [7:0]  smp_q;
-  logic        smp_valid;
-  logic        ahb_hsel;
-  logic [11:0] ahb_haddr;
-  logic [1:0]  ahb_htrans;
-  logic        ahb_hwrite;
-  logic [2:0]  ahb_hsize;
-  logic [31:0] ahb_hwdata;
-  wire         ahb_hready;
-  logic [31:0] ahb_hrdata;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic        ahb_irq;
-  logic        res_ready;
-  logic        res_valid;
-  logic [63:0] res_data;
-  logic        res_epoch;
-  logic        scan_en;
-  logic [9:0]  scan_out;
-
-  assign ahb_hready = ahb_hreadyout;
-
-  rngcorr dut (
-    .clk_core(clk_core),
-    .rst_core_n(rst_core_n),
-    .clk_smp(clk_smp),
-    .rst_smp_n(rst_smp_n),
-    .smp_i(smp_i),
-    .smp_q(smp_q),
-    .smp_valid(smp_valid),
-    .hclk(hclk),
-    .hresetn(hresetn),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
-    .ahb_hrdata(ahb_hrdata),
-    .ahb_hreadyout(ahb_hreadyout),
-    .ahb_hresp(ahb_hresp),
-    .ahb_irq(ahb_irq),
-    .res_ready(res_ready),
-    .res_valid(res_valid),
-    .res_data(res_data),
-    .res_epoch(res_epoch),
-    .test_mode(1'b0),
-    .scan_en(scan_en),
-    .scan_in(10'd0),
-    .scan_out(scan_out)
-  );
-
-  int passed = 0;
-  int failed = 0;
-
-  task automatic check(input bit ok, input string what);
-    if (ok) begin
-      passed++;
-    end else begin
-      failed++;
-      $display("FAIL %0t %s", $time, what);
-    end
-  endtask
-
-  // Bus manager
-  task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                     output logic [31:0] rdata, output bit error);
-    int waited;
-    @(posedge hclk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= address;
-    ahb_htrans <= 2'b10;
-    ahb_hwrite <= write;
-    ahb_hsize <= 3'd2;
-    @(posedge hclk);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= wdata;
-    waited = 0;
-    error = 1'b0;
-    do begin
-      @(posedge hclk);
-      waited++;
-      if (ahb_hresp)
-        error = 1'b1;
-    end while (!ahb_hreadyout && waited < 4000);
-    check(waited < 4000, $sformatf("transfer to %h completes", address));
-    rdata = ahb_hrdata;
-  endtask
-
-  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
-    logic [31:0] unused;
-    bit error;
-    bus(1'b1, address, value, unused, error);
-    check(!error, $sformatf("write to %h gets OKAY", address));
-  endtask
-
-  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
-    bit error;
-    bus(1'b0, address, 32'd0, value, error);
-    check(!error, $sformatf("read of %h gets OKAY", address));
-  endtask
+  localparam real CORE_PERIOD_NS = 6.25;
+  `include "rngcorr_harness.svh"
 
   // Code: a(i + 18) = a(i + 7) xor a(i), chips 0 to 17 all ones
   bit code_chip[CODE_LENGTH];
@@ -517,18 +396,6 @@ module gates_result_tb;
   int          taken_before;
 
   initial begin
-    rst_core_n = 1'b0;
-    rst_smp_n = 1'b0;
-    hresetn = 1'b0;
-    smp_valid = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = '0;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    ahb_hwdata = '0;
-    res_ready = 1'b1;
-    scan_en = 1'b0;
     #1;
     sort_gates();
     begin

@@ -31,7 +31,7 @@ for bench in $benches; do
   mkdir -p "$out/$bench"
   # shellcheck disable=SC2046,SC2086
   if ! verilator --binary --timing --assert -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j 4 --build-jobs 4 \
-      --top-module "$bench" --Mdir "$out/$bench/obj" -o "$bench" \
+      -Itests --top-module "$bench" --Mdir "$out/$bench/obj" -o "$bench" \
       "$rtl/rngcorr_pkg.sv" $(files_for "$bench") "tests/$bench.sv" $kit \
       > "$out/$bench/build.log" 2>&1; then
     tail -20 "$out/$bench/build.log"
