@@ -238,7 +238,7 @@ bench-ring: bench
 	test -z "$$failed"
 
 # Clock trees, then setup and hold repair on them in both modes
-STAGE_SCRIPTS = flow/kit.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
+STAGE_SCRIPTS = flow/kit.tcl flow/extract.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
 CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/trunk.tcl flow/sram_clock.tcl flow/spares.tcl \
   $(STAGE_SCRIPTS)
 

@@ -89,8 +89,8 @@ proc end_arrivals {paths} {
 # reference is timed the same way: the limit as the others' late slew, zero as
 # their early slew.
 proc cell_slew_limit {corner} {
-  global kit view_corners
-  set channel [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view_corners $corner cells].lib]
+  global cell_lib_dir view_corners
+  set channel [open $cell_lib_dir/sg13g2_stdcell_[dict get $view_corners $corner cells].lib]
   set text [read $channel]
   close $channel
   if {![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {

@@ -8,7 +8,7 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_modes
 set_kit_parasitics
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_kit_parasitics
 
 set channel [open $::env(OUT) w]
 puts $channel [format "%-42s %8s %8s %8s %8s" end "setup" "hold" "setup" "hold"]

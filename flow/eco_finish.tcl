@@ -35,7 +35,7 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 write_sdc $out_dir/final.sdc
 
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_kit_parasitics
 report_corner_timing eco_final $report_dir
 report_clock_regions $report_dir/eco_final_clocks.rpt
 

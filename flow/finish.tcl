@@ -41,7 +41,7 @@ write_verilog $out_dir/final.v
 write_sdc $out_dir/final.sdc
 
 # Reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_kit_parasitics
 report_corner_timing 5_final $report_dir
 report_clock_regions $report_dir/5_final_clocks.rpt
 report_gate_enables $report_dir/5_final_clocks.rpt

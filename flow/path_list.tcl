@@ -24,7 +24,7 @@ set_kit_parasitics
 
 # Placed layouts are timed on the placement estimate, routed ones on extracted wires
 if {$::env(PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  extract_kit_parasitics
 } else {
   estimate_parasitics -placement
 }

@@ -21,6 +21,7 @@ proc read_modes {} {
     define_scene shift_fast -mode shift -liberty $fast_libraries
   }
   set_mode func
+  set ::read_constraints read_modes
 }
 
 # Clock sinks by region
@@ -89,7 +90,7 @@ proc clock_sinks {} {
 proc layout_parasitics {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
-      extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+      extract_kit_parasitics
       return extracted
     }
   }

@@ -22,7 +22,6 @@ read_modes
 set_kit_parasitics
 source $flow_dir/layers.tcl
 set block [ord::get_db_block]
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set channel [open $report_dir/4_route_fix.rpt w]
 set touched {}
 global_route -start_incremental
@@ -229,7 +228,7 @@ if {$markers || [llength $unwired]} {
   error "route fix: $markers router markers, [llength $unwired] nets without wires (4_route_fix.rpt)"
 }
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_kit_parasitics
 report_corner_timing 4_route_fix $report_dir
 show_reports $report_dir {4_route_fix.rpt 4_route_fix_timing.rpt}
 write_db $out_dir/4_route_fix.odb

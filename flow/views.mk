@@ -31,7 +31,7 @@ VIEW_SDCS = $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/rngcorr_$(set).sdc)
 VIEW_FILES = $(VIEWS_DIR)/rngcorr.gds $(VIEWS_DIR)/rngcorr.lef $(VIEWS_DIR)/rngcorr.v $(VIEWS_DIR)/rngcorr_pg.v \
   $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 VIEW_TIMING = $(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/timing_$(set)_$(corner).tsv))
-VIEW_SCRIPTS = flow/views_corners.tcl flow/kit.tcl
+VIEW_SCRIPTS = flow/views_corners.tcl flow/kit.tcl flow/extract.tcl
 
 .PHONY: views check-views
 

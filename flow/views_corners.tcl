@@ -8,11 +8,11 @@ set view_corners {
 
 # One corner's cells and SRAMs, and nothing else, so no other corner's delays can reach a view
 proc read_corner_liberty {corner {timing_corner ""}} {
-  global kit sram_macros view_corners
+  global cell_lib_dir sram_lib_dir sram_macros view_corners
   set option [expr {$timing_corner eq "" ? {} : [list -corner $timing_corner]}]
-  read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view_corners $corner cells].lib
+  read_liberty {*}$option $cell_lib_dir/sg13g2_stdcell_[dict get $view_corners $corner cells].lib
   foreach macro $sram_macros {
-    read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_[dict get $view_corners $corner srams].lib
+    read_liberty {*}$option $sram_lib_dir/${macro}_[dict get $view_corners $corner srams].lib
   }
 }
 

@@ -23,5 +23,4 @@ write_verilog -remove_cells $fill_cells $out/rngcorr.v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $out/rngcorr_pg.v
 
 # Parasitics at nominal RC
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/rngcorr_rcnom.spef
+write_kit_spef $out/rngcorr_rcnom.spef

@@ -21,9 +21,9 @@ set libraries {
 }
 lassign [dict get $libraries $corner] cell_suffix sram_suffix
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+read_liberty -corner $corner $cell_lib_dir/sg13g2_stdcell_$cell_suffix.lib
 foreach macro $sram_macros {
-  read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
+  read_liberty -corner $corner $sram_lib_dir/${macro}_$sram_suffix.lib
 }
 read_db $::env(DB)
 set ::clock_tree_built 1

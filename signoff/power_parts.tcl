@@ -17,7 +17,7 @@ read_db $::env(LAYOUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set scene [lindex [sta::scenes] 0]
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_kit_parasitics [dict create [[lindex [sta::scenes] 0] name] typ]
 set block [ord::get_db_block]
 
 # Kind of each master

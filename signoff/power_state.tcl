@@ -15,29 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set scene [lindex [sta::scenes] 0]
 
-# Parasitics
-# The slow corner takes the nominal extraction with its capacitance scaled by
-# 1.12, as the hand-off views and sign-off time that corner.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set rc [dict get $view_corners $corner rc]
-if {$rc eq "rcnom"} {
-  extract_parasitics -for_timing -ext_model_file $rules
-} elseif {$rc eq "rcmax"} {
-  extract_parasitics -ext_model_file $rules
-  set nominal [file rootname $out]_rcnom.spef
-  write_spef $nominal
-  set scaled [file rootname $out]_rcmax.spef
-  exec sed {1,20s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $nominal > $scaled
-  if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $scaled}]} {
-    puts "FAIL power: no capacitance unit to scale in $nominal"
-    exit 1
-  }
-  read_spef $scaled
-  file delete $nominal $scaled
-} else {
-  puts "FAIL power: no parasitics for RC corner $rc"
-  exit 1
-}
+# Parasitics of the corner, as every timing run of the flow reads them
+extract_kit_parasitics [dict create [$scene name] $corner]
 
 # Activity of the window
 # The dump holds the block's nets, so each net gives its pins their activity.
