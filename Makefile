@@ -276,7 +276,7 @@ $(PNR_DIR)/4_route_fix.odb: $(PNR_DIR)/route_fix.sha
 	  $(ROUTER) -log $(PNR_DIR)/4_route_fix.log flow/route_fix.tcl
 
 # Trunk padding set again from the routed and extracted layout, as an ECO on the routed database
-BALANCE_INPUTS = $(PNR_DIR)/4_route_fix.odb $(FUNC_SDC) $(SHIFT_SDC) flow/balance.tcl flow/trunk.tcl $(STAGE_SCRIPTS)
+BALANCE_INPUTS = $(PNR_DIR)/4_route_fix.odb $(FUNC_SDC) $(SHIFT_SDC) flow/balance.tcl flow/trunk.tcl flow/sram_clock.tcl $(STAGE_SCRIPTS)
 
 balance: $(PNR_DIR)/4_balance.odb
 

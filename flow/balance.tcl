@@ -8,6 +8,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 source $flow_dir/kit.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/sram_clock.tcl
 
 read_kit_liberty
 read_db $out_dir/4_route_fix.odb
@@ -16,12 +17,11 @@ read_modes
 set_kit_parasitics
 source $flow_dir/layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Spread of the clk_core sinks in ns, of the flops at each corner and of all
 # sinks, SRAM clock pins included, against the specification's skew
 set flop_spread_limit {slow 0.30 fast 0.15}
-set all_spread_limit 0.6
+set all_spread_limit 0.5
 
 # Arrivals are read without the derate, as the trunk plan reads them, so the
 # derate is taken off the functional mode for each measurement and the SDC's
@@ -42,17 +42,17 @@ proc derate_on {} {
   close $channel
 }
 
-# Worst slack and failing ends by scene and check
+# Worst slack and the ends below the aim by scene and check
 proc timing_summary {} {
   set summary {}
   foreach scene {slow fast shift_slow shift_fast} {
-    foreach {check delay} {setup max hold min} {
+    foreach {check delay aim} [list setup max $::setup_aim hold min $::hold_aim] {
       set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
       if {![llength $paths]} {
         error "balance: no $check path at $scene"
       }
       set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max 0 -group_path_count 100000 \
+      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max $aim -group_path_count 100000 \
         -endpoint_path_count 1]
       dict set summary $scene $check [list $worst [llength $ends]]
     }
@@ -90,10 +90,15 @@ proc clock_power {} {
 }
 
 # Windows, stage delay and figures of the trunk as it stands, without derate
-proc measure_trunk {} {
-  derate_off
+# unless asked
+proc measure_trunk {{derated 0}} {
+  if {!$derated} {
+    derate_off
+  }
   lassign [trunk_measure all] windows stage
-  derate_on
+  if {!$derated} {
+    derate_on
+  }
   set flops {slow {} fast {}}
   set all {slow {} fast {}}
   set sinks 0
@@ -130,7 +135,7 @@ proc window_text {values} {
 # The extraction's wires are the ones timing sees from here on. The trunk's
 # layers, rule and marks are set again, since the layers are not kept in the
 # database.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_kit_parasitics
 trunk_recover
 trunk_reserve_placed
 protect_trunk clock_trunk
@@ -167,6 +172,51 @@ dict for {tap count} $counts {
     dict set changes $tap [list [dict get $::trunk_pads $tap] $count]
   }
 }
+
+# Moves against the aims
+# A tap's padding shifts the clock of every sink below it by the stage delay
+# per step: paths captured there gain setup and lose hold, paths launched
+# there the opposite. A move is kept only where the tap's worst paths stay at
+# the aims at both corners, or get no worse than they are.
+proc tap_worst {pins scene delay side} {
+  set paths [find_timing_paths -path_delay $delay -scene $scene $side $pins -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+proc move_keeps_aims {tap steps stage} {
+  lassign [trunk_tap_sinks $tap] flops srams
+  set pins [get_pins [concat $flops $srams]]
+  foreach scene {slow fast} {
+    set shift [expr {$steps * [dict get $stage $scene]}]
+    foreach {side delay aim sign} [list -to max $::setup_aim 1 -to min $::hold_aim -1 \
+        -from max $::setup_aim -1 -from min $::hold_aim 1] {
+      set worst [tap_worst $pins $scene $delay $side]
+      if {$worst eq ""} {
+        continue
+      }
+      set moved [expr {$worst + $sign * $shift}]
+      if {$moved < $aim && $moved < $worst} {
+        return [list 0 [format "%s %s %s at %s %.3f to %.3f ns" $tap $side [expr {$delay eq "max" ? "setup" : "hold"}] \
+          $scene $worst $moved]]
+      }
+    }
+  }
+  return {1 {}}
+}
+set refused {}
+dict for {tap change} $changes {
+  lassign [move_keeps_aims $tap [expr {[lindex $change 1] - [lindex $change 0]}] [dict get $before stage]] keep reason
+  if {!$keep} {
+    dict unset changes $tap
+    dict set counts $tap [lindex $change 0]
+    lappend refused $reason
+  }
+}
+foreach reason $refused {
+  puts "balance: padding move refused, $reason"
+}
 puts "balance: [dict size $changes] taps change their padding: $changes"
 
 # Edits and routing
@@ -181,20 +231,48 @@ if {[dict size $changes]} {
   global_connect
   protect_trunk clock_trunk
   reroute_nets $touched
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  extract_kit_parasitics
 }
 check_placement
 
-# Hold after the edits
-# A later tap delays the capture of paths into it, so ends that now miss hold
-# are padded on the routed layout, as the routing stage does.
+# SRAM clock lead
+# The tree stage sets the lead by whole stages on placement estimates; here it
+# is trimmed on the extracted wires at slow, where the SRAM reads are timed.
+set sram_lead 0.25
+set sram_tolerance 0.02
+# A size is kept only where the sinks that it moves stay inside the band
+# that the limits allow above the earliest flop, so that neither spread can
+# pass its limit. The lead is read with the derate, as timing sees it, so the
+# band is too.
+set trimmed [measure_trunk 1]
+set bounds {}
+foreach scene {slow fast} {
+  set earliest [lindex [dict get $trimmed spread $scene flops] 0]
+  set latest [expr {$earliest + [dict get $flop_spread_limit $scene]}]
+  dict set bounds $scene [list $earliest [expr {$latest - $all_spread_limit}] $latest]
+}
+global_route -start_incremental
+lassign [sram_lead_trim $sram_lead $sram_tolerance $bounds] sram_rows sram_nets
+if {[llength $sram_nets]} {
+  lappend touched {*}[place_and_reroute $sram_nets]
+  extract_kit_parasitics
+} else {
+  global_route -end_incremental
+}
+set sram_final {}
+foreach row [sram_leads] {
+  dict set sram_final [lindex $row 0] [lindex $row 2]
+}
+
+# Repair after the edits
+# Ends that the edits left below an aim are repaired on the routed layout, as
+# the routing stage does.
 set after_timing [timing_summary]
 set hold_misses [failing_ends $after_timing hold]
-if {$hold_misses} {
-  repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rcx_rules" \
-    -repair_args {-skip_pin_swap}
-  global_connect
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+set setup_misses [failing_ends $after_timing setup]
+if {$hold_misses || $setup_misses} {
+  set repaired [repair_extracted]
+  lappend touched {*}$repaired
   set after_timing [timing_summary]
 }
 
@@ -251,14 +329,18 @@ foreach {scene check} {slow setup fast setup slow hold fast hold shift_slow setu
   set row {}
   foreach summary [list $before_timing $after_timing] {
     lassign [dict get $summary $scene $check] worst ends
-    lappend row [format "%.3f (%d failing)" $worst $ends]
+    lappend row [format "%.3f (%d below aim)" $worst $ends]
   }
   puts $channel [format "%-40s %20s %20s" "worst $check at $scene, ns" {*}$row]
 }
 puts $channel [format "%-40s %20.3f %20.3f" "clock network power at slow, mW" $before_power $after_power]
 puts $channel ""
 puts $channel "Taps edited [dict size $changes], nets routed again [llength $touched]"
-puts $channel "Hold misses after the edits, ends summed over the scenes, $hold_misses[expr {$hold_misses ? ", repaired" : ""}]"
+puts $channel "Ends below the aims after the edits, summed over the scenes: setup $setup_misses, hold $hold_misses[expr {$hold_misses || $setup_misses ? ", repaired" : ""}]"
+puts $channel [format "Aims: setup %.3f ns, hold %.3f ns" $setup_aim $hold_aim]
+foreach reason $refused {
+  puts $channel "Padding move refused: $reason"
+}
 puts $channel "Router markers $markers, antenna violations $antennas"
 puts $channel "Power from report_power at the slow corner, Clock group, with the default activity (the SDC sets none)"
 puts $channel "The SRAM clock pins are clocked ahead of their flops on purpose, for the hold of the SRAM inputs"
@@ -274,8 +356,29 @@ foreach scene {slow fast} {
     $scene $all $all_spread_limit [spread_verdict $all $all_spread_limit] [expr {$all - $flops}]]
 }
 
+# SRAM clock lead, routed, per pin
+set sram_channel [open $report_dir/4_balance_sram_clock.rpt w]
+puts $sram_channel [format "SRAM clock lead at slow with maximum RC over the mean of the DOUT flops, target %.3f ns within %.3f ns" \
+  $sram_lead $sram_tolerance]
+puts $sram_channel [format "%-40s %6s %10s %10s %6s %10s %s" pin flops "before ns" "trimmed ns" sized "final ns" verdict]
+set sram_misses {}
+foreach row $sram_rows {
+  lassign $row pin flops before trimmed sized
+  set final [dict get $sram_final $pin]
+  set met [expr {abs($final - $sram_lead) <= $sram_tolerance}]
+  if {!$met} {
+    lappend sram_misses [format "%s %.3f ns" $pin $final]
+  }
+  puts $sram_channel [format "%-40s %6d %10.3f %10.3f %6d %10.3f %s" $pin $flops $before $trimmed $sized $final \
+    [expr {$met ? "met" : "missed"}]]
+}
+close $sram_channel
+
 # Targets
 set failures {}
+if {[llength $sram_misses]} {
+  lappend failures "SRAM clock lead off [format %.3f $sram_lead] ns by more than [format %.3f $sram_tolerance] ns at [join $sram_misses {, }]"
+}
 foreach scene {slow fast} {
   set spread [lindex [dict get $after spread $scene flops] 2]
   if {$spread > [dict get $flop_spread_limit $scene]} {
@@ -287,17 +390,17 @@ foreach scene {slow fast} {
   }
 }
 if {[failing_ends $after_timing setup]} {
-  lappend failures "[failing_ends $after_timing setup] setup ends failing"
+  lappend failures "[failing_ends $after_timing setup] setup ends below $setup_aim ns"
 }
 if {[failing_ends $after_timing hold]} {
-  lappend failures "[failing_ends $after_timing hold] hold ends failing"
+  lappend failures "[failing_ends $after_timing hold] hold ends below $hold_aim ns"
 }
 if {$markers} {
   lappend failures "$markers router markers"
 }
 puts $channel [expr {[llength $failures] ? "FAIL [join $failures {; }]" : "PASS"}]
 close $channel
-show_reports $report_dir {4_balance.rpt}
+show_reports $report_dir {4_balance.rpt 4_balance_sram_clock.rpt}
 if {[llength $failures]} {
   error "balance: [join $failures {; }]"
 }

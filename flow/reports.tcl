@@ -1,5 +1,11 @@
 # Timing modes and stage reports shared by the tree, routing and final stages
 
+# Slack that repair aims at, in ns, in every scene: setup at the release's
+# target for the 6.25 ns grade, hold at its target plus the 20 ps by which
+# the flow's timing may stand off sign-off's
+set setup_aim 0.30
+set hold_aim 0.07
+
 # Both modes at both corners: func gives the scenes slow and fast, shift the
 # scenes shift_slow and shift_fast. The first mode named takes over the
 # corners' scenes, so func is read first.
@@ -184,8 +190,9 @@ proc report_corner_timing {stage report_dir} {
       foreach path $ends {
         set total [expr {$total + [get_property $path slack]}]
       }
-      puts $summary [format "%-10s %-5s worst %8.3f ns  tns %10.3f ns  failing ends %d" \
-        $scene $check $worst $total [llength $ends]]
+      set aim [expr {$check eq "setup" ? $::setup_aim : $::hold_aim}]
+      puts $summary [format "%-10s %-5s worst %8.3f ns  aim %6.3f ns  %-6s tns %10.3f ns  failing ends %d" \
+        $scene $check $worst $aim [expr {$worst >= $aim ? "met" : "below"}] $total [llength $ends]]
       report_checks -path_delay $delay -scene $scene -group_path_count 5 -fields {slew cap fanout} \
         -digits 3 > $report_dir/${stage}_${check}_${scene}.rpt
     }
@@ -365,4 +372,81 @@ proc route_margins {boxes layers} {
     }
   }
   return $result
+}
+
+# Worst slack of each scene and check, {scene {setup worst hold worst}}
+proc worst_slacks {} {
+  set result {}
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
+      if {![llength $paths]} {
+        error "timing: no $check path at $scene"
+      }
+      dict set result $scene $check [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+    }
+  }
+  return $result
+}
+
+# Repair on the extracted wires of every scene
+# Cells that repair adds, sizes or the legalizer moves lose their wires, and
+# only those nets are routed again. Returns the nets routed again.
+proc repair_extracted {} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::setup_aim -skip_pin_swap
+  repair_timing -hold -hold_margin $::hold_aim -hold_missed_only
+  foreach pair [restore_port_buffers] {
+    puts "port buffer on [lindex $pair 0] put back"
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lappend touched {*}[inst_nets $inst]
+  }
+  set touched [place_and_reroute $touched]
+  extract_kit_parasitics
+  return $touched
+}
+
+proc inst_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Legalizes after edits and routes again the given nets and those of every
+# cell that the legalizer moves; global_route -start_incremental must come
+# before the edits. Returns the nets routed again.
+proc place_and_reroute {touched} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  check_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+      lappend touched {*}[inst_nets $inst]
+    }
+  }
+  set touched [lsort -unique $touched]
+  global_connect
+  reroute_nets $touched
+  return $touched
 }

@@ -40,7 +40,9 @@ report_corner_timing 4_groute $report_dir
 show_reports $report_dir {4_groute_timing.rpt}
 
 # Repair on the global routes, in both modes
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+# Routed wires take up to 0.1 ns off the hold of the SRAM inputs, so hold is
+# padded to that here and to its aim after routing.
+repair_timing -setup -setup_margin $setup_aim -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 foreach pair [restore_port_buffers] {
   puts "port buffer on [lindex $pair 0] put back"
@@ -66,16 +68,12 @@ report_corner_timing 4_groute_repaired $report_dir
 # Detailed route
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 
-# Hold after routing
-# The routed wires take up to 0.1 ns off the hold slack of the SRAM inputs,
-# which the 0.1 ns margin above covers but for a few ends. The router's own
-# repair extracts, pads only the ends under 0.05 ns and routes them again;
-# left to itself it also pads ends that meet the margin narrowly, 464 of them
-# on the first layout at 6.25 ns. Its extraction leaves the router's wires as
-# they are, which the check below confirms.
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rcx_rules" \
-  -repair_args {-skip_pin_swap} -hold_args {-hold_missed_only}
+# Repair after routing
+# Timing is repaired once more on the extraction of every scene, to the same
+# aims, and the nets that change are routed again.
+extract_kit_parasitics
+set before_repair [worst_slacks]
+set rerouted [repair_extracted]
 global_connect
 set markers [router_markers $report_dir/4_route_drc.rpt]
 write_counts $report_dir/4_route_counts.rpt $markers
@@ -88,8 +86,16 @@ write_db $out_dir/4_route.odb
 write_def $out_dir/4_route.def
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corner_timing 4_route $report_dir
+set channel [open $report_dir/4_route_timing.rpt a]
+puts $channel "repair after routing: [llength $rerouted] nets routed again"
+dict for {scene checks} $before_repair {
+  dict for {check worst} $checks {
+    puts $channel [format "%-10s %-5s before repair %8.3f ns, aim %.3f ns" $scene $check $worst \
+      [expr {$check eq "setup" ? $setup_aim : $hold_aim}]]
+  }
+}
+close $channel
 report_clock_regions $report_dir/4_route_clocks.rpt
 report_gate_enables $report_dir/4_route_clocks.rpt
 report_utilization $report_dir/4_route_utilization.rpt

@@ -130,3 +130,191 @@ proc report_sram_clock_lead {rows lead file} {
   }
   close $channel
 }
+
+# Lead of one SRAM clock pin at slow over the mean of its DOUT flops
+proc sram_pin_lead {pin flops} {
+  set late {}
+  foreach flop $flops {
+    set arrival [rise_arrival $flop slow]
+    if {![llength $arrival]} {
+      error "sram clock: no arrival at $flop"
+    }
+    lappend late [lindex $arrival 1]
+  }
+  set arrival [rise_arrival $pin slow]
+  if {![llength $arrival]} {
+    error "sram clock: no arrival at $pin"
+  }
+  return [expr {[tcl::mathop::+ {*}$late] / [llength $late] - [lindex $arrival 1]}]
+}
+
+# Buffers that drive one SRAM clock pin's chain alone, nearest the pin first
+proc sram_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] ||
+        ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Leaf buffers that clock a pin's DOUT flops, where those flops are at
+# least half of their loads
+proc sram_flop_leaves {flops} {
+  set block [ord::get_db_block]
+  set counts {}
+  foreach flop $flops {
+    set net [[[$block findInst [file dirname $flop]] findITerm CLK] getNet]
+    dict incr counts [$net getName]
+  }
+  set leaves {}
+  dict for {name count} $counts {
+    set net [$block findNet $name]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]] &&
+        [regexp {^sg13g2_buf_} [[$driver getMaster] getName]] && 2 * $count >= $loads} {
+      lappend leaves $driver
+    }
+  }
+  return $leaves
+}
+
+# Whether every clock sink below a buffer arrives inside the bounds,
+# {scene {flop_low sram_low high}}
+proc sram_sinks_inside {buffer bounds} {
+  set pins {}
+  set pending [list [[$buffer findITerm X] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" [[$inst getMaster] isBlock]]
+      }
+    }
+  }
+  dict for {scene bound} $bounds {
+    lassign $bound flop_low sram_low high
+    foreach pair $pins {
+      lassign $pair pin sram
+      set late [lindex [rise_arrival $pin $scene] 1]
+      if {$late eq "" || $late < ($sram ? $sram_low : $flop_low) || $late > $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Fine trim of the lead on the routed layout
+# A whole stage moves the lead by 0.12 to 0.14 ns, and taking the pin's own
+# buffer out or hanging it a level higher moves it as far. Here the pin's own
+# buffers and the leaf buffers of its DOUT flops are sized instead, one cell
+# at a time, each size moving the lead by 2 to 30 ps. The size that brings
+# the lead nearest the target is kept while it gains. The wires stay as they
+# are until the caller routes the touched nets again. A size is taken only
+# where the sinks that it moves stay inside the bounds of
+# sram_sinks_inside, so that neither spread grows. Returns rows {pin flops lead_before
+# lead_after sized} and the touched nets.
+proc sram_lead_trim {lead tolerance bounds} {
+  set block [ord::get_db_block]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set db [ord::get_db]
+  set rows {}
+  set touched {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^([AB])_CLK$} $pin -> port] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set flops [sram_read_flops $macro $port]
+      if {![llength $flops]} {
+        continue
+      }
+      set pin_name "[$macro getName]/$pin"
+      set before [sram_pin_lead $pin_name $flops]
+      set best $before
+      set sized {}
+      set buffers [concat [sram_chain $iterm] [sram_flop_leaves $flops]]
+      for {set round 0} {$round < 8 && abs($best - $lead) > $tolerance / 2} {incr round} {
+        set choice ""
+        foreach buffer $buffers {
+          set current [[$buffer getMaster] getName]
+          foreach size $sizes {
+            if {$size eq $current} {
+              continue
+            }
+            $buffer swapMaster [$db findMaster $size]
+            set trial [sram_pin_lead $pin_name $flops]
+            set inside [sram_sinks_inside $buffer $bounds]
+            $buffer swapMaster [$db findMaster $current]
+            if {$inside && abs($trial - $lead) < abs($best - $lead) - 0.002} {
+              set best $trial
+              set choice [list $buffer $size]
+            }
+          }
+        }
+        if {$choice eq ""} {
+          break
+        }
+        lassign $choice buffer size
+        $buffer swapMaster [$db findMaster $size]
+        lappend sized $buffer
+        lappend touched {*}[inst_nets $buffer]
+      }
+      lappend rows [list $pin_name [llength $flops] $before [sram_pin_lead $pin_name $flops] \
+        [llength [lsort -unique $sized]]]
+    }
+  }
+  return [list $rows [lsort -unique $touched]]
+}
+
+# Lead of every clk_core SRAM clock pin as it stands, rows {pin flops lead}
+proc sram_leads {} {
+  set rows {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^([AB])_CLK$} [[$iterm getMTerm] getName] -> port] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set flops [sram_read_flops $macro $port]
+      if {[llength $flops]} {
+        set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+        lappend rows [list $pin_name [llength $flops] [sram_pin_lead $pin_name $flops]]
+      }
+    }
+  }
+  return $rows
+}
