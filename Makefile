@@ -29,7 +29,7 @@ SYNTH_DIR = $(BUILD)/synth
 EQ_DIR = $(BUILD)/eq
 PNR_DIR = $(BUILD)/pnr
 
-.PHONY: all synth equiv floorplan place cts route route-fix balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
+.PHONY: all synth equiv floorplan place cts route-margin route route-fix balance final check-route equiv-place early ci-signoff test ci unit bench signoff clean FORCE
 .PHONY: check-place check-floorplan picture picture-route path-list correlate model-test bench-ring signoff-command release release-command check-designs
 .DELETE_ON_ERROR:
 
@@ -82,7 +82,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha
 
 # Placement, with the scan chains stitched
 PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
-  flow/place.tcl flow/reset_tree.tcl flow/spares.tcl flow/reports.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
+  flow/place.tcl flow/reset_tree.tcl flow/fanout.tcl flow/spares.tcl flow/reports.tcl flow/kit.tcl flow/layers.tcl flow/scan_chains.tcl flow/scan_trace.tcl
 
 place: $(PNR_DIR)/2_place.odb
 
@@ -238,7 +238,7 @@ bench-ring: bench
 	test -z "$$failed"
 
 # Clock trees, then setup and hold repair on them in both modes
-STAGE_SCRIPTS = flow/kit.tcl flow/extract.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
+STAGE_SCRIPTS = flow/kit.tcl flow/extract.tcl flow/fanout.tcl flow/layers.tcl flow/reports.tcl tools/tools.mk
 CTS_INPUTS = $(PNR_DIR)/2_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/trunk.tcl flow/sram_clock.tcl flow/spares.tcl \
   $(STAGE_SCRIPTS)
 
@@ -262,6 +262,12 @@ $(PNR_DIR)/route.sha: $(PNR_DIR)/3_cts.odb FORCE
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha
 	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
 	  $(ROUTER) -log $(PNR_DIR)/4_route.log flow/route.tcl
+
+# Margin of the first global route at the hub, in the strip and in the gaps between the bank pairs
+route-margin: $(PNR_DIR)/3_cts.odb
+	OUT_DIR=$(PNR_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) THREADS=$(THREADS) \
+	  $(ROUTER) -log $(PNR_DIR)/route_margin.log flow/route_margin.tcl > /dev/null
+	@cat $(PNR_DIR)/reports/route_margin.rpt $(PNR_DIR)/reports/route_margin_timing.rpt
 
 # Structural repairs on the routed layout: synchronizer stages joined directly, a buffer at every data input
 ROUTE_FIX_INPUTS = $(PNR_DIR)/4_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route_fix.tcl flow/trunk.tcl $(STAGE_SCRIPTS)

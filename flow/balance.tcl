@@ -405,5 +405,8 @@ if {[llength $failures]} {
   error "balance: [join $failures {; }]"
 }
 
+source $flow_dir/fanout.tcl
+check_fanout balance $report_dir/4_balance_fanout.rpt
+
 write_db $out_dir/4_balance.odb
 write_def $out_dir/4_balance.def

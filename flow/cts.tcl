@@ -96,6 +96,8 @@ foreach pair [restore_port_buffers] {
 global_connect
 detailed_placement
 check_placement
+source $flow_dir/fanout.tcl
+check_fanout "tree stage" $report_dir/3_cts_fanout.rpt
 estimate_parasitics -placement
 
 write_db $out_dir/3_cts.odb

@@ -34,6 +34,8 @@ if {[llength $spare_findings]} {
 set markers [router_markers $report_dir/5_final_drc.rpt]
 write_counts $report_dir/5_final_counts.rpt $markers
 check_antennas -report_file $report_dir/5_final_antenna.rpt
+source $flow_dir/fanout.tcl
+check_fanout final $report_dir/5_final_fanout.rpt
 
 write_db $out_dir/final.odb
 write_def $out_dir/final.def

@@ -206,9 +206,11 @@ proc reset_tree_zone {x y zones} {
 # levels above them stay inside their zone, so that no leaf or branch net runs
 # from one zone into the next. The zone roots are then joined by geometry up to
 # a top buffer beside the gate. A zone with fewer pins than one leaf holds is
-# merged into the rest. Data loads of the gate stay on its own net. Every cell
-# and net of the tree is dont_touch, so that repair neither takes the tree out
-# nor buffers it again. Returns {buffers depth pins}.
+# merged into the rest. The gate's data loads, the logic that stays live through
+# a reset, take a branch of their own beside the top buffer, so that the gate
+# drives the tree alone. Every cell and net of the tree is dont_touch, so that
+# repair neither takes the tree out nor buffers it again. Returns {buffers depth
+# pins}.
 proc build_reset_tree {synchronizer gate zones} {
   set cells {leaf sg13g2_buf_4 branch sg13g2_buf_8 top sg13g2_buf_16}
   # The kit's Liberty gives every net a fanout limit of 8
@@ -305,6 +307,34 @@ proc build_reset_tree {synchronizer gate zones} {
   }
   set top [reset_tree_buffer ${prefix}top [dict get $cells top] [lmap item $roots {lindex $item 2}] \
     [reset_tree_center $gate]]
+
+  # Data branch
+  # Leaves are filled evenly and joined only while the gate would drive more
+  # than the limit with the top buffer.
+  set data {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend data [list {*}[reset_tree_center [$iterm getInst]] $iterm]
+    }
+  }
+  set data_level 0
+  while {[llength $data] && ($data_level == 0 || [llength $data] > $fanout - 1)} {
+    set size [expr {int(ceil([llength $data] / ceil([llength $data] / double($fanout))))}]
+    set next {}
+    set index 0
+    foreach group [reset_tree_split $data $size] {
+      set master [dict get $cells [expr {$data_level == 0 ? "leaf" : "branch"}]]
+      set buffer [reset_tree_buffer ${prefix}data_${data_level}_$index $master [lmap item $group {lindex $item 2}]]
+      lappend next [list {*}[reset_tree_center $buffer] [$buffer findITerm A]]
+      incr index
+      incr count
+    }
+    set data $next
+    incr data_level
+  }
+  foreach item $data {
+    [lindex $item 2] connect $root_net
+  }
   [$top findITerm A] connect $root_net
   $root_net setDoNotTouch 1
   foreach buffer $::reset_tree_built {

@@ -66,15 +66,14 @@ foreach pair [restore_port_buffers] {
 }
 
 # Fanout
-# The Liberty's fanout limit of 8 binds every net, clock nets included. Two
-# kinds of net pass it on route19 and are mended here. An ungated tap buffer
-# that drives its first padding stage and more than seven group gates hands
-# its farthest gates to the nearest other ungated tap with room, and the
-# balance stage that follows pads every tap again. Any other net keeps its
-# nearest seven loads and drives the rest through a buffer beside them: the
-# core reset's root feeds the planned tree and the data loads of the gates
-# that stay open through a reset. A net or cell kept from repair is kept
-# again after the edit.
+# The Liberty's fanout limit of 8 binds every net, clock nets included. The
+# tree and reset-tree stages keep it, and fail if they do not, so on a clean
+# run nothing is found here. As an ECO on a routed layout, an ungated tap
+# buffer over the limit hands its farthest gates to the nearest other ungated
+# tap with room, and the balance stage that follows pads every tap again. Any
+# other net keeps its nearest seven loads and drives the rest through a buffer
+# beside them, a planned reset tree's top buffer staying on its root. A net or
+# cell kept from repair is kept again after the edit.
 set fanout_limit 8
 proc net_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -142,7 +141,7 @@ if {$gates_moved} {
 }
 
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL RESET} || [dict exists $tap_buffers [$net getName]]} {
+  if {[$net getSigType] ni {SIGNAL RESET}} {
     continue
   }
   set loads [net_loads $net]
@@ -171,13 +170,16 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
   set pins [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-  set buffer_net [insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_4 \
-    -buffer_name ${name}_fanout -net_name ${name}_fanout]
-  set buffer [[lindex [net_loads $net] end] getInst]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_4 \
+    -buffer_name ${name}_fanout -net_name ${name}_fanout
+  set buffer ""
   foreach iterm [net_loads $net] {
     if {[string match ${name}_fanout* [[$iterm getInst] getName]]} {
       set buffer [$iterm getInst]
     }
+  }
+  if {$buffer eq ""} {
+    error "route fix: no buffer found on [$net getName] after insertion"
   }
   $net setDoNotTouch $kept
   if {$kept} {
@@ -227,6 +229,8 @@ close $channel
 if {$markers || [llength $unwired]} {
   error "route fix: $markers router markers, [llength $unwired] nets without wires (4_route_fix.rpt)"
 }
+source $flow_dir/fanout.tcl
+check_fanout "route fix" $report_dir/4_route_fix_fanout.rpt
 
 extract_kit_parasitics
 report_corner_timing 4_route_fix $report_dir

@@ -470,7 +470,6 @@ proc trunk_clear {} {
   set ::trunk_points {}
   set ::trunk_pads {}
   set ::trunk_leaves {}
-  set ::trunk_parents {}
 }
 
 # Gate tap or tap buffer of a tap: {instance input output}
@@ -537,7 +536,11 @@ proc trunk_recover {} {
     dict set ::trunk_points $name [list $x $y]
     trunk_find_pads $name $output
     if {$kind eq "buffer"} {
-      foreach iterm [[$output getNet] getITerms] {
+      set outputs [list [$output getNet]]
+      for {set index 2} {[set split [$block findInst [trunk_split_name $name $index]]] ne "NULL"} {incr index} {
+        lappend outputs [[$split findITerm X] getNet]
+      }
+      foreach iterm [concat {*}[lmap net $outputs {$net getITerms}]] {
         set gate [$iterm getInst]
         if {[string match sg13g2_*lgcp_* [[$gate getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
           set group [group_gate_tap [$gate getName]]
@@ -545,11 +548,48 @@ proc trunk_recover {} {
           dict set ::trunk_outputs $group [[$gate findITerm GCLK] getNet]
           lassign [trunk_box_um [$gate getBBox]] x0 y0 x1 y1
           dict set ::trunk_points $group [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-          dict set ::trunk_parents $group $name
           trunk_find_pads $group [$gate findITerm GCLK]
         }
       }
     }
+  }
+}
+
+# Second tap buffers
+# An ungated tap buffer drives its first padding stage and the group gates that
+# hang below it, within the Liberty's fanout limit of 8. The nearest gates stay
+# on it and the rest go to a second buffer of the same cell beside it, fed from
+# the same net, so that every gate keeps its place and its depth. Moving gates
+# to another tap instead moved the placement and the global route.
+set trunk_fanout 8
+
+proc trunk_split_name {tap index} {
+  return ${::tap_prefix}_${tap}_$index
+}
+
+proc trunk_split_tap {tap} {
+  set output [dict get $::trunk_outputs $tap]
+  lassign [dict get $::trunk_points $tap] x y
+  set gates {}
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [trunk_box_um [$inst getBBox]] x0 y0 x1 y1
+      lappend gates [list [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}] $iterm]
+    }
+  }
+  set rest [lmap item [lrange [lsort -real -index 0 $gates] [expr {$::trunk_fanout - 1}] end] {lindex $item 1}]
+  set feed [[dict get $::trunk_inputs $tap] getNet]
+  set index 2
+  while {[llength $rest]} {
+    set net [trunk_stage [trunk_split_name $tap $index] $::tap_cell $feed $x $y]
+    foreach iterm [lrange $rest 0 [expr {$::trunk_fanout - 1}]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "trunk: tap $tap drives [expr {min([llength $rest], $::trunk_fanout)}] group gates through [trunk_split_name $tap $index]"
+    set rest [lrange $rest $::trunk_fanout end]
+    incr index
   }
 }
 
@@ -688,8 +728,11 @@ proc build_trunk {} {
     dict set ::trunk_inputs $group $iterm
     dict set ::trunk_outputs $group [[$inst findITerm GCLK] getNet]
     dict set ::trunk_points $group [list $x $y]
-    dict set ::trunk_parents $group $tap
     dict set ::trunk_depths $group [expr {[dict get $::trunk_depths $tap] + 1}]
+  }
+
+  foreach tap $buffer_taps {
+    trunk_split_tap $tap
   }
 
   # Padding by design: every tap's sinks the same number of stages below the
@@ -921,14 +964,23 @@ proc trunk_balance {{rounds 2}} {
 
 # Routing rule and protection
 # The trunk's long nets get double width and double spacing on Metal4 and
-# Metal5. Once wired, trunk cells and nets are kept from the later steps, which
-# would otherwise resize and rebuffer cells placed by hand.
+# Metal5. The few microns between padding stages are left off the rule: on
+# it they stacked wide Metal4 jogs in the column of the dump_rmw gates, whose
+# vertical tracks ran full. Once wired, trunk
+# cells and nets are kept from the later steps, which would otherwise resize
+# and rebuffer cells placed by hand.
 proc protect_trunk {rule} {
   set block [ord::get_db_block]
   set nets [list [[[$block findBTerm clk_core] getNet] getName]]
+  set pads {}
   foreach inst $::trunk_cells {
     set net [[$inst findITerm X] getNet]
-    if {$net ni [dict values $::trunk_leaves]} {
+    if {$net in [dict values $::trunk_leaves]} {
+      continue
+    }
+    if {[string match ${::pad_prefix}_* [$inst getName]]} {
+      lappend pads [$net getName]
+    } else {
       lappend nets [$net getName]
     }
   }
@@ -939,7 +991,7 @@ proc protect_trunk {rule} {
     }
   }
   set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
-  set_dont_touch [get_nets $nets]
+  set_dont_touch [get_nets [concat $nets $pads]]
   return $nets
 }
 
