@@ -194,6 +194,34 @@ foreach box $column_gaps {
   $keepout setSoft
 }
 
+# The dump logic of the middle pairs spread west from the strip along the
+# result gap, the one opening between the fenced lane bands, and with the
+# peak search's reduction and the trunk's hub it filled the gap's horizontal
+# tracks. The gap is kept clear of logic across the array too. The strip
+# itself takes cells up to 80% of the placer's density, since its vertical
+# tracks fill up beside the supply straps and the dump gates' column.
+set array_x0 [expr {$core_x0 + $west_corridor + $code_width + $halo}]
+lassign [lindex $column_gaps 1] x0 y0 x1 y1
+set keepout [odb::dbBlockage_create $block \
+  [um $array_x0] [um [expr {$y0 + $halo_y}]] [um [expr {$x0 - $halo}]] [um [expr {$y1 - $halo_y}]]]
+$keepout setSoft
+set strip_x1 [expr {$bank_x - $halo}]
+set strip_x0 [expr {$strip_x1 - 100.0}]
+set strip_density [odb::dbBlockage_create $block [um $strip_x0] [um $core_y0] [um $strip_x1] [um $core_y1]]
+$strip_density setMaxDensity 80
+$strip_density setSoft
+
+# Wires between the sample buffer's corner and the logic below the code bank
+# that do not take the west corridor pass the code bank's east side on Metal2,
+# and with the array's first columns placed against the halo that column had
+# no track left (a gcell over capacity at the first global route of the
+# release 2.2 corners). The 45 um beside the code bank take cells up to half
+# the placer's density.
+set code_side [odb::dbBlockage_create $block [um $array_x0] [um $code_y] \
+  [um [expr {$array_x0 + 45.0}]] [um [expr {$code_y + $code_height}]]]
+$code_side setMaxDensity 50
+$code_side setSoft
+
 # Pins
 # Ports are taken by name, so each interface stays on the edge that faces its
 # logic. The sample port sits in the gap between the code bank and the sample
@@ -223,9 +251,6 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.84
 # result gate among the control logic below the code bank, where the result
 # port's registers lie beside the records' sources. The gates of register
 # groups are left to the placer and joined to their tap by the tree stage.
-set strip_x1 [expr {$bank_x - $halo}]
-set strip_x0 [expr {$strip_x1 - 100.0}]
-set array_x0 [expr {$core_x0 + $west_corridor + $code_width + $halo}]
 set spine_x [expr {($array_x0 + $strip_x0) / 2}]
 
 set gate_targets [dict create]

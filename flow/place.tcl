@@ -211,9 +211,13 @@ puts "flops fixed under the sample buffer and the code bank: $moved"
 # adders, the band registers and the capture copies, the comparators). The
 # regions fence their boxes, so they are removed after the second pass, which
 # leaves the tree and the repairs free to put cells anywhere. The bands stop
-# 140 um short of the dump strip, which gets that room for the read-modify-write
+# 220 um short of the dump strip, which gets that room for the read-modify-write
 # and the peak search. Squeezed into its 100 um, the strip's logic spilled into
-# the gap of the result pins, and global routing overflowed there.
+# the gap of the result pins, and global routing overflowed there. With 140 um
+# the dump logic of banks 2 to 5 still ran west along the gap to the array's
+# west edge, and its sums and magnitudes filled the gap's horizontal tracks.
+# The peak boxes, a quarter full at 130 um wide, take half that width, so that
+# the dump logic beside them keeps to its own pair.
 proc seed_group {name} {
   if {[regexp {^g_slice\\?\[\d+\\?\]\.u_slice\.g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
     return [expr {$lane / 2}]
@@ -231,7 +235,7 @@ proc lane_band {name} {
   return [expr {$group ne "" && $group < 4 ? $group : ""}]
 }
 set array_x0 [expr {$code_x1 + $halo}]
-set strip_room 140.0
+set strip_room 220.0
 set group_names {band0 band1 band2 band3 peak0 peak1 peak2 peak3}
 set group_boxes [lrepeat 8 {}]
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -251,7 +255,7 @@ foreach channel $channels {
   set pair [expr {[lane_of_bank [$upper getName]] / 2}]
   set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
   lset group_boxes [expr {4 + $pair}] \
-    [list [expr {$strip_x0 - 135.0}] [expr {$middle - 50.0}] [expr {$strip_x0 - 5.0}] [expr {$middle + 50.0}]]
+    [list [expr {$strip_x0 - 70.0}] [expr {$middle - 50.0}] [expr {$strip_x0 - 5.0}] [expr {$middle + 50.0}]]
 }
 
 set group_of [dict create]
@@ -418,6 +422,31 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# Scan enable and test mode
+# Case analysis holds both in either mode, so timing repair sees no gain in
+# the buffers that repair_design put on them and takes them out, which joined
+# up to 12 scan-enable pins on one net in the tree stage. Their networks are
+# kept from later repair as built here.
+foreach port {scan_en test_mode} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
 fix_spares
 set reset_findings [report_reset_trees $report_dir/2_place_reset_trees.rpt]
 if {[llength $reset_findings]} {
@@ -427,8 +456,17 @@ set spare_findings [check_spares $report_dir/2_place_spares.rpt]
 if {[llength $spare_findings]} {
   error "spares: [join $spare_findings {; }] (2_place_spares.rpt)"
 }
+source $flow_dir/fanout.tcl
+check_fanout placement $report_dir/2_place_fanout.rpt unbuilt
 
 write_db $out_dir/2_place.odb
+
+# Density caps
+# The floorplan's partial blockages steer the placement and the tree stage's
+# legalization, so the database keeps them. A DEF blockage cannot be soft and
+# partial at once, and OpenROAD refuses such a DEF, so the DEF is written
+# without them.
+remove_density_caps
 write_def $out_dir/2_place.def
 write_verilog $out_dir/2_place.v
 write_sdc $out_dir/2_place.sdc

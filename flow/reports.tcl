@@ -450,3 +450,12 @@ proc place_and_reroute {touched} {
   reroute_nets $touched
   return $touched
 }
+
+# Removes the floorplan's partial blockages, which no DEF can carry
+proc remove_density_caps {} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}

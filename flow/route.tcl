@@ -16,6 +16,10 @@ set_kit_parasitics
 source $flow_dir/layers.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# The floorplan's density caps have served the placement and the tree stage,
+# and the databases from here on are written as DEF too
+remove_density_caps
+
 # Global route
 # The router writes its congestion report only when some gcell is over the
 # adjusted capacity, so an earlier run's report is removed first.
@@ -81,6 +85,8 @@ set channel [open $report_dir/4_route_counts.rpt a]
 puts $channel "gcells over the adjusted capacity at the first global route $congested"
 close $channel
 check_antennas -report_file $report_dir/4_route_antenna.rpt
+source $flow_dir/fanout.tcl
+check_fanout route $report_dir/4_route_fanout.rpt
 
 write_db $out_dir/4_route.odb
 write_def $out_dir/4_route.def
