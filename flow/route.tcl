@@ -44,9 +44,14 @@ report_corner_timing 4_groute $report_dir
 show_reports $report_dir {4_groute_timing.rpt}
 
 # Repair on the global routes, in both modes
-# Routed wires take up to 0.1 ns off the hold of the SRAM inputs, so hold is
-# padded to that here and to its aim after routing.
-repair_timing -setup -setup_margin $setup_aim -skip_pin_swap
+# The global routes' estimate at slow reads setup about 0.1 ns below the
+# extraction of the same layout (+0.268 against +0.373 ns on route22), and
+# repair to the full aim here put 470 more buffers in than route21 kept
+# after routing, so setup is repaired to 0.15 ns here and to its aim on the
+# extraction after routing. Routed wires take up to 0.1 ns off the hold of
+# the SRAM inputs, so hold is padded to that here and to its aim after
+# routing.
+repair_timing -setup -setup_margin 0.15 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 foreach pair [restore_port_buffers] {
   puts "port buffer on [lindex $pair 0] put back"
