@@ -76,6 +76,12 @@ route20    2026-12-26  60b9bd9       route fix   +0.361  0.000   +0.068  0 (GR) 
 power04    2026-12-26  60b9bd9       power       \-      \-      \-      \-        \-     \-
 signoff13  2026-12-26  cf64f5a       sign-off    +0.142  0.000   +0.060  \-        0      1,035,534
 release07  2026-12-26  cf64f5a       release     +0.142  0.000   +0.060  \-        0      1,035,534
+corr01     2026-12-26  cf64f5a       correlate   +0.361  0.000   +0.068  \-        \-     1,035,534
+route21    2026-12-26  616c60b       route       +0.374  0.000   +0.070  0 (GR)    0      1,043,051
+route22    2026-12-26  edda70f       route       +0.373  0.000   +0.070  0 (GR)    0      1,041,985
+rec160e    2026-12-26  2f538fd       sign-off    +0.373  0.000   +0.070  \-        \-     1,041,985
+rec140e    2026-12-26  2f538fd       sign-off    +1.236  0.000   +0.070  \-        \-     1,041,985
+corr02     2026-12-26  2dfa4c3       correlate   +0.373  0.000   +0.070  \-        \-     1,041,985
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -129,6 +135,14 @@ signoff13 is ``make signoff`` from a clean clone of cf64f5a, which rebuilt
 route20 and signed it off in both configurations, and release07 ``make
 release`` in that clone (runs/signoff13_release21.rst, which also records
 signoff12).
+corr01 sets the flow's routed timing of route20 beside sign-off's, endpoint
+by endpoint, in both configurations (its row gives the flow's figures), and
+orders the work of release 2.2. route21 and route22 are the layouts of
+release 2.2 with the flow at sign-off's corners (one record,
+runs/route22_corners_margin.rst, with the tries at the routing margin);
+route22 is the release's layout and route22.png its routed clock. rec160e
+and rec140e are the partial sign-off runs on route22 that recorded
+runs/signoff.csv, and corr02 is the correlation on route22 against them.
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells
