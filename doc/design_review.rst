@@ -789,6 +789,105 @@ section Power by operating state).
        the locked testbench's reset_min run from random start values.
      - pass on the RTL
 
+Release 2.2, the flow at sign-off's corners
+-------------------------------------------
+
+Release 2.2 keeps release 2.1's function, ports, outline, macros and grades on
+new base layers. It makes the flow time and repair at the parasitic corners
+that sign-off judges, takes back the setup margin that release 2.1 lost
+without any flow report showing it, and fixes at their cause the fanout and
+routing-margin items that release 2.1 mended after routing or left open. The
+plan was reviewed against the flow as released in 2.1 (kit, tree, route,
+route-fix, reset-tree, balance, SRAM-clock, finish and report scripts, the
+views rules and the sign-off configurations), which gave C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - The balance stage runs after every repair and moves padding by whole
+       stages (about 0.134 ns at slow) by spread alone, and fails only below
+       zero slack. Release 2.1's worst path runs from the rmw 4 gate (six
+       stages) to the dump 4 gate (three), so one stage moved on either side
+       shifts it by nearly half of the +0.30 ns aim and the stage still
+       passes.
+     - high
+     - The balance stage counts the ends below the aims (+0.30 ns setup,
+       +0.070 ns hold) at sign-off's corners, refuses a padding move that
+       would take its tap's worst paths below them, repairs after its edits
+       on the extraction and fails below the aims.
+     - The balance report's before and after rows at slow with maximum RC
+       and at fast with minimum RC. Seen to fail once: the stage run on
+       route20's tree with the setup aim raised to 0.45 ns stopped with
+       "32 setup ends below 0.45 ns".
+     - pass on route22: no end below the aims after the stage, sign-off setup +0.373 ns and hold +0.070 ns (runs rec160e, rec140e)
+   * - C2
+     - The router's own timing repair after routing runs its own extraction
+       with the nominal rules, which never sees a corner definition made
+       elsewhere, and pads hold only to 0.05 ns, the hold target itself.
+     - high
+     - One procedure gives every extraction its corner
+       (``extract_kit_parasitics``): OpenROAD's extractor, which sign-off
+       runs, on the layout's DEF, read by every scene with capacitance x1.12
+       at slow and x0.88 at fast. Repair after routing runs
+       ``repair_timing`` on that extraction, aiming hold at +0.070 ns, and
+       routes the changed nets again.
+     - ``make correlate``: the flow's 100 worst hold endpoints at fast
+       against sign-off's, within 20 ps, and the worst at or above
+       +0.050 ns.
+     - pass on route22 (run corr02): fast hold +0.070 ns in both, 100 worst within 4 ps
+   * - C3
+     - Hold at slow and in scan shift fall outside a corner definition that
+       names only fast hold: the SRAM inputs' hold is set at slow and moves
+       with the SRAM clock lead, and the shift scenes are built apart from
+       the functional ones.
+     - medium
+     - Every scene, functional and shift, slow and fast, takes its corner
+       from its name and reads its own scaled SPEF.
+     - ``make correlate``: slow and shift hold, 100 worst endpoints each,
+       within 20 ps of sign-off's and at or above +0.050 ns.
+     - pass on route22: slow hold +0.212 ns and shift hold +0.070 ns, 100 worst within 4 ps
+   * - C4
+     - A fanout fix in the tree stage that moved gates to another tap moved
+       the placement in release 2.1 and put the first global route a track
+       over beside band 1. The route stage stops on any gcell over capacity,
+       so the fanout step alone could not pass, and one buffer for nine data
+       loads stays over the limit.
+     - medium
+     - A tap buffer keeps its padding stage and its seven nearest gates, and
+       the rest hang from a second buffer of the same cell at the same point.
+       The core reset's root drives the planned tree and a branch of its
+       own for the data loads. Placement, the tree stage, routing, the
+       route-fix, balance and final stages fail on a net over the limit. The
+       strip's density cap, the clear result gap and narrower peak boxes
+       keep the middle pairs' dump logic by the strip.
+     - ``make final``: no net over 8 after any stage, an empty route-fix
+       report, sign-off's electrical check; ``make route-margin`` for the
+       first global route. The fanout check was seen to fail on release
+       2.1's tree and reset-tree scripts.
+     - fanout: pass on route22 (none after any stage, route-fix routed 0 nets, electrical check clean). Margin: missed, 15 gcells at capacity and none over (route20: 487)
+   * - C5
+     - The SRAM clock lead is set at the tree stage on placement estimates,
+       which are off for clock wires, while 0.03 to 0.05 ns of lead decides
+       the SRAM read class against +0.30 ns, and the balance stage holds the
+       all-sink spread to 0.6 ns, not the planned 0.5.
+     - medium
+     - The balance stage trims each SRAM clock pin's lead on the extracted
+       wires at slow with maximum RC by sizing the pin's own buffer and the
+       leaf buffers of its DOUT flops, inside the spread band, reports it per
+       pin against 0.25 +- 0.02 ns and fails outside it. The all-sink spread
+       limit there is 0.5 ns.
+     - The balance stage's SRAM clock report; the all-sink spread in its
+       report at both corners; the SRAM read class in sign-off.
+     - pass on route22: leads 0.242 to 0.252 ns, all-sink spread 0.403 / 0.173 ns, SRAM reads +0.373 ns
+
 Mutants the testbench cannot reach
 ----------------------------------
 

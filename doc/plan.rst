@@ -1942,3 +1942,182 @@ Worst gate enable setup, slow              above 0                  +0.771 ns
 Worst setup, slow, 6.25 ns                 above 0                  +0.361 ns
 Placed cells                               at most 54,564           54,514
 =========================================  =======================  =====================
+
+Release 2.2: the flow at sign-off's corners
+-------------------------------------------
+
+Release 2.2 is a new set of base layers for release 2.1's block, with the
+same function, outline, pins, macros, grades and power. Release 2.1 signed
+off with +0.142 ns of setup at 6.25 ns where the flow's own routed report
+read +0.361 ns, so the margin that release 2.0 had was lost without any flow
+report showing it. This release makes the flow time and repair exactly as
+sign-off judges, takes the margin back to +0.30 ns, and fixes the fanout and
+routing-margin items of release 2.1 where they arise.
+
+How far the flow stood off sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run corr01 (``make correlate`` on route20, record runs/corr01_route20.rst)
+set the flow's timing of route20 beside sign-off's, endpoint by endpoint.
+The flow read +0.219 ns more setup than sign-off on the worst path and up to
+0.34 ns more on the dump and control classes, while slow hold read 26 to
+84 ps less. Four causes were found, each moved by itself in a trial:
+
+- Sign-off scales every capacitance by 1.12 at slow (maximum RC) and 0.88
+  at fast (minimum RC), resistance unscaled. The flow timed both corners at
+  nominal. This alone moved the worst setup by 0.43 ns.
+- Sign-off reads the standard cells' Liberty from the flow scripts' platform
+  (revision 0.1.3); the flow read the kit's 0.1.4, whose tables differ in
+  eleven cells, by up to 0.08 ns on the worst path.
+- The platform's RC table sets the cut layers to a tenth of the LEF's
+  resistance (2 ohm a Via1 cut instead of 20), which moved fast hold by up
+  to 47 ps on scan paths.
+- The port budgets take their reference register when the SDC is read.
+  Sign-off reads it after its parasitics, the flow before them, which moved
+  clk_core output paths by up to 0.16 ns.
+
+A fifth came up when the fix was tried: the router's own extraction, with
+the same rules and cut resistances, reads 3.7% more capacitance than
+OpenROAD's extractor (median over the nets of route20), and set the worst
+setup path 29 ps off sign-off's, more than the 20 ps allowed.
+
+One definition of the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/kit.tcl`` holds the definition, and every stage, the own checks, the
+hand-off views and the power runs call it:
+
+=========================  ==============================================
+Part                       What the flow takes
+=========================  ==============================================
+Cell Liberty               the flow scripts' slow and fast files, as
+                           sign-off reads them; the SRAMs' from the kit
+Estimates                  the platform's layer values, capacitance x1.12
+(placement, tree, global   in the slow scenes and x0.88 in the fast ones,
+route)                     cut layers at the LEF's resistance
+Extraction after routing   OpenROAD's extractor on the layout's DEF, the
+                           kit's rules for the flow scripts, the LEF's cut
+                           resistances with Via3 at 20 ohm
+Per scene                  the nominal SPEF with its C_UNIT set to 1.12
+                           (slow, shift_slow) or 0.88 (fast, shift_fast)
+Constraints                read again after each extraction
+=========================  ==============================================
+
+A scene takes its corner from its name, so a scene that names no single
+corner stops the run. With this definition the flow reads sign-off's worst
+setup and hold of route20 to within 0.1 ps (+0.1418 and +0.0596 ns).
+
+Margins
+~~~~~~~
+
+Setup repair aims at +0.30 ns, the release's target at 6.25 ns, and hold
+repair at +0.070 ns, the target of +0.050 ns plus the 20 ps by which the
+flow may stand off sign-off. Both hold in every scene. The global routes'
+estimate at slow reads about 0.1 ns below the extraction, and repairing to
+the full aim there put about 470 more buffers in than the layout needed
+after routing, so the global-route repair aims at +0.15 ns and a repair on
+the extraction after detailed routing takes every scene to its aim,
+routing again only the nets that change. The router's own routed repair,
+which extracted at nominal, is no longer used.
+
+Release 2.1's worst path, ``dump_rmw`` 4's step copy into its magnitude
+register, was long because the magnitude register and the inverters in front
+of it sat 350 to 770 um west of the step register, where the placer had
+spread the middle pairs' dump logic along the result gap. With the dump
+logic kept by the strip (below) and repair at the right corner the path now
+has more than the aim, and no path class is below it.
+
+The balance stage
+~~~~~~~~~~~~~~~~~
+
+The balance stage moves the trunk's padding by whole stages after every
+repair. It now counts the ends below the aims at sign-off's corners, keeps
+a padding move only where the worst paths captured at and launched from the
+tap stay at the aims at both corners (or get no worse), repairs on the
+extraction after its edits, and fails below the aims rather than below zero.
+The all-sink spread there is held to the planned 0.5 ns.
+
+The SRAM clock lead is trimmed in the same stage, on the extracted wires at
+slow. A whole stage moves a pin's lead by 0.12 to 0.14 ns, and so do taking
+its buffer out or hanging it a level higher, so the stage sizes the pin's
+own buffer and the leaf buffers of its DOUT flops instead, each size moving
+the lead by 2 to 30 ps. A size is kept only where every sink that it moves
+stays inside the band that the spread limits allow above the earliest flop.
+Each pin is reported against 0.25 ns within 0.02 ns, and the stage fails
+outside it.
+
+Fanout
+~~~~~~
+
+The Liberty's fanout limit of 8 binds clock nets too. Release 2.1 left two
+nets over it, which the route-fix stage mended as an ECO. The south-west
+control tap drove its padding stage and nine group gates: a tap buffer now
+keeps its padding stage and its seven nearest gates, and the rest hang from a
+second buffer of the same cell at the same point, so no gate moves. The core
+reset's root drove the tree's top buffer and nine data loads (the enables of
+gates that stay open through a reset): those loads now take a branch of
+planned tree buffers of their own. The tree stage's setup repair also took
+out the scan-enable buffers, which case analysis holds constant, and merged
+twelve SCE pins on one net, so the scan-enable and test-mode networks are
+kept from repair once placement has built them. Every stage from placement
+to final fails on a net over the limit, and the route-fix stage finds
+nothing on a clean run.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+``make route-margin`` counts the gcells that the first global route leaves
+with no track in the hub's 100 um square, the strip and the three gaps
+between the bank pairs. route20 had 487 of them by this count. The nets
+through them were mostly the middle pairs' dump logic: the lane bands are
+fenced during global placement, the strip and its 140 um margin were too
+small for the dump logic, and banks 2 to 5's magnitudes, sums and old values
+ran west along the result gap, the one opening, beside the peak search's
+reduction and the result port bus. The bands now stop 220 um short of the
+strip, the result gap is kept clear across the array, the peak boxes are
+half as wide, the strip takes cells up to 80% of the placer's density, and
+the padding hops between the trunk's levels no longer take the trunk's
+wide-wire rule. With the new corners one gcell then stood over capacity
+beside the code bank's east edge, where wires between the sample buffer's
+corner and the logic below pass on Metal2, and the 45 um there take cells up
+to half the density. The density caps are partial blockages, which no DEF
+can carry soft, so they stay in the database through the tree stage and are
+left out of every DEF.
+
+The first global route of route22 has 15 gcells with no track in those
+areas and none over capacity, against the target of none at capacity: 9 on
+Metal2 and 2 on Metal4 in the gap between pairs 0 and 1 (at the code bank's
+south-east corner and where the peak reduction crosses between the pairs),
+2 on Metal4 in the gap between pairs 2 and 3, and one each in the hub and
+the strip. This was the second attempt at the margin, and it stays a listed
+miss.
+
+Figures
+~~~~~~~
+
+The layout of this release is route22. Sign-off's figures are those of the
+partial runs rec160e and rec140e on it, which the whole sign-off repeats,
+and the flow's are its routed reports (run corr02 pairs them).
+
+==============================================  ====================  ======================
+Figure                                          Target                Release 2.2 (route22)
+==============================================  ====================  ======================
+Sign-off setup, functional, 6.25 ns             at least +0.30 ns     +0.373 ns
+Sign-off setup, 7.14 ns                         above 0               +1.236 ns
+Sign-off hold, every corner and mode            at least +0.050 ns    +0.070 ns
+Flow against sign-off, worst of each check      within 20 ps          within 1 ps
+Flow against sign-off, 100 worst of each check  within 20 ps          within 4 ps but one
+                                                                      output in scan shift
+                                                                      (-150 ps)
+Nets over the fanout limit after any stage      none                  none
+Gcells at capacity, first global route          none                  15, none over
+SRAM clock lead, routed, slow                   0.25 +- 0.02 ns       0.242 to 0.252 ns
+Spread of all sinks, slow / fast                at most 0.5 ns        0.403 / 0.173 ns
+Spread of the flops, slow / fast                0.3 / 0.15 ns         0.242 / 0.100 ns
+Placed cells                                    at most 55,000        54,594
+Sign-off's workload power, 6.25 / 7.14 ns       within 3% of 21.9 /   22.27 / 21.30 mW
+                                                21.0 mW
+==============================================  ====================  ======================
+
+The power of each state, measured by ``make power-states``, is in the
+integration notes.
