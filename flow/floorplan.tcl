@@ -318,5 +318,14 @@ if {[llength $placed_gates] != [dict size $gate_targets]} {
 source $flow_dir/pdn.tcl
 
 write_db $out_dir/1_floorplan.odb
+
+# The density caps stay in the database for the placement. A DEF blockage
+# cannot be soft and partial at once, and OpenROAD refuses such a DEF, so the
+# DEF is written without them, as the placement stage writes its own.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 write_def $out_dir/1_floorplan.def
 write_sdc $out_dir/1_floorplan.sdc
