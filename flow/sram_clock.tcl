@@ -199,7 +199,7 @@ proc sram_flop_leaves {flops} {
 }
 
 # Whether every clock sink below a buffer arrives inside the bounds,
-# {scene {flop_low sram_low high}}
+# {scene {flop_low sram_low high}}, with its slew under the limit below
 proc sram_sinks_inside {buffer bounds} {
   set pins {}
   set pending [list [[$buffer findITerm X] getNet]]
@@ -228,7 +228,26 @@ proc sram_sinks_inside {buffer bounds} {
       }
     }
   }
+  foreach pair $pins {
+    if {[sink_slew [lindex $pair 0]] > $::sram_trim_slew} {
+      return 0
+    }
+  }
   return 1
+}
+
+# Sign-off holds the clock pins' slew to 150 ps at the typical corner. A leaf
+# at 0.27 ns at slow read 0.174 ns there, so a size may not take a sink's
+# rising slew at slow past 0.20 ns.
+set sram_trim_slew 0.20
+
+# Latest rising slew at a pin at slow
+proc sink_slew {pin} {
+  with_output_to_variable text [list report_slews -scenes slow -digits 4 [get_pins $pin]]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high]} {
+    error "sram clock: no slew at $pin"
+  }
+  return $high
 }
 
 # Fine trim of the lead on the routed layout
