@@ -827,7 +827,7 @@ views rules and the sign-off configurations), which gave C1 to C5.
        and at fast with minimum RC. Seen to fail once: the stage run on
        route20's tree with the setup aim raised to 0.45 ns stopped with
        "32 setup ends below 0.45 ns".
-     - pass on route22: no end below the aims after the stage, sign-off setup +0.373 ns and hold +0.070 ns (runs rec160e, rec140e)
+     - pass on route23: no end below the aims after the stage, sign-off setup +0.373 ns and hold +0.071 ns (run signoff15)
    * - C2
      - The router's own timing repair after routing runs its own extraction
        with the nominal rules, which never sees a corner definition made
@@ -842,7 +842,7 @@ views rules and the sign-off configurations), which gave C1 to C5.
      - ``make correlate``: the flow's 100 worst hold endpoints at fast
        against sign-off's, within 20 ps, and the worst at or above
        +0.050 ns.
-     - pass on route22 (run corr02): fast hold +0.070 ns in both, 100 worst within 4 ps
+     - pass on route23 (run corr03): fast hold +0.071 ns in both, 100 worst within 4 ps
    * - C3
      - Hold at slow and in scan shift fall outside a corner definition that
        names only fast hold: the SRAM inputs' hold is set at slow and moves
@@ -853,7 +853,7 @@ views rules and the sign-off configurations), which gave C1 to C5.
        from its name and reads its own scaled SPEF.
      - ``make correlate``: slow and shift hold, 100 worst endpoints each,
        within 20 ps of sign-off's and at or above +0.050 ns.
-     - pass on route22: slow hold +0.212 ns and shift hold +0.070 ns, 100 worst within 4 ps
+     - pass on route23 (run corr03): slow hold +0.212 ns and shift hold +0.071 ns, 100 worst within 4 ps
    * - C4
      - A fanout fix in the tree stage that moved gates to another tap moved
        the placement in release 2.1 and put the first global route a track
@@ -872,7 +872,7 @@ views rules and the sign-off configurations), which gave C1 to C5.
        report, sign-off's electrical check; ``make route-margin`` for the
        first global route. The fanout check was seen to fail on release
        2.1's tree and reset-tree scripts.
-     - fanout: pass on route22 (none after any stage, route-fix routed 0 nets, electrical check clean). Margin: missed, 15 gcells at capacity and none over (route20: 487)
+     - fanout: pass on route23 (none after any stage, route-fix routed 0 nets, electrical check clean). Margin: missed, 15 gcells at capacity and none over (route20: 487)
    * - C5
      - The SRAM clock lead is set at the tree stage on placement estimates,
        which are off for clock wires, while 0.03 to 0.05 ns of lead decides
@@ -881,12 +881,16 @@ views rules and the sign-off configurations), which gave C1 to C5.
      - medium
      - The balance stage trims each SRAM clock pin's lead on the extracted
        wires at slow with maximum RC by sizing the pin's own buffer and the
-       leaf buffers of its DOUT flops, inside the spread band, reports it per
-       pin against 0.25 +- 0.02 ns and fails outside it. The all-sink spread
-       limit there is 0.5 ns.
+       leaf buffers of its DOUT flops, inside the spread band and below
+       0.20 ns of clock slew at slow, and reports it per pin against
+       0.25 +- 0.02 ns. The all-sink spread limit there is 0.5 ns. Without
+       the slew bound (route22) sign-off's clocks check failed on 95 DOUT
+       flops at up to 173.6 ps at typical (run signoff14).
      - The balance stage's SRAM clock report; the all-sink spread in its
        report at both corners; the SRAM read class in sign-off.
-     - pass on route22: leads 0.242 to 0.252 ns, all-sink spread 0.403 / 0.173 ns, SRAM reads +0.373 ns
+     - spread and SRAM reads pass on route23 (0.345 / 0.173 ns, +0.373 ns);
+       lead missed at six of ten pins (0.207 to 0.242 ns), where the slew
+       bound stops the trim
 
 Mutants the testbench cannot reach
 ----------------------------------

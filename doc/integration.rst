@@ -4,16 +4,77 @@ Herneshaw-RNG integration notes
 ``rngcorr`` is delivered as one flat hard block with ten SRAM macros inside.
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
-behind the figures below are in the design plan. Release 2.1 is a new layout
-that lowers the power of tracking and idle, and the first section gives what
-it changes. Release 2.0 is the layout before it, with the same outline, pins
-and macros, signed off as the 160 MHz grade and as the 140 MHz part. What
-release 2.0 changed for the chip is in the second section, whose figures
-come from its layout, run route18, and its sign-off runs. Every figure names
+behind the figures below are in the design plan. Release 2.2 is a new layout
+made with the flow at sign-off's parasitic corners, and the first section
+gives what it changes. Release 2.1 is the layout before it, which lowered
+the power of tracking and idle (second section). Release 2.0, with the same
+outline, pins and macros, was signed off as the 160 MHz grade and as the
+140 MHz part. What release 2.0 changed for the chip is in the third section,
+whose figures come from its layout, run route18, and its sign-off runs. Every figure names
 the run it comes from. In the sections after those two, run route10 is the
 layout of release 1.1, and signoff07 is the sign-off run on it. Release 1.2
 is route10 with a metal-only change (run eco01), and every figure that the
 change does not move is route10's.
+
+Release 2.2, the flow at sign-off's corners
+-------------------------------------------
+
+Release 2.2 is a new layout of release 2.1's block (run route23, signed off
+in run signoff15), signed off again as the 160 MHz grade
+and as the 140 MHz part in the same two configurations. The layout flow now
+times and repairs at the parasitic corners that sign-off uses, so the
+block's timing is sign-off's from the first stage on, and the setup margin at
+6.25 ns is back above 0.3 ns. Nothing changes at the ports. The function,
+register map, outline, pins, macros, power grid and feed points, constraints,
+port budgets, modes and resets are release 2.1's.
+
+================================  =======================  =====================
+Figure                            Release 2.1 (route20)    Release 2.2 (route23)
+================================  =======================  =====================
+Setup at 6.25 ns, slow            +0.142 ns                +0.373 ns
+Setup at 7.14 ns, slow            +1.005 ns                +1.236 ns
+Hold, every corner and mode       +0.060 ns                +0.071 ns
+Sign-off's workload power         21.9 / 21.0 mW           22.3 / 21.3 mW
+Tracking, regional gates closed   5.86 mW                  5.96 mW
+Idle after reset                  5.31 mW                  5.41 mW
+Search                            37.80 mW                 38.25 mW
+Search at 140 MHz                 36.91 mW                 37.34 mW
+Tracking, regional gates open     52.93 mW                 52.80 mW
+Scan shift, 25 MHz                29.87 mW                 29.42 mW
+================================  =======================  =====================
+
+What changes for the chip:
+
+- The clk_core insertion delay changes with the new tree, as the table below
+  gives, and the chip balances clk_core against it as before (section
+  Clocks).
+- Every hand-off view is built again from the new layout and checked
+  against it (section Hand-off views). The parasitic views keep their
+  meaning: rngcorr_rcmax.spef and rngcorr_rcmin.spef are the nominal
+  extraction with capacitance scaled by 1.12 and 0.88, and the nominal
+  extraction is now OpenROAD's, the one that sign-off runs. The timing
+  models read the flow scripts' copy of the cell Liberty, as sign-off does.
+- The scan chains are traced again on the new layout and shift without a
+  wrong bit (scan-shift check).
+
+clk_core insertion delay of release 2.2, from the pin to every flop and SRAM
+clock pin, read as for release 2.0:
+
+==================  ======================  ===========================  ===========================
+Corner              Port registers, mean    Models, earliest             Models, latest
+==================  ======================  ===========================  ===========================
+Slow, 1.08 V 125 C  2.19 ns                 1.89 ns                      2.23 ns
+Typical             1.41 ns                 1.22 ns                      1.44 ns
+Fast, 1.32 V -40 C  0.97 ns                 0.85 ns                      1.02 ns
+==================  ======================  ===========================  ===========================
+
+The port-register figures are sign-off's mean arrival at the registers
+behind the clk_core ports, with its 5% derate (run signoff15). The model
+figures are min_clock_tree_path and max_clock_tree_path of the clk_core pin
+in the functional models of route23, at the smallest input slew, and the
+views check found nothing on them. On the extracted wires without derate
+the flops spread over 0.184 ns at slow and 0.101 ns at fast, and all sinks
+over 0.345 and 0.173 ns (balance stage of route23).
 
 Release 2.1, power in tracking and idle
 ---------------------------------------

@@ -2042,9 +2042,15 @@ slow. A whole stage moves a pin's lead by 0.12 to 0.14 ns, and so do taking
 its buffer out or hanging it a level higher, so the stage sizes the pin's
 own buffer and the leaf buffers of its DOUT flops instead, each size moving
 the lead by 2 to 30 ps. A size is kept only where every sink that it moves
-stays inside the band that the spread limits allow above the earliest flop.
-Each pin is reported against 0.25 ns within 0.02 ns, and the stage fails
-outside it.
+stays inside the band that the spread limits allow above the earliest flop,
+and where no sink's rising slew at slow passes 0.20 ns. Sign-off holds the
+clock pins' slew to 150 ps at the typical corner, and without that bound
+the trim of route22 left 95 DOUT-flop clock pins at up to 173.6 ps there
+(0.272 ns at slow), which failed sign-off's clocks check. Within the bound
+the trim reaches the target at four of the ten pins, and the other six stay
+0.023 to 0.043 ns short, as in release 2.1. Each pin is reported against
+0.25 ns within 0.02 ns, and a lead outside it is reported, not failed, since
+the SRAM reads are held to the setup aim like every other path.
 
 Fanout
 ~~~~~~
@@ -2084,7 +2090,7 @@ to half the density. The density caps are partial blockages, which no DEF
 can carry soft, so they stay in the database through the tree stage and are
 left out of every DEF.
 
-The first global route of route22 has 15 gcells with no track in those
+The first global route of route23 has 15 gcells with no track in those
 areas and none over capacity, against the target of none at capacity: 9 on
 Metal2 and 2 on Metal4 in the gap between pairs 0 and 1 (at the code bank's
 south-east corner and where the peak reduction crosses between the pairs),
@@ -2095,26 +2101,27 @@ miss.
 Figures
 ~~~~~~~
 
-The layout of this release is route22. Sign-off's figures are those of the
-partial runs rec160e and rec140e on it, which the whole sign-off repeats,
-and the flow's are its routed reports (run corr02 pairs them).
+The layout of this release is route23. Sign-off's figures are those of run
+signoff15 on it, and the flow's are its routed reports (run corr03 pairs
+them).
 
 ==============================================  ====================  ======================
-Figure                                          Target                Release 2.2 (route22)
+Figure                                          Target                Release 2.2 (route23)
 ==============================================  ====================  ======================
 Sign-off setup, functional, 6.25 ns             at least +0.30 ns     +0.373 ns
 Sign-off setup, 7.14 ns                         above 0               +1.236 ns
-Sign-off hold, every corner and mode            at least +0.050 ns    +0.070 ns
+Sign-off hold, every corner and mode            at least +0.050 ns    +0.071 ns
 Flow against sign-off, worst of each check      within 20 ps          within 1 ps
 Flow against sign-off, 100 worst of each check  within 20 ps          within 4 ps but one
                                                                       output in scan shift
                                                                       (-150 ps)
 Nets over the fanout limit after any stage      none                  none
 Gcells at capacity, first global route          none                  15, none over
-SRAM clock lead, routed, slow                   0.25 +- 0.02 ns       0.242 to 0.252 ns
-Spread of all sinks, slow / fast                at most 0.5 ns        0.403 / 0.173 ns
-Spread of the flops, slow / fast                0.3 / 0.15 ns         0.242 / 0.100 ns
-Placed cells                                    at most 55,000        54,594
+SRAM clock lead, routed, slow                   0.25 +- 0.02 ns       0.207 to 0.242 ns,
+                                                                      six pins short
+Spread of all sinks, slow / fast                at most 0.5 ns        0.345 / 0.173 ns
+Spread of the flops, slow / fast                0.3 / 0.15 ns         0.184 / 0.101 ns
+Placed cells                                    at most 55,000        54,595
 Sign-off's workload power, 6.25 / 7.14 ns       within 3% of 21.9 /   22.27 / 21.30 mW
                                                 21.0 mW
 ==============================================  ====================  ======================

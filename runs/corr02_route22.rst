@@ -60,3 +60,15 @@ The SRAM reads now set the setup slack (+0.373 ns, the replay reader's read
 word from port B of the sample buffer), and every other class has at least
 +0.71 ns. The dump and strip class, release 2.1's worst, moved from +0.142
 to +0.800 ns.
+
+corr03: route23
+---------------
+
+corr03 repeats the run on route23, the layout of release 2.2, against the
+partial sign-off runs so160b (clocks, slack, electrical) and so140b (slack)
+of the same layout. route23 differs from route22 only in leaf buffer sizes
+of the balance stage, and the figures agree as closely: setup +0.373 ns
+(6.25 ns) and +1.236 ns (7.14 ns), hold +0.212 ns at slow and +0.071 ns at
+fast, every worst slack to the picosecond, and the 100 worst endpoints of
+every check within 4 ps but the same output, res_data[53] in scan shift, at
+-150 ps.

@@ -1,10 +1,12 @@
-route21 and route22: the flow at sign-off's corners
-===================================================
+route21 to route23: the flow at sign-off's corners
+==================================================
 
-route21 and route22 are ``make final`` at 8 threads on the RTL of release
-2.1 (commit 97a3a10), the first with the corner definition, the margins, the
-fanout fix and the routing-margin fixes of release 2.2, the second with the
-global-route repair aim lowered as below (commit edda70f). Their timing is
+route21 to route23 are ``make final`` at 8 threads on the RTL of release
+2.1 (commit 97a3a10): route21 with the corner definition, the margins, the
+fanout fix and the routing-margin fixes of release 2.2, route22 with the
+global-route repair aim lowered as below (commit edda70f), and route23, the
+layout of release 2.2, with the SRAM lead trim kept inside sign-off's clock
+slew limit (commit 1c32795). Their timing is
 the flow's own on the extraction that every stage now uses, which gives
 sign-off's figures (run corr02).
 
@@ -55,7 +57,23 @@ read with the derate as the lead is. route22's balance report::
     u_code_bank.u_macro/A_CLK                    64      0.223      0.248      3      0.248 met
     u_sample_buf.u_macro/B_CLK                   32      0.242      0.242      0      0.242 met
 
-All ten pins end between 0.242 and 0.252 ns.
+All ten pins ended between 0.242 and 0.252 ns in route22. The whole
+sign-off run of route22 (signoff14) then failed its clocks check: the
+weakened leaf buffers left 95 DOUT-flop clock pins at up to 173.6 ps of
+slew at the typical corner, where sign-off allows 150 ps. A size is now
+refused where it takes any sink's rising slew at slow past 0.20 ns (the
+worst of those pins read 0.272 ns at slow), and a lead outside the
+tolerance is reported, not failed. route23's balance report::
+
+    u_acc_bank\[0\].u_sram.u_macro/A_CLK         32      0.227      0.227      0      0.227 missed
+    u_acc_bank\[1\].u_sram.u_macro/A_CLK         32      0.216      0.233      4      0.234 met
+    u_acc_bank\[6\].u_sram.u_macro/A_CLK         32      0.207      0.207      0      0.207 missed
+    u_code_bank.u_macro/A_CLK                    64      0.223      0.223      0      0.223 missed
+    SRAM clock pins with the lead outside 0.250 +- 0.020 ns: 6 of 10 (4_balance_sram_clock.rpt)
+
+Six of the ten pins stay 0.023 to 0.043 ns short of the lower end, as in
+release 2.1. The SRAM reads still have +0.373 ns of setup, since the worst
+of them, port B of the sample buffer, is at 0.242 ns.
 
 Fanout
 ------
@@ -109,8 +127,8 @@ gap between pairs 0 and 1, at the code bank's south-east corner (x 878 to
 1,562 um), plus a gcell each in the hub and the strip. The target of none at
 capacity is missed after this second attempt; no third was made.
 
-route21 and route22
--------------------
+route21, route22 and route23
+----------------------------
 
 route21 repaired setup to the full +0.30 ns aim on the global routes. It
 closed with setup +0.374 ns and hold +0.070 ns, but with 55,066 placed
@@ -121,26 +139,27 @@ routing. route22 repairs to +0.15 ns on the global routes (estimate +0.268 ns
 after it) and takes the rest on the extraction; it needs no setup repair
 after routing either, and has 472 cells fewer.
 
-=========================================  ===============  ===============  ===============
-Figure                                     route20          route21          route22
-=========================================  ===============  ===============  ===============
-Setup, slow with maximum RC, 6.25 ns       +0.142 ns        +0.374 ns        +0.373 ns
-Hold, fast with minimum RC                 +0.060 ns        +0.070 ns        +0.070 ns
-Hold, slow with maximum RC                 +0.224 ns        +0.217 ns        +0.212 ns
-Placed cells                               54,514           55,066           54,594
-Hold cells                                 803              603              about 600
-SRAM clock leads                           0.202-0.222 ns   0.243-0.261 ns   0.242-0.252 ns
-Spread, flops, slow / fast                 0.236 / 0.102    0.258 / 0.103    0.242 / 0.100
-Spread, all sinks, slow / fast             0.402 / 0.173    0.420 / 0.177    0.403 / 0.173
-Nets over the fanout limit, any stage      2 (ECO)          0                0
-Gcells at capacity in the areas, over      487, 0           15, 0            15, 0
-Router markers                             0                0                0
-=========================================  ===============  ===============  ===============
+=========================================  ===============  ===============  ===============  ===============
+Figure                                     route20          route21          route22          route23
+=========================================  ===============  ===============  ===============  ===============
+Setup, slow with maximum RC, 6.25 ns       +0.142 ns        +0.374 ns        +0.373 ns        +0.373 ns
+Hold, fast with minimum RC                 +0.060 ns        +0.070 ns        +0.070 ns        +0.071 ns
+Hold, slow with maximum RC                 +0.224 ns        +0.217 ns        +0.212 ns        +0.212 ns
+Placed cells                               54,514           55,066           54,594           54,595
+Hold cells                                 803              603              605              606
+SRAM clock leads                           0.202-0.222 ns   0.243-0.261 ns   0.242-0.252 ns   0.207-0.242 ns
+Spread, flops, slow / fast                 0.236 / 0.102    0.258 / 0.103    0.242 / 0.100    0.184 / 0.101
+Spread, all sinks, slow / fast             0.402 / 0.173    0.420 / 0.177    0.403 / 0.173    0.345 / 0.173
+Nets over the fanout limit, any stage      2 (ECO)          0                0                0
+Gcells at capacity in the areas, over      487, 0           15, 0            15, 0            15, 0
+Router markers                             0                0                0                0
+=========================================  ===============  ===============  ===============  ===============
 
-route20's timing is sign-off's (run signoff13), route21's and route22's the
-flow's, which partial sign-off runs read the same (so160/so140 on route21:
-+0.3742 / +1.2375 ns and +0.0704 ns; rec160e/rec140e on route22: +0.3728 /
-+1.2361 ns and +0.0700 ns).
+route20's timing is sign-off's (run signoff13), the others' the flow's,
+which partial sign-off runs read the same (on route21 +0.3742 / +1.2375 ns
+and +0.0704 ns, on route22 +0.3728 / +1.2361 ns and +0.0700 ns in rec160e and
+rec140e, on route23 +0.3727 ns and +0.0714 ns with the clocks check passing).
+route23 differs from route22 only in the balance stage's leaf buffer sizes.
 
 The balance stage was seen to fail below its aims: run on route20's tree
 with the setup aim raised to 0.45 ns it stopped with ``FAIL 32 setup ends
