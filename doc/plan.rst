@@ -2122,7 +2122,7 @@ SRAM clock lead, routed, slow                   0.25 +- 0.02 ns       0.207 to 0
 Spread of all sinks, slow / fast                at most 0.5 ns        0.345 / 0.173 ns
 Spread of the flops, slow / fast                0.3 / 0.15 ns         0.184 / 0.101 ns
 Placed cells                                    at most 55,000        54,595
-Sign-off's workload power, 6.25 / 7.14 ns       within 3% of 21.9 /   22.27 / 21.30 mW
+Sign-off's workload power, 6.25 / 7.14 ns       within 3% of 21.9 /   22.27 / 21.31 mW
                                                 21.0 mW
 ==============================================  ====================  ======================
 

@@ -82,6 +82,10 @@ route22    2026-12-26  edda70f       route       +0.373  0.000   +0.070  0 (GR) 
 rec160e    2026-12-26  2f538fd       sign-off    +0.373  0.000   +0.070  \-        \-     1,041,985
 rec140e    2026-12-26  2f538fd       sign-off    +1.236  0.000   +0.070  \-        \-     1,041,985
 corr02     2026-12-26  2dfa4c3       correlate   +0.373  0.000   +0.070  \-        \-     1,041,985
+signoff14  2026-12-26  2dfa4c3       sign-off    +0.373  0.000   +0.070  \-        0      1,041,985
+route23    2026-12-26  1c32795       route       +0.373  0.000   +0.071  0 (GR)    0      1,042,084
+corr03     2026-12-26  c10ba2a       correlate   +0.373  0.000   +0.071  \-        \-     1,042,084
+signoff15  2026-12-26  c10ba2a       sign-off    +0.373  0.000   +0.071  \-        0      1,042,084
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -139,10 +143,16 @@ corr01 sets the flow's routed timing of route20 beside sign-off's, endpoint
 by endpoint, in both configurations (its row gives the flow's figures), and
 orders the work of release 2.2. route21 and route22 are the layouts of
 release 2.2 with the flow at sign-off's corners (one record,
-runs/route22_corners_margin.rst, with the tries at the routing margin);
-route22 is the release's layout and route22.png its routed clock. rec160e
+runs/route23_corners_margin.rst, with the tries at the routing margin);
+route23 is the release's layout and route23.png its routed clock. rec160e
 and rec140e are the partial sign-off runs on route22 that recorded
 runs/signoff.csv, and corr02 is the correlation on route22 against them.
+signoff14, ``make signoff`` from a clean clone of 2dfa4c3 on route22, failed
+the clocks check of its first configuration and was stopped; route23 mends
+it, signoff15 is ``make signoff`` from a clean clone of c10ba2a on route23
+(runs/signoff15_release22.rst, which also records signoff14), and corr03
+the correlation on route23 against partial runs of the same layout (in the
+record of corr02).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells

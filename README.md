@@ -12,36 +12,44 @@ holds ten SRAMs and seventeen regional clock gates behind a planned clock
 trunk, with thirty more gates that stop whole units and register groups
 while they have nothing to do, and is laid out flat as one level.
 
-![The routed clock of release 2.1](runs/route20.png)
+![The routed clock of release 2.2](runs/route23.png)
 
 The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates (blue), the fifteen unit gates (purple), the fifteen group gates
-(green) and the spare groups (orange) of layout route20, drawn by
+(green) and the spare groups (orange) of layout route23, drawn by
 `make picture-route`.
 
-**Status: release 2.1, signed off at commit cf64f5a.** Release 2.1 lowers the
-power of tracking and idle on new base layers, with the function, outline,
-pins, macros and grades of release 2.0. The layout is route20, built by
-`make final` at 8 threads. From a clean clone of commit cf64f5a with an empty
-build folder, `make signoff` (run signoff13) rebuilt route20 and gave
-SIGNOFF PASS for rngcorr_160 and for rngcorr, 31 checks each; every own
-check passed, the hand-off views' check found nothing, and `make
-power-states` met every power target. `make release` in the same clone (run
-release07) then gave SIGNOFF PASS with the release bars for both
-configurations, nothing open. The pending list is empty. The commits after
-cf64f5a change documents and records only.
+**Status: release 2.2, signed off at commit c10ba2a; the release bars are
+not yet run.** Release 2.2 makes the layout flow time and repair at the
+parasitic corners that sign-off uses, on new base layers with the function,
+outline, pins, macros, grades and power of release 2.1. The layout is
+route23, built by `make final` at 8 threads. From a clean clone of commit
+c10ba2a with an empty build folder, `make signoff` (run signoff15) rebuilt
+route23 and gave SIGNOFF PASS for rngcorr_160 and for rngcorr, 31 checks
+each; every own check passed, the hand-off views' check found nothing, and
+`make power-states` met every power target. `make release` has not been run
+on it yet. An earlier whole run on route22 (signoff14, commit 2dfa4c3) failed sign-off's
+clock-slew check at the typical corner, which route23 mends
+(runs/signoff15_release22.rst). The pending list is empty. The commits after
+c10ba2a change documents and records only.
 
-In tracking the block now draws 5.9 mW at 160 MHz and the typical corner
-(23.5 mW in release 2.0), and 5.3 mW in idle (23.2 mW). The power record of
-release 2.0's layout (runs/power02_tracking_idle.rst) showed that 19.4 of
-tracking's 23.5 mW went to flops on always-running leaves and their leaf
-buffers. Of the 8,703 clk_core flops, 8,418 now sit behind a gate (5,642, or
-64.8%, behind the seventeen regional ones), and the padding that balances
-the trunk stands below each gate, where it stops with it (doc/plan.rst,
-section Release 2.1: power in tracking and idle).
+Release 2.1 signed off with +0.142 ns of setup at 6.25 ns while the flow's
+own report read +0.361 ns. The flow timed both corners with nominal
+parasitics and the kit's newer cell Liberty, and sign-off scales the
+capacitance by 1.12 at slow and 0.88 at fast and reads the flow scripts'
+Liberty (runs/corr01_route20.rst). Every stage now takes sign-off's corners
+from one definition in flow/kit.tcl, extracts with the extractor that
+sign-off runs, and repairs to +0.30 ns of setup and +0.070 ns of hold, so
+the flow's routed figures are sign-off's (runs/corr02_route22.rst) and setup
+at 6.25 ns is +0.373 ns. The fanout limit is now kept where the clock and
+reset trees are built, and the routing margin was worked at its cause
+(doc/plan.rst, section Release 2.2: the flow at sign-off's corners).
 
 Earlier releases stay buildable from their commits:
 
+- Release 2.1 is commit cf64f5a (layout route20, runs signoff13 and
+  release07), the unit and group clock gates that lowered the power of
+  tracking and idle.
 - Release 2.0 is commit 75cbf18 (layout route18, runs signoff11 and
   release05), the 160 MHz grade with revision 0x02 in the RTL.
 - Release 1.2 is commit 4832aba (layout eco01, runs signoff08 and release03),
@@ -54,43 +62,46 @@ Earlier releases stay buildable from their commits:
 
 ## Targets and measured results
 
-Every figure is route20's: sign-off's from run signoff13 (both
-configurations, from a clean checkout of cf64f5a), which equal those of the
-recording runs where they overlap, and the own checks', the power bench's
-and the flow's reports of the same layout. Power is at the typical corner.
+Every figure is route23's: sign-off's from run signoff15 (both
+configurations, from a clean checkout of c10ba2a), and the own checks',
+the power bench's and the flow's reports of the same layout. Power is at the
+typical corner. The flow's figures are its routed reports, which run corr03
+sets beside sign-off's.
 
 | Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
 |---|---|---|---|---|---|
-| Tracking power, regional gates closed | at most 12.0 mW | 5.86 mW (release 2.0: 23.5) | \- | signoff13 (power by state) | met |
-| Idle power after reset | at most 10.0 mW | 5.31 mW (release 2.0: 23.2) | \- | signoff13 (power by state) | met |
-| Search power | no higher than 57.4 mW | 37.80 mW | 36.91 mW (release 2.0: 54.1) | signoff13 (power by state) | met |
-| Sign-off's workload power | no higher than release 2.0 (47.5 / 43.3 mW) | 21.9 mW, 7.6 mW of it in the clock | 21.0 mW | signoff13 | met |
-| Tracking with the regional gates held open, scan shift | recorded | 52.93 mW, 29.87 mW | \- | signoff13 (power by state) | recorded |
-| Placed cells | at most 54,564 | 54,514 | same layout | signoff13 | met |
-| Setup, all corners, both modes, 5% derate | 0 ns | +0.142 ns (func, slow; dump_rmw 4's step copy into its magnitude register) | +1.005 ns (func, slow) | signoff13 | met |
-| Hold, all corners, both modes | 0 ns | +0.060 ns (fast; an SRAM data input of bank 2) | +0.060 ns (fast; an SRAM data input of bank 2) | signoff13 | met |
-| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.365 ns mean at the port registers, port skew 0.107 ns, clock slew 96 ps | same layout | signoff13 | met |
-| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 1.995 to 2.397 ns, spread 0.402 ns (slow); 0.877 to 1.050 ns, 0.173 ns (fast); flops 0.236 / 0.102 ns | same layout | signoff13 own checks | met |
+| Setup, all corners, both modes, 5% derate | at least +0.30 ns at 6.25 ns (release 2.1: +0.142) | +0.373 ns (func, slow; the replay reader's read word from port B of the sample buffer) | +1.236 ns (func, slow) | signoff15 | met |
+| Hold, all corners, both modes | at least +0.050 ns | +0.071 ns (fast; an SRAM address input of bank 5) | +0.071 ns | signoff15 | met |
+| Flow's routed timing against sign-off's, worst setup at slow, worst hold at fast and at slow, functional and shift | within 20 ps (release 2.1: 0.22 ns apart) | within 1 ps on every worst slack | same | corr03 | met |
+| Flow against sign-off, each of the 100 worst endpoints of each check | within 20 ps | within 4 ps, but one shift-mode output (res_data[53]) 150 ps low in the flow | same | corr03 | not met at one endpoint |
+| Nets over the fanout limit of 8 that a stage leaves | none (release 2.1: 2, mended by an ECO) | none after any stage; the route-fix stage routes no net | same layout | route23, signoff15 electrical | met |
+| First global route, gcells at capacity at the hub, strip and pair gaps | none (one track of margin) | 15 at capacity, none over (route20: 487 by the same count) | same layout | route23 (`make route-margin`) | not met after two attempts |
+| SRAM clock lead over the DOUT flops, per pin, routed, slow with maximum RC | 0.25 ns within 0.02 ns | 0.207 to 0.242 ns; four pins within it, six 0.023 to 0.043 ns short, where a further size would break sign-off's clock-slew limit | same layout | route23 balance stage | not met at six pins |
+| clk_core spread of all sinks, both corners | at most 0.5 ns | 0.345 / 0.173 ns (flops 0.184 / 0.101 ns) | same layout | route23 balance stage | met |
+| Tracking power, regional gates closed | at most 12.0 mW, within 3% of 5.86 mW | 5.96 mW (+1.7%) | \- | signoff15 (power by state) | met |
+| Idle power after reset | at most 10.0 mW, within 3% of 5.31 mW | 5.41 mW (+1.9%) | \- | signoff15 (power by state) | met |
+| Search power | within 3% of 37.80 / 36.91 mW | 38.25 mW (+1.2%) | 37.34 mW (+1.2%) | signoff15 (power by state) | met |
+| Sign-off's workload power | within 3% of 21.9 / 21.0 mW | 22.27 mW (+1.6%), 7.9 mW of it in the clock | 21.31 mW (+1.5%) | signoff15 | met |
+| Tracking with the regional gates held open, scan shift | recorded | 52.80 mW, 29.42 mW | \- | signoff15 (power by state) | recorded |
+| Placed cells | at most 55,000 | 54,595 | same layout | route23 | met |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.194 ns mean at the port registers, port skew 0.074 ns, clock slew 125 ps at typical | same layout | signoff15 | met |
+| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 1.943 to 2.288 ns, spread 0.345 ns (slow); 0.868 to 1.041 ns, 0.173 ns (fast) | same layout | signoff15 own checks | met |
 | Flops behind the seventeen regional gates | at least 60% | 64.8% (5,642 of 8,703); 96.7% behind any gate | same layout | trunk plan | met |
-| Gate enables, setup and hold against their own gate clock | 0 ns | worst setup +0.771 ns at slow, worst hold +0.497 ns at fast, both modes | same layout | trunk plan | met |
-| SRAM clock lead over the DOUT flops | 0.25 ns planned | 0.202 to 0.222 ns at all ten pins | same layout | route20 tree report | all ten pins 0.02 to 0.05 ns short, reads met |
-| Slack before routing | +0.3 ns | +0.356 ns at the tree stage | \- | route20 | met |
-| Router's hold padding after detailed routing | few or none | 0 ends | \- | route20 | met |
-| Global route margin at the hub, strip and between the bands | one track | no gcell over capacity; 77, 77 and 282 gcells filled to capacity on their busiest layer | \- | route19 record | not met |
-| Core reset network | planned tree | 1,204 buffers (two of them the fanout ECO's and a repair's), depth 4 to 6, recovery +2.758 / +4.640 ns, removal +1.628 / +0.646 ns | same layout | signoff13 reset-network check | met |
-| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff13 | met |
+| Gate enables, setup and hold against their own gate clock | 0 ns | worst setup +1.188 ns at slow (the band gates), worst hold +0.523 ns at fast (dump gate 4), both modes | same layout | trunk plan | met |
+| Core reset network | planned tree | 1,205 buffers, all of the planned tree (the root drives the tree and a branch for its ten data loads), depth 4 to 6, recovery +3.052 / +4.832 ns, removal +1.611 / +0.622 ns | same layout | signoff15 reset-network check | met |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff15 | met |
 | Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | own check | met |
-| Cells | planned 44,000 (sign-off allows 66,000) | 44,971 synthesized | same | signoff13 | met |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff13 | met |
-| Static IR drop | 3% per rail | 0.045% VDD, 0.054% VSS | 0.041% VDD, 0.048% VSS | signoff13 | met |
-| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff13 | met |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | signoff13 | met, survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff13 | met |
-| Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 54 groups, 245.7 um, fewest free loads 2 | same | route20 final stage | met |
-| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff13 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff13 | closed |
-| Hand-off views | built and checked | built; no finding in the views check | same views | signoff13 | closed |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | release07 | closed |
+| Cells | planned 44,000 (sign-off allows 66,000) | 44,971 synthesized | same | signoff15 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff15 | met |
+| Static IR drop | 3% per rail | 0.042% VDD, 0.058% VSS | 0.037% VDD, 0.051% VSS | signoff15 | met |
+| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff15 | met |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | signoff15 | met, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff15 | met |
+| Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 55 groups, 266.1 um, fewest free loads 2 | same | route23 final stage | met |
+| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff15 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff15 | closed |
+| Hand-off views | built and checked | built; no finding in the views check | same views | signoff15 | closed |
+| Release bars | `signoff run --release`, nothing open | not run | not run | \- | open |
 
 ## Using the repository
 
@@ -135,6 +146,8 @@ case takes about 11 seconds at each period.
 | `make release` | the sign-off command with the release bars for both configurations, on the same layout |
 | `make trunk-plan PLAN_RUN=NAME` | writes doc/trunk_plan.rst from the routed database |
 | `make picture-route` | the routed clock picture with the spare groups, build/pnr/final_clock.png |
+| `make route-margin` | the first global route of the tree stage's database, with the gcells left without a track at the hub, in the strip and in the pair gaps |
+| `make correlate` | the flow's routed timing of every endpoint beside sign-off's output of the same layout (build/signoff by default), both configurations, in build/correlate |
 
 Release 1.2 is rebuilt from its own commit: `git checkout 4832aba` and
 `make signoff` rebuild release 1.1's layout, apply the metal-only patch and
@@ -169,10 +182,12 @@ them.
 | rngcorr_func_160.sdc, rngcorr_func_140.sdc, rngcorr_shift.sdc | The block's constraints written flat: the functional mode with clk_core at 6.25 ns and at 7.14 ns, and scan shift |
 | rngcorr_MODE_CORNER.lib | Timing model per mode (func, shift) and corner (slow, typical, fast), written at 6.25 ns; the check holds every arc to the routed timing under both functional SDC files, except the least period, which includes the 160 MHz grade's setup uncertainty |
 
-The flow's extraction rules are nominal only, as sign-off notes too. rcnom is
-the flow's extraction, and rcmax and rcmin are the same parasitics with the
-capacitance scaled by 1.12 and 0.88, the factors that sign-off applies at the
-slow and fast corners. Each model is written in a session of its own with only
+The kit's extraction rules for the flow are nominal only, as sign-off notes
+too. rcnom is the flow's extraction, OpenROAD's extractor with the LEF's cut
+resistances as sign-off runs it, and rcmax and rcmin are the same parasitics
+with the capacitance scaled by 1.12 and 0.88, the factors that sign-off
+applies at the slow and fast corners. The models read the flow scripts' copy
+of the cell Liberty, which sign-off reads. Each model is written in a session of its own with only
 its corner loaded, from the SDC without set_driving_cell. The check compares
 the LEF with the DEF and the GDS, and every model arc with the routed timing
 at the same corner and mode. The models characterize an input's setup with
@@ -189,28 +204,26 @@ side; signoff10 read that difference as a finding.
 
 ## Open items and known weaknesses
 
-- The first global route keeps no track of margin at the hub, in the dump
-  strip and between the bands, which release 2.1 was to provide: it routes
-  with no gcell over its adjusted capacity, but 77, 77 and 282 gcells there
-  stand at capacity on their busiest layer (43, 41 and 176 in release 2.0),
-  and a placement that moved one tap's gates put one gcell a track over
-  (runs/route19_power_recovery.rst). The crossing nets are the array's, the
-  middle pairs' `dump_rmw` nets and the peak search's reduction; the cause
-  was not traced further.
-- Two nets of the routed layout pass the Liberty's fanout limit of 8 as the
-  tree and placement stages leave them, and the route-fix stage mends them as
-  an ECO (flow/route_fix.tcl): the south-west control tap, whose buffer took
-  nine group gates, and the core reset's root, which feeds the planned tree
-  and nine data loads of the gates that stay open through a reset. The tree
-  stage's assignment of group gates to taps and the reset tree's data loads
-  do not yet respect the limit themselves.
-- Sign-off's setup slack at 6.25 ns fell from +0.381 to +0.142 ns, on
-  `dump_rmw`'s step copy into its magnitude register: the copy is now
-  clocked by its rmw gate and the register by the dump gate, and their trees
-  differ at the slow corner with maximum RC, where the flow's nominal
-  extraction reads +0.361 ns. The margin was not worked back.
-- Every SRAM clock pin leads its DOUT flops by 0.202 to 0.228 ns, short of the
-  0.25 ns aimed at, since taking a stage off would leave it 0.1 ns long.
+- The first global route keeps no track of margin in 15 gcells of the areas
+  that `make route-margin` counts, against the target of none: 9 on Metal2
+  and 2 on Metal4 in the gap between pairs 0 and 1 (at the code bank's
+  south-east corner and where the peak search's reduction crosses between
+  the pairs), 2 on Metal4 between pairs 2 and 3, and one each in the hub and
+  the strip. No gcell is over capacity, and route20 had 487 by the same count.
+  This was the second attempt at the margin (runs/route23_corners_margin.rst);
+  no third was made.
+- Of the 100 worst endpoints of each check, one differs from sign-off by more
+  than 20 ps: the output res_data[53] in scan shift, which the flow reads
+  150 ps low in both configurations. The SDC's port budgets take their
+  reference register when the SDC is read, over every scene loaded, and the
+  flow loads four scenes in one session where sign-off times one. Outside the
+  200 worst, differences up to 0.22 ns remain on ports, scan and some control
+  paths with 0.7 ns of setup or more; they were not traced
+  (runs/corr02_route22.rst).
+- Synthesis maps with the kit's cell Liberty (revision 0.1.4), while the flow
+  and sign-off time with the flow scripts' copy (0.1.3); the netlist was kept.
+- Hold at the fast corner is +0.070 ns, exactly the flow's aim (the target is
+  +0.050 ns).
 - Some spare groups' nearest clock leaves are gated (the band groups on the
   dump and band gates' leaves, two control groups on group gates' leaves); a
   spare flop hung there runs only while that gate is open, and a metal fix
@@ -237,8 +250,11 @@ side; signoff10 read that difference as a finding.
 - The report of the planned reset trees at placement (flow/reset_tree.tcl)
   walks each reset network as the reset-network check (flow/reset_report.tcl)
   does on the routed layout; they count different things and stay two walks.
-- The power bench repeats the top testbench's AHB tasks; the top testbench is
-  locked, so no shared include was made.
+- The unit benches share one harness, but the three gates_* benches each
+  still carry the gate monitor that they bind into every clock gate, and the
+  power bench shares only the block's instance and port signals, since its
+  clocks and bus task are written for the zero-delay netlist. The top
+  testbench is locked and keeps its own.
 - The RC corners of the SPEF and Liberty views and the slow-corner power rest
   on the nominal extraction scaled, the IR figure on ideal supplies at assumed
   feed points, and the power by state on zero-delay activity (no glitch power)
