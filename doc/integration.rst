@@ -20,7 +20,7 @@ Release 2.2, the flow at sign-off's corners
 -------------------------------------------
 
 Release 2.2 is a new layout of release 2.1's block (run route23, signed off
-in run signoff15), signed off again as the 160 MHz grade
+in run signoff15 and released in run release08 at commit c10ba2a), signed off again as the 160 MHz grade
 and as the 140 MHz part in the same two configurations. The layout flow now
 times and repairs at the parasitic corners that sign-off uses, so the
 block's timing is sign-off's from the first stage on, and the setup margin at

@@ -86,6 +86,7 @@ signoff14  2026-12-26  2dfa4c3       sign-off    +0.373  0.000   +0.070  \-     
 route23    2026-12-26  1c32795       route       +0.373  0.000   +0.071  0 (GR)    0      1,042,084
 corr03     2026-12-26  c10ba2a       correlate   +0.373  0.000   +0.071  \-        \-     1,042,084
 signoff15  2026-12-26  c10ba2a       sign-off    +0.373  0.000   +0.071  \-        0      1,042,084
+release08  2026-12-26  c10ba2a       release     +0.373  0.000   +0.071  \-        0      1,042,084
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -150,7 +151,8 @@ runs/signoff.csv, and corr02 is the correlation on route22 against them.
 signoff14, ``make signoff`` from a clean clone of 2dfa4c3 on route22, failed
 the clocks check of its first configuration and was stopped; route23 mends
 it, signoff15 is ``make signoff`` from a clean clone of c10ba2a on route23
-(runs/signoff15_release22.rst, which also records signoff14), and corr03
+(runs/signoff15_release22.rst, which also records signoff14 and release08,
+``make release`` in that clone), and corr03
 the correlation on route23 against partial runs of the same layout (in the
 record of corr02).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and

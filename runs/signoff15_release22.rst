@@ -1,5 +1,5 @@
-Sign-off runs of release 2.2: signoff14 and signoff15
-=====================================================
+Sign-off runs of release 2.2: signoff14, signoff15 and release08
+================================================================
 
 signoff14 was ``make signoff`` at 8 threads from a clean clone of commit
 2dfa4c3 with an empty build folder, on route22. In the 160 MHz
@@ -26,7 +26,7 @@ and faults not applicable, DRC clean with the extra rules (3,158 s and
 clock tree at three corners in both modes, trunk plan against the layout,
 symbol-aided latency 7 cycles, reset networks), the hand-off views' check
 found nothing, and ``make power-states`` met every target. ``make signoff``
-exited 0 after 2 hours 19 minutes. ``make release`` was not run.
+exited 0 after 2 hours 19 minutes.
 
 ==============================  ==================  ==================
 Figure                          rngcorr_160         rngcorr
@@ -72,3 +72,21 @@ Search at 140 MHz takes 37.34 mW. Every state is within 3% of release
 2.1's. The reset-network check gives the core reset 8,312 flops behind
 1,205 buffers, all of the planned tree, depth 4 to 6, recovery +3.052 /
 +4.832 ns and removal +1.611 / +0.622 ns (slow / fast).
+
+release08
+---------
+
+``make release`` at 8 threads in the same clone right after signoff15, with
+signoff15's build folder, in 30 minutes 25 seconds. No stage of the flow
+was rebuilt; the route check found nothing (54,297 signal nets), and the
+sign-off command with the release bars gave SIGNOFF PASS for rngcorr_160
+and for rngcorr, 31 checks each, with frozen, levels and faults not
+applicable and nothing open. DRC was clean (889 s and 908 s; the kit's extra
+rules are not run in a release over 10,000 cells, and density was not
+checked), LVS 12 of 12, and the record check held every figure within 2%
+of runs/signoff.csv. Its figures equal signoff15's::
+
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults
+    rngcorr_160: period_ns=6.25 setup_slack_ns=0.37267 hold_slack_ns=0.071421 power_mw=22.275
+    rngcorr:     period_ns=7.14 setup_slack_ns=1.236 hold_slack_ns=0.071421 power_mw=21.309

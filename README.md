@@ -19,19 +19,23 @@ gates (blue), the fifteen unit gates (purple), the fifteen group gates
 (green) and the spare groups (orange) of layout route23, drawn by
 `make picture-route`.
 
-**Status: release 2.2, signed off at commit c10ba2a; the release bars are
-not yet run.** Release 2.2 makes the layout flow time and repair at the
+**Status: release 2.2, signed off and released at commit c10ba2a.**
+Release 2.2 makes the layout flow time and repair at the
 parasitic corners that sign-off uses, on new base layers with the function,
 outline, pins, macros, grades and power of release 2.1. The layout is
 route23, built by `make final` at 8 threads. From a clean clone of commit
 c10ba2a with an empty build folder, `make signoff` (run signoff15) rebuilt
 route23 and gave SIGNOFF PASS for rngcorr_160 and for rngcorr, 31 checks
 each; every own check passed, the hand-off views' check found nothing, and
-`make power-states` met every power target. `make release` has not been run
-on it yet. An earlier whole run on route22 (signoff14, commit 2dfa4c3) failed sign-off's
-clock-slew check at the typical corner, which route23 mends
-(runs/signoff15_release22.rst). The pending list is empty. The commits after
-c10ba2a change documents and records only.
+`make power-states` met every power target. `make release` in the same
+clone (run release08) then gave SIGNOFF PASS with the release bars for both
+configurations, 31 checks each, with nothing open. An earlier whole run on
+route22 (signoff14, commit 2dfa4c3) failed sign-off's clock-slew check at
+the typical corner, which route23 mends (runs/signoff15_release22.rst). The
+pending list is empty. The commits after c10ba2a change documents and
+records only. The flow's own targets that release 2.2 still misses (the
+routing margin, six SRAM clock leads and one correlated endpoint) are listed
+in the table below.
 
 Release 2.1 signed off with +0.142 ns of setup at 6.25 ns while the flow's
 own report read +0.361 ns. The flow timed both corners with nominal
@@ -101,7 +105,7 @@ sets beside sign-off's.
 | Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff15 | closed |
 | Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff15 | closed |
 | Hand-off views | built and checked | built; no finding in the views check | same views | signoff15 | closed |
-| Release bars | `signoff run --release`, nothing open | not run | not run | \- | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | release08 | closed |
 
 ## Using the repository
 
