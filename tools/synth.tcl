@@ -64,7 +64,13 @@ foreach define $defines {
 read_rtl {*}$read_options {*}$files
 
 # Constraints
+# The reset pins also reach register clears through the scan-shift bypass of the reset synchronizers, which the
+# functional SDC shuts with set_case_analysis on test_mode. gatesyn's layout estimate (FLOW-040) does not carry
+# that constant through the bypass gate, and took hresetn to the bridge's clears as the worst path of clk_core
+# (0.41 ns short), which cost some 200 cells across the block. Synthesis builds no reset network, so the reset
+# pins' paths are cut here; the layout and sign-off time them with the SDC as written.
 read_sdc -read_dir /opt/signoff $sdc
+set_false_path -from [get_ports {rst_core_n rst_smp_n hresetn}]
 
 # Build
 synthesize -stages $out/stages
