@@ -86,9 +86,9 @@ set_output_delay {*}$bus_clock -max 8.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$bus_clock -min 0.0 [get_ports {scan_out[9]}]
 
 # Resets
-# rst_core_n is asynchronous to every clock. It clears the core's reset synchronizer, the hclk-side one that
-# reports the core up, and, together with rst_smp_n, the reset synchronizers of the crossings between the
-# sample side and the core. Each path is bounded by its destination period and has no hold check.
+# rst_core_n is asynchronous to every clock. It clears the core's reset synchronizers, the hclk-side one that
+# reports the core up, and, together with rst_smp_n, the sample side's crossing synchronizer. Each path is
+# bounded by its destination period and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_core]
 set_max_delay 83.333 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_smp]
@@ -96,15 +96,17 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_smp]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks hclk]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks hclk]
 
-# rst_smp_n is asynchronous too. It clears the sample side's reset synchronizer and the reset synchronizers
-# of the crossings in both domains. The one in clk_core ends a search.
+# rst_smp_n is asynchronous too. It clears the sample side's two reset synchronizers and enters the one in
+# clk_core as data, which clears the core side of the crossing and ends a search. Bounding that path to one
+# clk_core period keeps the core's clear no more than an edge behind a cleared toggle reaching its
+# synchronizer, which the event registers after each synchronizer absorb.
 set_max_delay 83.333 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 
-# hresetn also clears a reset synchronizer in clk_core. It arrives with the bus input budget, so the bound is
-# that budget plus one clk_core period.
+# hresetn also enters a reset synchronizer in clk_core as data. It arrives with the bus input budget, so the
+# bound is that budget plus one clk_core period, and the third request flop absorbs the edge that this leaves.
 set_max_delay [expr {9.0 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 
@@ -126,13 +128,13 @@ set_false_path -hold -from [get_cells u_smp_capture.alive*] -to [get_cells u_smp
 # The block's half, searchable flag and start tag are held from one edge before the ready toggle flips, and
 # the core loads them only once the toggle has passed its synchronizer.
 set block_held [get_cells {u_smp_capture.ready_half* u_smp_capture.ready_searchable* u_smp_capture.ready_tag*}]
-set block_taken [get_cells {u_smp_capture.block_half* u_smp_capture.block_ok*}]
+set block_taken [get_cells {u_smp_capture.block_half* u_smp_capture.block_searchable_core* u_smp_capture.block_tag_core*}]
 set_max_delay $core_period -ignore_clock_latency -from $block_held -to $block_taken
 set_false_path -hold -from $block_held -to $block_taken
 
 # A sample, its reference flag and tag and the reference count are held while the sample toggle crosses.
 set sample_held [get_cells {u_smp_capture.sample_data* u_smp_capture.sample_ref* u_smp_capture.sample_tag* u_smp_capture.ref_count*}]
-set sample_taken [get_cells {u_smp_capture.stream_i* u_smp_capture.stream_q* u_smp_capture.stream_ref*}]
+set sample_taken [get_cells {u_smp_capture.stream_i* u_smp_capture.stream_q* u_smp_capture.stream_mark* u_smp_capture.stream_tag* u_smp_capture.stream_ref_count*}]
 set_max_delay $core_period -ignore_clock_latency -from $sample_held -to $sample_taken
 set_false_path -hold -from $sample_held -to $sample_taken
 

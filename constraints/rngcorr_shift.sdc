@@ -87,15 +87,15 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks clk_smp]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks hclk]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_clocks hclk]
 
-# rst_smp_n is asynchronous and clears the sample side and, with rst_core_n, the crossing registers on both
-# sides.
+# rst_smp_n is asynchronous. It clears the sample side and, through the synchronizers, the crossing registers
+# on both sides.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_smp]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_smp_n] -to [get_clocks clk_core]
 
-# hresetn clears the clk_core side of the register bridge. It arrives with the bus input delay, so the bound
-# is that delay plus one period.
+# hresetn clears the clk_core side of the register bridge through its synchronizer. It arrives with the bus
+# input delay, so the bound is that delay plus one period.
 set_max_delay 56.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk_core]
 
@@ -117,13 +117,13 @@ set_false_path -hold -from [get_cells u_smp_capture.alive*] -to [get_cells u_smp
 # The block's half, searchable flag and start tag are held from one edge before the ready toggle flips, and
 # the core loads them only once the toggle has passed its synchronizer.
 set block_held [get_cells {u_smp_capture.ready_half* u_smp_capture.ready_searchable* u_smp_capture.ready_tag*}]
-set block_taken [get_cells {u_smp_capture.block_half* u_smp_capture.block_ok*}]
+set block_taken [get_cells {u_smp_capture.block_half* u_smp_capture.block_searchable_core* u_smp_capture.block_tag_core*}]
 set_max_delay 40.0 -ignore_clock_latency -from $block_held -to $block_taken
 set_false_path -hold -from $block_held -to $block_taken
 
 # A sample, its reference flag and tag and the reference count are held while the sample toggle crosses.
 set sample_held [get_cells {u_smp_capture.sample_data* u_smp_capture.sample_ref* u_smp_capture.sample_tag* u_smp_capture.ref_count*}]
-set sample_taken [get_cells {u_smp_capture.stream_i* u_smp_capture.stream_q* u_smp_capture.stream_ref*}]
+set sample_taken [get_cells {u_smp_capture.stream_i* u_smp_capture.stream_q* u_smp_capture.stream_mark* u_smp_capture.stream_tag* u_smp_capture.stream_ref_count*}]
 set_max_delay 40.0 -ignore_clock_latency -from $sample_held -to $sample_taken
 set_false_path -hold -from $sample_held -to $sample_taken
 

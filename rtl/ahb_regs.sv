@@ -136,6 +136,8 @@ module ahb_regs (
   logic [9:0] write_word;
   logic read_toggle;
   logic command_toggle;
+  logic read_hold;
+  logic command_hold;
   logic [4:0] read_index;
   logic [10:0] read_bank_addr;
   rngcorr_pkg::cfg_t command_settings;
@@ -148,6 +150,8 @@ module ahb_regs (
 
   // Bridge, clk_core side
   logic bridge_rst_n;
+  logic read_arrived;
+  logic command_arrived;
   logic read_sync;
   logic command_sync;
   logic read_seen;
@@ -281,8 +285,12 @@ module ahb_regs (
       read_index <= '0;
       read_toggle <= 1'b0;
       command_toggle <= 1'b0;
+      read_hold <= 1'b0;
+      command_hold <= 1'b0;
     end else begin
       write_pending <= 1'b0;
+      read_hold <= 1'b0;
+      command_hold <= 1'b0;
       case (bus_state)
         BUS_IDLE, BUS_ERROR: begin
           ahb_hreadyout <= 1'b1;
@@ -297,6 +305,7 @@ module ahb_regs (
             end else if (ahb_hwrite && word == WORD_COMMAND) begin
               ahb_hreadyout <= 1'b0;
               bus_state <= BUS_COMMAND_DATA;
+              command_hold <= 1'b1;
             end else if (ahb_hwrite) begin
               write_pending <= 1'b1;
               write_word <= word;
@@ -304,6 +313,7 @@ module ahb_regs (
               ahb_hreadyout <= 1'b0;
               read_index <= 5'(word - WORD_CORE_FIRST);
               bus_state <= BUS_READ_START;
+              read_hold <= 1'b1;
             end else begin
               ahb_hrdata <= bus_read_value(word);
             end
@@ -366,11 +376,14 @@ module ahb_regs (
     end
   end
 
-  // Held data for the core, stable from the toggle until the echo
+  // Held data for the core, stable from the toggle until the echo. hresetn does
+  // not clear it, so it loads on flags that are high exactly in BUS_READ_START
+  // and BUS_COMMAND_DATA: a bus reset can only clear them, where a decode of
+  // bus_state could pass through another state while the reset clears it.
   always_ff @(posedge hclk) begin
-    if (bus_state == BUS_READ_START)
+    if (read_hold)
       read_bank_addr <= bank_addr;
-    if (bus_state == BUS_COMMAND_DATA) begin
+    if (command_hold) begin
       command_settings <= settings;
       command_bits <= ahb_hwdata[1:0];
     end
@@ -404,15 +417,19 @@ module ahb_regs (
                    (event_sync ^ event_seen) & {EVENTS{core_up}}};
 
   // Core side of the bridge
-  // The top synchronizes hresetn and rst_core_n together into this one reset,
-  // so both sides of every handshake clear from either pin without a glitch.
+  // The top clears it at once with rst_core_n and on a clk_core edge with
+  // hresetn alone, so the registers that it feeds, which only the core reset
+  // clears, see a bus reset at one edge. hresetn also clears the request
+  // toggles in hclk, and a change of a toggle can pass the synchronizer an edge
+  // ahead of the reset: the third flop keeps such a change from being decoded
+  // before the clear.
   assign bridge_rst_n = bus_rst_core_n;
 
   sync_2ff #(.WIDTH(2)) u_request_sync (
     .clk(clk_core),
     .rst_n(bridge_rst_n),
     .d({command_toggle, read_toggle}),
-    .q({command_sync, read_sync})
+    .q({command_arrived, read_arrived})
   );
 
   assign command_new = command_sync != command_seen;
@@ -422,12 +439,16 @@ module ahb_regs (
 
   always_ff @(posedge clk_core or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
+      command_sync <= 1'b0;
+      read_sync <= 1'b0;
       command_seen <= 1'b0;
       command_reply <= 1'b0;
       read_seen <= 1'b0;
       read_reply <= 1'b0;
       read_wanted <= 1'b0;
     end else begin
+      command_sync <= command_arrived;
+      read_sync <= read_arrived;
       command_seen <= command_sync;
       command_reply <= command_sync;
       if (read_new) begin

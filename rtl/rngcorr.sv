@@ -47,10 +47,8 @@ module rngcorr
   logic core_xing_rst_n;
   logic bus_rst_core_n;
   logic both_rst_n;
-  logic bridge_rst_n;
 
   assign both_rst_n = rst_smp_n & rst_core_n;
-  assign bridge_rst_n = hresetn & rst_core_n;
 
   reset_sync u_core_reset (
     .clk(clk_core),
@@ -66,7 +64,10 @@ module rngcorr
     .rst_n_out(smp_rst_n)
   );
 
-  // The crossings between sample side and core clear on either reset
+  // The crossings between sample side and core clear on either reset. The sample
+  // side clears at once. The core side clears at once with the core, and on a
+  // clk_core edge with rst_smp_n alone, so that the core sees the loss of the
+  // sample side at one edge.
   reset_sync u_smp_xing_reset (
     .clk(clk_smp),
     .rst_n_in(both_rst_n),
@@ -74,18 +75,21 @@ module rngcorr
     .rst_n_out(smp_xing_rst_n)
   );
 
-  reset_sync u_core_xing_reset (
+  reset_sync_shared u_core_xing_reset (
     .clk(clk_core),
-    .rst_n_in(both_rst_n),
+    .rst_own_n(rst_core_n),
+    .rst_other_n(rst_smp_n),
     .test_mode(test_mode),
     .rst_n_out(core_xing_rst_n)
   );
 
-  // The core side of the register bridge clears on either the core or the bus reset.
-  // One synchronizer for both keeps the bridge flops on a single reset net.
-  reset_sync u_bus_core_reset (
+  // The core side of the register bridge clears at once with the core, and on a
+  // clk_core edge with hresetn alone, so that no core register takes a command
+  // or a read from it while the bus reset arrives.
+  reset_sync_shared u_bus_core_reset (
     .clk(clk_core),
-    .rst_n_in(bridge_rst_n),
+    .rst_own_n(rst_core_n),
+    .rst_other_n(hresetn),
     .test_mode(test_mode),
     .rst_n_out(bus_rst_core_n)
   );

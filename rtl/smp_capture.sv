@@ -3,7 +3,10 @@
 // block. A completed block flips a toggle whose held data (half, searchable,
 // start tag) the core picks up, and every sample crosses on a second toggle
 // for tracking. START arrives as a two-bit Gray sequence number and makes the
-// next sample taken the reference sample.
+// next sample taken the reference sample. On the core side a block and a
+// reference mark count only if their tag equals start_seq in the cycle in
+// which the core takes them, so a START that reaches the core while an older
+// START's block or mark is crossing makes the core ignore it.
 module smp_capture (
   // Sample clock side
   input  logic        clk_smp,
@@ -195,6 +198,10 @@ module smp_capture (
   logic ready_seen;
   logic sample_sync;
   logic sample_seen;
+  logic       block_searchable_core;
+  logic [1:0] block_tag_core;
+  logic       stream_mark;
+  logic [1:0] stream_tag;
 
   sync_2ff #(.WIDTH(1)) u_ready_sync (
     .clk(clk_core),
@@ -222,12 +229,14 @@ module smp_capture (
       ready_seen <= 1'b0;
       block_ready <= 1'b0;
       block_half <= 1'b0;
-      block_ok <= 1'b0;
+      block_searchable_core <= 1'b0;
+      block_tag_core <= '0;
       sample_seen <= 1'b0;
       stream_valid <= 1'b0;
       stream_i <= '0;
       stream_q <= '0;
-      stream_ref <= 1'b0;
+      stream_mark <= 1'b0;
+      stream_tag <= '0;
       stream_block_start <= 1'b0;
       stream_ref_count <= '0;
     end else begin
@@ -235,19 +244,26 @@ module smp_capture (
       block_ready <= ready_sync != ready_seen;
       if (ready_sync != ready_seen) begin
         block_half <= ready_half;
-        block_ok <= ready_searchable && ready_tag == start_seq;
+        block_searchable_core <= ready_searchable;
+        block_tag_core <= ready_tag;
       end
 
       sample_seen <= sample_sync;
       stream_valid <= sample_sync != sample_seen;
+      // The mark lasts one cycle, the cycle of stream_valid
+      stream_mark <= sample_sync != sample_seen && sample_ref;
       if (sample_sync != sample_seen) begin
         stream_i <= sample_data[15:8];
         stream_q <= sample_data[7:0];
-        stream_ref <= sample_ref && sample_tag == start_seq;
+        stream_tag <= sample_tag;
         stream_block_start <= sample_block_start;
         stream_ref_count <= ref_count;
       end
     end
   end
+
+  // block_ok is read only with block_ready, and stream_ref only with stream_valid
+  assign block_ok = block_searchable_core && block_tag_core == start_seq;
+  assign stream_ref = stream_mark && stream_tag == start_seq;
 
 endmodule

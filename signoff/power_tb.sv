@@ -647,8 +647,8 @@ module power_tb;
       high[G_BRIDGE_READ] = 2 * window_reads;
       high[G_CONFIG] = window_commands;
 
-      // stream_ref is held until the sample after a START's reference sample
-      high[G_REFERENCE] = window_commands * (int'(SMP_PERIOD / core_period) + 2);
+      // stream_ref lasts one cycle, at a START's reference sample
+      high[G_REFERENCE] = window_commands;
 
       // Every sample enters the core with one stream_valid cycle, and the crossing's latency
       // moves the count by one at most

@@ -72,27 +72,34 @@ reason = "read data is held in clk_core from the reply toggle until the next req
 [[crossing]]
 scheme = "qualified"
 from = ["u_smp_capture.ready_half", "u_smp_capture.ready_searchable", "u_smp_capture.ready_tag"]
-to = ["u_smp_capture.block_half", "u_smp_capture.block_ok"]
+to = ["u_smp_capture.block_half", "u_smp_capture.block_searchable_core", "u_smp_capture.block_tag_core"]
 reason = "the ready block's half, tag and searchable flag are held in clk_smp for a whole block after the ready toggle, and taken in clk_core when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_smp_capture.sample_data", "u_smp_capture.sample_ref", "u_smp_capture.sample_tag", "u_smp_capture.ref_count"]
-to = ["u_smp_capture.stream_i", "u_smp_capture.stream_q", "u_smp_capture.stream_ref", "u_smp_capture.stream_ref_count"]
+to = ["u_smp_capture.stream_i", "u_smp_capture.stream_q", "u_smp_capture.stream_mark", "u_smp_capture.stream_tag", "u_smp_capture.stream_ref_count"]
 reason = "each sample, its reference mark and tag and the reference count are held in clk_smp for a whole sample period after the sample toggle, and taken in clk_core when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_smp_n"]
+to = ["u_core_xing_reset.stage1"]
+modes = ["func"]
+reason = "rst_smp_n enters a two-flop synchronizer in clk_core whose output clears the core side of the sample crossing, so that the core sees the loss of the sample side at one edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_bus_core_reset.stage1"]
+modes = ["func"]
+reason = "hresetn enters a two-flop synchronizer in clk_core whose output clears the core side of the register bridge, so that the core sees a bus reset at one edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_smp_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a two-flop reset synchronizer in every clock whose logic or handshake it clears"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_bus_core_reset.stage1", "u_bus_core_reset.stage2"]
-modes = ["func"]
-reason = "hresetn is released on an hclk edge, as AHB-Lite requires, and resets the bus side directly; into clk_core it passes the bridge's reset synchronizer"
+reason = "each reset pin is asserted asynchronously and released through a two-flop reset synchronizer in every clock whose logic or handshake it clears, except rst_smp_n into clk_core, which passes the synchronizer above"
 
 # The feed points follow the layout, so the committed copy must equal the one built from it
 [[rebuilt]]
