@@ -6,6 +6,10 @@
 set setup_aim 0.30
 set hold_aim 0.07
 
+# Repair on routed wires aims this much past the aims, because the nets that it
+# touches are routed and extracted again afterwards and can lose a few ps
+set repair_guard 0.005
+
 # Both modes at both corners: func gives the scenes slow and fast, shift the
 # scenes shift_slow and shift_fast. The first mode named takes over the
 # corners' scenes, so func is read first.
@@ -391,30 +395,57 @@ proc worst_slacks {} {
 
 # Repair on the extracted wires of every scene
 # Cells that repair adds, sizes or the legalizer moves lose their wires, and
-# only those nets are routed again. Returns the nets routed again.
+# only those nets are routed again. The routed wires of a repaired net can take
+# back more than the guard (11 ps of hold at an SRAM input in route25), so the
+# repair runs again on the new extraction, up to three passes. Returns the nets
+# routed again.
 proc repair_extracted {} {
   set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_aim -skip_pin_swap
-  repair_timing -hold -hold_margin $::hold_aim -hold_missed_only
-  foreach pair [restore_port_buffers] {
-    puts "port buffer on [lindex $pair 0] put back"
-  }
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-      continue
+  set rerouted {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    lappend touched {*}[inst_nets $inst]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin [expr {$::setup_aim + $::repair_guard}] -skip_pin_swap
+    repair_timing -hold -hold_margin [expr {$::hold_aim + $::repair_guard}] -hold_missed_only
+    foreach pair [restore_port_buffers] {
+      puts "port buffer on [lindex $pair 0] put back"
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      lappend touched {*}[inst_nets $inst]
+    }
+    if {![llength $touched]} {
+      global_route -end_incremental
+      break
+    }
+    lappend rerouted {*}[place_and_reroute $touched]
+    extract_kit_parasitics
+    set below [ends_below_aims]
+    puts "repair pass $pass: [llength $touched] nets changed, $below ends below the aims"
+    if {$below == 0} {
+      break
+    }
   }
-  set touched [place_and_reroute $touched]
-  extract_kit_parasitics
-  return $touched
+  return [lsort -unique $rerouted]
+}
+
+# Ends below the setup or hold aim, summed over the scenes
+proc ends_below_aims {} {
+  set count 0
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach {delay aim} [list max $::setup_aim min $::hold_aim] {
+      incr count [llength [find_timing_paths -path_delay $delay -scene $scene -slack_max $aim \
+        -group_path_count 100000 -endpoint_path_count 1]]
+    }
+  }
+  return $count
 }
 
 proc inst_nets {inst} {
