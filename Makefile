@@ -182,7 +182,7 @@ ci-signoff:
 	signoff run signoff/rngcorr_160.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rngcorr_160.ci
 	signoff run signoff/rngcorr.toml --only lock,design,bench --out $(BUILD)/signoff/rngcorr.ci
 
-ci: unit model-test check-designs ci-signoff equiv place check-place check-floorplan equiv-place early bench-ring
+ci: unit reset-reach model-test check-designs ci-signoff equiv place check-place check-floorplan equiv-place early bench-ring
 
 test: ci
 
@@ -219,6 +219,10 @@ unit:
 	@for script in tests/run_unit.sh tests/run_track_units.sh; do \
 	  if [ -f $$script ]; then UNIT_OUT=$(UNIT_DIR) bash $$script || exit 1; fi; \
 	done
+
+# Registers of a clock that a reset clears asynchronously, read by registers of that clock that it leaves running
+reset-reach:
+	bash tests/reset_reach.sh $(RTL_DIR) $(BUILD)/reset_reach
 
 BENCH_DIR = $(BUILD)/tb
 bench:

@@ -20,12 +20,12 @@ files_for() {
   case $1 in
     dump_rmw_tb) echo "$rtl/dump_rmw.sv $rtl/sram_acc_1p.sv" ;;
     corr_slice_tb) echo "$rtl/corr_slice.sv" ;;
-    gate_enable_tb|gates_*_tb|mutant_*_tb) echo $rtl_all ;;
+    gate_enable_tb|gates_*_tb|mutant_*_tb|block_*_tb) echo $rtl_all ;;
   esac
 }
 
 benches=${*:-"dump_rmw_tb corr_slice_tb gate_enable_tb gates_window_tb gates_result_tb gates_abort_tb
-  mutant_stop_dump_tb"}
+  mutant_stop_dump_tb block_start_tag_tb block_reset_split_tb"}
 failed=0
 for bench in $benches; do
   mkdir -p "$out/$bench"
