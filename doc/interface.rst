@@ -59,17 +59,27 @@ cycles and holds at both grades, so a faster clk_core shortens it in time and
 adds no cycle at any port. A 256-sample block lasts more clk_core cycles at
 160 MHz, which leaves the search more room.
 
-=========================================  ==================  ==================
-Figure                                     140 MHz part        160 MHz grade
-=========================================  ==================  ==================
-clk_core period                            7.14 ns             6.25 ns
-A 256-sample block at 12 Msps              2,986.7 cycles      3,413.3 cycles
-Throughput bound (section Search)          2,987 cycles        3,413 cycles
-Ten replays of a block, fill included      2,566 cycles        2,566 cycles
-Samples into the core, apart               at least 10 cycles  at least 12 cycles
-Sample to NCO phase X, cycles              7 (at most 10)      7 (at most 10)
-Record made to res_valid                   at least 2 cycles   at least 2 cycles
-=========================================  ==================  ==================
+=============================================  =====================  =====================
+Figure                                         140 MHz part           160 MHz grade
+=============================================  =====================  =====================
+clk_core period                                7.14 ns                6.25 ns
+A 256-sample block at 12 Msps                  2,986.7 cycles         3,413.3 cycles
+Throughput bound (section Search)              2,987 cycles           3,413 cycles
+Ten replays of a block, fill included          2,566 cycles           2,566 cycles
+Samples into the core, apart                   at least 10 cycles     at least 12 cycles
+Sample to NCO phase X, cycles                  7 (at most 10)         7 (at most 10)
+Record made to res_valid                       at least 2 cycles      at least 2 cycles
+Epoch's sample to res_epoch                    17.7 to 18.7 cycles    19.4 to 20.3 cycles
+Epoch's sample to its update in TRACK_PHASE    at most 21.7 cycles    at most 23.3 cycles
+=============================================  =====================  =====================
+
+The last two rows count from the rising clk_smp edge that takes the sample.
+The first clk_core edge at which res_epoch is high comes one clk_smp period
+plus 6 to 7 cycles later, and the
+sample's update is in TRACK_PHASE at most one clk_smp period plus 10 cycles
+later, so a read whose address phase comes 107 ns (140 MHz) or 101 ns
+(160 MHz) or more after that edge returns it. Where the synchronizer of the
+sample into clk_core resolves late, both come one cycle later.
 
 The sample-to-X figure is 7 cycles in release 2.0 and was 6 before. Only
 its bound of 10 cycles is specified, no port latency depends on it, and each
@@ -86,7 +96,10 @@ clk_smp edges after rst_smp_n rises, so a sample offered at those two edges is
 not taken and not counted.
 
 When a START command reaches the sample side, the next sample taken becomes
-the reference sample. Its sample count is readable as REF_SAMPLE, which reads
+the reference sample. The reference sample is taken after the address phase
+of the START write, and at the latest it is the first sample taken at or
+after the third rising clk_smp edge after the write ends, or the fourth where
+the synchronizer of START into clk_smp resolves late. Its sample count is readable as REF_SAMPLE, which reads
 0 after a core reset and keeps its value until the next reference sample is
 taken. Every time
 inside a search or a track is counted from it: sample n is the n-th sample
@@ -122,8 +135,8 @@ The block searches whole blocks. The first searched block is the first block
 whose first sample is the reference sample or later. Each searched block is
 replayed ten times. Replay r of the search (r = 0, 1, ... counted over the
 whole search, block by block) tests window w = r mod W, the hypotheses
-h = w N + j for j = 0 to N - 1 with h < 2048, where N = CORRELATORS (64) and
-W = ceil(2048 / N) (32). W consecutive replays make a sweep, which updates
+h = w N + j for j = 0 to N - 1 with h < 2048, where N = CORRELATORS (48) and
+W = ceil(2048 / N) (43). W consecutive replays make a sweep, which updates
 every hypothesis exactly once. A dwell is DWELL sweeps. Dwells follow each
 other with no gap, so a dwell can end in the middle of a block.
 
@@ -151,6 +164,13 @@ After a dwell, in this order:
 3. Otherwise the search stops and the block is idle, and the accumulators hold
    the finished dwell.
 
+The peak record reaches res_valid 256 + 2K + 19 clk_core cycles after the end
+of the dwell's last replay, where K = N / 8, or 256 + 4K + 23 cycles when a
+replay of the next dwell is dumped during the peak search (287 and 303 cycles
+at N = 48), unless the result port holds it up. A search lasts until its last
+dwell's peak record is sent, so rst_smp_n after the last replay and before
+that record cancels it and sets SAMPLE_LOST.
+
 With CONTINUOUS 0 the search makes no replay after the dwell's last, so in
 cases 1 and 3 the statistics count exactly the replays of the finished dwells.
 With CONTINUOUS 1 the next dwell has begun before the peak is known. If
@@ -170,7 +190,7 @@ Tracking
 
 Let B_end be the searched block (counted from 0 at the first searched block)
 that the dwell's last replay replayed. Tracking starts with the first sample of
-searched block B_end + 3, by which time the peak search has long finished. Call
+searched block B_end + 3, more than a block after the peak record. Call
 that sample n_T and the peak's hypothesis h. The first searched block starts
 at n = (256 - REF_SAMPLE mod 256) mod 256, and each later one 256 samples
 after the one before. The chip NCO X is a code position in chips, with an 18-bit
@@ -256,12 +276,27 @@ transfers get a zero-wait OKAY at any address. A transfer of another size or
 alignment, or to a reserved address, gets an ERROR response with no wait state
 before it and has no effect. The reserved addresses are those that are not in
 the table below, 0x02C to 0x03C and 0x06C to 0xFFC. A write to a read-only
-register gets OKAY and changes nothing.
+register gets OKAY and changes nothing, but a core register gets ERROR while
+the core is in reset, as below.
 
 Registers marked "bus" are held in the hclk domain and answer with no wait
 state. Those marked "core" are answered by the core: the transfer waits with
-ahb_hreadyout low until the core has replied, typically 6 to 10 hclk cycles, or
-longer for BANK_DATA while a dump holds the bank. An access to a core register
+ahb_hreadyout low until the core has replied, for the wait states below.
+
+==============================================  ============  =============
+Access                                          140 MHz part  160 MHz grade
+==============================================  ============  =============
+COMMAND write                                   5             4 or 5
+Read of a core register other than BANK_DATA    5 or 6        5
+BANK_DATA, bank free                            7 or 8        7
+BANK_DATA behind a dump                         up to 13      up to 12
+BANK_DATA behind the peak search                up to 105     up to 92
+==============================================  ============  =============
+
+The peak search holds the bank for its 256 reads and one dump of the next
+dwell, which sets the worst case. Each of the two synchronizers on the way,
+into clk_core and back into hclk, can add one wait state where it resolves
+late, so the worst case of the design is two more than the table. An access to a core register
 while the core is in reset, or whose reply is cut off by a core reset, ends in
 an ERROR response and has no effect. Every ERROR response takes two cycles,
 with ahb_hreadyout low and ahb_hresp high in the first and both high in the
@@ -293,7 +328,7 @@ hresetn rises is served.
      - COMMAND
      - core
      - WO
-     - [0] START, [1] STOP; reads 0
+     - [0] START, [1] STOP; a read returns 0 with no wait state, or ERROR while the core is in reset
    * - 0x00C
      - CODE_OFFSET
      - bus
@@ -338,7 +373,9 @@ hresetn rises is served.
      - STATUS
      - core
      - RO
-     - [1:0] state: 0 idle, 1 search, 2 track; [2] code fill busy; [3] a peak has been found since START (0)
+     - [1:0] state: 0 idle, 1 search, 2 track (2 from the decision to track, before tracking starts at n_T);
+       [2] code fill busy, from START to the end of the first fill (not the one-word refills);
+       [3] a peak has been found since START (0)
    * - 0x044
      - PEAK_VALUE
      - core
@@ -373,7 +410,7 @@ hresetn rises is served.
      - STAT_BLOCKS
      - core
      - RO
-     - [31:0] blocks searched since START (0)
+     - [31:0] blocks whose first replay has started since START (0)
    * - 0x060
      - STAT_REPLAYS
      - core
@@ -383,17 +420,19 @@ hresetn rises is served.
      - STAT_UPDATES
      - core
      - RO
-     - [31:0] accumulator updates since START (0)
+     - [31:0] hypotheses updated since START (N a replay, 2,048 a sweep) (0)
    * - 0x068
      - STAT_MAX_CYCLES
      - core
      - RO
      - [31:0] most clk_core cycles from a block being ready to the end of its tenth replay, since START (0)
 
+Bits outside the listed fields read 0 and ignore writes.
+
 CTRL, CODE_OFFSET, DWELL, THRESHOLD, NCO_RATE and LOOP are copied when START is
 written and sent to the core with the command. A write to them during a search
 or track takes effect at the next START. SYM_LOG2 values below 2 act as 2.
-EPOCH_LOG2 values below 4 act as 4 and above 17 as 17.
+EPOCH_LOG2 values below 4 act as 4 and above 17 as 17. LOOP reads back as written.
 
 COMMAND: START in any state stops what is running (the replay in progress is
 dropped and nothing more of it is written to the accumulators), clears
@@ -436,8 +475,9 @@ above. A COMMAND write while the core is in reset gets an ERROR response.
 
 Interrupt status. An event wins over a write of 1 to its IRQ_STATUS bit in
 the same hclk cycle, so the bit reads 1 afterwards. This holds for every bit,
-and it is tested on CORE_RESET, whose set edge follows the rise of rst_core_n
-by a fixed number of hclk edges. With the bit set and enabled, a clearing
+and it is tested on CORE_RESET, whose set edge is the 4th rising hclk edge
+after rst_core_n rises, the first at which core accesses are served (the 5th
+where the synchronizer resolves the rise late). With the bit set and enabled, a clearing
 write that lands in that edge leaves ahb_irq high throughout, while one that
 lands an edge earlier or later lets it drop.
 
@@ -474,23 +514,30 @@ Reset       Minimum low  Effect of this reset alone
 ==========  ===========  ====================================================================
 rst_core_n  400 ns       Core logic idle, FIFO empty, res_valid low, statistics and peak
                          registers 0. Accumulator and code banks keep no defined content.
-                         Core register accesses started while rst_core_n is low or in the
-                         first hclk cycle after it rises get ERROR; from the 6th hclk cycle
-                         after it rises they are served, and between the two either may
-                         happen. CORE_RESET is set when the core is seen to leave reset.
+                         Counting the rising hclk edges from 1 after rst_core_n rises, a
+                         core register access whose address phase is sampled at edge 3 or
+                         earlier, or while rst_core_n is low, gets ERROR, and one sampled
+                         at edge 4 or later is served (edge 5 where the synchronizer
+                         resolves the rise late). CORE_RESET is set at the first edge at
+                         which accesses are served.
                          The sample side and bus
                          side run on; their handshakes with the core are cleared.
 rst_smp_n   400 ns       Sample count 0 and both buffer halves empty. A search or track in
                          progress ends at once, the block goes idle and SAMPLE_LOST is set.
                          The accumulators hold no defined content until a new START's first
                          sweep has written them. Bus registers are kept.
-hresetn     100 ns       Bus registers to their reset values, ahb_irq low. A command or core
-                         read in flight is dropped. The core's search or track runs on with
-                         the configuration it has.
+hresetn     100 ns       Bus registers to their reset values, ahb_irq low. A core read in
+                         flight is dropped. A command in flight takes effect if the core has
+                         already taken it, which STATUS shows. The core's search or track
+                         runs on with the configuration it has.
 ==========  ===========  ====================================================================
 
 A START while the sample side is in reset begins a search that ends at once
-with SAMPLE_LOST. The minimum lengths cover four periods of the slowest clock that each reset
+with SAMPLE_LOST. The core sees the sample side up only when its alive
+level, set at the third rising clk_smp edge after rst_smp_n rises, has
+crossed into clk_core, so a START whose address phase comes before that edge
+may still end at once with SAMPLE_LOST. Such a START can still take a
+reference sample, so REF_SAMPLE can change. The minimum lengths cover four periods of the slowest clock that each reset
 must clear a handshake on. The core leaves reset two clk_core edges after
 rst_core_n rises and the sample side two clk_smp edges after rst_smp_n rises.
 In scan shift (test_mode high) every reset acts at its pin with no
@@ -508,7 +555,7 @@ Revision  Releases      Change from the revision before
 ========  ============  ==========================================================
 0x01      1.0 and 1.1   First revision. Reserved addresses get OKAY, read 0 and
                         write nothing. IRQ_STATUS and IRQ_ENABLE have six bits.
-0x02      1.2 to 2.1    Reserved addresses get ERROR. BUS_ERROR and its enable bit
+0x02      1.2 to 2.3    Reserved addresses get ERROR. BUS_ERROR and its enable bit
                         are added. Release 1.2 made it as a metal-only change
                         of release 1.1. Release 2.0 has it in the RTL, on new
                         base layers.
@@ -521,3 +568,8 @@ grades. Only the block's clk_core insertion delay changes (2.37 ns
 at the port registers at the slow corner, against 2.59 ns in release 2.0),
 and the integration notes give it by corner in section Release 2.1, power in
 tracking and idle.
+
+Release 2.3 keeps revision 0x02 and the ports. The core takes a command or a
+core read one clk_core cycle later than in release 2.2, so a core register
+access can wait one hclk cycle more. The wait states in section AHB-Lite
+subordinate are release 2.3's.

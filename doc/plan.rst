@@ -713,15 +713,32 @@ scan shift test_mode selects the raw pin for each reset. The hclk side takes
 hresetn directly, because AHB-Lite releases it on a rising edge of hclk. What
 each reset alone does is given in the interface specification, section Resets.
 
+Two synchronizers in clk_core clear registers that the core reads while it
+runs on: the core side of the sample crossing, which rst_smp_n alone clears,
+and the core side of the register bridge, which hresetn alone clears. Had
+either pin cleared them at once, at any point of a clk_core cycle, the
+registers that read them (the search state, the track stop, the command
+strobes) could take the clear at different edges. ``reset_sync_shared``
+therefore takes the other domain's pin through two flops, so the clear
+asserts just after a clk_core edge and every reader sees it at the next one,
+while rst_core_n still clears at once. The other side's toggles clear at once
+and can pass their synchronizer up to an edge ahead of that clear: the
+sample crossing takes them through its event register and the bridge through
+a third request flop, so no change is decoded before the clear lands. The
+held command and read data are loaded on flags that hresetn can only clear,
+because a command may still be decoded in the edges after hresetn falls.
+
 =====================  ============================  ==========  ==============================================
 Synchronizer           Input                         Clock       Clears
 =====================  ============================  ==========  ==============================================
 Core                   rst_core_n                    clk_core    The core logic
 Sample side            rst_smp_n                     clk_smp     Pin register, sample count and buffer writes
-Sample/core crossing   rst_smp_n AND rst_core_n      clk_smp,    Both ends of the block-ready, sample-stream
-                                                     clk_core    and START crossings (one copy in each clock)
-Bridge                 hresetn AND rst_core_n        clk_core    Core side of the register bridge's handshakes
-                                                                 and event toggles
+Sample/core crossing   rst_smp_n AND rst_core_n      clk_smp     Sample side of the block-ready, sample-stream
+                                                                 and START crossings
+Sample/core crossing   rst_core_n, and rst_smp_n     clk_core    Core side of the same crossings
+                       through two flops
+Bridge                 rst_core_n, and hresetn       clk_core    Core side of the register bridge's handshakes
+                       through two flops                         and event toggles
 Core up                rst_core_n                    hclk        Core-up level for CORE_RESET and the ERROR
                                                                  response
 =====================  ============================  ==========  ==============================================
@@ -754,7 +771,8 @@ The reset network
 
 Each synchronizer in section Resets drives its flops' asynchronous reset pins
 through one AND-OR gate, which passes the raw pin under test_mode, and then a
-buffer tree. Assertion is asynchronous. The release leaves the second stage on
+buffer tree. Assertion is asynchronous, but for rst_smp_n and hresetn in the
+two clk_core synchronizers of ``reset_sync_shared``, which assert on an edge. The release leaves the second stage on
 a clock edge and must reach every reset pin within one period of that clock
 (recovery), and no earlier than the hold window of the same edge (removal). It
 is timed like any other register path, so no timing exception is needed.
