@@ -32,6 +32,31 @@ foreach line [split $messages "\n"] {
   }
 }
 
+# True when every path into the pin starts at one of the inputs and a
+# set_max_delay bounds each of them
+proc max_delay_bounded {pin inputs} {
+  set pins [get_pins -quiet $pin]
+  if {![llength $pins]} {
+    return 0
+  }
+  set paths [find_timing_paths -to $pins -path_delay max -unconstrained -group_path_count 100 \
+    -endpoint_path_count 100]
+  if {![llength $paths]} {
+    return 0
+  }
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    if {$start ni $inputs} {
+      return 0
+    }
+    set bounded [find_timing_paths -from [get_ports $start] -to $pins -path_delay max]
+    if {![llength $bounded] || [get_property [lindex $bounded 0] slack] eq "INF"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Unconstrained endpoints and other setup gaps
 # rst_core_n and rst_smp_n are asynchronous: the SDC bounds them with
 # set_max_delay instead of an input delay, so only those two may lack one.
@@ -55,6 +80,11 @@ foreach line [split $messages "\n"] {
   }
   # Spare flops have their clock pins tied low until a metal fix uses them
   if {$section eq "unclocked register/latch pins" && [regexp {^spare_[a-z0-9]+_\d+_flop\d/CLK$} $name]} {
+    continue
+  }
+  # A synchronizer's first stage that takes rst_smp_n as data has no clocked
+  # startpoint, so check_setup lists it; its set_max_delay still bounds it
+  if {[string match "unconstrained endpoint*" $section] && [max_delay_bounded $name $asynchronous_inputs]} {
     continue
   }
   finding "check_setup: $section: $name"
