@@ -367,8 +367,8 @@ module block_reset_split_tb;
     end
   endtask
 
-  // Tracking from a fresh reset, with START the only command since the bus reset
-  task automatic set_up_tracking(input int target, input string what);
+  // Tracking from a fresh reset, with one or more STARTs the only commands since the bus reset
+  task automatic set_up_tracking(input int target, input string what, input int starts = 1);
     int epochs;
     int pulses;
     int waited;
@@ -376,7 +376,8 @@ module block_reset_split_tb;
     reset_all();
     configure(32'h2);
     started = $realtime;
-    start_search(target);
+    repeat (starts)
+      start_search(target);
     wait_state(2'd2, {what, ": search hands over to tracking"});
     waited = 0;
     do begin
@@ -398,16 +399,32 @@ module block_reset_split_tb;
   // belong to samples that entered the core before the loss
   localparam int LOSS_CYCLES = 16;
 
-  task automatic loss_in_tracking(input hold_t hold, input int lead_index, input int target);
+  function automatic string starts_name(int starts);
+    return starts == 1 ? "" : $sformatf(" after %0d STARTs", starts);
+  endfunction
+
+  // Only a START takes a reference sample. The core's START sequence is nonzero after one to three
+  // STARTs, so a core side that rst_smp_n left uncleared shows the returning sample side a new START
+  // and REF_SAMPLE takes that sample's count, even in idle.
+  task automatic reference_kept(input string what, input logic [31:0] ref_before);
+    logic [31:0] value;
+    read_reg(A_REF_SAMPLE, value);
+    check(value == ref_before, $sformatf("%s: REF_SAMPLE unchanged with %0d samples taken since the loss (%0d, %0d)",
+                                         what, taken_q.size(), ref_before, value));
+  endtask
+
+  task automatic loss_in_tracking(input hold_t hold, input int lead_index, input int target, input int starts = 1);
     string what;
     logic [31:0] value;
+    logic [31:0] ref_before;
     realtime settled;
     int epochs;
     int pulses;
-    what = $sformatf("rst_smp_n alone in tracking, %s, fall %.3f ns before an edge", hold_name(hold),
-                     lead_of(lead_index));
+    what = $sformatf("rst_smp_n alone in tracking%s, %s, fall %.3f ns before an edge", starts_name(starts),
+                     hold_name(hold), lead_of(lead_index));
     case_begin(1, what);
-    set_up_tracking(target, what);
+    set_up_tracking(target, what, starts);
+    read_reg(A_REF_SAMPLE, ref_before);
     write_reg(A_IRQ_STATUS, 32'h08);
     split_reset(PIN_SMP, hold, lead_of(lead_index), 400ns);
     settled = fall_time + LOSS_CYCLES * core_period();
@@ -429,26 +446,32 @@ module block_reset_split_tb;
     pulses = count_since(EV_EPOCH_PULSE, settled);
     check(epochs == 0, $sformatf("%s: no epoch record after the loss (%0d)", what, epochs));
     check(pulses == 0, $sformatf("%s: no res_epoch after the loss (%0d)", what, pulses));
+    reference_kept(what, ref_before);
     case_end();
   endtask
 
   // The search's last replay or its peak search is cut by the loss
-  task automatic loss_in_search(input hold_t hold, input int lead_index, input bit in_peak_search, input int target);
+  task automatic loss_in_search(input hold_t hold, input int lead_index, input bit in_peak_search, input int target,
+                                input int starts = 1);
     string what;
     string place;
     logic [31:0] value;
+    logic [31:0] ref_before;
     realtime settled;
     int peaks;
     if (in_peak_search)
       place = "peak search";
     else
       place = "dwell's last replay";
-    what = $sformatf("rst_smp_n alone in the %s, %s, fall %.3f ns before an edge", place, hold_name(hold),
-                     lead_of(lead_index));
+    what = $sformatf("rst_smp_n alone in the %s%s, %s, fall %.3f ns before an edge", place, starts_name(starts),
+                     hold_name(hold), lead_of(lead_index));
     case_begin(1, what);
     reset_all();
     configure(32'h0);
-    start_search(target);
+    repeat (starts)
+      start_search(target);
+    #2us;
+    read_reg(A_REF_SAMPLE, ref_before);
     if (in_peak_search) begin
       do
         @(negedge clk_core);
@@ -475,6 +498,7 @@ module block_reset_split_tb;
     check(peaks == 0, $sformatf("%s: no peak record of the search after the loss (%0d)", what, peaks));
     read_reg(A_STATUS, value);
     check(value[1:0] == 2'd0, {what, ": still idle"});
+    reference_kept(what, ref_before);
     case_end();
   endtask
 
@@ -813,6 +837,9 @@ module block_reset_split_tb;
     loss_in_search(HOLD_SAMPLE_LOST, 2, 1'b1, 600);
     loss_in_search(HOLD_SAMPLE_LOST, 3, 1'b1, 1500);
     loss_in_search(HOLD_SMP_RESET_STAGE, 2, 1'b0, 1650);
+    loss_in_tracking(HOLD_NONE, 1, 550, 2);
+    loss_in_search(HOLD_NONE, 3, 1'b1, 750, 2);
+    loss_in_search(HOLD_NONE, 1, 1'b0, 1050, 3);
 
     // Part 2
     bus_reset_in_search(HOLD_NONE, 2, 800);
