@@ -892,6 +892,88 @@ views rules and the sign-off configurations), which gave C1 to C5.
        lead missed at six of ten pins (0.207 to 0.242 ns), where the slew
        bound stops the trim
 
+Release 2.3, START tags and the resets
+--------------------------------------
+
+Release 2.3 keeps release 2.2's ports, outline, macros, grades and flow, and
+mends three faults of its RTL that were shown with failing cases (D1 to D3).
+D4 and D5 follow from the mend of D2 and D3 and were found by reasoning
+about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - The core compared the START tag of a block and of a reference mark
+       with start_seq at the edge that loaded them, and held the mark for a
+       whole sample interval. A second START written 7 to 9 hclk cycles
+       after the first took the first START's reference mark (a peak one
+       chip off), and a START that reached the core in the cycle that loaded
+       a block let that block, which starts before the new reference sample,
+       be searched (a peak 64 chips off).
+     - high
+     - The mark lasts one cycle, with stream_valid, and both tags are
+       compared with start_seq in the cycle in which the core uses them.
+     - ``block_start_tag_tb``: two STARTs 0 to 40 cycles apart and STARTs 100
+       to 220 ns after a block's last sample, each peak against REF_SAMPLE.
+       Fails 4 of 41 and 8 of 31 points on release 2.2's RTL.
+     - pass
+   * - D2
+     - rst_smp_n alone cleared the core side of the sample crossing at any
+       point of a clk_core cycle, and registers that only rst_core_n clears
+       read it. At the edge nearest the fall the search state could go idle
+       while track_stop stayed 0, and the track loop ran on and sent epoch
+       records, or SAMPLE_LOST was dropped.
+     - high
+     - ``reset_sync_shared``: rst_smp_n passes two flops in clk_core, so the
+       clear asserts just after an edge and every reader sees it at the next
+       one. rst_core_n still clears at once.
+     - ``block_reset_split_tb`` (one reader held at its old value for the
+       first edge after the fall; 11 of 17 cases fail on release 2.2's RTL)
+       and ``make reset-reach`` (211 violations on release 2.2's RTL).
+     - pass
+   * - D3
+     - hresetn alone cleared the bridge's request synchronizer and
+       command_seen through different leaves of its network. An edge between
+       the two clears decoded a command (cmd_start after an odd number of
+       commands) or a read that nobody wrote.
+     - high
+     - As D2, with hresetn into the bridge's synchronizer.
+     - ``block_reset_split_tb`` (14 of 21 cases fail on release 2.2's RTL)
+       and ``make reset-reach`` (34 violations).
+     - pass
+   * - D4
+     - With the clear on an edge, hresetn also clears the request toggles in
+       hclk at once, and a cleared toggle can pass its synchronizer up to an
+       edge ahead of the core's clear and be decoded as a command.
+     - high
+     - A third request flop before the decode. The SDC bounds hresetn and
+       rst_smp_n into clk_core to one period, so the core's clear is at most
+       an edge behind; the sample crossing's event registers give the same
+       edge there.
+     - ``block_reset_split_tb`` with the synchronizer's first stage held; it
+       fails with the third flop taken out.
+     - pass
+   * - D5
+     - A command already in the synchronizer can still be decoded in the
+       edges after hresetn falls, while the hclk-side held bits and settings
+       loaded on a decode of bus_state, which can pass through
+       BUS_COMMAND_DATA while hresetn clears it.
+     - medium
+     - The held data loads on flags that are high exactly in
+       BUS_COMMAND_DATA and BUS_READ_START, which hresetn can only clear.
+     - ``block_reset_split_tb``, hresetn at ten points during a COMMAND write
+       with another command on the bus. This is zero-delay and does not
+       model the decode's glitch; the mend rests on the flags' structure.
+     - pass
+
 Mutants the testbench cannot reach
 ----------------------------------
 
@@ -900,14 +982,14 @@ change logic whose effect never reaches an output for any input that the
 interface specification allows, or, for the statistics counter, only after
 far more traffic than a run can simulate. They stay listed as survivors.
 
-On the release 2.1 RTL the check of the 160 MHz configuration caught 28 of 30
-mutants of the whole draw and 17 of 20 of the control draw, and five survived.
-Mutants 10, 11, 91 and 94 make the same change to the same code as survivors of
-release 2.0, and the clock gates leave their reasons as they were. Mutant 102 is
-new and can be seen at the registers. The locked testbench misses it, and a
-unit bench catches it. The number, draw and line of each row are those of the
-release 2.1 draw. The last four rows are release 2.0 survivors that this
-draw did not pick.
+On the release 2.3 RTL the check caught 27 of 30 mutants of the whole draw
+and 17 of 20 of the control draw in both configurations, and six survived.
+Mutants 10, 11, 91 and 94 make the same change to the same code as survivors
+of release 2.0, and the clock gates leave their reasons as they were. Mutants
+102 (new in release 2.1) and 13 (new in release 2.3) can be seen at the
+registers. The locked testbench misses them, and a unit bench catches each.
+The number, draw and line of each row are those of the release 2.3 draw. The
+last four rows are release 2.0 survivors that these draws did not pick.
 
 .. list-table::
    :header-rows: 1
@@ -915,7 +997,7 @@ draw did not pick.
 
    * - Mutant
      - Why the testbench misses it
-   * - 10 (all), ``rngcorr.sv`` line 224: the retiming flop of the ``code``
+   * - 10 (all), ``rngcorr.sv`` line 228: the retiming flop of the ``code``
        gate enable is never reset
      - The flop drives only the ``code`` gate. Without its reset, a core reset
        that starts during a search leaves the gate open, so the generator,
@@ -979,6 +1061,19 @@ draw did not pick.
        window 3 written, at 6.25 ns and at 7.14 ns. It passes on the RTL.
        The sign-off draw counts only the top testbench, so the mutant stays a
        survivor.
+   * - 13 (all), ``reset_sync.sv`` line 52: ``u_core_xing_reset.stage1``
+       stuck at 1
+     - rst_smp_n alone then never clears the core side of the sample
+       crossing, and the search or track still ends, because the sample
+       side's alive level falls. The core keeps its START sequence while the
+       sample side's copy is cleared, so when the sample side comes back it
+       takes the difference for a START and marks a reference sample, and
+       REF_SAMPLE changes with the block idle. The locked testbench reads
+       REF_SAMPLE only after a START. The unit bench ``block_reset_split_tb``
+       reads it across every rst_smp_n case after one, two and three STARTs,
+       and all 20 cases fail on a copy of the RTL with the mutant, at 6.25 ns
+       and at 7.14 ns. After a multiple of four STARTs the sequence is back to
+       0 and the mutant does not show.
    * - ``track_loop``: the case match for ``ARM_REDUCE`` inverted in the
        logic of ``start_int``
      - ``start_int`` then follows the reduced start phase in every arm state

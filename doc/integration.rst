@@ -4,17 +4,85 @@ Herneshaw-RNG integration notes
 ``rngcorr`` is delivered as one flat hard block with ten SRAM macros inside.
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
-behind the figures below are in the design plan. Release 2.2 is a new layout
-made with the flow at sign-off's parasitic corners, and the first section
-gives what it changes. Release 2.1 is the layout before it, which lowered
-the power of tracking and idle (second section). Release 2.0, with the same
+behind the figures below are in the design plan. Release 2.3 mends three
+faults of release 2.2's RTL on a new layout, and the first section gives
+what it changes. Release 2.2 is the layout before it, made with the flow at
+sign-off's parasitic corners (second section), and release 2.1 lowered the
+power of tracking and idle (third section). Release 2.0, with the same
 outline, pins and macros, was signed off as the 160 MHz grade and as the
-140 MHz part. What release 2.0 changed for the chip is in the third section,
+140 MHz part. What release 2.0 changed for the chip is in the fourth section,
 whose figures come from its layout, run route18, and its sign-off runs. Every figure names
 the run it comes from. In the sections after those two, run route10 is the
 layout of release 1.1, and signoff07 is the sign-off run on it. Release 1.2
 is route10 with a metal-only change (run eco01), and every figure that the
 change does not move is route10's.
+
+Release 2.3, START tags and the resets
+--------------------------------------
+
+Release 2.3 is a new layout (run route28, signed off in run signoff16 at
+commit 1365922) of release 2.2's block with three faults of its RTL mended,
+signed off again as the 160 MHz grade and as the 140 MHz part in the same two
+configurations. The outline, pins, macros, power grid and feed points, port
+budgets, modes, register map and reset pins are release 2.2's.
+
+================================  =======================  =====================
+Figure                            Release 2.2 (route23)    Release 2.3 (route28)
+================================  =======================  =====================
+Setup at 6.25 ns, slow            +0.373 ns                +0.363 ns
+Setup at 7.14 ns, slow            +1.236 ns                +1.226 ns
+Hold, every corner and mode       +0.071 ns                +0.075 ns
+Sign-off's workload power         22.3 / 21.3 mW           22.3 / 20.7 mW
+Tracking, regional gates closed   5.96 mW                  6.14 mW
+Idle after reset                  5.41 mW                  5.57 mW
+Search                            38.25 mW                 37.98 mW
+Search at 140 MHz                 37.34 mW                 37.06 mW
+Tracking, regional gates open     52.80 mW                 52.19 mW
+Scan shift, 25 MHz                29.42 mW                 29.41 mW
+================================  =======================  =====================
+
+What changes for the chip:
+
+- A START now always aligns its search to its own reference sample, and a
+  bus reset or a sample-side reset alone acts at one clk_core edge in the
+  core (interface specification, sections Samples and the reference sample
+  and Resets).
+- The core takes a command or a core register read one clk_core cycle later,
+  so a core access can wait one hclk cycle more (interface specification,
+  section AHB-Lite subordinate).
+- The clk_core insertion delay grows by about 0.11 ns, as the table below
+  gives, and the chip balances clk_core against it as before (section
+  Clocks). The clk_smp and hclk insertion delays in section Clocks are
+  route28's.
+- rst_smp_n and hresetn now also enter a synchronizer in clk_core as data.
+  The constraints bound them into clk_core to one clk_core period from the
+  pin, as before, and the chip has to apply the same bound.
+- Every hand-off view is built again from the new layout and checked against
+  it, with no finding (section Hand-off views).
+
+clk_core insertion delay of release 2.3, from the pin to every flop and SRAM
+clock pin, read as for release 2.0:
+
+==================  ======================  ===========================  ===========================
+Corner              Port registers, mean    Models, earliest             Models, latest
+==================  ======================  ===========================  ===========================
+Slow, 1.08 V 125 C  2.31 ns                 2.03 ns                      2.39 ns
+Typical             1.48 ns                 1.30 ns                      1.55 ns
+Fast, 1.32 V -40 C  1.02 ns                 0.90 ns                      1.07 ns
+==================  ======================  ===========================  ===========================
+
+The port-register figures are sign-off's mean arrival at the registers
+behind the clk_core ports, with its 5% derate (run signoff16). The model
+figures are min_clock_tree_path and max_clock_tree_path of the clk_core pin
+in the functional models of route28, at the smallest input slew. On the
+extracted wires without derate the flops spread over 0.241 ns at slow and
+0.104 ns at fast, and all sinks over 0.362 and 0.166 ns (balance stage of
+route28).
+
+Tracking and idle draw 0.17 and 0.16 mW more than in release 2.2, 3.0% each.
+In tracking 0.09 mW of it is in clk_core's always-running clock network,
+0.04 mW in clk_smp's tree, whose insertion grew from 0.70 to 0.87 ns at slow,
+and 0.04 mW in registers (power bench on route23 and route28 at typical).
 
 Release 2.2, the flow at sign-off's corners
 -------------------------------------------
@@ -323,8 +391,8 @@ Clocks
 Clock pin   Period     Limits      Insertion delay to registers and SRAMs (ns)
 ==========  =========  ==========  ================================================
 clk_core    7.14 ns    3.0, 0.6    See the table below, and release 2.0 above
-clk_smp     83.333 ns  2.7, 0.5    At most 0.62 slow, 0.39 typical, 0.26 fast
-hclk        20 ns      2.7, 0.5    At most 0.49 slow, 0.31 typical, 0.21 fast
+clk_smp     83.333 ns  2.7, 0.5    At most 0.87 slow, 0.55 typical, 0.37 fast
+hclk        20 ns      2.7, 0.5    At most 0.52 slow, 0.33 typical, 0.22 fast
 ==========  =========  ==========  ================================================
 
 The limits are the specification's insertion delay and skew. The three clocks

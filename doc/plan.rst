@@ -275,8 +275,10 @@ R6 of the design review).
 
 The peak search starts after step 2K + 5 of the dwell's last dump and waits
 two cycles for its gate. It then reads word 0 to 255 of all eight banks
-together in the slots that the dumps leave, and with the next dump falling
-inside it takes about 256 + 2K + 10 cycles. The eight values of one word are
+together in the slots that the dumps leave. The peak record reaches
+res_valid 256 + 2K + 19 cycles after the end of the dwell's last replay, and
+256 + 4K + 23 when the next dwell's first dump falls inside the search (287
+and 303 cycles at N = 48). The eight values of one word are
 reduced pairwise in three registered stages along the bank column and then
 compared with the running maximum. A new word replaces the maximum only when it
 is strictly greater, and within a word the lower bank wins a tie, which gives
@@ -286,7 +288,7 @@ The next dwell's first dump writes words 0 to K - 1 one replay later, when the
 search has read more than 220 words, and the writes advance by only K words a
 replay after that. The search thus stays ahead of them and shares the port
 without adding block time. The peak record follows a few cycles after the last
-read, long before tracking could start.
+read, more than a block before tracking starts.
 
 Overrun and ending a search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -87,6 +87,15 @@ route23    2026-12-26  1c32795       route       +0.373  0.000   +0.071  0 (GR) 
 corr03     2026-12-26  c10ba2a       correlate   +0.373  0.000   +0.071  \-        \-     1,042,084
 signoff15  2026-12-26  c10ba2a       sign-off    +0.373  0.000   +0.071  \-        0      1,042,084
 release08  2026-12-26  c10ba2a       release     +0.373  0.000   +0.071  \-        0      1,042,084
+route24    2026-12-27  e09778b       balance     +0.373  0.000   +0.070  \-        0      \-
+route25    2026-12-27  e09778b       balance     +0.367  0.000   +0.065  \-        0      \-
+route26    2026-12-27  e09778b       route       +0.367  0.000   +0.072  0 (GR)    0      1,047,782
+route27    2026-12-27  e09778b       route       \-      \-      \-      \-        \-     \-
+route28    2026-12-27  1365922       route       +0.362  0.000   +0.075  0 (GR)    0      1,042,487
+rec160f    2026-12-27  1365922       sign-off    +0.363  0.000   +0.075  \-        \-     1,042,487
+rec140f    2026-12-27  1365922       sign-off    +1.226  0.000   +0.075  \-        \-     1,042,487
+corr04     2026-12-27  1365922       correlate   +0.363  0.000   +0.075  \-        \-     1,042,487
+signoff16  2026-12-27  1365922       sign-off    +0.363  0.000   +0.075  \-        0      1,042,487
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -155,6 +164,17 @@ it, signoff15 is ``make signoff`` from a clean clone of c10ba2a on route23
 ``make release`` in that clone), and corr03
 the correlation on route23 against partial runs of the same layout (in the
 record of corr02).
+route24 to route28 are e09778b        release 2.3
+(runs/route28_reset_crossings.rst). route24 to route26 wrote the scan-shift
+bypass of the new clk_core reset synchronizer as a multiplexer and route27 as
+an AND-OR, all four without the synthesis script's cut of the reset pins:
+route24 and route25 failed the balance stage's hold aim, route26 passed with
+55,344 placed cells, and route27 was stopped after its routing stage.
+route28 is built by the committed scripts and is the release's layout, with
+route28.png its routed clock. rec160f and rec140f are the partial sign-off
+runs on route28 that recorded runs/signoff.csv, and corr04 the correlation
+on route28 against them. signoff16 is ``make signoff`` from a clean clone of
+1365922 (runs/signoff16_release23.rst).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells

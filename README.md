@@ -12,45 +12,44 @@ holds ten SRAMs and seventeen regional clock gates behind a planned clock
 trunk, with thirty more gates that stop whole units and register groups
 while they have nothing to do, and is laid out flat as one level.
 
-![The routed clock of release 2.2](runs/route23.png)
+![The routed clock of release 2.3](runs/route28.png)
 
 The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates (blue), the fifteen unit gates (purple), the fifteen group gates
-(green) and the spare groups (orange) of layout route23, drawn by
+(green) and the spare groups (orange) of layout route28, drawn by
 `make picture-route`.
 
-**Status: release 2.2, signed off and released at commit c10ba2a.**
-Release 2.2 makes the layout flow time and repair at the
-parasitic corners that sign-off uses, on new base layers with the function,
-outline, pins, macros, grades and power of release 2.1. The layout is
-route23, built by `make final` at 8 threads. From a clean clone of commit
-c10ba2a with an empty build folder, `make signoff` (run signoff15) rebuilt
-route23 and gave SIGNOFF PASS for rngcorr_160 and for rngcorr, 31 checks
-each; every own check passed, the hand-off views' check found nothing, and
-`make power-states` met every power target. `make release` in the same
-clone (run release08) then gave SIGNOFF PASS with the release bars for both
-configurations, 31 checks each, with nothing open. An earlier whole run on
-route22 (signoff14, commit 2dfa4c3) failed sign-off's clock-slew check at
-the typical corner, which route23 mends (runs/signoff15_release22.rst). The
-pending list is empty. The commits after c10ba2a change documents and
-records only. The flow's own targets that release 2.2 still misses (the
-routing margin, six SRAM clock leads and one correlated endpoint) are listed
-in the table below.
+**Status: release 2.3, signed off at commit 1365922 (run signoff16); release bars pending (run release09).**
+Release 2.3 mends three faults of release 2.2's RTL on a new layout, route28,
+with release 2.2's outline, pins, macros, grades, register map and flow. A
+START that reached the core while an older START's reference mark or block
+was crossing could take that mark or block, so the search ran aligned to the
+wrong sample: the core now compares the START tag in the cycle in which it
+uses a block or a mark, and the mark lasts one cycle. rst_smp_n alone and
+hresetn alone cleared core-side crossing registers at any point of a clk_core
+cycle, while registers that only the core reset clears read them, so the
+track could run on after the block reported idle and a bus reset could
+issue a START or STOP that nobody wrote: both now clear the core side on a
+clk_core edge (doc/plan.rst, section Resets). Commands and core reads take
+one clk_core cycle more. The unit benches block_start_tag_tb and
+block_reset_split_tb and the reset reach check (`make reset-reach`) fail on
+release 2.2's RTL and pass on release 2.3's (runs/route28_reset_crossings.rst).
 
-Release 2.1 signed off with +0.142 ns of setup at 6.25 ns while the flow's
-own report read +0.361 ns. The flow timed both corners with nominal
-parasitics and the kit's newer cell Liberty, and sign-off scales the
-capacitance by 1.12 at slow and 0.88 at fast and reads the flow scripts'
-Liberty (runs/corr01_route20.rst). Every stage now takes sign-off's corners
-from one definition in flow/kit.tcl, extracts with the extractor that
-sign-off runs, and repairs to +0.30 ns of setup and +0.070 ns of hold, so
-the flow's routed figures are sign-off's (runs/corr02_route22.rst) and setup
-at 6.25 ns is +0.373 ns. The fanout limit is now kept where the clock and
-reset trees are built, and the routing margin was worked at its cause
-(doc/plan.rst, section Release 2.2: the flow at sign-off's corners).
+From a clean clone of commit 1365922 with an empty build folder, `make
+signoff` (run signoff16, 1 hour 23 minutes) rebuilt route28 and gave SIGNOFF
+PASS for rngcorr_160 and for rngcorr, 31 checks each; every own check
+passed, the hand-off views' check found nothing, and `make power-states`
+met every power target of 12.0, 10.0 and 57.4 mW. The pending list is
+empty. The commits after 1365922 change documents, tests and records only.
+The flow's own targets that release 2.3 still misses (the routing margin,
+four SRAM clock leads and one correlated endpoint) are listed in the table
+below.
 
 Earlier releases stay buildable from their commits:
 
+- Release 2.2 is commit c10ba2a (layout route23, runs signoff15 and
+  release08), the layout flow at sign-off's parasitic corners (doc/plan.rst,
+  section Release 2.2: the flow at sign-off's corners).
 - Release 2.1 is commit cf64f5a (layout route20, runs signoff13 and
   release07), the unit and group clock gates that lowered the power of
   tracking and idle.
@@ -66,46 +65,50 @@ Earlier releases stay buildable from their commits:
 
 ## Targets and measured results
 
-Every figure is route23's: sign-off's from run signoff15 (both
-configurations, from a clean checkout of c10ba2a), and the own checks',
+Every figure is route28's: sign-off's from run signoff16 (both
+configurations, from a clean checkout of 1365922), and the own checks',
 the power bench's and the flow's reports of the same layout. Power is at the
-typical corner. The flow's figures are its routed reports, which run corr03
-sets beside sign-off's.
+typical corner. The flow's figures are its routed reports, which run corr04
+sets beside sign-off's. The power and routing-margin limits are those of
+release 2.2's plan.
 
 | Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
 |---|---|---|---|---|---|
-| Setup, all corners, both modes, 5% derate | at least +0.30 ns at 6.25 ns (release 2.1: +0.142) | +0.373 ns (func, slow; the replay reader's read word from port B of the sample buffer) | +1.236 ns (func, slow) | signoff15 | met |
-| Hold, all corners, both modes | at least +0.050 ns | +0.071 ns (fast; an SRAM address input of bank 5) | +0.071 ns | signoff15 | met |
-| Flow's routed timing against sign-off's, worst setup at slow, worst hold at fast and at slow, functional and shift | within 20 ps (release 2.1: 0.22 ns apart) | within 1 ps on every worst slack | same | corr03 | met |
-| Flow against sign-off, each of the 100 worst endpoints of each check | within 20 ps | within 4 ps, but one shift-mode output (res_data[53]) 150 ps low in the flow | same | corr03 | not met at one endpoint |
-| Nets over the fanout limit of 8 that a stage leaves | none (release 2.1: 2, mended by an ECO) | none after any stage; the route-fix stage routes no net | same layout | route23, signoff15 electrical | met |
-| First global route, gcells at capacity at the hub, strip and pair gaps | none (one track of margin) | 15 at capacity, none over (route20: 487 by the same count) | same layout | route23 (`make route-margin`) | not met after two attempts |
-| SRAM clock lead over the DOUT flops, per pin, routed, slow with maximum RC | 0.25 ns within 0.02 ns | 0.207 to 0.242 ns; four pins within it, six 0.023 to 0.043 ns short, where a further size would break sign-off's clock-slew limit | same layout | route23 balance stage | not met at six pins |
-| clk_core spread of all sinks, both corners | at most 0.5 ns | 0.345 / 0.173 ns (flops 0.184 / 0.101 ns) | same layout | route23 balance stage | met |
-| Tracking power, regional gates closed | at most 12.0 mW, within 3% of 5.86 mW | 5.96 mW (+1.7%) | \- | signoff15 (power by state) | met |
-| Idle power after reset | at most 10.0 mW, within 3% of 5.31 mW | 5.41 mW (+1.9%) | \- | signoff15 (power by state) | met |
-| Search power | within 3% of 37.80 / 36.91 mW | 38.25 mW (+1.2%) | 37.34 mW (+1.2%) | signoff15 (power by state) | met |
-| Sign-off's workload power | within 3% of 21.9 / 21.0 mW | 22.27 mW (+1.6%), 7.9 mW of it in the clock | 21.31 mW (+1.5%) | signoff15 | met |
-| Tracking with the regional gates held open, scan shift | recorded | 52.80 mW, 29.42 mW | \- | signoff15 (power by state) | recorded |
-| Placed cells | at most 55,000 | 54,595 | same layout | route23 | met |
-| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.194 ns mean at the port registers, port skew 0.074 ns, clock slew 125 ps at typical | same layout | signoff15 | met |
-| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 1.943 to 2.288 ns, spread 0.345 ns (slow); 0.868 to 1.041 ns, 0.173 ns (fast) | same layout | signoff15 own checks | met |
-| Flops behind the seventeen regional gates | at least 60% | 64.8% (5,642 of 8,703); 96.7% behind any gate | same layout | trunk plan | met |
-| Gate enables, setup and hold against their own gate clock | 0 ns | worst setup +1.188 ns at slow (the band gates), worst hold +0.523 ns at fast (dump gate 4), both modes | same layout | trunk plan | met |
-| Core reset network | planned tree | 1,205 buffers, all of the planned tree (the root drives the tree and a branch for its ten data loads), depth 4 to 6, recovery +3.052 / +4.832 ns, removal +1.611 / +0.622 ns | same layout | signoff15 reset-network check | met |
-| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff15 | met |
+| START tags, rst_smp_n alone, hresetn alone | the interface specification, sections Samples and the reference sample, Search and Resets | block_start_tag_tb and block_reset_split_tb pass (each fails on release 2.2's RTL); the reset reach check finds nothing (245 findings on release 2.2's RTL) | same benches at 7.14 ns | unit benches, `make reset-reach` | met |
+| Setup, all corners, both modes, 5% derate | at least +0.30 ns at 6.25 ns | +0.363 ns (func, slow; the replay reader's read word from port B of the sample buffer) | +1.226 ns (func, slow) | signoff16 | met |
+| Hold, all corners, both modes | at least +0.050 ns | +0.075 ns (fast; an SRAM address input of bank 3) | +0.075 ns | signoff16 | met |
+| Flow's routed timing against sign-off's, worst setup at slow, worst hold at fast and at slow, functional and shift | within 20 ps | within 1 ps on every worst slack | same | corr04 | met |
+| Flow against sign-off, each of the 100 worst endpoints of each check | within 20 ps | within 1 ps | same | corr04 | met |
+| Nets over the fanout limit of 8 that a stage leaves | none | none after any stage; the route-fix stage routes no net | same layout | route28, signoff16 electrical | met |
+| First global route, gcells at capacity at the hub, strip and pair gaps | none (one track of margin) | 23 at capacity, none over (route23: 15) | same layout | route28 (`make route-margin`) | not met |
+| SRAM clock lead over the DOUT flops, per pin, routed, slow with maximum RC | 0.25 ns within 0.02 ns | 0.216 to 0.241 ns; six pins within it, four 0.020 to 0.034 ns short, where a further size would break sign-off's clock-slew limit | same layout | route28 balance stage | not met at four pins |
+| clk_core spread of all sinks, both corners | at most 0.5 ns | 0.362 / 0.166 ns (flops 0.241 / 0.104 ns) | same layout | route28 balance stage | met |
+| Tracking power, regional gates closed | at most 12.0 mW, within 3% of 5.86 mW | 6.14 mW (+4.8%; release 2.2 5.96 mW) | \- | signoff16 (power by state) | 12.0 mW met, within 3% not met |
+| Idle power after reset | at most 10.0 mW, within 3% of 5.31 mW | 5.57 mW (+4.9%; release 2.2 5.41 mW) | \- | signoff16 (power by state) | 10.0 mW met, within 3% not met |
+| Search power | within 3% of 37.80 / 36.91 mW | 37.98 mW (+0.5%) | 37.06 mW (+0.4%) | signoff16 (power by state) | met |
+| Sign-off's workload power | within 3% of 21.9 / 21.0 mW | 22.26 mW (+1.6%), 7.9 mW of it in the clock | 20.73 mW (-1.3%) | signoff16 | met |
+| Tracking with the regional gates held open, scan shift | recorded | 52.19 mW, 29.41 mW | \- | signoff16 (power by state) | recorded |
+| Placed cells | at most 55,000 | 54,922 | same layout | route28 | met |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.306 ns mean at the port registers, port skew 0.079 ns, clock slew 121 ps at typical | same layout | signoff16 | met |
+| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 2.087 to 2.448 ns, spread 0.362 ns (slow); 0.917 to 1.083 ns, 0.166 ns (fast) | same layout | signoff16 own checks | met |
+| clk_smp insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.719 to 0.865 ns, skew 0.146 ns (slow); 0.304 to 0.372 ns, 0.069 ns (fast) | same layout | signoff16 own checks | met |
+| hclk insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.495 to 0.520 ns, skew 0.025 ns (slow); 0.210 to 0.223 ns, 0.013 ns (fast) | same layout | signoff16 own checks | met |
+| Flops behind the seventeen regional gates | at least 60% | 64.8% (5,642 of 8,709); 96.7% behind any gate | same layout | trunk plan | met |
+| Gate enables, setup and hold against their own gate clock | 0 ns | worst setup +1.156 ns at slow (band gate 0), worst hold +0.482 ns at fast (the track loop's capture group gate), both modes | same layout | trunk plan | met |
+| Core reset network | planned tree | 1,205 buffers, 1,204 of them the planned tree and one a repair buffer (the root drives the tree and a branch for its ten data loads), depth 4 to 6, recovery +2.852 / +4.710 ns, removal +1.684 / +0.659 ns | same layout | signoff16 reset-network check | met, one repair buffer |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff16 | met |
 | Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | own check | met |
-| Cells | planned 44,000 (sign-off allows 66,000) | 44,971 synthesized | same | signoff15 | met |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff15 | met |
-| Static IR drop | 3% per rail | 0.042% VDD, 0.058% VSS | 0.037% VDD, 0.051% VSS | signoff15 | met |
-| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff15 | met |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | signoff15 | met, survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff15 | met |
-| Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 55 groups, 266.1 um, fewest free loads 2 | same | route23 final stage | met |
-| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff15 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff15 | closed |
-| Hand-off views | built and checked | built; no finding in the views check | same views | signoff15 | closed |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | release08 | closed |
+| Cells | planned 44,000 (sign-off allows 66,000) | 45,189 synthesized | same | signoff16 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff16 | met |
+| Static IR drop | 3% per rail | 0.053% VDD, 0.071% VSS | 0.046% VDD, 0.062% VSS | signoff16 | met |
+| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff16 | met |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | signoff16 | met, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff16 | met |
+| Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 52 groups, 264.8 um, fewest free loads 2 | same | route28 final stage | met |
+| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff16 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff16 | closed |
+| Hand-off views | built and checked | built; no finding in the views check | same views | signoff16 | closed |
+| Release bars | `signoff run --release`, nothing open | not yet run | not yet run | release09 | open |
 
 ## Using the repository
 
@@ -208,26 +211,48 @@ side; signoff10 read that difference as a finding.
 
 ## Open items and known weaknesses
 
-- The first global route keeps no track of margin in 15 gcells of the areas
-  that `make route-margin` counts, against the target of none: 9 on Metal2
-  and 2 on Metal4 in the gap between pairs 0 and 1 (at the code bank's
-  south-east corner and where the peak search's reduction crosses between
-  the pairs), 2 on Metal4 between pairs 2 and 3, and one each in the hub and
-  the strip. No gcell is over capacity, and route20 had 487 by the same count.
-  This was the second attempt at the margin (runs/route23_corners_margin.rst);
-  no third was made.
-- Of the 100 worst endpoints of each check, one differs from sign-off by more
-  than 20 ps: the output res_data[53] in scan shift, which the flow reads
-  150 ps low in both configurations. The SDC's port budgets take their
-  reference register when the SDC is read, over every scene loaded, and the
-  flow loads four scenes in one session where sign-off times one. Outside the
-  200 worst, differences up to 0.22 ns remain on ports, scan and some control
-  paths with 0.7 ns of setup or more; they were not traced
-  (runs/corr02_route22.rst).
+- The first global route keeps no track of margin in 23 gcells of the areas
+  that `make route-margin` counts on route28, against the target of none: 11
+  on Metal2 and 2 on Metal4 in the gap between pairs 0 and 1, 5 on Metal2
+  between pairs 2 and 3, 3 on Metal2 in the result gap and 2 on Metal2 in
+  the strip. No gcell is over capacity, and route20 had 487 by the same
+  count. Release 2.2's two attempts at the margin (route23 left 15) were not
+  followed by a third.
+- Tracking and idle power are 6.14 and 5.57 mW, within their 12.0 and
+  10.0 mW targets but 4.8% and 4.9% above release 2.1's, where release 2.2's
+  plan asked for 3%. They are 3.0% above release 2.2's: most of it is
+  route28's clock network (clk_core's always-running part and a larger
+  clk_smp tree), not the RTL change (doc/integration.rst, section Release
+  2.3). No layout was made to take it back.
+- The flow reads up to 161 ps less setup than sign-off on some port and scan
+  paths of shift_slow among sign-off's 200 worst (none among the 100 worst
+  on route28). The SDC's port budgets take their reference register when the
+  SDC is read, over every scene loaded, and the flow loads four scenes in one
+  session where sign-off times one (runs/corr02_route22.rst).
+- The synthesis script cuts the reset pins' paths for synthesis alone,
+  because the synthesis tool's layout estimate does not carry the case
+  analysis on test_mode through the scan-shift bypass of the reset
+  synchronizers and took a path from hresetn as the worst of clk_core
+  (tools/README.rst). Layout and sign-off time those paths with the SDC as
+  written. The synthesized netlist has 218 cells more than release 2.2's
+  for a change of eight flops, which we take for the mapping's spread
+  (runs/route28_reset_crossings.rst).
+- The reset benches are zero-delay: they model a late reset path by holding
+  one register for an edge. The bound of rst_smp_n and hresetn into clk_core
+  to one period, which keeps the core's clear within an edge of a toggle
+  that the other side cleared, is timed by the SDC and not simulated with
+  delays. The hclk-side held data of a command loads on flags that hresetn
+  can only clear; the bench does not model the glitch of a state decode that
+  this avoids.
+- core_up in hclk takes the core-up reset synchronizer's output with one
+  flop, so that a core reset is seen before any echo that it clears. It is
+  the one register that the reset reach check allows: it is the only reader
+  of that output, so no two registers can take the fall at different edges,
+  but the flop itself has less than a cycle to settle.
 - Synthesis maps with the kit's cell Liberty (revision 0.1.4), while the flow
   and sign-off time with the flow scripts' copy (0.1.3); the netlist was kept.
-- Hold at the fast corner is +0.070 ns, exactly the flow's aim (the target is
-  +0.050 ns).
+- Hold at the fast corner is +0.075 ns, 5 ps above the flow's aim (the target
+  is +0.050 ns).
 - Some spare groups' nearest clock leaves are gated (the band groups on the
   dump and band gates' leaves, two control groups on group gates' leaves); a
   spare flop hung there runs only while that gate is open, and a metal fix
@@ -239,12 +264,14 @@ side; signoff10 read that difference as a finding.
 - The track loop's capture group takes every sample in every state, so its
   gate passes one edge per sample in idle too; it holds the sample and its
   count, which the locked behaviour loads on every sample.
-- Five mutants survive in each draw of the 160 MHz configuration: four of
-  release 2.0's, which the design review argues cannot reach a port, and the
-  dump start's end_now term, which shows only when STOP reaches the core in
-  the one cycle that triggers a dump. The unit bench mutant_stop_dump_tb
-  catches it; the top testbench is locked, and unit benches do not count in
-  the draw.
+- Six mutants survive the draws of both configurations: four of release
+  2.0's, which the design review argues cannot reach a port; the dump
+  start's end_now term, which shows only when STOP reaches the core in the
+  one cycle that triggers a dump and which mutant_stop_dump_tb catches; and
+  the first stage of the clk_core synchronizer of rst_smp_n stuck at 1, which
+  shows as a REF_SAMPLE change after rst_smp_n alone and which
+  block_reset_split_tb catches. The top testbench is locked, and unit benches
+  do not count in the draw.
 - BUS_ERROR is set one cycle after the refused address phase, so the event
   and a clearing write never fall in one cycle at the ports; the unit bench of
   the bridge traces BUS_ERROR around ERROR responses and clearing writes, and
