@@ -40,10 +40,11 @@ signoff` (run signoff16, 1 hour 23 minutes) rebuilt route28 and gave SIGNOFF
 PASS for rngcorr_160 and for rngcorr, 31 checks each; every own check
 passed, the hand-off views' check found nothing, and `make power-states`
 met every power target of 12.0, 10.0 and 57.4 mW. The pending list is
-empty. The commits after 1365922 change documents, tests and records only.
-The flow's own targets that release 2.3 still misses (the routing margin,
-four SRAM clock leads and one correlated endpoint) are listed in the table
-below.
+empty. The commits after 1365922 change documents, records, unit benches
+and the placed-design check, none of them an input of a layout stage. The
+targets that release 2.3 still misses (the routing margin, four SRAM clock
+leads, and release 2.2's 3% bound on tracking and idle power) are listed in
+the table below.
 
 Earlier releases stay buildable from their commits:
 
@@ -122,7 +123,7 @@ first clock gives the bench its period. What the two share stands in
 signoff/rngcorr_common.toml. Both read one pending list, signoff/pending.
 
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
-It runs the unit benches and the model's tests, checks that design_160.json
+It runs the unit benches, the reset reach check and the model's tests, checks that design_160.json
 is design.json with clk_core at 6.25 ns, and runs the sign-off command's lock,
 design and bench checks in both configurations (the bench at 6.25 ns and at
 7.14 ns), with coverage and mutants once, in the 160 MHz configuration. It
@@ -141,6 +142,7 @@ case takes about 11 seconds at each period.
 | `make bench` | the top-level testbench, every run, at 7.14 ns |
 | `make bench-ring` | the code-ring case past 240 blocks, at 6.25 ns and 7.14 ns |
 | `make unit` | unit benches |
+| `make reset-reach` | the reset reach check of the RTL, in build/reset_reach |
 | `make check-designs` | design.json and design_160.json against the locked clk_core periods and against each other |
 | `make early` | the early sign-off run of both configurations on the placed layout |
 | `make balance` | the trunk's padding set again on the routed layout, build/pnr/4_balance.odb |
@@ -244,6 +246,12 @@ side; signoff10 read that difference as a finding.
   delays. The hclk-side held data of a command loads on flags that hresetn
   can only clear; the bench does not model the glitch of a state decode that
   this avoids.
+- The new benches' limits: block_start_tag_tb writes no two STARTs back to
+  back (the bus task leaves an idle cycle), and where its first part fails
+  on release 2.2's RTL depends on the harness's clock phases; it covers one
+  dwell of one sweep at N = 48 without AUTO_TRACK. block_reset_split_tb does
+  not count records or res_epoch pulses in the 16 cycles after a fall, and
+  its REF_SAMPLE check cannot see mutant 13 after a multiple of four STARTs.
 - core_up in hclk takes the core-up reset synchronizer's output with one
   flop, so that a core reset is seen before any echo that it clears. It is
   the one register that the reset reach check allows: it is the only reader
