@@ -96,6 +96,7 @@ rec160f    2026-12-27  1365922       sign-off    +0.363  0.000   +0.075  \-     
 rec140f    2026-12-27  1365922       sign-off    +1.226  0.000   +0.075  \-        \-     1,042,487
 corr04     2026-12-27  1365922       correlate   +0.363  0.000   +0.075  \-        \-     1,042,487
 signoff16  2026-12-27  1365922       sign-off    +0.363  0.000   +0.075  \-        0      1,042,487
+release09  2026-12-27  1365922       release     +0.363  0.000   +0.075  \-        0      1,042,487
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -174,7 +175,8 @@ route28 is built by the committed scripts and is the release's layout, with
 route28.png its routed clock. rec160f and rec140f are the partial sign-off
 runs on route28 that recorded runs/signoff.csv, and corr04 the correlation
 on route28 against them. signoff16 is ``make signoff`` from a clean clone of
-1365922 (runs/signoff16_release23.rst).
+1365922 and release09 ``make release`` in that clone
+(runs/signoff16_release23.rst).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells

@@ -88,4 +88,17 @@ with recovery +4.218 and +4.720 ns at slow.
 release09
 ---------
 
-``make release`` in the same clone after signoff16 has not finished yet.
+``make release`` at 8 threads in the same clone right after signoff16, with
+signoff16's build folder, in 18 minutes 49 seconds. No stage of the flow was
+rebuilt, and the route check found nothing (54,666 signal nets). The
+sign-off command with the release bars gave SIGNOFF PASS for rngcorr_160 and
+for rngcorr, 31 checks each, with frozen, levels and faults not applicable
+and nothing open. DRC was clean (558 s and 551 s; the kit's extra rules are
+not run in a release over 10,000 cells), LVS passed 12 of 12, and the record
+check held every figure within 2% of runs/signoff.csv. Its figures equal
+signoff16's::
+
+    SIGNOFF PASS rngcorr_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rngcorr: 31 passed; not applicable: frozen, levels, faults
+    rngcorr_160: period_ns=6.25 setup_slack_ns=0.36276 hold_slack_ns=0.074538 power_mw=22.258
+    rngcorr:     period_ns=7.14 setup_slack_ns=1.2261 hold_slack_ns=0.074538 power_mw=20.733

@@ -19,7 +19,7 @@ gates (blue), the fifteen unit gates (purple), the fifteen group gates
 (green) and the spare groups (orange) of layout route28, drawn by
 `make picture-route`.
 
-**Status: release 2.3, signed off at commit 1365922 (run signoff16); release bars pending (run release09).**
+**Status: release 2.3, signed off and released at commit 1365922 (runs signoff16 and release09).**
 Release 2.3 mends three faults of release 2.2's RTL on a new layout, route28,
 with release 2.2's outline, pins, macros, grades, register map and flow. A
 START that reached the core while an older START's reference mark or block
@@ -39,8 +39,10 @@ From a clean clone of commit 1365922 with an empty build folder, `make
 signoff` (run signoff16, 1 hour 23 minutes) rebuilt route28 and gave SIGNOFF
 PASS for rngcorr_160 and for rngcorr, 31 checks each; every own check
 passed, the hand-off views' check found nothing, and `make power-states`
-met every power target of 12.0, 10.0 and 57.4 mW. The pending list is
-empty. The commits after 1365922 change documents, records, unit benches
+met every power target of 12.0, 10.0 and 57.4 mW. `make release` in the same
+clone (run release09, 19 minutes) rebuilt no stage and gave SIGNOFF PASS with
+the release bars for both configurations, 31 checks each, with nothing open.
+The pending list is empty. The commits after 1365922 change documents, records, unit benches
 and the placed-design check, none of them an input of a layout stage. The
 targets that release 2.3 still misses (the routing margin, four SRAM clock
 leads, and release 2.2's 3% bound on tracking and idle power) are listed in
@@ -109,7 +111,7 @@ release 2.2's plan.
 | Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff16 | closed |
 | Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff16 | closed |
 | Hand-off views | built and checked | built; no finding in the views check | same views | signoff16 | closed |
-| Release bars | `signoff run --release`, nothing open | not yet run | not yet run | release09 | open |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | release09 | closed |
 
 ## Using the repository
 
