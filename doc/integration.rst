@@ -20,8 +20,8 @@ change does not move is route10's.
 Release 2.3, START tags and the resets
 --------------------------------------
 
-Release 2.3 is a new layout (run route28, signed off in run signoff16 at
-commit 1365922) of release 2.2's block with three faults of its RTL mended,
+Release 2.3 is a new layout (run route28, signed off in run signoff16 and
+released in run release09 at commit 1365922) of release 2.2's block with three faults of its RTL mended,
 signed off again as the 160 MHz grade and as the 140 MHz part in the same two
 configurations. The outline, pins, macros, power grid and feed points, port
 budgets, modes, register map and reset pins are release 2.2's.
