@@ -75,10 +75,9 @@ Epoch's sample to its update in TRACK_PHASE    at most 21.7 cycles    at most 23
 
 The last two rows count from the rising clk_smp edge that takes the sample.
 The first clk_core edge at which res_epoch is high comes one clk_smp period
-plus 6 to 7 cycles later, and the
-sample's update is in TRACK_PHASE at most one clk_smp period plus 10 cycles
-later, so a read whose address phase comes 107 ns (140 MHz) or 101 ns
-(160 MHz) or more after that edge returns it. Where the synchronizer of the
+plus 6 to 7 cycles later, and the sample's update is in TRACK_PHASE at most
+one clk_smp period plus 10 cycles later, so a read whose address phase comes
+107 ns (140 MHz) or 101 ns (160 MHz) or more after that edge returns it. Where the synchronizer of the
 sample into clk_core resolves late, both come one cycle later.
 
 The sample-to-X figure is 7 cycles in release 2.0 and was 6 before. Only
@@ -99,9 +98,9 @@ When a START command reaches the sample side, the next sample taken becomes
 the reference sample. The reference sample is taken after the address phase
 of the START write, and at the latest it is the first sample taken at or
 after the third rising clk_smp edge after the write ends, or the fourth where
-the synchronizer of START into clk_smp resolves late. Its sample count is readable as REF_SAMPLE, which reads
-0 after a core reset and keeps its value until the next reference sample is
-taken. Every time
+the synchronizer of START into clk_smp resolves late. Its sample count is
+readable as REF_SAMPLE, which reads 0 after a core reset and keeps its value
+until the next reference sample is taken. Every time
 inside a search or a track is counted from it: sample n is the n-th sample
 taken after the reference sample, which is sample 0.
 
@@ -296,8 +295,8 @@ BANK_DATA behind the peak search                up to 105     up to 92
 The peak search holds the bank for its 256 reads and one dump of the next
 dwell, which sets the worst case. Each of the two synchronizers on the way,
 into clk_core and back into hclk, can add one wait state where it resolves
-late, so the worst case of the design is two more than the table. An access to a core register
-while the core is in reset, or whose reply is cut off by a core reset, ends in
+late, so the worst case of the design is two more than the table. An access
+to a core register while the core is in reset, or whose reply is cut off by a core reset, ends in
 an ERROR response and has no effect. Every ERROR response takes two cycles,
 with ahb_hreadyout low and ahb_hresp high in the first and both high in the
 second, and sets BUS_ERROR in IRQ_STATUS.
@@ -420,7 +419,8 @@ hresetn rises is served.
      - STAT_UPDATES
      - core
      - RO
-     - [31:0] hypotheses updated since START (N a replay, 2,048 a sweep) (0)
+     - [31:0] hypotheses updated since START (N a replay, 2,048 a sweep, so the last replay of a
+       sweep adds 2,048 - (W - 1) N) (0)
    * - 0x068
      - STAT_MAX_CYCLES
      - core
@@ -432,7 +432,8 @@ Bits outside the listed fields read 0 and ignore writes.
 CTRL, CODE_OFFSET, DWELL, THRESHOLD, NCO_RATE and LOOP are copied when START is
 written and sent to the core with the command. A write to them during a search
 or track takes effect at the next START. SYM_LOG2 values below 2 act as 2.
-EPOCH_LOG2 values below 4 act as 4 and above 17 as 17. LOOP reads back as written.
+EPOCH_LOG2 values below 4 act as 4 and above 17 as 17. LOOP reads back as
+written.
 
 COMMAND: START in any state stops what is running (the replay in progress is
 dropped and nothing more of it is written to the accumulators), clears
@@ -477,8 +478,8 @@ Interrupt status. An event wins over a write of 1 to its IRQ_STATUS bit in
 the same hclk cycle, so the bit reads 1 afterwards. This holds for every bit,
 and it is tested on CORE_RESET, whose set edge is the 4th rising hclk edge
 after rst_core_n rises, the first at which core accesses are served (the 5th
-where the synchronizer resolves the rise late). With the bit set and enabled, a clearing
-write that lands in that edge leaves ahb_irq high throughout, while one that
+where the synchronizer resolves the rise late). With the bit set and enabled,
+a clearing write that lands in that edge leaves ahb_irq high throughout, while one that
 lands an edge earlier or later lets it drop.
 
 BUS_ERROR and a clearing write never fall in one cycle. A write takes effect
@@ -537,8 +538,8 @@ with SAMPLE_LOST. The core sees the sample side up only when its alive
 level, set at the third rising clk_smp edge after rst_smp_n rises, has
 crossed into clk_core, so a START whose address phase comes before that edge
 may still end at once with SAMPLE_LOST. Such a START can still take a
-reference sample, so REF_SAMPLE can change. The minimum lengths cover four periods of the slowest clock that each reset
-must clear a handshake on. The core leaves reset two clk_core edges after
+reference sample, so REF_SAMPLE can change. The minimum lengths cover four
+periods of the slowest clock that each reset must clear a handshake on. The core leaves reset two clk_core edges after
 rst_core_n rises and the sample side two clk_smp edges after rst_smp_n rises.
 In scan shift (test_mode high) every reset acts at its pin with no
 synchronizer.
