@@ -42,32 +42,6 @@ proc derate_on {} {
   close $channel
 }
 
-# Worst slack and the ends below the aim by scene and check
-proc timing_summary {} {
-  set summary {}
-  foreach scene {slow fast shift_slow shift_fast} {
-    foreach {check delay aim} [list setup max $::setup_aim hold min $::hold_aim] {
-      set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
-      if {![llength $paths]} {
-        error "balance: no $check path at $scene"
-      }
-      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max $aim -group_path_count 100000 \
-        -endpoint_path_count 1]
-      dict set summary $scene $check [list $worst [llength $ends]]
-    }
-  }
-  return $summary
-}
-
-proc failing_ends {summary check} {
-  set count 0
-  dict for {scene checks} $summary {
-    incr count [lindex [dict get $checks $check] 1]
-  }
-  return $count
-}
-
 proc hold_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -427,7 +427,8 @@ proc repair_extracted {} {
     }
     lappend rerouted {*}[place_and_reroute $touched]
     extract_kit_parasitics
-    set below [ends_below_aims]
+    set summary [timing_summary]
+    set below [expr {[failing_ends $summary setup] + [failing_ends $summary hold]}]
     puts "repair pass $pass: [llength $touched] nets changed, $below ends below the aims"
     if {$below == 0} {
       break
@@ -436,14 +437,29 @@ proc repair_extracted {} {
   return [lsort -unique $rerouted]
 }
 
-# Ends below the setup or hold aim, summed over the scenes
-proc ends_below_aims {} {
-  set count 0
+# Worst slack and the ends below the aim by scene and check
+proc timing_summary {} {
+  set summary {}
   foreach scene {slow fast shift_slow shift_fast} {
-    foreach {delay aim} [list max $::setup_aim min $::hold_aim] {
-      incr count [llength [find_timing_paths -path_delay $delay -scene $scene -slack_max $aim \
-        -group_path_count 100000 -endpoint_path_count 1]]
+    foreach {check delay aim} [list setup max $::setup_aim hold min $::hold_aim] {
+      set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1]
+      if {![llength $paths]} {
+        error "timing: no $check path at $scene"
+      }
+      set worst [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+      set ends [find_timing_paths -path_delay $delay -scene $scene -slack_max $aim -group_path_count 100000 \
+        -endpoint_path_count 1]
+      dict set summary $scene $check [list $worst [llength $ends]]
     }
+  }
+  return $summary
+}
+
+# Ends below the aim of one check, summed over the scenes
+proc failing_ends {summary check} {
+  set count 0
+  dict for {scene checks} $summary {
+    incr count [lindex [dict get $checks $check] 1]
   }
   return $count
 }
