@@ -42,8 +42,13 @@ passed, the hand-off views' check found nothing, and `make power-states`
 met every power target of 12.0, 10.0 and 57.4 mW. `make release` in the same
 clone (run release09, 19 minutes) rebuilt no stage and gave SIGNOFF PASS with
 the release bars for both configurations, 31 checks each, with nothing open.
-The pending list is empty. The commits after 1365922 change documents, records, unit benches
-and the placed-design check, none of them an input of a layout stage. The
+signoff/pending holds no sign-off item. It lists the project's own three
+misses below with their figures, under keys that name no sign-off check, and
+the release bars of rngcorr_160 passed again on route28 with those rows in
+place. The commits after 1365922 change documents, records, unit benches,
+the placed-design check and the pending list, and move two timing procedures
+from the balance stage into the shared stage script, after which `make final`
+rebuilt route28's final.def byte for byte. The
 targets that release 2.3 still misses (the routing margin, four SRAM clock
 leads, and release 2.2's 3% bound on tracking and idle power) are listed in
 the table below.
