@@ -68,7 +68,6 @@ bind clock_gate gate_watch u_watch (.*);
 module gates_abort_tb;
   import rngcorr_pkg::*;
 
-  localparam int CODE_LENGTH = 262143;
   localparam logic [11:0] A_CTRL = 12'h004;
   localparam logic [11:0] A_COMMAND = 12'h008;
   localparam logic [11:0] A_CODE_OFFSET = 12'h00C;
@@ -87,94 +86,7 @@ module gates_abort_tb;
 
   localparam real CORE_PERIOD_NS = 6.25;
   `include "rngcorr_harness.svh"
-
-  // Code: a(i + 18) = a(i + 7) xor a(i), chips 0 to 17 all ones
-  bit code_chip[CODE_LENGTH];
-
-  initial begin
-    for (int i = 0; i < 18; i++)
-      code_chip[i] = 1'b1;
-    for (int i = 18; i < CODE_LENGTH; i++)
-      code_chip[i] = code_chip[i - 11] ^ code_chip[i - 18];
-  end
-
-  function automatic int code_level(longint position);
-    return code_chip[int'((position >> 2) % longint'(CODE_LENGTH))] ? -1 : 1;
-  endfunction
-
-  // Samples: Q carries the code at signal_position + sample count, I carries noise. The mirror
-  // keeps every sample taken since the last release of rst_smp_n, by sample count.
-  localparam longint SIGNAL_POSITION = 40000;
-  localparam int AMPLITUDE = 60;
-
-  bit        samples_on = 1'b1;
-  int        smp_edges_out = 0;
-  int        taken_i[$];
-  int        taken_q[$];
-
-  always @(negedge clk_smp) begin
-    int position;
-    position = taken_q.size();
-    smp_i <= 8'($signed(8'($urandom_range(40))) - 8'sd20);
-    smp_q <= 8'(AMPLITUDE * code_level(SIGNAL_POSITION + longint'(position)) + int'($urandom_range(30)) - 15);
-    smp_valid <= samples_on;
-  end
-
-  always @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      smp_edges_out = 0;
-      taken_i.delete();
-      taken_q.delete();
-    end else begin
-      if (smp_edges_out >= 2 && smp_valid) begin
-        taken_i.push_back(int'($signed(smp_i)));
-        taken_q.push_back(int'($signed(smp_q)));
-      end
-      if (smp_edges_out < 2)
-        smp_edges_out++;
-    end
-  end
-
-  // Search model: one dwell of one sweep from the reference sample
-  logic [31:0] model_acc[HYPOTHESES];
-  int          model_peak_hyp;
-  logic [31:0] model_peak_value;
-
-  function automatic bit model_search(int ref_count, int offset);
-    int first;
-    first = (BLOCK_SAMPLES - (ref_count % BLOCK_SAMPLES)) % BLOCK_SAMPLES;
-    if (ref_count + first + BLOCK_SAMPLES * ((WINDOWS + REPLAYS_PER_BLOCK - 1) / REPLAYS_PER_BLOCK) > taken_q.size())
-      return 1'b0;
-    for (int window = 0; window < WINDOWS; window++) begin
-      int block_first;
-      block_first = ref_count + first + BLOCK_SAMPLES * (window / REPLAYS_PER_BLOCK);
-      for (int j = 0; j < CORRELATORS; j++) begin
-        int h;
-        longint sum_i;
-        longint sum_q;
-        h = window * CORRELATORS + j;
-        if (h >= HYPOTHESES)
-          break;
-        sum_i = 0;
-        sum_q = 0;
-        for (int n = 0; n < BLOCK_SAMPLES; n++) begin
-          int level;
-          level = code_level(longint'(offset + first + BLOCK_SAMPLES * (window / REPLAYS_PER_BLOCK) + n + 2 * h));
-          sum_i += level * taken_i[block_first + n];
-          sum_q += level * taken_q[block_first + n];
-        end
-        model_acc[h] = 32'((sum_i < 0 ? -sum_i : sum_i) + (sum_q < 0 ? -sum_q : sum_q));
-      end
-    end
-    model_peak_hyp = 0;
-    model_peak_value = model_acc[0];
-    for (int h = 1; h < HYPOTHESES; h++)
-      if (model_acc[h] > model_peak_value) begin
-        model_peak_value = model_acc[h];
-        model_peak_hyp = h;
-      end
-    return 1'b1;
-  endfunction
+  `include "rngcorr_stream.svh"
 
   // Bank contents, read from the macros' models
   logic [31:0] bank_copy[LANES][BANK_WORDS];
