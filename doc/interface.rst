@@ -69,7 +69,7 @@ Ten replays of a block, fill included          2,566 cycles           2,566 cycl
 Samples into the core, apart                   at least 10 cycles     at least 12 cycles
 Sample to NCO phase X, cycles                  7 (at most 10)         7 (at most 10)
 Record made to res_valid                       at least 2 cycles      at least 2 cycles
-Epoch's sample to res_epoch                    17.7 to 18.7 cycles    19.4 to 20.3 cycles
+Epoch's sample to res_epoch                    17.7 to 18.7 cycles    19.3 to 20.3 cycles
 Epoch's sample to its update in TRACK_PHASE    at most 21.7 cycles    at most 23.3 cycles
 =============================================  =====================  =====================
 
