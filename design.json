@@ -4,6 +4,7 @@
     "rtl/rngcorr_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_shared.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_sample_2p.sv",
     "rtl/sram_code_1p.sv",

@@ -124,7 +124,8 @@ Unit                 Clock and gate        Region              Function
 
 The SRAMs, clock gates and synchronizers sit behind wrappers
 (``sram_sample_2p``, ``sram_code_1p``, ``sram_acc_1p``, ``clock_gate``,
-``sync_2ff`` and ``reset_sync``), and no unit names a kit cell.
+``sync_2ff``, ``reset_sync`` and ``reset_sync_shared``), and no unit names a
+kit cell.
 
 Memories
 --------
