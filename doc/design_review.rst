@@ -982,13 +982,13 @@ change logic whose effect never reaches an output for any input that the
 interface specification allows, or, for the statistics counter, only after
 far more traffic than a run can simulate. They stay listed as survivors.
 
-On the release 2.3 RTL the check caught 27 of 30 mutants of the whole draw
+On the release 2.4 RTL the check caught 27 of 30 mutants of the whole draw
 and 17 of 20 of the control draw in both configurations, and six survived.
 Mutants 10, 11, 91 and 94 make the same change to the same code as survivors
 of release 2.0, and the clock gates leave their reasons as they were. Mutants
 102 (new in release 2.1) and 13 (new in release 2.3) can be seen at the
 registers. The locked testbench misses them, and a unit bench catches each.
-The number, draw and line of each row are those of the release 2.3 draw. The
+The number, draw and line of each row are those of the release 2.4 draw. The
 last four rows are release 2.0 survivors that these draws did not pick.
 
 .. list-table::
@@ -1061,8 +1061,8 @@ last four rows are release 2.0 survivors that these draws did not pick.
        window 3 written, at 6.25 ns and at 7.14 ns. It passes on the RTL.
        The sign-off draw counts only the top testbench, so the mutant stays a
        survivor.
-   * - 13 (all), ``reset_sync.sv`` line 52: ``u_core_xing_reset.stage1``
-       stuck at 1
+   * - 13 (all), ``reset_sync_shared.sv`` line 24:
+       ``u_core_xing_reset.stage1`` stuck at 1
      - rst_smp_n alone then never clears the core side of the sample
        crossing, and the search or track still ends, because the sample
        side's alive level falls. The core keeps its START sequence while the

@@ -4,18 +4,34 @@ Herneshaw-RNG integration notes
 ``rngcorr`` is delivered as one flat hard block with ten SRAM macros inside.
 These notes give what the chip needs to place, clock, power and time it. The
 ports and their behaviour are in the interface specification, and the reasons
-behind the figures below are in the design plan. Release 2.3 mends three
-faults of release 2.2's RTL on a new layout, and the first section gives
-what it changes. Release 2.2 is the layout before it, made with the flow at
-sign-off's parasitic corners (second section), and release 2.1 lowered the
-power of tracking and idle (third section). Release 2.0, with the same
-outline, pins and macros, was signed off as the 160 MHz grade and as the
-140 MHz part. What release 2.0 changed for the chip is in the fourth section,
-whose figures come from its layout, run route18, and its sign-off runs. Every figure names
-the run it comes from. In the sections after those two, run route10 is the
-layout of release 1.1, and signoff07 is the sign-off run on it. Release 1.2
-is route10 with a metal-only change (run eco01), and every figure that the
-change does not move is route10's.
+behind the figures below are in the design plan. Release 2.4 is release
+2.3's layout, built again from RTL that holds one module to a file (first
+section). Release 2.3 mends three faults of release 2.2's RTL on a new
+layout, and the second section gives what it changes. Release 2.2 is the
+layout before it, made with the flow at sign-off's parasitic corners (third
+section), and release 2.1 lowered the power of tracking and idle (fourth
+section). Release 2.0, with the same outline, pins and macros, was signed
+off as the 160 MHz grade and as the 140 MHz part. What release 2.0 changed
+for the chip is in the fifth section, whose figures come from its layout,
+run route18, and its sign-off runs. Every figure names the run it comes
+from. In the sections after those, run route10 is the layout of release
+1.1, and signoff07 is the sign-off run on it. Release 1.2 is route10 with a
+metal-only change (run eco01), and every figure that the change does not
+move is route10's.
+
+Release 2.4, one module to a file
+---------------------------------
+
+Release 2.4 is release 2.3's block and layout, run route28, built again from
+RTL in which every file holds one module, and signed off in run signoff17
+and released in run release10 at commit f659752, as the 160 MHz grade and as
+the 140 MHz part in the same two configurations. Its logic is release
+2.3's. The synthesized netlist, the routed DEF and netlist, the feed points
+and the hand-off views' LEF, Liberty, netlists and SDC files are release
+2.3's byte for byte. The GDS and the SPEF files differ from release 2.3's
+only in the dates that their writers stamp into their headers. Sign-off gave
+every figure of section Release 2.3, so the ports, registers, timing, power,
+clocks and feed points there hold for release 2.4 as they stand.
 
 Release 2.3, START tags and the resets
 --------------------------------------

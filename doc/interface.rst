@@ -556,7 +556,7 @@ Revision  Releases      Change from the revision before
 ========  ============  ==========================================================
 0x01      1.0 and 1.1   First revision. Reserved addresses get OKAY, read 0 and
                         write nothing. IRQ_STATUS and IRQ_ENABLE have six bits.
-0x02      1.2 to 2.3    Reserved addresses get ERROR. BUS_ERROR and its enable bit
+0x02      1.2 to 2.4    Reserved addresses get ERROR. BUS_ERROR and its enable bit
                         are added. Release 1.2 made it as a metal-only change
                         of release 1.1. Release 2.0 has it in the RTL, on new
                         base layers.
@@ -573,4 +573,5 @@ tracking and idle.
 Release 2.3 keeps revision 0x02 and the ports. The core takes a command or a
 core read one clk_core cycle later than in release 2.2, so a core register
 access can wait one hclk cycle more. The wait states in section AHB-Lite
-subordinate are release 2.3's.
+subordinate are release 2.3's. Release 2.4 has release 2.3's logic and
+layout, and every figure on this page holds for both.

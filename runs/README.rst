@@ -97,6 +97,8 @@ rec140f    2026-12-27  1365922       sign-off    +1.226  0.000   +0.075  \-     
 corr04     2026-12-27  1365922       correlate   +0.363  0.000   +0.075  \-        \-     1,042,487
 signoff16  2026-12-27  1365922       sign-off    +0.363  0.000   +0.075  \-        0      1,042,487
 release09  2026-12-27  1365922       release     +0.363  0.000   +0.075  \-        0      1,042,487
+signoff17  2026-12-27  f659752       sign-off    +0.363  0.000   +0.075  \-        0      1,042,487
+release10  2026-12-27  f659752       release     +0.363  0.000   +0.075  \-        0      1,042,487
 =========  ==========  ============  ==========  ======  ======  ======  ========  =====  =========
 
 Each run has a short record in this folder, named after the run; route03
@@ -165,7 +167,7 @@ it, signoff15 is ``make signoff`` from a clean clone of c10ba2a on route23
 ``make release`` in that clone), and corr03
 the correlation on route23 against partial runs of the same layout (in the
 record of corr02).
-route24 to route28 are e09778b        release 2.3
+route24 to route28 are the layouts of release 2.3 on the RTL of e09778b
 (runs/route28_reset_crossings.rst). route24 to route26 wrote the scan-shift
 bypass of the new clk_core reset synchronizer as a multiplexer and route27 as
 an AND-OR, all four without the synthesis script's cut of the reset pins:
@@ -177,6 +179,9 @@ runs on route28 that recorded runs/signoff.csv, and corr04 the correlation
 on route28 against them. signoff16 is ``make signoff`` from a clean clone of
 1365922 and release09 ``make release`` in that clone
 (runs/signoff16_release23.rst).
+signoff17 is ``make signoff`` from a clean clone of f659752, release 2.4,
+which rebuilt route28 byte for byte but for the GDS's dates, and release10
+``make release`` in that clone (runs/signoff17_release24.rst).
 reset02 is the planned reset tree, tried on the 6.25 ns flow and
 taken in route17.
 Area from route05 on is the routed cell area, clock trunk, trees, hold cells

@@ -12,49 +12,57 @@ holds ten SRAMs and seventeen regional clock gates behind a planned clock
 trunk, with thirty more gates that stop whole units and register groups
 while they have nothing to do, and is laid out flat as one level.
 
-![The routed clock of release 2.3](runs/route28.png)
+![The routed clock of release 2.4](runs/route28.png)
 
 The clk_core trunk (red), the leaf wires (grey-blue), the seventeen regional
 gates (blue), the fifteen unit gates (purple), the fifteen group gates
 (green) and the spare groups (orange) of layout route28, drawn by
 `make picture-route`.
 
-**Status: release 2.3, signed off and released at commit 1365922 (runs signoff16 and release09).**
-Release 2.3 mends three faults of release 2.2's RTL on a new layout, route28,
-with release 2.2's outline, pins, macros, grades, register map and flow. A
-START that reached the core while an older START's reference mark or block
-was crossing could take that mark or block, so the search ran aligned to the
-wrong sample: the core now compares the START tag in the cycle in which it
-uses a block or a mark, and the mark lasts one cycle. rst_smp_n alone and
-hresetn alone cleared core-side crossing registers at any point of a clk_core
-cycle, while registers that only the core reset clears read them, so the
-track could run on after the block reported idle and a bus reset could
-issue a START or STOP that nobody wrote: both now clear the core side on a
-clk_core edge (doc/plan.rst, section Resets). Commands and core reads take
-one clk_core cycle more. The unit benches block_start_tag_tb and
+**Status: release 2.4, signed off and released at commit f659752 (runs signoff17 and release10).**
+Release 2.4 is release 2.3's block with every RTL file holding one module:
+the reset synchronizer of the core-side crossing registers,
+`reset_sync_shared`, stands in rtl/reset_sync_shared.sv, and both design
+descriptions list that file. The logic is release 2.3's.
+
+From a clean clone of commit f659752 with an empty build folder, `make
+signoff` (run signoff17, 1 hour 18 minutes) rebuilt layout route28: the
+synthesized netlist and the routed DEF and netlist are release 2.3's byte
+for byte, and the GDS differs only in the dates that the stream writer
+stamps into it. It gave SIGNOFF PASS for rngcorr_160 and for rngcorr, 31
+checks each, with every figure of release 2.3's run signoff16; every own
+check passed, the hand-off views' check found nothing, and `make
+power-states` met every power target of 12.0, 10.0 and 57.4 mW. `make
+release` in the same clone (run release10, 20 minutes) rebuilt no stage
+and gave SIGNOFF PASS with the release bars for both configurations, 31
+checks each, with nothing open. signoff/pending holds no sign-off item. It
+lists the project's own three misses below with their figures, under keys
+that name no sign-off check. The commits after f659752 change documents and
+records only. The targets that release 2.4 still misses (the routing
+margin, four SRAM clock leads, and release 2.2's 3% bound on tracking and
+idle power) are listed in the table below.
+
+The logic of release 2.4 is that of release 2.3, which mended three faults
+of release 2.2's RTL on route28, with release 2.2's outline, pins, macros,
+grades, register map and flow. A START that reached the core while an older
+START's reference mark or block was crossing could take that mark or block,
+so the search ran aligned to the wrong sample: the core now compares the
+START tag in the cycle in which it uses a block or a mark, and the mark
+lasts one cycle. rst_smp_n alone and hresetn alone cleared core-side
+crossing registers at any point of a clk_core cycle, while registers that
+only the core reset clears read them, so the track could run on after the
+block reported idle and a bus reset could issue a START or STOP that nobody
+wrote: both now clear the core side on a clk_core edge (doc/plan.rst,
+section Resets). Commands and core reads take one clk_core cycle more than
+in release 2.2. The unit benches block_start_tag_tb and
 block_reset_split_tb and the reset reach check (`make reset-reach`) fail on
 release 2.2's RTL and pass on release 2.3's (runs/route28_reset_crossings.rst).
 
-From a clean clone of commit 1365922 with an empty build folder, `make
-signoff` (run signoff16, 1 hour 23 minutes) rebuilt route28 and gave SIGNOFF
-PASS for rngcorr_160 and for rngcorr, 31 checks each; every own check
-passed, the hand-off views' check found nothing, and `make power-states`
-met every power target of 12.0, 10.0 and 57.4 mW. `make release` in the same
-clone (run release09, 19 minutes) rebuilt no stage and gave SIGNOFF PASS with
-the release bars for both configurations, 31 checks each, with nothing open.
-signoff/pending holds no sign-off item. It lists the project's own three
-misses below with their figures, under keys that name no sign-off check, and
-the release bars of rngcorr_160 passed again on route28 with those rows in
-place. The commits after 1365922 change documents, records, unit benches,
-the placed-design check and the pending list, and move two timing procedures
-from the balance stage into the shared stage script, after which `make final`
-rebuilt route28's final.def byte for byte. The
-targets that release 2.3 still misses (the routing margin, four SRAM clock
-leads, and release 2.2's 3% bound on tracking and idle power) are listed in
-the table below.
-
 Earlier releases stay buildable from their commits:
 
+- Release 2.3 is commit 1365922 (layout route28, runs signoff16 and
+  release09), the START tags and the two resets mended, with
+  reset_sync_shared in rtl/reset_sync.sv beside reset_sync.
 - Release 2.2 is commit c10ba2a (layout route23, runs signoff15 and
   release08), the layout flow at sign-off's parasitic corners (doc/plan.rst,
   section Release 2.2: the flow at sign-off's corners).
@@ -73,8 +81,8 @@ Earlier releases stay buildable from their commits:
 
 ## Targets and measured results
 
-Every figure is route28's: sign-off's from run signoff16 (both
-configurations, from a clean checkout of 1365922), and the own checks',
+Every figure is route28's: sign-off's from run signoff17 (both
+configurations, from a clean checkout of f659752), and the own checks',
 the power bench's and the flow's reports of the same layout. Power is at the
 typical corner. The flow's figures are its routed reports, which run corr04
 sets beside sign-off's. The power and routing-margin limits are those of
@@ -83,40 +91,40 @@ release 2.2's plan.
 | Target | Limit | 160 MHz grade (6.25 ns) | 140 MHz part (7.14 ns) | Run | State |
 |---|---|---|---|---|---|
 | START tags, rst_smp_n alone, hresetn alone | the interface specification, sections Samples and the reference sample, Search and Resets | block_start_tag_tb and block_reset_split_tb pass (each fails on release 2.2's RTL); the reset reach check finds nothing (245 findings on release 2.2's RTL) | same benches at 7.14 ns | unit benches, `make reset-reach` | met |
-| Setup, all corners, both modes, 5% derate | at least +0.30 ns at 6.25 ns | +0.363 ns (func, slow; the replay reader's read word from port B of the sample buffer) | +1.226 ns (func, slow) | signoff16 | met |
-| Hold, all corners, both modes | at least +0.050 ns | +0.075 ns (fast; an SRAM address input of bank 3) | +0.075 ns | signoff16 | met |
+| Setup, all corners, both modes, 5% derate | at least +0.30 ns at 6.25 ns | +0.363 ns (func, slow; the replay reader's read word from port B of the sample buffer) | +1.226 ns (func, slow) | signoff17 | met |
+| Hold, all corners, both modes | at least +0.050 ns | +0.075 ns (fast; an SRAM address input of bank 3) | +0.075 ns | signoff17 | met |
 | Flow's routed timing against sign-off's, worst setup at slow, worst hold at fast and at slow, functional and shift | within 20 ps | within 1 ps on every worst slack | same | corr04 | met |
 | Flow against sign-off, each of the 100 worst endpoints of each check | within 20 ps | within 1 ps | same | corr04 | met |
-| Nets over the fanout limit of 8 that a stage leaves | none | none after any stage; the route-fix stage routes no net | same layout | route28, signoff16 electrical | met |
+| Nets over the fanout limit of 8 that a stage leaves | none | none after any stage; the route-fix stage routes no net | same layout | route28, signoff17 electrical | met |
 | First global route, gcells at capacity at the hub, strip and pair gaps | none (one track of margin) | 23 at capacity, none over (route23: 15) | same layout | route28 (`make route-margin`) | not met |
 | SRAM clock lead over the DOUT flops, per pin, routed, slow with maximum RC | 0.25 ns within 0.02 ns | 0.216 to 0.241 ns; six pins within it, four 0.020 to 0.034 ns short, where a further size would break sign-off's clock-slew limit | same layout | route28 balance stage | not met at four pins |
 | clk_core spread of all sinks, both corners | at most 0.5 ns | 0.362 / 0.166 ns (flops 0.241 / 0.104 ns) | same layout | route28 balance stage | met |
-| Tracking power, regional gates closed | at most 12.0 mW, within 3% of 5.86 mW | 6.14 mW (+4.8%; release 2.2 5.96 mW) | \- | signoff16 (power by state) | 12.0 mW met, within 3% not met |
-| Idle power after reset | at most 10.0 mW, within 3% of 5.31 mW | 5.57 mW (+4.9%; release 2.2 5.41 mW) | \- | signoff16 (power by state) | 10.0 mW met, within 3% not met |
-| Search power | within 3% of 37.80 / 36.91 mW | 37.98 mW (+0.5%) | 37.06 mW (+0.4%) | signoff16 (power by state) | met |
-| Sign-off's workload power | within 3% of 21.9 / 21.0 mW | 22.26 mW (+1.6%), 7.9 mW of it in the clock | 20.73 mW (-1.3%) | signoff16 | met |
-| Tracking with the regional gates held open, scan shift | recorded | 52.19 mW, 29.41 mW | \- | signoff16 (power by state) | recorded |
+| Tracking power, regional gates closed | at most 12.0 mW, within 3% of 5.86 mW | 6.14 mW (+4.8%; release 2.2 5.96 mW) | \- | signoff17 (power by state) | 12.0 mW met, within 3% not met |
+| Idle power after reset | at most 10.0 mW, within 3% of 5.31 mW | 5.57 mW (+4.9%; release 2.2 5.41 mW) | \- | signoff17 (power by state) | 10.0 mW met, within 3% not met |
+| Search power | within 3% of 37.80 / 36.91 mW | 37.98 mW (+0.5%) | 37.06 mW (+0.4%) | signoff17 (power by state) | met |
+| Sign-off's workload power | within 3% of 21.9 / 21.0 mW | 22.26 mW (+1.6%), 7.9 mW of it in the clock | 20.73 mW (-1.3%) | signoff17 | met |
+| Tracking with the regional gates held open, scan shift | recorded | 52.19 mW, 29.41 mW | \- | signoff17 (power by state) | recorded |
 | Placed cells | at most 55,000 | 54,922 | same layout | route28 | met |
-| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.306 ns mean at the port registers, port skew 0.079 ns, clock slew 121 ps at typical | same layout | signoff16 | met |
-| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 2.087 to 2.448 ns, spread 0.362 ns (slow); 0.917 to 1.083 ns, 0.166 ns (fast) | same layout | signoff16 own checks | met |
-| clk_smp insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.719 to 0.865 ns, skew 0.146 ns (slow); 0.304 to 0.372 ns, 0.069 ns (fast) | same layout | signoff16 own checks | met |
-| hclk insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.495 to 0.520 ns, skew 0.025 ns (slow); 0.210 to 0.223 ns, 0.013 ns (fast) | same layout | signoff16 own checks | met |
+| clk_core insertion, skew (sign-off) | 3.0 ns, 0.6 ns | 2.306 ns mean at the port registers, port skew 0.079 ns, clock slew 121 ps at typical | same layout | signoff17 | met |
+| clk_core insertion and spread over every flop and SRAM pin, own check (no derate) | 3.0 ns; 0.6 ns, 0.5 ns planned | 2.087 to 2.448 ns, spread 0.362 ns (slow); 0.917 to 1.083 ns, 0.166 ns (fast) | same layout | signoff17 own checks | met |
+| clk_smp insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.719 to 0.865 ns, skew 0.146 ns (slow); 0.304 to 0.372 ns, 0.069 ns (fast) | same layout | signoff17 own checks | met |
+| hclk insertion and skew, own check (no derate) | at most 2.7 ns, 0.5 ns | 0.495 to 0.520 ns, skew 0.025 ns (slow); 0.210 to 0.223 ns, 0.013 ns (fast) | same layout | signoff17 own checks | met |
 | Flops behind the seventeen regional gates | at least 60% | 64.8% (5,642 of 8,709); 96.7% behind any gate | same layout | trunk plan | met |
 | Gate enables, setup and hold against their own gate clock | 0 ns | worst setup +1.156 ns at slow (band gate 0), worst hold +0.482 ns at fast (the track loop's capture group gate), both modes | same layout | trunk plan | met |
-| Core reset network | planned tree | 1,205 buffers, 1,204 of them the planned tree and one a repair buffer (the root drives the tree and a branch for its ten data loads), depth 4 to 6, recovery +2.852 / +4.710 ns, removal +1.684 / +0.659 ns | same layout | signoff16 reset-network check | met, one repair buffer |
-| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff16 | met |
+| Core reset network | planned tree | 1,205 buffers, 1,204 of them the planned tree and one a repair buffer (the root drives the tree and a branch for its ten data loads), depth 4 to 6, recovery +2.852 / +4.710 ns, removal +1.684 / +0.659 ns | same layout | signoff17 reset-network check | met, one repair buffer |
+| Block cycles, replays, phases, correlators | at most 3,413 (160) and 2,987 (140); 10; 9.8 a correlator; 48 to 80 | 2,566; 10; 476.3 (9.923); 48 | 2,566; 10; 476.3; 48 | signoff17 | met |
 | Symbol-aided path | at most 10 cycles | 7 cycles | 7 cycles | own check | met |
-| Cells | planned 44,000 (sign-off allows 66,000) | 45,189 synthesized | same | signoff16 | met |
-| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff16 | met |
-| Static IR drop | 3% per rail | 0.053% VDD, 0.071% VSS | 0.046% VDD, 0.062% VSS | signoff16 | met |
-| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff16 | met |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | signoff16 | met, survivors listed |
-| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff16 | met |
+| Cells | planned 44,000 (sign-off allows 66,000) | 45,189 synthesized | same | signoff17 | met |
+| Outline | die area 2,968,000 to 2,969,500 um2 | 2,181.60 x 1,360.80 um = 2,968,721 um2 | same | signoff17 | met |
+| Static IR drop | 3% per rail | 0.053% VDD, 0.071% VSS | 0.046% VDD, 0.062% VSS | signoff17 | met |
+| Coverage | 90% lines and branches | 99.3%, 99.0% | same RTL | signoff17 | met |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | signoff17 | met, survivors listed |
+| DRC, LVS | no marker, every pin | DRC 3 of 3 (main and extra rules), LVS 12 of 12 | same layout | signoff17 | met |
 | Spare cells | every cell within 300 um of a group, a leaf with two free loads in reach | 52 groups, 264.8 um, fewest free loads 2 | same | route28 final stage | met |
-| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff16 | closed |
-| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff16 | closed |
-| Hand-off views | built and checked | built; no finding in the views check | same views | signoff16 | closed |
-| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | release09 | closed |
+| Sign-off, both configurations | SIGNOFF PASS from a clean checkout | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | signoff17 | closed |
+| Own checks | scan shift, X after reset, clock tree, trunk plan, latency, reset networks | all pass | same layout | signoff17 | closed |
+| Hand-off views | built and checked | built; no finding in the views check | same views | signoff17 | closed |
+| Release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 31 checks, nothing open | SIGNOFF PASS, 31 checks, nothing open | release10 | closed |
 
 ## Using the repository
 
